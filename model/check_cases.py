@@ -45,10 +45,10 @@ def main():
             if gen_cases.main(["--width", str(width), "--output", scratch]) != 0:
                 problems.append("generator failed at W=%d" % width)
                 continue
-            subsets = {name for name in os.listdir(folder) if name.startswith("w")}
-            if width != gen_cases.DEFAULT_WIDTH:
-                subsets = set()
-            problems += compare(scratch, folder, subsets)
+            # other width sets and hand-written inputs of other checks share the folder
+            generated = set(gen_cases.CASES) | {"README.txt"}
+            others = {name for name in os.listdir(folder) if name not in generated}
+            problems += compare(scratch, folder, others)
         print("W=%d: %s" % (width, folder))
 
     for problem in problems:

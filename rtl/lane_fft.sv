@@ -1,5 +1,5 @@
 module lane_fft #(
-  parameter int W = 14
+  parameter int W = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

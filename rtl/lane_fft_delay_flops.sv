@@ -1,5 +1,5 @@
 module lane_fft_delay_flops #(
-  parameter int W     = 14,
+  parameter int W     = 12,
   parameter int DEPTH = 32
 ) (
   input  logic         clk,

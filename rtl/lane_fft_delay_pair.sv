@@ -1,5 +1,5 @@
 module lane_fft_delay_pair #(
-  parameter int W         = 14,
+  parameter int W         = 12,
   parameter int ADDR_BITS = 8,
   parameter bit TWO_PORT  = 1'b0
 ) (
