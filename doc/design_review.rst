@@ -1,0 +1,164 @@
+Dalaman-RFFT design review
+==========================
+
+The plan was reviewed by reading it against the requirements, working concrete cases through it
+and recomputing its budgets. Findings R1 to R17 come from that review. S1 to S4 are the cases of a
+second review of the plan that held for the plan. Each row gives the failing case, its severity,
+the fix in the design or the reason for none, and the bench run (``+test=NAME`` of ``rfft_tb``),
+sign-off check or project script that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 32 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After a reset, an overflow, leftover words of a resampled profile or stale words on a newly
+       active lane, a FIFO head holds no marker, the sequencer waits for every lane and all FIFOs
+       overflow.
+     - serious
+     - Marker hunt in each lane outside a chirp, drop to the next marker after an overflow, chirp
+       ended with its error flag on overflow, underflow, mid-chirp marker or reset, skew window with
+       sit-out, FIFOs cleared when a sequence wakes.
+     - ``+test=markers`` (lost marker, late marker, re-activated lane with stale words, ratio with
+       leftover words), ``+test=reset_if``, ``+test=reset_core``
+   * - R2
+     - The start handshake after the last pop leaves 3 to 6 idle cycles per chirp, and the FIFOs
+       overflow after 25 to 40 back-to-back chirps while the throughput looks right.
+     - serious
+     - Lanes report the next marker with four words behind it while still in the chirp, and the next
+       chirp starts in the group after the last pop.
+     - ``+test=workload`` (throughput figure, no level growth over 40 chirps), ``+test=workload_fast``
+       (clk_if 100 ppm fast)
+   * - R3
+     - A 128-point chirp after a 256-point chirp meets the 256-point differences in stage 2, gating
+       stage 1 strands its odd bins, and the 128-point frame overwrites unread words in the bank.
+     - serious
+     - Stage 1 is a plain delay for 128-point frames, so the latency does not depend on the length.
+       The banks map 128-point frames in pairs. The sequencer inserts the length-change idle and drops
+       a chirp inside it whole, flagged.
+     - ``+test=lengths`` (256-128-128 and 128-256 back to back, where the chirps inside the idle
+       must be dropped and flagged, and at the stated idle, where none may be)
+   * - R4
+     - The last chirp before a pause stays in the delay lines until the next sequence, and a lane
+       removed at a sequence boundary is gated with its last frame inside.
+     - serious
+     - The table marks the last chirp, a flush of 256 filler points follows it, and the gates close and
+       a new lane mask acts only after the flush, the tail and the drain.
+     - ``+test=pause`` (both lengths within the delivery bound, lane 7 removed at a boundary)
+   * - R5
+     - The output budget read against the ``clk_core`` pin leaves about -225 ps of setup slack and
+       ``out_ready`` about 85 ps short of hold.
+     - serious
+     - Link and stream budgets count from the mean clock arrival at the port registers, which the chip
+       matches with balanced trees. The constraints use that reference.
+     - sign-off timing of ``out_*`` and ``out_ready`` in func at SS and FF, not run yet on a routed top
+   * - R6
+     - Enable registers on the early branch of each gate arrive about 310 ps before every other
+       flip-flop, which breaks the block skew and costs the sequencer's path as much.
+     - serious
+     - The enable registers stand beside their gates on balanced leaves and drive the gates' enables
+       directly. The enable reaches a gate about 810 ps after the edge against about 1,150 ps required.
+     - sign-off clock-gating checks at SS and FF. The project's skew script over all clk_core
+       flip-flops does not exist yet
+   * - R7
+     - Every clk_cfg to clk_core bit fails hold by 90 to 170 ps, about 1,500 hold cells if repaired.
+     - serious
+     - Hand-over registers load only on the clk_core edge in the middle of a clk_cfg period, with a
+       hold multicycle of one and its reason in the constraints.
+     - the assertion in ``top_regs`` in every bench run, sign-off hold at FF
+   * - R8
+     - With back-to-back 256-point chirps at full load, ``out_ready`` low longer than the bank slack
+       lets a frame overwrite unread data without a flag, and the lag never shrinks.
+     - serious
+     - A bank that would overwrite an unread word drops the new frame whole, flags the overrun and
+       never sends overwritten data. The allowance is stated.
+     - ``+test=stall`` (200 cycles once at full load)
+   * - R9
+     - 25 ps of lane-pin spread plus 80 ps inside a lane exceeds the block's 100 ps.
+     - minor
+     - The lane's share is 65 ps, the top's own flip-flops keep 10 ps.
+     - sign-off skew at the port registers of each level. The project's skew script does not exist yet.
+   * - R10
+     - The insertion split added to 560 ps, not to the 595 ps ceiling.
+     - minor
+     - 595 ps and 420 ps are ceilings. The trunk takes at most 320 ps with the gate, the lane tree
+       260 ps.
+     - an insertion script at SS and FF does not exist yet
+   * - R11
+     - One-cycle events between clk_core and clk_cfg are lost or counted twice.
+     - minor
+     - Events cross as held flags taken once on clk_cfg, and register writes cross on the hand-over edge.
+     - ``+test=irq`` (one interrupt per one-cycle event, a command performed once)
+   * - R12
+     - A table write while its region is gated is lost or never answered, and a gated active lane
+       never updates its marker status.
+     - minor
+     - A pending access opens its region's gate, and active lanes and banks stay open for the whole
+       sequence.
+     - ``+test=tables`` (window and template accesses while idle and during a sequence)
+   * - R13
+     - A supply grid above M7 at the top breaks the layer limit.
+     - minor
+     - The top routes signals and supply to M7 and has its supply pins on M7 straps.
+     - sign-off routing and power-grid checks at the top. ``scripts/check_floorplan`` checks the
+       routing layers of the lane only
+   * - R14
+     - The leakage subtraction overflows the 16-bit container.
+     - minor
+     - Saturation after the subtraction, bit-exact in the model.
+     - ``+test=irq`` (the saturating template case)
+   * - R15
+     - A divider reset by ``rst_core_n`` can emit a runt ``clk_cfg`` pulse, and without a reset it is
+       unknown in four-state simulation.
+     - minor
+     - The divider is reset from ``rst_cfg_n`` synchronized to clk_core.
+     - ``+test=reset_cfg``, ``+test=reset_all``. The four-state reset simulation does not exist yet.
+   * - R16
+     - In shift mode clk_scan reaches a lane's clk_if and clk_core roots at different times.
+     - minor
+     - The clk_if flip-flops have their own chain, a lock-up latch joins the chains at the top, and the
+       lane's shift constraints carry an offset of 250 ps.
+     - sign-off shift-mode hold at FF. The scan shift simulation does not exist yet.
+   * - R17
+     - The top's estimate of 15,000 cells leaves the drain and the bank staging (about 10,500) little
+       room.
+     - minor
+     - The first synthesis settles the figure. It gives about 64,000 cells with 13,800 flip-flops,
+       four times the estimate.
+     - the top's synthesis cell count, not yet recorded in the run table
+   * - S1
+     - A lane that sits out for a late marker stops its hunt at that marker, overflows to the next
+       marker and joins the next chirp with a frame that mixes two chirps, unflagged.
+     - serious
+     - Markers are matched to chirps by time: a lane sitting out discards every word in the first half
+       of the running chirp, markers included, and keeps the next marker in the second half. A marker
+       popped in the middle of a chirp ends it with the error flag.
+     - ``+test=markers`` (lane 3's marker after the skew window, clean rejoin two chirps later)
+   * - S2
+     - A flush of 4N samples releases only one bin of the last 128-point frame, so the frame is lost
+       or leaves during the next sequence.
+     - serious
+     - The flush is 256 filler points, 1,024 samples, for both lengths, and the gates close only
+       after the tail and the drain.
+     - ``+test=pause`` (128-point sequence before a pause)
+   * - S3
+     - ``rst_cfg_n`` alone, asserted just after the divider rises, sends a runt pulse on
+       ``clk_cfg_out`` and clears profiles at an arbitrary point of a hand-over load.
+     - serious
+     - The assertion is synchronized to clk_core: hand-over loads pause, the registers clear on
+       clk_cfg edges, the core takes the cleared configuration in one load, and the divider stops only
+       while low. The minimum length covers these steps.
+     - ``+test=reset_cfg`` (mid-traffic, across a handed-over write at each offset), with the
+       bench's check that ``clk_cfg_out`` carries no pulse shorter than one clk_core cycle
+   * - S4
+     - Repeated short ``out_ready`` stalls, each well under the stated longest stall, add up while
+       chirps are back to back and make the banks drop frames.
+     - serious
+     - The allowance is a running total since the drain last caught up, and each idle input cycle
+       gives one cycle back.
+     - ``+test=stall`` (20 cycles in every chirp over 8 back-to-back chirps, 160 cycles in all)
