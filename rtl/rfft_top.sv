@@ -178,7 +178,7 @@ module rfft_top (
   logic [7:0]   bank_request;
   logic [31:0]  bank_request_id;
   logic [55:0]  bank_request_beat;
-  logic [2047:0] bank_stage_data;
+  logic [2047:0] bank_stage_data_n;
   logic [7:0]   bank_stage_fill;
   logic [7:0]   bank_stage_err;
 
@@ -425,6 +425,7 @@ module rfft_top (
   top_drain u_drain (
     .clk(drain_clk),
     .rst_n(rst_core_sync_n),
+    .test_mode(test_mode),
     .seq_lane_mask(seq_lane_mask),
     .ftag_push(ftag_push),
     .ftag_len256(ftag_len256),
@@ -439,7 +440,7 @@ module rfft_top (
     .bank_request(bank_request),
     .bank_request_id(bank_request_id),
     .bank_request_beat(bank_request_beat),
-    .bank_stage_data(bank_stage_data),
+    .bank_stage_data_n(bank_stage_data_n),
     .bank_stage_fill(bank_stage_fill),
     .bank_stage_err(bank_stage_err),
     .out_data(out_data),
@@ -531,6 +532,7 @@ module rfft_top (
     top_bank u_bank (
       .clk(bank_clk[k]),
       .rst_n(rst_core_sync_n),
+      .test_mode(test_mode),
       .res_data(res_data[32*k +: 32]),
       .res_valid(res_valid[k]),
       .res_first(res_first[k]),
@@ -546,7 +548,7 @@ module rfft_top (
       .read_request(bank_request[k]),
       .read_id(bank_request_id[4*k +: 4]),
       .read_beat(bank_request_beat[7*k +: 7]),
-      .stage_data(bank_stage_data[256*k +: 256]),
+      .stage_data_n(bank_stage_data_n[256*k +: 256]),
       .stage_fill(bank_stage_fill[k]),
       .stage_err(bank_stage_err[k]),
       .overrun(ev_lane_overrun[k]),

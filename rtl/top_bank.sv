@@ -1,6 +1,7 @@
 module top_bank (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic [31:0]  res_data,
   input  logic         res_valid,
@@ -20,7 +21,7 @@ module top_bank (
   input  logic         read_request,
   input  logic [3:0]   read_id,
   input  logic [6:0]   read_beat,
-  output logic [255:0] stage_data,
+  output logic [255:0] stage_data_n,
   output logic         stage_fill,
   output logic         stage_err,
 
@@ -96,7 +97,6 @@ module top_bank (
   logic         frame_writing;
   logic         sub_active;
   logic [3:0]   slot_load;
-  logic [3:0]   slot_keep;
   logic [7:0]   point;
   logic         near_bin;
   logic         last_sample;
@@ -106,6 +106,7 @@ module top_bank (
 
   // word assembly and write
   logic [127:0] word;
+  logic [3:0]   slot_clk;
   logic         word_complete;
   logic [8:0]   write_index;
   logic [8:0]   fill_ahead;
@@ -172,7 +173,9 @@ module top_bank (
   logic [127:0] mem_rdata;
   logic [1:0]   read_kind1;
   logic [1:0]   read_kind2;
-  logic [1:0]   read_keep2;
+  logic [1:0]   stage_clk;
+  logic [127:0] stage_low;
+  logic [127:0] stage_high;
 
   // arrival registers
   always_ff @(posedge clk) begin
@@ -211,16 +214,18 @@ module top_bank (
     end
   end
 
+  // Each data stage holds the complement of the one before. The kit flop has only an inverted
+  // output, so a plain copy would cost an inverter per bit.
   always_ff @(posedge clk) begin
     delay_first[0] <= in_first;
     delay_len256[0] <= in_len256;
     delay_err[0] <= in_err;
-    delay_data[0] <= in_data;
+    delay_data[0] <= ~in_data;
     for (int i = 1; i < DELAY; i++) begin
       delay_first[i] <= delay_first[i-1];
       delay_len256[i] <= delay_len256[i-1];
       delay_err[i] <= delay_err[i-1];
-      delay_data[i] <= delay_data[i-1];
+      delay_data[i] <= ~delay_data[i-1];
     end
   end
 
@@ -228,7 +233,7 @@ module top_bank (
   assign sub_first = delay_first[DELAY-1];
   assign sub_len256 = delay_len256[DELAY-1];
   assign sub_err = delay_err[DELAY-1];
-  assign sub_data = delay_data[DELAY-1];
+  assign sub_data = (DELAY % 2 == 1) ? ~delay_data[DELAY-1] : delay_data[DELAY-1];
 
   // position in the frame, worked out one stage before the subtraction so that the word
   // assembly is steered by registers
@@ -256,7 +261,6 @@ module top_bank (
       frame_active <= 1'b0;
       sub_active <= 1'b0;
       slot_load <= 4'd0;
-      slot_keep <= 4'hf;
     end else begin
       if (ahead_valid) begin
         next_index <= ahead_index + 10'd1;
@@ -268,7 +272,6 @@ module top_bank (
       sub_active <= ahead_active;
       for (int c = 0; c < 4; c++) begin
         slot_load[c] <= ahead_active & (ahead_index[1:0] == 2'(c));
-        slot_keep[c] <= ~(ahead_active & (ahead_index[1:0] == 2'(c)));
       end
     end
   end
@@ -288,10 +291,23 @@ module top_bank (
   assign corrected[15:0] = near_bin ? sat_sub16(sub_data[15:0], template[15:0]) : sub_data[15:0];
   assign corrected[31:16] = near_bin ? sat_sub16(sub_data[31:16], template[31:16]) : sub_data[31:16];
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      word[32*c +: 32] <= (word[32*c +: 32] & {32{slot_keep[c]}}) | (corrected & {32{slot_load[c]}});
+  // word assembly, one gated clock per 32-bit slot because the kit has no enable flop (a slot
+  // holds the complement, so the flop's inverted output drives the macro directly)
+  for (genvar c = 0; c < 4; c++) begin : g_slot
+    logic [31:0] sample_n;
+
+    cell_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(slot_load[c]),
+      .test_enable(test_mode),
+      .gated_clk(slot_clk[c])
+    );
+
+    always_ff @(posedge slot_clk[c]) begin
+      sample_n <= ~corrected;
     end
+
+    assign word[32*c +: 32] = ~sample_n;
   end
 
   // mapping of the next frame
@@ -484,12 +500,10 @@ module top_bank (
       mem_ce <= 1'b0;
       read_kind1 <= 2'd0;
       read_kind2 <= 2'd0;
-      read_keep2 <= 2'b11;
     end else begin
       mem_ce <= write_now | issue_read;
       read_kind1 <= {issue_high, issue_low};
       read_kind2 <= read_kind1;
-      read_keep2 <= ~read_kind1;
     end
   end
 
@@ -507,11 +521,30 @@ module top_bank (
     .rdata(mem_rdata)
   );
 
-  // read staging, held until the drain chain takes it; load and keep are separate registers
-  // so that each bit maps to one AND-OR cell
-  always_ff @(posedge clk) begin
-    stage_data[127:0] <= (stage_data[127:0] & {128{read_keep2[0]}}) | (mem_rdata & {128{read_kind2[0]}});
-    stage_data[255:128] <= (stage_data[255:128] & {128{read_keep2[1]}}) | (mem_rdata & {128{read_kind2[1]}});
+  // read staging, held until the drain chain takes it, one gated clock per half (it leaves the
+  // bank as its complement, the flops' own output, which the drain takes without an inverter)
+  cell_clock_gate u_stage_low_gate (
+    .clk(clk),
+    .enable(read_kind2[0]),
+    .test_enable(test_mode),
+    .gated_clk(stage_clk[0])
+  );
+
+  cell_clock_gate u_stage_high_gate (
+    .clk(clk),
+    .enable(read_kind2[1]),
+    .test_enable(test_mode),
+    .gated_clk(stage_clk[1])
+  );
+
+  always_ff @(posedge stage_clk[0]) begin
+    stage_low <= mem_rdata;
   end
+
+  always_ff @(posedge stage_clk[1]) begin
+    stage_high <= mem_rdata;
+  end
+
+  assign stage_data_n = ~{stage_high, stage_low};
 
 endmodule

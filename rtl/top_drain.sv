@@ -1,6 +1,7 @@
 module top_drain (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_mode,
 
   input  logic [7:0]    seq_lane_mask,
   input  logic          ftag_push,
@@ -18,7 +19,7 @@ module top_drain (
   output logic [7:0]    bank_request,
   output logic [31:0]   bank_request_id,
   output logic [55:0]   bank_request_beat,
-  input  logic [2047:0] bank_stage_data,
+  input  logic [2047:0] bank_stage_data_n,
   input  logic [7:0]    bank_stage_fill,
   input  logic [7:0]    bank_stage_err,
 
@@ -230,12 +231,12 @@ module top_drain (
     end
   end
 
-  // stall, out_ready delayed by three cycles and copied to every chain stage in both
-  // polarities, so that each data bit maps to a single AND-OR cell
+  // stall, out_ready delayed by three cycles and copied to every chain stage's clock gate
+  // (the kit has no enable flop, so held registers are clock gated instead of multiplexed)
   logic         ready1;
   logic         ready2;
   logic [LANES-1:0] move;
-  logic [LANES-1:0] stall;
+  logic [LANES-1:0] stage_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -252,12 +253,17 @@ module top_drain (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         move[k] <= 1'b0;
-        stall[k] <= 1'b1;
       end else begin
         move[k] <= ready2;
-        stall[k] <= ~ready2;
       end
     end
+
+    cell_clock_gate u_stage_gate (
+      .clk(clk),
+      .enable(move[k]),
+      .test_enable(test_mode),
+      .gated_clk(stage_clk[k])
+    );
   end
 
   // slot generator: beat by beat, lanes in ascending order
@@ -334,8 +340,7 @@ module top_drain (
   assign slot.profile = tag_profile[0];
   assign slot.chirp = tag_chirp[0];
 
-  // request chain, LEAD stages ahead of the data chain; moving registers take their input
-  // and held ones themselves, written as AND-OR so that each bit is one cell
+  // request chain, LEAD stages ahead of the data chain
   logic [LANES-1:0] request_valid;
   logic [2:0]   request_lane [LANES];
   logic [3:0]   request_id [LANES];
@@ -382,21 +387,29 @@ module top_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      request_lane[k] <= (request_lane[k] & {3{stall[k]}}) | (request_lane_in[k] & {3{move[k]}});
-      request_id[k] <= (request_id[k] & {4{stall[k]}}) | (request_id_in[k] & {4{move[k]}});
-      request_beat[k] <= (request_beat[k] & {7{stall[k]}}) | (request_beat_in[k] & {7{move[k]}});
-    end
-    for (int i = 0; i < LEAD; i++) begin
-      slot_meta[i] <= (slot_meta[i] & {$bits(meta_t){stall[0]}}) |
-                      (((i == 0) ? slot : slot_meta[(i + LEAD - 1) % LEAD]) & {$bits(meta_t){move[0]}});
-      slot_lane[i] <= (slot_lane[i] & {3{stall[0]}}) |
-                      (((i == 0) ? lane : slot_lane[(i + LEAD - 1) % LEAD]) & {3{move[0]}});
+  always_ff @(posedge stage_clk[0]) begin
+    slot_meta[0] <= slot;
+    slot_lane[0] <= lane;
+    for (int i = 1; i < LEAD; i++) begin
+      slot_meta[i] <= slot_meta[i-1];
+      slot_lane[i] <= slot_lane[i-1];
     end
   end
 
   for (genvar k = 0; k < LANES; k++) begin : g_request
+    logic [2:0] lane_q;
+    logic [3:0] id_q;
+    logic [6:0] beat_q;
+
+    always_ff @(posedge stage_clk[k]) begin
+      lane_q <= request_lane_in[k];
+      id_q <= request_id_in[k];
+      beat_q <= request_beat_in[k];
+    end
+
+    assign request_lane[k] = lane_q;
+    assign request_id[k] = id_q;
+    assign request_beat[k] = beat_q;
     assign bank_request_id[4*k +: 4] = request_id[k];
     assign bank_request_beat[7*k +: 7] = request_beat[k];
   end
@@ -411,8 +424,15 @@ module top_drain (
   meta_t        arriving_meta [LANES];
   logic [2:0]   arriving_lane [LANES];
   logic [LANES-1:0] arriving_err;
+  logic [255:0] arriving_data [LANES];
+  logic [LANES-1:0] next_valid;
+  logic [LANES-1:0] upstream_valid;
+  logic [2:0]   upstream_lane [LANES];
+  logic [LANES-1:0] own_beat;
+  logic [LANES-1:0] pass_beat;
+  logic [LANES-1:0] take_bank;
+  logic [LANES-1:0] take_west;
   logic [LANES-1:0] inject;
-  logic [LANES-1:0] pass;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -421,42 +441,68 @@ module top_drain (
         arriving_meta[k] = slot_meta[LEAD-1];
         arriving_lane[k] = slot_lane[LEAD-1];
         arriving_err[k] = 1'b0;
+        arriving_data[k] = '0;
       end else begin
         arriving_valid[k] = chain_valid[k-1];
         arriving_meta[k] = chain_meta[k-1];
         arriving_lane[k] = chain_lane[k-1];
         arriving_err[k] = chain_err[k-1];
+        arriving_data[k] = chain_data[k-1];
       end
-      inject[k] = move[k] & arriving_valid[k] & (arriving_lane[k] == 3'(k));
-      pass[k] = move[k] & ~inject[k];
+      inject[k] = move[k] & own_beat[k];
+      next_valid[k] = inject[k] ? bank_stage_fill[k] : arriving_valid[k];
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (k == 0) begin
+        upstream_valid[k] = slot_valid[LEAD-2];
+        upstream_lane[k] = slot_lane[LEAD-2];
+      end else begin
+        upstream_valid[k] = next_valid[k-1];
+        upstream_lane[k] = arriving_lane[k-1];
+      end
     end
   end
 
+  // whether the beat arriving at stage k is bank k's is decided one cycle ahead, from what the
+  // stage before takes, so that each data bit is one AND-OR cell with registered selects
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chain_valid <= '0;
+      own_beat <= '0;
+      pass_beat <= '1;
     end else begin
       for (int k = 0; k < LANES; k++) begin
         if (move[k]) begin
-          chain_valid[k] <= inject[k] ? bank_stage_fill[k] : arriving_valid[k];
+          chain_valid[k] <= next_valid[k];
+          own_beat[k] <= upstream_valid[k] & (upstream_lane[k] == 3'(k));
+          pass_beat[k] <= ~(upstream_valid[k] & (upstream_lane[k] == 3'(k)));
         end
       end
     end
   end
 
   // stage 0 has no beat from the west, so it takes bank 0 in every moving cycle
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      chain_meta[k] <= (chain_meta[k] & {$bits(meta_t){stall[k]}}) | (arriving_meta[k] & {$bits(meta_t){move[k]}});
-      chain_lane[k] <= (chain_lane[k] & {3{stall[k]}}) | (arriving_lane[k] & {3{move[k]}});
-      chain_err[k] <= (chain_err[k] & stall[k]) | (arriving_err[k] & pass[k]) | (bank_stage_err[k] & inject[k]);
+  assign take_bank = own_beat | LANES'(1);
+  assign take_west = pass_beat & ~LANES'(1);
+
+  for (genvar k = 0; k < LANES; k++) begin : g_chain
+    meta_t        meta_q;
+    logic [2:0]   lane_q;
+    logic         err_q;
+    logic [255:0] data_q;
+
+    always_ff @(posedge stage_clk[k]) begin
+      meta_q <= arriving_meta[k];
+      lane_q <= arriving_lane[k];
+      err_q <= own_beat[k] ? bank_stage_err[k] : arriving_err[k];
+      data_q <= (~bank_stage_data_n[256*k +: 256] & {256{take_bank[k]}}) |
+                (arriving_data[k] & {256{take_west[k]}});
     end
-    chain_data[0] <= (chain_data[0] & {256{stall[0]}}) | (bank_stage_data[255:0] & {256{move[0]}});
-    for (int k = 1; k < LANES; k++) begin
-      chain_data[k] <= (chain_data[k] & {256{stall[k]}}) |
-                       (chain_data[k-1] & {256{pass[k]}}) |
-                       (bank_stage_data[256*k +: 256] & {256{inject[k]}});
-    end
+
+    assign chain_meta[k] = meta_q;
+    assign chain_lane[k] = lane_q;
+    assign chain_err[k] = err_q;
+    assign chain_data[k] = data_q;
   end
 
   // output stage: a three-entry buffer behind the port register. The buffer is written by
@@ -469,8 +515,10 @@ module top_drain (
   beat_t        arriving_beat;
   beat_t        next_beat;
   beat_t        out_beat;
+  beat_t        out_beat_n;
   logic [BUFFER-1:0] write_slot;
-  logic [BUFFER-1:0] write_keep;
+  logic [BUFFER-1:0] write_load;
+  logic [BUFFER-1:0] buffer_clk;
   logic [BUFFER-1:0] next_write_slot;
   logic [BUFFER-1:0] read_slot;
   logic [1:0]   buffer_count;
@@ -478,6 +526,7 @@ module top_drain (
   logic         push;
   logic         next_push;
   logic         out_load;
+  logic         out_clk;
   logic         take;
 
   assign arriving_beat.meta = chain_meta[LANES-1];
@@ -497,18 +546,30 @@ module top_drain (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= 3'b001;
-      write_keep <= 3'b111;
+      write_load <= 3'b000;
     end else begin
       write_slot <= next_write_slot;
-      write_keep <= ~(next_write_slot & {BUFFER{next_push}});
+      write_load <= next_write_slot & {BUFFER{next_push}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < BUFFER; i++) begin
-      buffer[i] <= (buffer[i] & {$bits(beat_t){write_keep[i]}}) |
-                   (arriving_beat & {$bits(beat_t){~write_keep[i]}});
+  // buffer entries and the port register hold the complement, so that the kit flop's inverted
+  // output is the value itself and needs no inverter
+  for (genvar i = 0; i < BUFFER; i++) begin : g_buffer
+    beat_t beat_n;
+
+    cell_clock_gate u_buffer_gate (
+      .clk(clk),
+      .enable(write_load[i]),
+      .test_enable(test_mode),
+      .gated_clk(buffer_clk[i])
+    );
+
+    always_ff @(posedge buffer_clk[i]) begin
+      beat_n <= ~arriving_beat;
     end
+
+    assign buffer[i] = ~beat_n;
   end
 
   always_comb begin
@@ -539,9 +600,19 @@ module top_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
-    out_beat <= (out_beat & {$bits(beat_t){~out_load}}) | (next_beat & {$bits(beat_t){out_load}});
+  // port register, loaded when empty or taken (out_ready reaches the gate enable through one gate)
+  cell_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(test_mode),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_beat_n <= ~next_beat;
   end
+
+  assign out_beat = ~out_beat_n;
 
   assign out_data = out_beat.data;
   assign out_last = out_beat.meta.last;
