@@ -105,8 +105,7 @@
   "flow": {
     "config": "flow/rfft_lane/config.mk",
     "sdc": [
-      "constraints/rfft_lane_func.sdc",
-      "constraints/rfft_lane_shift.sdc"
+      "constraints/rfft_lane_func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,136 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+export FLOW_HOME
+export TMPDIR ?= /tmp
+
+# the platform's list is replaced on the command line, because the platform sets it unconditionally
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# $(call orfs,CONFIG,BUILD_DIR) runs the stock flow for one level in its own build folder
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(1)) NUM_CORES=$(NUM_CORES) \
+	WORK_HOME=$(abspath $(2)) RESULTS_DIR=$(abspath $(2))/results LOG_DIR=$(abspath $(2))/logs \
+	REPORTS_DIR=$(abspath $(2))/reports OBJECTS_DIR=$(abspath $(2))/objects \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+# $(call openroad,SCRIPT) runs a script of the project's own in a fresh session
+openroad = openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(1)
+
+.PHONY: help
+help:
+	@echo "lane: lane-synth lane-floorplan lane-gp lane-place lane-cts lane-report lane-abstract lane-picture lane-early"
+	@echo "top:  top-place and the other stages of flow/rfft_top/top.mk"
+	@echo "checks: check-floorplan check-floorplan-fail check-flow ci-flow"
+
+# lane
+LANE_CONFIG = flow/rfft_lane/config.mk
+LANE_BUILD ?= build/rfft_lane
+LANE_RESULTS = $(LANE_BUILD)/results
+LANE_RTL ?= rtl/rfft_lane.sv $(sort $(wildcard rtl/lane_*.sv)) $(wildcard rtl/cells/cell_*.sv) \
+	rtl/mem/mem_sp_256x64.sv rtl/mem/mem_sp_128x64.sv rtl/mem/mem_tp_64x64.sv
+LANE_SDC = constraints/rfft_lane_func.sdc
+LANE_FLOW_TCL = flow/lib/floorplan.tcl flow/lib/scan.tcl flow/rfft_lane/setup.tcl
+ORFS_LANE = $(call orfs,$(LANE_CONFIG),$(LANE_BUILD)) LANE_RTL='$(abspath $(LANE_RTL))'
+
+.PHONY: lane-synth lane-floorplan lane-gp lane-place lane-cts lane-report lane-picture lane-early lane-settings lane-clean
+lane-synth: $(LANE_RESULTS)/1_synth.odb
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+lane-gp: $(LANE_RESULTS)/3_3_place_gp.odb
+lane-place: $(LANE_RESULTS)/3_place.odb lane-report
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+
+$(LANE_RESULTS)/1_2_yosys.v: $(LANE_RTL) flow/rfft_lane/synth.mk
+	$(ORFS_LANE) do-yosys-canonicalize do-yosys
+
+# the constraints are refreshed without a new synthesis
+$(LANE_RESULTS)/1_synth.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_SDC)
+	cp $(LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
+	$(ORFS_LANE) do-1_synth
+	LEVEL=rfft_lane RESULTS=$(LANE_RESULTS) OUTPUT=$(LANE_BUILD)/reports/synth_cells.txt \
+		$(call openroad,scripts/report_synth.tcl) > /dev/null
+	cat $(LANE_BUILD)/reports/synth_cells.txt
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(LANE_CONFIG) $(LANE_FLOW_TCL) \
+		flow/rfft_lane/floorplan.tcl flow/rfft_lane/scan_swap.tcl flow/rfft_lane/pdn.tcl
+	$(ORFS_LANE) do-floorplan
+
+$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb flow/rfft_lane/scan_stitch.tcl
+	$(ORFS_LANE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb flow/rfft_lane/place.tcl
+	$(ORFS_LANE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb flow/rfft_lane/clock.tcl $(LANE_SDC)
+	$(ORFS_LANE) do-cts
+
+STAGE ?= 3_place
+STAGE_SDC = $(if $(filter 3_place 4_% 5_% 6_%,$(STAGE)),$(STAGE),2_floorplan).sdc
+lane-report:
+	$(ORFS_LANE) run RUN_SCRIPT=$(abspath flow/lib/report.tcl) RUN_LOG_NAME_STEM=$(STAGE)_summary \
+		REPORT_STAGE=$(STAGE) REPORT_SDC=$(STAGE_SDC) > /dev/null
+	cat $(LANE_BUILD)/reports/$(STAGE)_summary.txt
+
+lane-settings:
+	@$(ORFS_LANE) print-PLATFORM print-DESIGN_NAME print-MAX_ROUTING_LAYER print-MIN_ROUTING_LAYER \
+		print-DIE_AREA print-CORE_AREA print-CORNERS print-ASAP7_USE_VT \
+		print-DONT_USE_CELLS print-PLACE_DENSITY 2>/dev/null | sed -n 's/^\([A-Z0-9_]*\): /\1=/p'
+
+# abstract views of the placed lane for the top, one session a corner so each view keeps its own
+# corner's clock-to-output; the views have no rule of their own, so a top build never rebuilds the lane
+LANE_ABSTRACT_SOURCE ?= 3_place
+LANE_VIEWS = $(LANE_RESULTS)/rfft_lane.lef $(foreach corner,slow fast typical,$(LANE_RESULTS)/rfft_lane_$(corner).lib)
+.PHONY: lane-abstract
+lane-abstract:
+	test -f $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb
+	$(foreach corner,slow fast typical,$(ORFS_LANE) do-generate_abstract ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) CORNERS=$(corner) &&) true
+
+# drawn at 50 nm a pixel, where the cells show
+lane-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(abspath $(LANE_RESULTS)/3_place.odb) PICTURE_RESOLUTION=0.05 \
+		PICTURE=$(abspath $(LANE_BUILD)/rfft_lane_place.png) \
+		openroad -gui -no_splash -exit flow/lib/picture.tcl > $(LANE_BUILD)/logs/picture.log 2>&1
+	@echo "picture: $(LANE_BUILD)/rfft_lane_place.png"
+
+lane-early:
+	signoff run signoff/rfft_lane.toml --early $(LANE_RESULTS)/3_place.odb
+
+lane-clean:
+	rm -rf $(LANE_BUILD)
+
+# checks
+.PHONY: check-floorplan check-floorplan-fail check-flow ci-flow
+check-floorplan:
+	$(MAKE) --no-print-directory lane-settings > $(LANE_BUILD)/settings.txt
+	scripts/check_floorplan --level rfft_lane --odb $(LANE_RESULTS)/3_place.odb \
+		--settings $(LANE_BUILD)/settings.txt --chains $(LANE_BUILD)/reports/scan_chains.txt
+
+# the same check on a settings file that routes the lane on M7, which must fail for that reason
+check-floorplan-fail:
+	scripts/check_floorplan --level rfft_lane --odb $(LANE_RESULTS)/3_place.odb \
+		--settings tests/cases/floorplan_bad_layer/settings.txt > $(LANE_BUILD)/reports/check_floorplan_bad.txt; \
+		status=$$?; cat $(LANE_BUILD)/reports/check_floorplan_bad.txt; test $$status -ne 0
+	grep -q '^FAIL routing_layers: the flow routes to M7' $(LANE_BUILD)/reports/check_floorplan_bad.txt
+	@echo "check_floorplan rejects the M7 settings, as it must"
+
+# the stock runner hides the script's exit status behind tee, so its last line decides
+CHECK_STAGE ?= 3_3_place_gp
+check-flow:
+	$(ORFS_LANE) run RUN_SCRIPT=$(abspath scripts/check_flow.tcl) RUN_LOG_NAME_STEM=check_flow \
+		CHECK_STAGE=$(CHECK_STAGE) CHECK_SDC=$(abspath $(LANE_SDC)) | grep -E '^(PASS|FAIL|CHECK_FLOW)'
+	grep -q '^CHECK_FLOW failures 0' $(LANE_BUILD)/logs/check_flow.log
+
+# what CI runs of the lane flow, in order
+ci-flow:
+	$(MAKE) --no-print-directory lane-gp
+	$(MAKE) --no-print-directory check-flow CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory lane-place
+	$(MAKE) --no-print-directory check-flow CHECK_STAGE=3_place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-fail
+
+# top
+-include flow/rfft_top/top.mk
+
+top-%:
+	@echo "flow/rfft_top/top.mk defines no target top-$*" >&2
+	@false

@@ -1,0 +1,55 @@
+# clocks
+# the top muxes clk_scan onto both clock roots of the lane in shift mode
+create_clock -name clk_scan -period 10000 [get_ports {clk_core clk_if}]
+set_clock_uncertainty -setup 300 [get_clocks clk_scan]
+set_clock_uncertainty -hold 8 [get_clocks clk_scan]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# mode
+# scan shift: chains selected
+set_case_analysis 1 [get_ports scan_en]
+# scan shift: synchronizer resets held off, clock gates open
+set_case_analysis 1 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set typical_only [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set scan_reference [at_mean_arrival clk_scan]
+
+# scan data
+# chains 0 to 2 run on the clk_core tree and chain 3 on the clk_if tree, and no chain crosses between them;
+# the top muxes clk_scan in at each root, which may stand up to 250 ps apart, so chain 3's ports carry that offset
+set_input_delay {*}$scan_reference -max 2000 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$scan_reference -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_output_delay {*}$scan_reference -max 2000 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$scan_reference -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$scan_reference -max 2250 [get_ports {scan_in[3]}]
+set_input_delay {*}$scan_reference -min -250 [get_ports {scan_in[3]}]
+set_output_delay {*}$scan_reference -max 2250 [get_ports {scan_out[3]}]
+set_output_delay {*}$scan_reference -min -250 [get_ports {scan_out[3]}]
+
+# functional ports
+# the top holds its functional ports on clk_scan during shift, so they get the scan budget
+set functional_inputs [get_ports {ctl_* link_data[*] link_valid link_marker}]
+set_input_delay {*}$scan_reference -max 2000 $functional_inputs
+set_input_delay {*}$scan_reference -min 0 $functional_inputs
+set_output_delay {*}$scan_reference -max 2000 [get_ports {sts_* res_*}]
+set_output_delay {*}$scan_reference -min 0 [get_ports {sts_* res_*}]
+
+# resets
+# raw resets assert asynchronously and are released by the lane's own synchronizers
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_core_n rst_if_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_if_n}]

@@ -1,0 +1,2 @@
+# supplies of the buffers that repair added
+global_connect

@@ -1,0 +1,66 @@
+TOP_CONFIG = flow/rfft_top/config.mk
+TOP_BUILD ?= build/rfft_top
+TOP_RESULTS = $(TOP_BUILD)/results
+TOP_RTL ?= rtl/rfft_top.sv $(sort $(wildcard rtl/top_*.sv)) $(wildcard rtl/cells/cell_*.sv) rtl/mem/mem_sp_256x128.sv
+TOP_SDC = flow/rfft_top/flow.sdc
+TOP_CONSTRAINTS = constraints/rfft_top_func.sdc constraints/rfft_top_shift.sdc
+TOP_FLOW_TCL = $(wildcard flow/lib/*.tcl) $(wildcard flow/rfft_top/*.tcl)
+TOP_LANE_VIEWS = $(wildcard build/rfft_lane/results/rfft_lane.lef build/rfft_lane/results/rfft_lane_*.lib)
+ORFS_TOP = $(call orfs,$(TOP_CONFIG),$(TOP_BUILD)) TOP_RTL='$(abspath $(TOP_RTL))'
+
+.PHONY: top-synth top-floorplan top-place top-report top-timing top-picture top-early top-settings top-clean
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb top-report top-timing top-picture
+
+# the lanes are black boxes from their Liberty view, so synthesis reads no lane rtl
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(TOP_CONFIG)
+	$(ORFS_TOP) do-yosys-canonicalize do-yosys
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_LANE_VIEWS)
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(ORFS_TOP) do-1_synth
+	LEVEL=rfft_top RESULTS=$(TOP_RESULTS) OUTPUT=$(TOP_BUILD)/reports/synth_cells.txt \
+		$(call openroad,scripts/report_synth.tcl) > /dev/null
+	cat $(TOP_BUILD)/reports/synth_cells.txt
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW_TCL)
+	$(ORFS_TOP) do-floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(ORFS_TOP) do-place
+
+# area and utilization, and slack under the flow's constraints
+top-report:
+	$(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/lib/report.tcl) RUN_LOG_NAME_STEM=3_place_summary \
+		REPORT_STAGE=3_place REPORT_SDC=3_place.sdc > /dev/null
+	cat $(TOP_BUILD)/reports/3_place_summary.txt
+
+# slack per clock and corner under the sign-off constraints, in both modes
+top-timing:
+	for mode in func shift; do \
+		$(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/rfft_top/timing.tcl) RUN_LOG_NAME_STEM=3_place_timing_$$mode \
+			TIMING_STAGE=3_place TIMING_SDC=$(abspath constraints/rfft_top_$$mode.sdc) > /dev/null || exit 1; \
+		cat $(TOP_BUILD)/reports/3_place_timing_$$mode.txt; \
+	done
+
+# drawn at 0.1 um a pixel, where the cells show, then reduced
+top-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(abspath $(TOP_RESULTS)/3_place.odb) \
+		PICTURE=$(abspath $(TOP_BUILD)/objects/place_full.png) \
+		openroad -gui -no_splash -exit flow/rfft_top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+	convert $(TOP_BUILD)/objects/place_full.png -resize 1400x $(TOP_BUILD)/rfft_top_place.png
+	@echo "picture: $(TOP_BUILD)/rfft_top_place.png"
+
+# the placed database where there is one, else the synthesized netlist
+top-early: $(TOP_RESULTS)/1_synth.odb
+	signoff run signoff/rfft_top.toml --early \
+		$(firstword $(wildcard $(TOP_RESULTS)/3_place.odb) $(TOP_RESULTS)/1_2_yosys.v)
+
+top-settings:
+	@$(ORFS_TOP) print-PLATFORM print-DESIGN_NAME print-MAX_ROUTING_LAYER print-MIN_ROUTING_LAYER \
+		print-DIE_AREA print-CORE_AREA print-CORNERS print-ASAP7_USE_VT print-DONT_USE_CELLS \
+		print-PLACE_DENSITY 2>/dev/null | sed -n 's/^\([A-Z0-9_]*\): /\1=/p'
+
+top-clean:
+	rm -rf $(TOP_RESULTS) $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
