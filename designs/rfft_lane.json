@@ -65,6 +65,7 @@
       "rtl/top_drain.sv",
       "rtl/top_leakage.sv",
       "rtl/top_regs.sv",
+      "rtl/top_regs_field.sv",
       "rtl/top_sequencer.sv",
       "rtl/top_window.sv",
       "rtl/mem/mem_sp_256x128.sv",

@@ -36,6 +36,7 @@
     "rtl/top_drain.sv",
     "rtl/top_leakage.sv",
     "rtl/top_regs.sv",
+    "rtl/top_regs_field.sv",
     "rtl/top_sequencer.sv",
     "rtl/top_window.sv",
     "rtl/mem/mem_sp_256x128.sv"
@@ -116,7 +117,8 @@
   "flow": {
     "config": "flow/rfft_top/config.mk",
     "sdc": [
-      "constraints/rfft_top_func.sdc"
+      "constraints/rfft_top_func.sdc",
+      "constraints/rfft_top_shift.sdc"
     ]
   },
   "goal": {

@@ -57,6 +57,7 @@ module rfft_top (
   logic         cfg_phase;
   logic         rst_core_sync_n;
   logic         rst_cfg_sync_n;
+  logic         rst_cfg_core_n;
   logic         rst_released;
   logic [7:0]   gate_en_lane;
   logic [7:0]   gate_en_bank;
@@ -222,6 +223,7 @@ module rfft_top (
     .cfg_phase(cfg_phase),
     .rst_core_sync_n(rst_core_sync_n),
     .rst_cfg_sync_n(rst_cfg_sync_n),
+    .rst_cfg_core_n(rst_cfg_core_n),
     .rst_released(rst_released)
   );
 
@@ -259,6 +261,7 @@ module rfft_top (
     .rst_cfg_n(rst_cfg_sync_n),
     .clk_core(clk_core_root),
     .rst_core_n(rst_core_sync_n),
+    .rst_cfg_core_n(rst_cfg_core_n),
     .handover_clk(handover_clk),
     .cfg_edge_clk(cfg_edge_clk),
     .cfg_phase(cfg_phase),

@@ -28,6 +28,7 @@ module top_clocking (
   output logic       cfg_phase,
   output logic       rst_core_sync_n,
   output logic       rst_cfg_sync_n,
+  output logic       rst_cfg_core_n,
   output logic       rst_released
 );
 
@@ -38,6 +39,7 @@ module top_clocking (
   logic [CHAIN-1:0] cfg_reset_chain;
   logic             handover_block_q;
   logic             cfg_clear_q;
+  logic             cfg_reset_q;
   logic             divider_stop_q;
   logic             divider_q;
   logic             divider_next;
@@ -87,7 +89,18 @@ module top_clocking (
     divider_stop_q <= cfg_reset_request && (&cfg_reset_chain);
   end
 
-  assign rst_cfg_sync_n = !cfg_clear_q || test_mode;
+  // The clk_cfg registers take their reset from a copy that changes only on the clk_core edges
+  // where clk_cfg falls, or while clk_cfg is stopped, half a clk_cfg period from their own edge.
+  // Simulation, where clk_cfg rises a delta after clk_core, and the hardware then see it on the
+  // same edge.
+  always_ff @(posedge clk_core_root) begin
+    if (divider_q || divider_stop_q) begin
+      cfg_reset_q <= |cfg_reset_chain;
+    end
+  end
+
+  assign rst_cfg_sync_n = !cfg_reset_q || test_mode;
+  assign rst_cfg_core_n = !cfg_clear_q || test_mode;
 
   // divider and hand-over phase
   // A stop only holds the divider low: a high phase always lasts one full clk_core cycle.

@@ -615,7 +615,8 @@ module top_drain (
   assign out_beat = ~out_beat_n;
 
   assign out_data = out_beat.data;
-  assign out_last = out_beat.meta.last;
+  // the port register holds no reset, so out_last is qualified to be known from reset on
+  assign out_last = out_beat.meta.last & out_valid;
   assign out_tag = {out_beat.meta.len256, out_beat.err, out_beat.meta.beat, 1'b0,
                     out_beat.lane, out_beat.meta.profile, out_beat.meta.chirp};
 

@@ -3,6 +3,7 @@ module top_regs (
   input  logic         rst_cfg_n,
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         rst_cfg_core_n,
   input  logic         handover_clk,
   input  logic         cfg_edge_clk,
   input  logic         cfg_phase,
@@ -77,16 +78,6 @@ module top_regs (
 
   localparam int EVENTS = 37;
 
-  function automatic logic [31:0] merge_bytes(
-    input logic [31:0] old_value,
-    input logic [31:0] new_value,
-    input logic [3:0]  strobe
-  );
-    for (int b = 0; b < 4; b++) begin
-      merge_bytes[8*b +: 8] = strobe[b] ? new_value[8*b +: 8] : old_value[8*b +: 8];
-    end
-  endfunction
-
   function automatic logic [31:0] byte_mask(input logic [3:0] strobe);
     for (int b = 0; b < 4; b++) begin
       byte_mask[8*b +: 8] = {8{strobe[b]}};
@@ -123,6 +114,21 @@ module top_regs (
   logic [EVENTS-1:0]   event_taken_q;
 
   // clk_core state
+  logic                cfg_run_n;
+  logic [7:0]          cfg_lane_mask_n;
+  logic [7:0]          cfg_prof_len256_n;
+  logic [63:0]         cfg_prof_scale_n;
+  logic [127:0]        cfg_prof_ratio_n;
+  logic [79:0]         cfg_prof_npts_n;
+  logic [191:0]        cfg_seq_profile_n;
+  logic [63:0]         cfg_seq_last_n;
+  logic                win_acc_we_n;
+  logic [7:0]          win_acc_addr_n;
+  logic [127:0]        win_acc_wdata_n;
+  logic                lk_acc_we_n;
+  logic                lk_acc_sel_n;
+  logic [7:0]          lk_acc_addr_n;
+  logic [127:0]        lk_acc_wdata_n;
   logic [EVENTS-1:0]   event_now;
   logic [EVENTS-1:0]   event_early;
   logic [EVENTS-1:0]   event_held;
@@ -174,6 +180,12 @@ module top_regs (
   logic                take_win_ack;
   logic                take_lk_ack;
   logic [5:0]          irq_set;
+  logic                win_read_done;
+  logic                lk_read_done;
+
+  // tables
+  logic                table_clear;
+  logic [31:0]         table_value;
 
   assign write_word = reg_write_word;
   assign write_mask = byte_mask(reg_write_strb);
@@ -268,7 +280,7 @@ module top_regs (
   // are in reset: the memory side may have taken it already, and it waits for the request to
   // fall after its acknowledge before it takes another.
   always_ff @(posedge clk_core) begin
-    if (!rst_cfg_n && !rst_core_n) begin
+    if (!rst_cfg_core_n && !rst_core_n) begin
       win_acc_req <= 1'b0;
       lk_acc_req <= 1'b0;
     end else begin
@@ -279,28 +291,46 @@ module top_regs (
 
   // hand-over to clk_core
   // These registers load only on the clk_core edge in the middle of a clk_cfg period, which
-  // is what the hold multicycle from clk_cfg in the constraints relies on.
+  // is what the hold multicycle from clk_cfg in the constraints relies on. They hold the
+  // complement: the kit flop has only a QN output, so neither side of the copy needs an
+  // inverter.
   always_ff @(posedge handover_clk) begin
-    cfg_run <= run_q;
-    cfg_lane_mask <= lane_mask_q;
-    cfg_prof_len256 <= prof_len256_q;
-    cfg_seq_last <= seq_last_q;
-    win_acc_we <= win_we_q;
-    win_acc_addr <= win_addr_q;
-    win_acc_wdata <= {win_data_q[3], win_data_q[2], win_data_q[1], win_data_q[0]};
-    lk_acc_we <= lk_we_q;
-    lk_acc_sel <= lk_addr_q[8];
-    lk_acc_addr <= lk_addr_q[7:0];
-    lk_acc_wdata <= {lk_data_q[3], lk_data_q[2], lk_data_q[1], lk_data_q[0]};
+    cfg_run_n <= !run_q;
+    cfg_lane_mask_n <= ~lane_mask_q;
+    cfg_prof_len256_n <= ~prof_len256_q;
+    cfg_seq_last_n <= ~seq_last_q;
+    win_acc_we_n <= !win_we_q;
+    win_acc_addr_n <= ~win_addr_q;
+    win_acc_wdata_n <= ~{win_data_q[3], win_data_q[2], win_data_q[1], win_data_q[0]};
+    lk_acc_we_n <= !lk_we_q;
+    lk_acc_sel_n <= !lk_addr_q[8];
+    lk_acc_addr_n <= ~lk_addr_q[7:0];
+    lk_acc_wdata_n <= ~{lk_data_q[3], lk_data_q[2], lk_data_q[1], lk_data_q[0]};
     for (int p = 0; p < 8; p++) begin
-      cfg_prof_scale[8*p +: 8] <= prof_scale_q[p];
-      cfg_prof_ratio[16*p +: 16] <= prof_ratio_q[p];
-      cfg_prof_npts[10*p +: 10] <= prof_npts_q[p];
+      cfg_prof_scale_n[8*p +: 8] <= ~prof_scale_q[p];
+      cfg_prof_ratio_n[16*p +: 16] <= ~prof_ratio_q[p];
+      cfg_prof_npts_n[10*p +: 10] <= ~prof_npts_q[p];
     end
     for (int i = 0; i < 64; i++) begin
-      cfg_seq_profile[3*i +: 3] <= seq_profile_q[i];
+      cfg_seq_profile_n[3*i +: 3] <= ~seq_profile_q[i];
     end
   end
+
+  assign cfg_run = !cfg_run_n;
+  assign cfg_lane_mask = ~cfg_lane_mask_n;
+  assign cfg_prof_len256 = ~cfg_prof_len256_n;
+  assign cfg_prof_scale = ~cfg_prof_scale_n;
+  assign cfg_prof_ratio = ~cfg_prof_ratio_n;
+  assign cfg_prof_npts = ~cfg_prof_npts_n;
+  assign cfg_seq_profile = ~cfg_seq_profile_n;
+  assign cfg_seq_last = ~cfg_seq_last_n;
+  assign win_acc_we = !win_acc_we_n;
+  assign win_acc_addr = ~win_acc_addr_n;
+  assign win_acc_wdata = ~win_acc_wdata_n;
+  assign lk_acc_we = !lk_acc_we_n;
+  assign lk_acc_sel = !lk_acc_sel_n;
+  assign lk_acc_addr = ~lk_acc_addr_n;
+  assign lk_acc_wdata = ~lk_acc_wdata_n;
 
   // hand-over check
   // The hold multicycle from clk_cfg holds only if these registers never load on a clk_cfg edge.
@@ -405,54 +435,145 @@ module top_regs (
     end
   end
 
-  // profile and sequence tables
-  always_ff @(posedge clk_cfg) begin
-    if (!rst_cfg_n) begin
-      prof_len256_q <= 8'd0;
-      seq_last_q <= 64'd0;
-      for (int p = 0; p < 8; p++) begin
-        prof_scale_q[p] <= 8'd0;
-        prof_npts_q[p] <= 10'd0;
-        prof_ratio_q[p] <= 16'd0;
-      end
-      for (int i = 0; i < 64; i++) begin
-        seq_profile_q[i] <= 3'd0;
-      end
-    end else if (reg_write) begin
-      for (int p = 0; p < 8; p++) begin
-        if (write_prof_group && (write_prof == 3'(p)) && !write_word[0]) begin
-          if (reg_write_strb[0]) begin
-            prof_len256_q[p] <= reg_write_data[0];
-          end
-          if (reg_write_strb[1]) begin
-            prof_scale_q[p] <= reg_write_data[15:8];
-          end
-          if (reg_write_strb[2]) begin
-            prof_npts_q[p][7:0] <= reg_write_data[23:16];
-          end
-          if (reg_write_strb[3]) begin
-            prof_npts_q[p][9:8] <= reg_write_data[25:24];
-          end
-        end
-        if (write_prof_group && (write_prof == 3'(p)) && write_word[0]) begin
-          if (reg_write_strb[0]) begin
-            prof_ratio_q[p][7:0] <= reg_write_data[7:0];
-          end
-          if (reg_write_strb[1]) begin
-            prof_ratio_q[p][15:8] <= reg_write_data[15:8];
-          end
-        end
-      end
-      for (int i = 0; i < 64; i++) begin
-        if (write_seq_group && (write_seq == 6'(i))) begin
-          if (reg_write_strb[0]) begin
-            seq_profile_q[i] <= reg_write_data[2:0];
-          end
-          if (reg_write_strb[1]) begin
-            seq_last_q[i] <= reg_write_data[8];
-          end
-        end
-      end
+  // profile, sequence and access data tables
+  // Every byte of these registers is a field behind its own clock gate. The reset opens all
+  // the gates and clears the shared write value, so a field needs no hold or reset logic.
+  assign table_clear = !rst_cfg_n;
+  assign table_value = rst_cfg_n ? reg_write_data : 32'd0;
+
+  for (genvar p = 0; p < 8; p++) begin : g_prof
+    logic       prof_a_hit;
+    logic       prof_b_hit;
+    logic [7:0] npts_low;
+    logic [1:0] npts_high;
+    logic [7:0] ratio_low;
+    logic [7:0] ratio_high;
+
+    assign prof_a_hit = reg_write && write_prof_group && (write_prof == 3'(p)) && !write_word[0];
+    assign prof_b_hit = reg_write && write_prof_group && (write_prof == 3'(p)) && write_word[0];
+
+    top_regs_field #(
+      .WIDTH(1)
+    ) u_len256 (
+      .clk(clk_cfg),
+      .test_mode(test_mode),
+      .load(table_clear || (prof_a_hit && reg_write_strb[0])),
+      .value(table_value[0]),
+      .field(prof_len256_q[p])
+    );
+
+    top_regs_field #(
+      .WIDTH(8)
+    ) u_scale (
+      .clk(clk_cfg),
+      .test_mode(test_mode),
+      .load(table_clear || (prof_a_hit && reg_write_strb[1])),
+      .value(table_value[15:8]),
+      .field(prof_scale_q[p])
+    );
+
+    top_regs_field #(
+      .WIDTH(8)
+    ) u_npts_low (
+      .clk(clk_cfg),
+      .test_mode(test_mode),
+      .load(table_clear || (prof_a_hit && reg_write_strb[2])),
+      .value(table_value[23:16]),
+      .field(npts_low)
+    );
+
+    top_regs_field #(
+      .WIDTH(2)
+    ) u_npts_high (
+      .clk(clk_cfg),
+      .test_mode(test_mode),
+      .load(table_clear || (prof_a_hit && reg_write_strb[3])),
+      .value(table_value[25:24]),
+      .field(npts_high)
+    );
+
+    top_regs_field #(
+      .WIDTH(8)
+    ) u_ratio_low (
+      .clk(clk_cfg),
+      .test_mode(test_mode),
+      .load(table_clear || (prof_b_hit && reg_write_strb[0])),
+      .value(table_value[7:0]),
+      .field(ratio_low)
+    );
+
+    top_regs_field #(
+      .WIDTH(8)
+    ) u_ratio_high (
+      .clk(clk_cfg),
+      .test_mode(test_mode),
+      .load(table_clear || (prof_b_hit && reg_write_strb[1])),
+      .value(table_value[15:8]),
+      .field(ratio_high)
+    );
+
+    assign prof_npts_q[p] = {npts_high, npts_low};
+    assign prof_ratio_q[p] = {ratio_high, ratio_low};
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : g_seq
+    logic seq_hit;
+
+    assign seq_hit = reg_write && write_seq_group && (write_seq == 6'(i));
+
+    top_regs_field #(
+      .WIDTH(3)
+    ) u_profile (
+      .clk(clk_cfg),
+      .test_mode(test_mode),
+      .load(table_clear || (seq_hit && reg_write_strb[0])),
+      .value(table_value[2:0]),
+      .field(seq_profile_q[i])
+    );
+
+    top_regs_field #(
+      .WIDTH(1)
+    ) u_last (
+      .clk(clk_cfg),
+      .test_mode(test_mode),
+      .load(table_clear || (seq_hit && reg_write_strb[1])),
+      .value(table_value[8]),
+      .field(seq_last_q[i])
+    );
+  end
+
+  // WIN_DATA and LK_DATA take a write only while no access is pending, and read data when a
+  // read access completes.
+  assign win_read_done = take_win_ack && !win_we_q;
+  assign lk_read_done = take_lk_ack && !lk_we_q;
+
+  for (genvar j = 0; j < 4; j++) begin : g_access_data
+    logic win_data_hit;
+    logic lk_data_hit;
+
+    assign win_data_hit = reg_write && !win_pending_q && write_win_data_group && (write_data_index == 2'(j));
+    assign lk_data_hit = reg_write && !lk_pending_q && write_lk_data_group && (write_data_index == 2'(j));
+
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      top_regs_field #(
+        .WIDTH(8)
+      ) u_win (
+        .clk(clk_cfg),
+        .test_mode(test_mode),
+        .load(table_clear || win_read_done || (win_data_hit && reg_write_strb[b])),
+        .value(win_read_done ? win_read_q[32*j + 8*b +: 8] : table_value[8*b +: 8]),
+        .field(win_data_q[j][8*b +: 8])
+      );
+
+      top_regs_field #(
+        .WIDTH(8)
+      ) u_lk (
+        .clk(clk_cfg),
+        .test_mode(test_mode),
+        .load(table_clear || lk_read_done || (lk_data_hit && reg_write_strb[b])),
+        .value(lk_read_done ? lk_read_q[32*j + 8*b +: 8] : table_value[8*b +: 8]),
+        .field(lk_data_q[j][8*b +: 8])
+      );
     end
   end
 
@@ -465,9 +586,6 @@ module top_regs (
       win_pending_q <= 1'b0;
       win_start_q <= 1'b0;
       win_we_q <= 1'b0;
-      for (int j = 0; j < 4; j++) begin
-        win_data_q[j] <= 32'd0;
-      end
     end else begin
       win_start_q <= win_command;
       if (win_command) begin
@@ -479,13 +597,6 @@ module top_regs (
       if (reg_write && !win_pending_q && (write_word == WORD_WIN_ADDR) && reg_write_strb[0]) begin
         win_addr_q <= reg_write_data[7:0];
       end
-      for (int j = 0; j < 4; j++) begin
-        if (take_win_ack && !win_we_q) begin
-          win_data_q[j] <= win_read_q[32*j +: 32];
-        end else if (reg_write && !win_pending_q && write_win_data_group && (write_data_index == 2'(j))) begin
-          win_data_q[j] <= merge_bytes(win_data_q[j], reg_write_data, reg_write_strb);
-        end
-      end
     end
   end
 
@@ -495,9 +606,6 @@ module top_regs (
       lk_pending_q <= 1'b0;
       lk_start_q <= 1'b0;
       lk_we_q <= 1'b0;
-      for (int j = 0; j < 4; j++) begin
-        lk_data_q[j] <= 32'd0;
-      end
     end else begin
       lk_start_q <= lk_command;
       if (lk_command) begin
@@ -511,13 +619,6 @@ module top_regs (
       end
       if (reg_write && !lk_pending_q && (write_word == WORD_LK_ADDR) && reg_write_strb[1]) begin
         lk_addr_q[8] <= reg_write_data[8];
-      end
-      for (int j = 0; j < 4; j++) begin
-        if (take_lk_ack && !lk_we_q) begin
-          lk_data_q[j] <= lk_read_q[32*j +: 32];
-        end else if (reg_write && !lk_pending_q && write_lk_data_group && (write_data_index == 2'(j))) begin
-          lk_data_q[j] <= merge_bytes(lk_data_q[j], reg_write_data, reg_write_strb);
-        end
       end
     end
   end

@@ -19,8 +19,8 @@ export SDC_FILE = $(TOP_SDC)
 # macros: the lane's views come from its own flow (make lane-abstract), one Liberty file a corner
 LANE_VIEWS ?= $(PROJECT_ROOT)/build/rfft_lane/results
 export LANE_LEF ?= $(LANE_VIEWS)/rfft_lane.lef
-LANE_LIB_SLOW ?= $(LANE_VIEWS)/rfft_lane_slow.lib
-LANE_LIB_FAST ?= $(LANE_VIEWS)/rfft_lane_fast.lib
+LANE_LIB_SLOW ?= $(PROJECT_ROOT)/build/rfft_top/lane_views/rfft_lane_slow.lib
+LANE_LIB_FAST ?= $(PROJECT_ROOT)/build/rfft_top/lane_views/rfft_lane_fast.lib
 export MEMORY_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 MEMORY_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(MEMORY_LEF) $(LANE_LEF)

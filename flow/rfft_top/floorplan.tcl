@@ -51,7 +51,7 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
 cut_rows_around [expr {$keepout_llx - $macro_halo}] $keepout_lly \
   [expr {$keepout_urx + $macro_halo}] [expr {$keepout_ury + $macro_halo}]
 
-# lanes in one row along the north edge, lane k k-th from the west
+# lanes in one row along the north edge, lane 0 at the west end
 set lanes [find_macros_of rfft_lane]
 if {[llength $lanes] != $lane_count} {
   utl::error FLW 950 "expected $lane_count rfft_lane instances, found [llength $lanes]"

@@ -5,13 +5,19 @@ TOP_RTL ?= rtl/rfft_top.sv $(sort $(wildcard rtl/top_*.sv)) $(wildcard rtl/cells
 TOP_SDC = flow/rfft_top/flow.sdc
 TOP_CONSTRAINTS = constraints/rfft_top_func.sdc constraints/rfft_top_shift.sdc
 TOP_FLOW_TCL = $(wildcard flow/lib/*.tcl) $(wildcard flow/rfft_top/*.tcl)
-TOP_LANE_VIEWS = $(wildcard build/rfft_lane/results/rfft_lane.lef build/rfft_lane/results/rfft_lane_*.lib)
+TOP_LANE_VIEWS = build/rfft_lane/results/rfft_lane.lef $(TOP_BUILD)/lane_views/rfft_lane_slow.lib \
+	$(TOP_BUILD)/lane_views/rfft_lane_fast.lib
 ORFS_TOP = $(call orfs,$(TOP_CONFIG),$(TOP_BUILD)) TOP_RTL='$(abspath $(TOP_RTL))'
 
 .PHONY: top-synth top-floorplan top-place top-report top-timing top-picture top-early top-settings top-clean
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb top-report top-timing top-picture
+
+# the placed lane's views with ideal clocks inside, as the top's own clocks are ideal here
+$(TOP_BUILD)/lane_views/rfft_lane_%.lib: build/rfft_lane/results/rfft_lane_%.lib flow/rfft_top/ideal_lane_view.py
+	mkdir -p $(dir $@)
+	python3 flow/rfft_top/ideal_lane_view.py $< $@
 
 # the lanes are black boxes from their Liberty view, so synthesis reads no lane rtl
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(TOP_CONFIG)
