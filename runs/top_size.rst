@@ -24,6 +24,10 @@ bank and drain registers cost a flop and two or three gates. Sixty local clock g
 enable on test_mode) now hold those registers, and registers whose value only passes on hold its
 complement, which saves the inverter of the kit's QN-only flop. The bench's output is unchanged.
 
-The result is 232 cells under the limit before repair and clock-tree buffers, so the margin is
-thin. top_regs is the largest block left: two copies of the configuration (the clk_cfg registers
-and the clk_core hand-over registers) and a read multiplexer over about 1,100 bits.
+That left 232 cells of margin before repair and clock-tree buffers. top_regs was then the largest
+block: two copies of the configuration (the clk_cfg registers and the clk_core hand-over
+registers) and a read multiplexer over about 1,100 bits. Its tables now sit in byte fields behind
+their own clock gates (208 gates on clk_cfg), and the hand-over copies hold the complement, which
+brings it from 9,280 to 6,058 cells. The flow's synthesis of the top at commit 450f08b gives
+42,529 cells and 13,839 registers (81.4% RVT, 16.6% SLVT, 2.0% LVT), 2,471 under the limit and
+still 2.8 times the estimate of 15,000. The estimate is not met and stays listed as open.

@@ -9,7 +9,7 @@ TOP_LANE_VIEWS = build/rfft_lane/results/rfft_lane.lef $(TOP_BUILD)/lane_views/r
 	$(TOP_BUILD)/lane_views/rfft_lane_fast.lib
 ORFS_TOP = $(call orfs,$(TOP_CONFIG),$(TOP_BUILD)) TOP_RTL='$(abspath $(TOP_RTL))'
 
-.PHONY: top-synth top-floorplan top-place top-report top-timing top-picture top-early top-settings top-clean
+.PHONY: top-synth top-floorplan top-place top-report top-timing top-picture top-early top-settings top-clean top-check-floorplan
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb top-report top-timing top-picture
@@ -70,3 +70,9 @@ top-settings:
 
 top-clean:
 	rm -rf $(TOP_RESULTS) $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
+
+# keep-out, outline, pin sides and layers of the placed top
+top-check-floorplan:
+	$(MAKE) --no-print-directory top-settings > $(TOP_BUILD)/settings.txt
+	scripts/check_floorplan --level rfft_top --odb $(TOP_RESULTS)/3_place.odb \
+		--settings $(TOP_BUILD)/settings.txt --chains $(TOP_BUILD)/reports/scan_chains.txt
