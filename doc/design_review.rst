@@ -4,8 +4,12 @@ Dalaman-RFFT design review
 The plan was reviewed by reading it against the requirements, working concrete cases through it
 and recomputing its budgets. Findings R1 to R17 come from that review. S1 to S4 are the cases of a
 second review of the plan that held for the plan. Each row gives the failing case, its severity,
-the fix in the design or the reason for none, and the bench run (``+test=NAME`` of ``rfft_tb``),
-sign-off check or project script that covers it.
+the fix in the design or the reason for none, and the bench run, sign-off check or project script
+that covers it. A bench run is a test of ``rfft_tb`` with its own fixed seed
+(``+test=NAME +seed=N``). The runs are ``workload``, ``workload_fast``, ``reset_core``,
+``reset_cfg``, ``reset_if``, ``reset_all``, ``markers``, ``stall``, ``lengths``, ``pause``,
+``tables`` and ``irq``. Where a covering script or run does not exist yet, or has not been run, the
+row says so.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +28,9 @@ sign-off check or project script that covers it.
      - Marker hunt in each lane outside a chirp, drop to the next marker after an overflow, chirp
        ended with its error flag on overflow, underflow, mid-chirp marker or reset, skew window with
        sit-out, FIFOs cleared when a sequence wakes.
-     - ``+test=markers`` (lost marker, late marker, re-activated lane with stale words, ratio with
+     - ``+test=markers`` (lost marker, the skew window's boundary with one lane 7 words late that
+       joins and one 11 words late that sits out, late marker, marker without words, lanes 0 to 3
+       and then lanes 4 to 7 outside the lane mask and re-activated with stale words, ratio with
        leftover words), ``+test=reset_if``, ``+test=reset_core``
    * - R2
      - The start handshake after the last pop leaves 3 to 6 idle cycles per chirp, and the FIFOs
@@ -32,8 +38,9 @@ sign-off check or project script that covers it.
      - serious
      - Lanes report the next marker with four words behind it while still in the chirp, and the next
        chirp starts in the group after the last pop.
-     - ``+test=workload`` (throughput figure, no level growth over 40 chirps), ``+test=workload_fast``
-       (clk_if 100 ppm fast)
+     - ``+test=workload`` (throughput figure, FIFO levels at every chirp start of 30 back-to-back
+       chirps, two fewer than the 32 that the case asks for), ``+test=workload_fast`` (the same with
+       clk_if 100 ppm fast)
    * - R3
      - A 128-point chirp after a 256-point chirp meets the 256-point differences in stage 2, gating
        stage 1 strands its odd bins, and the 128-point frame overwrites unread words in the bank.
@@ -56,43 +63,50 @@ sign-off check or project script that covers it.
      - serious
      - Link and stream budgets count from the mean clock arrival at the port registers, which the chip
        matches with balanced trees. The constraints use that reference.
-     - sign-off timing of ``out_*`` and ``out_ready`` in func at SS and FF, not run yet on a routed top
+     - sign-off timing of ``out_*`` and ``out_ready`` in func at SS and FF, not run yet because the
+       top is placed but not routed
    * - R6
      - Enable registers on the early branch of each gate arrive about 310 ps before every other
        flip-flop, which breaks the block skew and costs the sequencer's path as much.
      - serious
      - The enable registers stand beside their gates on balanced leaves and drive the gates' enables
        directly. The enable reaches a gate about 810 ps after the edge against about 1,150 ps required.
-     - sign-off clock-gating checks at SS and FF. The project's skew script over all clk_core
-       flip-flops does not exist yet
+     - sign-off clock-gating checks at SS and FF, not run yet on a routed top. The project's skew
+       script over all clk_core flip-flops does not exist yet.
    * - R7
      - Every clk_cfg to clk_core bit fails hold by 90 to 170 ps, about 1,500 hold cells if repaired.
      - serious
-     - Hand-over registers load only on the clk_core edge in the middle of a clk_cfg period, with a
-       hold multicycle of one and its reason in the constraints.
-     - the assertion in ``top_regs`` in every bench run, sign-off hold at FF
+     - Hand-over registers are clocked by ``handover_clk``, whose gate enable is derived from the
+       divider output, so they load only on the clk_core edge in the middle of a clk_cfg period.
+       The constraints give a hold multicycle of one with its reason.
+     - the immediate assertion in a clocked block of ``top_regs``, checked in every bench run.
+       Sign-off hold at FF on a routed top has not been run yet.
    * - R8
      - With back-to-back 256-point chirps at full load, ``out_ready`` low longer than the bank slack
        lets a frame overwrite unread data without a flag, and the lag never shrinks.
      - serious
-     - A bank that would overwrite an unread word drops the new frame whole, flags the overrun and
-       never sends overwritten data. The allowance is stated.
+     - A bank that would overwrite an unread word drops the new frame whole and never sends
+       overwritten data. The frame is absent from the stream and only the lane's overrun bit records
+       it. The specification states the allowance as a running total.
      - ``+test=stall`` (200 cycles once at full load)
    * - R9
      - 25 ps of lane-pin spread plus 80 ps inside a lane exceeds the block's 100 ps.
      - minor
      - The lane's share is 65 ps, the top's own flip-flops keep 10 ps.
-     - sign-off skew at the port registers of each level. The project's skew script does not exist yet.
+     - sign-off skew at the port registers of each level, not run yet on routed databases. The
+       project's skew script does not exist yet.
    * - R10
      - The insertion split added to 560 ps, not to the 595 ps ceiling.
      - minor
      - 595 ps and 420 ps are ceilings. The trunk takes at most 320 ps with the gate, the lane tree
        260 ps.
-     - an insertion script at SS and FF does not exist yet
+     - none yet. The insertion script for SS and FF does not exist, and no clock tree is built.
    * - R11
      - One-cycle events between clk_core and clk_cfg are lost or counted twice.
      - minor
-     - Events cross as held flags taken once on clk_cfg, and register writes cross on the hand-over edge.
+     - Events are held on ``handover_clk`` (a pulse before a clk_cfg rising edge first on
+       ``cfg_edge_clk``) and taken once on clk_cfg. Pulses from gated regions are qualified by their
+       gate-enable register. Register writes cross on the hand-over edge.
      - ``+test=irq`` (one interrupt per one-cycle event, a command performed once)
    * - R12
      - A table write while its region is gated is lost or never answered, and a gated active lane
@@ -100,37 +114,47 @@ sign-off check or project script that covers it.
      - minor
      - A pending access opens its region's gate, and active lanes and banks stay open for the whole
        sequence.
-     - ``+test=tables`` (window and template accesses while idle and during a sequence)
+     - ``+test=tables`` (window and template accesses while idle and during a sequence),
+       ``+test=markers`` (template reads while one template memory serves no active lane)
    * - R13
      - A supply grid above M7 at the top breaks the layer limit.
      - minor
      - The top routes signals and supply to M7 and has its supply pins on M7 straps.
-     - sign-off routing and power-grid checks at the top. ``scripts/check_floorplan`` checks the
-       routing layers of the lane only
+     - sign-off routing, power-grid and static IR checks at the top, not run yet because the top
+       is not routed. ``scripts/check_floorplan`` has the top's layer rules, but the flow runs it
+       on the lane only.
    * - R14
      - The leakage subtraction overflows the 16-bit container.
      - minor
      - Saturation after the subtraction, bit-exact in the model.
-     - ``+test=irq`` (the saturating template case)
+     - ``+test=irq`` (the saturating template case), ``+test=tables`` (full-scale samples that
+       saturate the FFT at W = 12, unscaled and scaled)
    * - R15
      - A divider reset by ``rst_core_n`` can emit a runt ``clk_cfg`` pulse, and without a reset it is
        unknown in four-state simulation.
      - minor
      - The divider is reset from ``rst_cfg_n`` synchronized to clk_core.
-     - ``+test=reset_cfg``, ``+test=reset_all``. The four-state reset simulation does not exist yet.
+     - ``+test=reset_cfg``, ``+test=reset_all``. The four-state reset simulation does not exist
+       yet.
    * - R16
      - In shift mode clk_scan reaches a lane's clk_if and clk_core roots at different times.
      - minor
      - The clk_if flip-flops have their own chain, a lock-up latch joins the chains at the top, and the
        lane's shift constraints carry an offset of 250 ps.
-     - sign-off shift-mode hold at FF. The scan shift simulation does not exist yet.
+     - sign-off shift-mode hold at FF, not run yet on a routed top. The scan shift simulation does
+       not exist yet.
    * - R17
      - The top's estimate of 15,000 cells leaves the drain and the bank staging (about 10,500) little
        room.
      - minor
-     - The first synthesis settles the figure. It gives about 64,000 cells with 13,800 flip-flops,
-       four times the estimate.
-     - the top's synthesis cell count, not yet recorded in the run table
+     - The first synthesis gave 62,998 cells. Local clock gates on the wide bank and drain
+       registers, registers that hold the complement of their value, and byte fields behind clock
+       gates in ``top_regs`` bring the top's own logic to 42,529 cells at synthesis.
+       That is still 2.8 times the estimate, which is not met. The lane, at the smallest rail width
+       W = 12, is 42,738 cells against its estimate of 27,000, which is not met either.
+     - the synthesis cell counts of both levels (the run record "Top-level cell count" gives the
+       top's steps), ``+test=tables`` (read-back of every register, by byte lanes too, after the
+       change to byte fields)
    * - S1
      - A lane that sits out for a late marker stops its hunt at that marker, overflows to the next
        marker and joins the next chirp with a frame that mixes two chirps, unflagged.
@@ -138,7 +162,8 @@ sign-off check or project script that covers it.
      - Markers are matched to chirps by time: a lane sitting out discards every word in the first half
        of the running chirp, markers included, and keeps the next marker in the second half. A marker
        popped in the middle of a chirp ends it with the error flag.
-     - ``+test=markers`` (lane 3's marker after the skew window, clean rejoin two chirps later)
+     - ``+test=markers`` (lane 3's marker after the skew window, clean rejoin at the next chirp),
+       ``+test=irq`` (markers in the second half of a chirp on the odd and then the even lanes)
    * - S2
      - A flush of 4N samples releases only one bin of the last 128-point frame, so the frame is lost
        or leaves during the next sequence.

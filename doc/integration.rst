@@ -52,12 +52,13 @@ Reset            The block meanwhile
 ``rst_cfg_n``    accepts no AXI4-Lite transfer, finishes the running chirp and ends the sequence
 ===============  ================================================================================
 
-After ``rst_cfg_n`` rises, the AXI4-Lite ready signals rise within 13 clk_core cycles, and a
-transfer offered earlier simply waits. ``clk_cfg_out`` stops low during the last part of
-``rst_cfg_n`` and restarts 2 to 3 clk_core cycles after the release, and it never carries a pulse
-shorter than one clk_core cycle. At power-up, all three can be asserted together for the longest
-of their minimum lengths and released together. The registers must then be programmed (profiles,
-sequence table, window and template words) before ``CTRL.run`` is set.
+After ``rst_cfg_n`` rises, the AXI4-Lite ready signals stay low for the clk_core edges that the
+specification's ``rst_cfg_n`` sequence gives, and a transfer offered earlier simply waits.
+``clk_cfg_out`` stops low during the last part of ``rst_cfg_n``, runs again a few clk_core cycles
+after the release and never carries a pulse shorter than one clk_core cycle. At power-up, all three
+can be asserted together for the longest of their minimum lengths and released together. The
+registers must then be programmed (profiles, sequence table, window and template words) before
+``CTRL.run`` is set.
 
 Front-end timing
 ----------------
@@ -105,12 +106,13 @@ cycles during the chirps, so the eight-lane figures are the binding case.
 Floorplan and keep-out
 ----------------------
 
-The block is a 2:1 rectangle. The chip's DSP PLL sits in a keep-out of 30 x 30 um centred on the
-block's south edge. The block places no cell there and has nothing of its own on M1 to M7 over it.
-The chip may route on M8 and above across it. The ``clk_core`` pin sits on M5 at the keep-out's
+The block is a 2:1 rectangle, and the specification's floorplan gives its outline, the keep-out and
+the position of the ``clk_core`` pin. The chip's DSP PLL sits in a keep-out of 30 x 30 um centred on
+the block's south edge. The block places no cell there and has nothing of its own on M1 to M7 over
+it. The chip may route on M8 and above across it. The ``clk_core`` pin sits on M5 at the keep-out's
 north side. The link pins of lane k are on the north edge above lane k, the output stream on the
-east edge, AXI4-Lite, ``irq`` and ``clk_cfg_out`` on the west edge, and test, reset and scan pins
-on the south edge beside the keep-out.
+east edge, AXI4-Lite, ``irq`` and ``clk_cfg_out`` on the west edge, and test, reset and scan pins on
+the south edge beside the keep-out.
 
 Supply
 ------
@@ -126,10 +128,11 @@ Scan
 ----
 
 Scan shift mode has ``test_mode`` and ``scan_en`` high and clk_scan at 100 MHz. clk_scan reaches
-every clock root of the block through its clock muxes, every clock gate is open, and every reset
-synchronizer is held inactive. The block has nine chains. Chain k < 8 runs through lane k's three
-clk_core chains, a lock-up latch and its clk_if chain, and chain 8 holds the top's own flip-flops.
-Scan data has 2.0 ns in and out against the mean clk_scan arrival, and the functional ports take
-the same budget in shift mode. The latest placements give lane chains of 1,895, 1,895, 1,896 and
-1,594 flip-flops, about 7,280 per top chain through a lane, and 13,783 flip-flops in chain 8, so
-chain 8 sets the shift time (about 138 us at 100 MHz). These counts change with each placement.
+every clock root of the block through its clock muxes, every clock gate is open (its test enable is
+``test_mode``), and every reset synchronizer is held inactive. The block has nine chains.
+Chain k < 8 runs through lane k's three clk_core chains, a lock-up latch and its clk_if chain, and
+chain 8 holds the top's own flip-flops. Scan data has 2.0 ns in and out against the mean clk_scan arrival,
+and the functional ports take the same budget in shift mode. The latest placements give lane chains
+of 1,781, 1,781, 1,781 and 1,594 flip-flops, about 6,940 per top chain through a lane, and 13,825
+flip-flops in chain 8, so chain 8 sets the shift time (about 138 us at 100 MHz). These counts change
+with each placement.

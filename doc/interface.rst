@@ -26,7 +26,7 @@ Port               Dir  Width  Clock        Meaning
 ``link_marker``    in   8      clk_if       bit k, with valid, first word of a chirp
 ``out_data``       out  256    clk_core     one beat, two bins by four channels of one lane
 ``out_tag``        out  24     clk_core     tag of the beat
-``out_last``       out  1      clk_core     last beat of the lane's frame
+``out_last``       out  1      clk_core     last beat of the lane's frame, 0 without ``out_valid``
 ``out_valid``      out  1      clk_core     a beat is offered
 ``out_ready``      in   1      clk_core     the radar-cube memory takes the beat
 ``clk_cfg_out``    out  1      (clock)      clk_cfg, the clock of every ``axil_*`` port and ``irq``
@@ -165,7 +165,9 @@ Output stream
 
 A beat is taken at a clk_core edge at which ``out_valid`` and ``out_ready`` are both high. The
 block holds ``out_data``, ``out_tag`` and ``out_last`` stable while ``out_valid`` is high and
-``out_ready`` is low. ``out_valid`` does not wait for ``out_ready``.
+``out_ready`` is low. ``out_valid`` does not wait for ``out_ready``. ``out_last`` is 0 in every
+cycle in which ``out_valid`` is 0, from reset on, and ``out_data`` and ``out_tag`` are undefined in
+those cycles.
 
 A beat holds bins 2j and 2j+1 of one lane's frame, four channels each::
 
@@ -185,8 +187,10 @@ length      23     1 for 256 points, 0 for 128
 ``out_last`` marks beat N/2 - 1 of a lane's frame. The beats of one chirp are interleaved beat by
 beat over the lanes that deliver it, in ascending lane order inside each beat, and every beat of a
 chirp leaves before any beat of the next chirp. A lane that sat out a chirp delivers a frame with
-the error bit set. A lane whose bank dropped a frame delivers no beat of that frame, and its
-overrun bit is set.
+the error bit set. A frame that a bank dropped is absent from the stream. No beat of it is sent and
+no other beat marks it, so the lane's chirp numbers skip it. Only the lane's overrun bit in
+``LANE_EVENTS[31:24]`` (and ``IRQ_STATUS[4]``) records the drop, and the lane's frame before it is
+still sent complete.
 
 The error bit is set on a beat when the lane sat out the chirp, joined without a marker at its
 FIFO head, found a marker in the middle of the chirp, underflowed, overflowed or saw a link reset
@@ -197,12 +201,13 @@ AXI4-Lite
 ---------
 
 The slave takes one write and one read at a time. ``axil_awready``, ``axil_wready`` and
-``axil_arready`` are low from ``rst_cfg_n`` until the first clk_cfg edge after its release, and
-low while a transfer is held. A write is performed in the cycle after both its address and its
-data are accepted and its previous response has been taken, and ``axil_bvalid`` rises with it. A
-read is performed in the cycle after its address is accepted, and ``axil_rvalid`` rises with it.
-Address bits ``[1:0]`` are ignored, byte strobes apply per byte to RW and W1C registers, and every
-response is OKAY. Unmapped addresses read 0 and ignore writes.
+``axil_arready`` are low while the clk_cfg logic is in reset (the specification's ``rst_cfg_n``
+sequence gives the clk_core edges), and low while a transfer is held. A write is performed in the
+cycle after both its address and its data are accepted and its previous response has been taken,
+and ``axil_bvalid`` rises with it. A read is performed in the cycle after its address is accepted,
+and ``axil_rvalid`` rises with it. Address bits ``[1:0]`` are ignored, byte strobes apply per byte
+to RW and W1C registers, and every response is OKAY, unmapped addresses included. Unmapped
+addresses read 0 and ignore writes.
 
 Register map
 ------------
@@ -304,8 +309,8 @@ Where requests meet
 ==========================================  ====================================================
 Requests                                    Outcome
 ==========================================  ====================================================
-an AXI write and an AXI read pending at     the write is performed first, the read returns the
-the same time, any addresses                value after the write
+an AXI write and an AXI read that arrive    the write is performed first and the read one cycle
+in one cycle, any addresses                 later, returning the value after the write
 two writes to one register                  performed in order, one at a time
 a W1C write and an event setting the        the bit stays set
 same bit in one clk_cfg cycle

@@ -30,7 +30,7 @@ sequencer      ``top_sequencer``           sequence table, phase accumulator, co
 broadcast      ``top_window``              window table and the command pipeline to the lanes
 leakage        ``top_leakage``             template tables for bins 0 to 7
 banks          ``top_bank`` (x8)           leakage subtraction and reorder, one frame per lane
-drain          ``top_drain``               tag queue, eastward merge chain, output queue
+drain          ``top_drain``               tag queue, eastward merge chain, output buffer
 registers      ``top_axil``, ``top_regs``  AXI4-Lite slave, registers, hand-over to clk_core
 clocking       ``top_clocking``            divider, clock muxes, regional gates, resets
 =============  ==========================  ===================================================
@@ -66,7 +66,7 @@ Parameters
 ==================  =============  =====================================================
 Parameter           Value          Meaning
 ==================  =============  =====================================================
-W                   14 (12 to 16)  FFT rail width, bits of I and of Q
+W                   12 (12 to 16)  FFT rail width, bits of I and of Q
 channels            4              per lane, interleaved, channel = sample index mod 4
 lanes               8
 FIFO depth          32 words       per lane, 49 bits a word
@@ -84,7 +84,7 @@ sequence            64 chirps      longest sequence
 bank queue          4 frames       per bank
 tag queue           8 frames       in the drain
 request spacing     6 cycles       shortest time between two requests to one lane
-output queue        4 beats        behind the drain chain
+output storage      4 beats        port register and three buffer entries
 out_ready delay     3 cycles       registers before the stall reaches the drain
 ==================  =============  =====================================================
 
@@ -211,8 +211,8 @@ an output point::
 
     z = sat_W((y * coef + 2^(29-W)) >>> (30-W))
 
-The saturation acts only for W = 12 (y = 8191 with a coefficient of 65,528 or more gives 2,048).
-At the other widths z fits W bits without it.
+The saturation matters at the design's W = 12, where y = 8191 with a coefficient of 65,528 or
+more gives 2,048. At the other widths z fits W bits without it.
 
 FFT
 ~~~
@@ -233,19 +233,27 @@ Rail width
 The rail width W sets the bits of I and of Q inside the FFT. W may be 12 to 16 without a change of
 throughput. Two samples of 2W bits share one 64-bit word of the stage-1 to stage-3 macros, which
 bounds W at 16, and below 12 bits the rail would be narrower than the link samples. W sets the
-lane's size more than any other parameter. The design uses W = 14.
+lane's size more than any other parameter. The rule was the width whose lane comes nearest the
+planned 27,000 cells. The lane lies above that figure at every width (46,711 cells at W = 14 with
+the flow's synthesis settings), so the design uses W = 12. It is the default of ``rfft_lane``,
+``lane_fft`` and ``lane_window`` and the width of the model's vectors.
+
+A sample is stored as {Q, I}, 2W bits with I in the low W bits. At W = 12 a word of the stage-1 to
+stage-3 macros holds the even sample of a pair in bits ``[23:0]`` and the odd sample in
+``[47:24]``, the stage-4 two-port holds one sample in bits ``[23:0]``, and the bits above are
+written as zero and never read.
 
 Stages and delays
 ^^^^^^^^^^^^^^^^^
 
 =====  ========  =========================  ======================  =====================
-Stage  Delay     Storage                    Words used              Bits at W = 14
+Stage  Delay     Storage                    Words used              Bits at W = 12
 =====  ========  =========================  ======================  =====================
-1      512       ``fakeram_256x64``         256, two samples each   256 x 56
-2      256       ``fakeram7_128x64``        128, two samples each   128 x 56
-3      128       ``fakeregfile_64x64``      64, two samples each    64 x 56
-4      64        ``fakeregfile_64x64``      64, one sample each     64 x 28
-5-8    32 to 4   flip-flops                 60 samples              1,680
+1      512       ``fakeram_256x64``         256, two samples each   256 x 48
+2      256       ``fakeram7_128x64``        128, two samples each   128 x 48
+3      128       ``fakeregfile_64x64``      64, two samples each    64 x 48
+4      64        ``fakeregfile_64x64``      64, one sample each     64 x 24
+5-8    32 to 4   flip-flops                 60 samples              1,440
 =====  ========  =========================  ======================  =====================
 
 The delays add to 1,020 samples. In a single-port macro, even samples read the word two ahead and
@@ -345,7 +353,7 @@ wake      the active lanes' gates open, and after four groups a clear command (a
 run       chirps start, pop and emit, and a change of FFT length inserts the length-change idle
 flush     256 filler points, 384 when the point count is an odd multiple of 128
 tail      32 groups for the pipelines after the FFT
-drain     until the banks, the tag queue, the drain chain and the output queue are empty,
+drain     until the banks, the tag queue, the drain chain and the output buffer are empty,
           then the sequence-done event
 ========  =====================================================================================
 
@@ -473,12 +481,14 @@ wait until the 128-point frame has been read.
 Overrun
 ^^^^^^^
 
-The bank keeps a running count of steps written and read. A write of step p is allowed only when
-the previous unit's read of step p has been issued. A write that would pass an unread word drops
-the rest of the frame, which was never read, and restores the mapping as if the frame had not
-come. A bank also drops a whole frame when it already holds four frames. A dropped frame raises
-the lane's overrun event and is left out of the output, so overwritten data is never sent. A frame
-cut short by the next frame's first sample keeps its error flag.
+The bank keeps a running count of steps written and read. A write of step p is allowed only when the
+previous unit's read of step p has been issued. A write that would pass an unread word drops the
+rest of the frame, which was never read, and restores the mapping as if the frame had not come. A
+bank also drops a whole frame when it already holds four frames. A drop always comes before the
+drain has read any word of the dropped frame, so no beat of it has left, and the frame being read is
+still sent complete. The dropped frame is absent from the stream, so overwritten data is never sent,
+and no beat marks it. Only the lane's overrun bit in ``LANE_EVENTS`` (and ``IRQ_STATUS[4]``) records
+the drop. A frame cut short by the next frame's first sample keeps its error flag.
 
 Writes and reads share the single macro port. A write goes first and a read waits for the next
 cycle without a write.
@@ -497,17 +507,18 @@ a word and the write that needs it. A simulation of the eight banks and the drai
 with every lane delivering back-to-back frames, gives 101 cycles.
 
 While ``out_ready`` is low the drain issues nothing, and at full load with eight lanes it issues a
-beat in each cycle and cannot win back a stalled cycle while chirps are back to back. The
-allowance is therefore a running total. The cycles with ``out_ready`` low since the drain last
-caught up must not exceed 101 for 256-point frames and 581 for 128-point frames, because the bank
-holds two of those and the drain starts one 429 cycles after its first sample. The 128-point
-figure holds only once the drain has waited for a 128-point frame, and 128-point chirps that
-follow 256-point chirps without idle keep the 256-point figure. Each cycle in which the banks
-receive no sample (a gap between chirps, a filler point, a group that pops without emitting) gives
-back one cycle, up to the full allowance. With seven lanes or fewer the drain has spare slots and
-wins back stalled cycles while chirps run, because it asks a lane at most once in six cycles and a
-lane delivers a beat every eight. A single stall may then last 146 cycles with seven lanes and 211
-with four.
+beat in each cycle and cannot win back a stalled cycle while chirps are back to back. The allowance
+is therefore a running total. Every cycle with ``out_ready`` low while the drain has a beat to send
+delays the drain for good, and these cycles, counted since the drain last caught up, must not exceed
+101 for 256-point frames and 581 for 128-point frames, because the bank holds two of those and the
+drain starts one 429 cycles after its first sample. The 128-point figure holds only once the drain
+has waited for a 128-point frame, and 128-point chirps that follow 256-point chirps without idle
+keep the 256-point figure. Each cycle in which the banks receive no sample (a gap between chirps, a
+filler point, a group that pops without emitting) gives back one cycle, up to the full allowance.
+After a drop the drain skips the dropped frame and the full allowance is available again. With seven
+lanes or fewer the drain has spare slots and wins back stalled cycles while chirps run, because it
+asks a lane at most once in six cycles and a lane delivers a beat every eight. A single stall may
+then last 146 cycles with seven lanes and 211 with four.
 
 Drain
 ~~~~~
@@ -521,10 +532,15 @@ addressed bank reads its two words and places them in its staging registers, and
 the data chain six cycles behind its request. Every beat of a frame leaves before any beat of the
 next frame.
 
-``out_ready`` is registered three times before it stops the generator and the chains, which stop
-three cycles after each cycle with ``out_ready`` low. An output queue of four beats takes the
-beats that are on the way, and its first entry drives the ports until ``out_valid`` and
-``out_ready`` are both high at a clk_core edge.
+``out_ready`` passes three registers before it stops the generator and the chains, the last one
+copied once for each chain stage, where it drives the stage's clock gate. The chains therefore stop
+exactly three cycles after each cycle with ``out_ready`` low. A buffer of three beats and the port
+register take the beats that are on the way, so the drain holds at most four beats at its output.
+The port register drives ``out_data``, ``out_tag`` and ``out_last`` and is loaded through its own
+clock gate whose enable is ``out_ready`` or not ``out_valid``, so ``out_ready`` reaches that enable
+through one gate. Apart from that enable only the buffer pointers and ``out_valid`` use
+``out_ready`` in the same cycle. The port register has no reset, and ``out_last`` is its last-beat
+bit ANDed with ``out_valid``, so ``out_last`` is 0 whenever no beat is offered.
 
 A beat holds bins 2j and 2j+1 of one lane's frame with its tag (chirp number, profile, lane, first
 bin, error, length). The beat and tag format is given in the interface document. A lane that sat
@@ -535,19 +551,29 @@ Registers and the configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The registers run on clk_cfg, which is clk_core divided by two on the block. Every register value
-that the core uses passes through hand-over registers that load only on the clk_core edge in the
-middle of a clk_cfg period, where clk_cfg falls. Because clk_cfg arrives earlier than clk_core at
-the hand-over registers, these paths need one cycle of hold from clk_cfg, which the constraints
-state as a hold multicycle, and an assertion in ``top_regs`` checks in simulation that they load
-only on that edge. All hand-over registers load together, so the core never sees part of one AXI
-write. A write reaches the core on the hand-over edge after the clk_cfg edge that performs it.
+that the core uses passes through hand-over registers clocked by ``handover_clk``. That clock comes
+from a clock gate on the ungated clk_core root whose enable (``cfg_phase``) is the divider's output
+with the hand-over block of the ``rst_cfg_n`` sequence masked out, so the hand-over registers load
+only on the clk_core edge in the middle of a clk_cfg period, where clk_cfg falls. The two request
+registers of the memory accesses stay on the ungated root and take their clk_cfg input ANDed with
+``cfg_phase``. Because clk_cfg arrives earlier than clk_core at these registers, their paths from
+clk_cfg need one cycle of hold, which the constraints state as a hold multicycle. An immediate
+assertion in a clocked block of ``top_regs`` checks at every ``handover_clk`` edge that
+``cfg_phase`` and clk_cfg were both 1 before it (outside scan shift and outside the clk_cfg reset).
+All hand-over registers load together, so the core never sees part of one AXI write. A write reaches
+the core on the hand-over edge after the clk_cfg edge that performs it.
 
-One-cycle events of the core cross as held flags. A pulse is collected on clk_core, kept over the
-hand-over edge (a pulse in the cycle before a clk_cfg edge is kept one cycle longer) and taken
-once on clk_cfg. Each pulse sets its status bit and counts once, 4 to 5 clk_core cycles after it.
-Two pulses of one event closer than two clk_core cycles can count once. Status crosses from
-clk_core to clk_cfg only from registers that change on the hand-over edge or stay stable while
-they are read.
+One-cycle events of the core cross as held flags. A pulse is collected on clk_core by a register on
+``handover_clk``. A pulse in the cycle that ends on a clk_core edge where clk_cfg rises is caught
+first in a register on ``cfg_edge_clk``, a gate on the clk_core root that passes exactly those
+edges, and the hand-over register takes it with the pulses of its own cycle. Every pulse is
+therefore held over exactly one clk_cfg edge, which takes it once. Each pulse sets its status bit
+and counts once, 4 to 5 clk_core cycles after it. Two pulses of one event closer than two clk_core
+cycles can count once. A pulse from a flip-flop in a gated region (bank overrun, window and
+template acknowledge) is counted only in a cycle in which that region's gate-enable register is
+set, so a pulse frozen by a closing gate counts once, when the gate opens again. Status crosses
+from clk_core to clk_cfg only from registers that change on the hand-over edge or stay stable
+while they are read.
 
 Timing at the links and the stream
 ----------------------------------
@@ -677,8 +703,8 @@ Accesses to gated regions (R12)
 
 A pending access opens the window or leakage gate. Active lanes and banks stay open from the wake
 step to the end of the drain step, so their status and results never freeze inside a sequence. A
-pulse from a gated region is counted only in a cycle in which the region's gate passes the next
-edge, so a pulse frozen by a closing gate counts once.
+pulse from a gated region is qualified by the region's gate-enable register, as described under
+the configuration crossing, so it counts once.
 
 rst_cfg_n alone (second-review case 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -704,18 +730,28 @@ clk_if       link receivers, asynchronous     2.0 ns    FIFO write sides
 clk_scan     test pin                         10 ns     every flip-flop in scan shift
 ===========  ===============================  ========  ===================================
 
-clk_cfg comes from a divider flip-flop on the ungated clk_core root. Its phase flags are taken
-from the divider itself. In shift mode clock muxes put clk_scan on the clk_core root, after the
-divider and on the clk_if root.
+clk_cfg comes from a divider flip-flop on the ungated clk_core root. Its phase flags
+(``cfg_phase`` for the hand-over edge and the enable of ``cfg_edge_clk``) are taken from the
+divider itself. In shift mode clock muxes put clk_scan on the clk_core root, after the divider and
+on the clk_if root.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an integrated clock gate (``ICGx2``) behind the ``cell_clock_gate`` wrapper
+with its test enable on ``test_mode``, so every gate is open in scan shift. The clk_core tree is
+gated at two levels. A regional gate for each lane and each top region stops the whole region, and
+local gates below a regional gate stop the wide registers that load together. The kit has neither
+an enable flip-flop nor a multiplexer cell, so a local gate replaces a hold multiplexer on every bit
+behind it. A clock below a local gate passes two gates in series.
 
 Regional gates
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
-Every regional gate is an integrated clock gate (``ICGx2``) with its test enable on ``test_mode``.
-The enable of each gate comes straight from an enable register beside the gate, clocked by the
-ungated root and reset to 1. The sequencer computes the next state of each enable register in a
-register of its own. An enable therefore acts two cycles after the sequencer's state changes and
-reaches the gate through no decode gate.
+The enable of each regional gate comes straight from an enable register beside the gate, clocked
+by the ungated root and reset to 1. The sequencer computes the next state of each enable register
+in a register of its own. An enable therefore acts two cycles after the sequencer's state changes
+and reaches the gate through no decode gate.
 
 ==============  ======================  ===========================================================
 Gate            Clock of                Enable (next state, computed in the sequencer)
@@ -728,14 +764,49 @@ window          window table, commands  1 before release, outside idle, or while
 leakage         template tables         1 before release, outside idle, or while a template access
                                         is pending
 drain           drain and tag queue     1 before release or outside idle
-hand-over       hand-over registers     the divider phase (the clk_core edge where clk_cfg falls)
-cfg edge        early event registers   the clk_core edges where clk_cfg rises
-window data     window read capture     the window acknowledge while its gate is open
-template data   template read capture   the template acknowledge while its gate is open
 ==============  ======================  ===========================================================
 
-The sequencer, the enable registers, the divider, the reset synchronizers and two request
-registers of ``top_regs`` run on the ungated clock.
+The sequencer, the enable registers, the divider, the registers of the ``rst_cfg_n`` sequence, the
+reset synchronizers and the two request registers of ``top_regs`` run on the ungated root. Four
+more gates sit directly on the root:
+
+==================  ======================================  ========================================
+Gate                Registers                               Enable
+==================  ======================================  ========================================
+hand-over           hand-over registers and event           ``cfg_phase``, from the divider (the
+                    collection of ``top_regs``              clk_core edges where clk_cfg falls)
+cfg edge            early event registers                   a register set before the clk_core
+                                                            edges where clk_cfg rises
+window data         read data of window accesses            the window acknowledge while the
+                                                            window gate's enable register is set
+template data       read data of template accesses          the template acknowledge, likewise
+==================  ======================================  ========================================
+
+Local gates
+^^^^^^^^^^^
+
+==================  =====  ========  =========================================  ====================
+Unit                Gates  Clock     Registers behind the gates                 Enable
+==================  =====  ========  =========================================  ====================
+``top_bank`` (x8)   6      bank k    four word-assembly slots of 32 bits, two   registers on the
+                                     staging halves of 128 bits                 bank clock
+``top_drain``       12     drain     eight request and data chain stages,       registers on the
+                                     three output buffer entries, the port      drain clock, and
+                                     register                                   ``out_ready`` or not
+                                                                                ``out_valid``
+``lane_fft`` (x8)   4      lane k    delay lines of stages 5 to 8               the stage's sample
+                                                                                strobe
+``top_regs``        208    clk_cfg   bytes of the profiles, the sequence        a write to the byte,
+                                     table, ``WIN_DATA`` and ``LK_DATA``        a completed read
+                                                                                (``WIN_DATA``,
+                                                                                ``LK_DATA``) or the
+                                                                                clk_cfg reset
+``lane_link_fifo``  32     clk_if    one FIFO entry each                        the write of that
+(x8)                                                                            entry
+==================  =====  ========  =========================================  ====================
+
+The top therefore holds 291 gates (19 regional, 4 on the root, 60 below regional gates and 208 on
+clk_cfg) and each lane 36. Control registers with a reset stay on the clock of their region.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -764,19 +835,23 @@ skew and the sequencer reaches them over a full-cycle path. At SS the enable rea
 Resets
 ------
 
-Every reset is active low, asserts asynchronously and releases synchronously. Each domain has its
-own two-flop reset synchronizer, and every other flip-flop uses the synchronized reset
-synchronously, because the kit's scan flip-flops have no asynchronous reset. Datapath registers
-have no reset, only control state. In shift mode every synchronizer output is held inactive.
+Every reset is active low. ``rst_core_n`` and ``rst_if_n`` assert asynchronously and release
+synchronously through a two-flop reset synchronizer in each domain, and ``rst_cfg_n`` is
+synchronized to clk_core in both directions (below). Every other flip-flop uses the synchronized
+reset synchronously, because the kit's scan flip-flops have no asynchronous reset. Datapath
+registers have no reset, only control state. In shift mode every synchronizer output is held
+inactive.
 
 rst_core_n
 ~~~~~~~~~~
 
-``rst_core_n`` alone resets the sequencer (which then starts at entry 0), the window, leakage,
-bank and drain control, the gate enable registers (all gates open), every lane's clk_core side and
-every lane's FIFO write side. The output stream offers no beat (``out_valid`` low), the link FIFOs
-take no word, the frames in flight are lost and the configuration is kept. A window or template
-access that is pending stays pending and is served after the reset.
+``rst_core_n`` alone resets the sequencer (which then starts at entry 0), the window, leakage, bank
+and drain control, the gate enable registers (all gates open), every lane's clk_core side and every
+lane's FIFO write side. The lane's clk_if reset synchronizer takes ``rst_if_n`` and ``rst_core_n``
+together, so both FIFO pointers always restart together. The output stream offers no beat
+(``out_valid`` low), the link FIFOs take no word, the frames in flight are lost and the
+configuration is kept. A window or template access that is pending stays pending and is served after
+the reset.
 
 The lanes synchronize ``rst_core_n`` themselves behind their gates. A gate that was closed opens
 on the first clk_core edge of the reset, and the gated logic clears on the second. The FIFO write
@@ -799,21 +874,24 @@ rst_cfg_n
 A memory access that has already reached clk_core runs to its acknowledge, because a request is
 withdrawn only when ``rst_cfg_n`` and ``rst_core_n`` are both applied. The core keeps running on
 its last configuration until the cleared one arrives (``CTRL.run`` 0, ``LANE_MASK`` 0xFF, tables
-0). The running chirp finishes and the sequence ends. The assertion is synchronized to clk_core.
-The steps are counted in clk_core edges, edge 1 being the first edge after the assertion:
+0). The running chirp finishes and the sequence ends. The assertion is synchronized to clk_core
+by two flip-flops and then runs through a chain of eight registers. The steps are counted in
+clk_core edges, edge 1 being the first edge after the assertion:
 
-====  ============================================================================================
-Edge  Step
-====  ============================================================================================
-2     synchronizer output low, hand-over loads blocked
-4     clk_cfg reset low, the clk_cfg registers clear on the next two clk_cfg rising edges
-7     hand-over unblocked while the reset holds, the core takes the cleared configuration in one
-      load (edge 9 or 10)
-11    divider held low after a full high phase, so ``clk_cfg_out`` carries no runt pulse
-====  ============================================================================================
+======  ==========================================================================================
+Edge    Step
+======  ==========================================================================================
+3       hand-over loads blocked (a load on edge 3 still takes the old values)
+4       request withdrawal armed for the clk_core logic (it acts only with ``rst_core_n``)
+4 or 5  clk_cfg reset low (it changes only on edges where clk_cfg falls), the clk_cfg registers
+        clear on the following clk_cfg rising edges
+8       hand-over unblocked while the reset holds, the core takes the cleared configuration in one
+        load (edge 9 or 10)
+11      divider held low after a full high phase, so ``clk_cfg_out`` carries no runt pulse
+======  ==========================================================================================
 
-On release the divider restarts after 2 to 3 edges, the clk_cfg reset rises after 10 to 11 and the
-AXI4-Lite ready signals rise 12 to 13 clk_core cycles after the release.
+After a release, counted the same way from the first edge after it, clk_cfg rises again on edge 4,
+the clk_cfg reset is released on edge 11 and the AXI4-Lite ready signals rise on edge 12.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -821,25 +899,48 @@ Minimum lengths
 A reset must last until every step above has happened, so that at its release every clock it stops
 has stopped, every register it clears holds its reset value and every handshake it clears is idle.
 
-============  ===========================  =====================================================
-Reset         Minimum                      Reason
-============  ===========================  =====================================================
-rst_cfg_n     12 clk_core cycles           the eleven steps of the sequence above, divider stop
-                                           included
-rst_core_n    16 clk_core cycles           two edges for the gated regions, two clk_if cycles for
-                                           the FIFO write side and its synchronizer, and the
-                                           read side's four-cycle hold
-rst_if_n      8 clk_if cycles              two clk_if edges for the write side and its
-                                           synchronizer, then the read side's synchronizer and
-                                           hold while the write side stays in reset
-============  ===========================  =====================================================
+============  ==============================  ==================================================
+Reset         Minimum                         Reason
+============  ==============================  ==================================================
+rst_cfg_n     12 ns (12 clk_core cycles)      every step of the sequence above up to the divider
+                                              stop on edge 11
+rst_core_n    4 ns (4 clk_core, 2 clk_if      two clk_core edges for a closed region (its enable
+              cycles)                         register opens the gate on the first, the logic
+                                              behind it clears on the second) and a clk_if edge
+                                              for the FIFO write side
+rst_if_n      8 ns (4 clk_if cycles)          the read side takes up to four clk_core cycles to
+                                              see the link reset and clear its pointer, and the
+                                              cleared pointer needs two clk_if edges to reach the
+                                              write side before the write side arms again on the
+                                              third clk_if edge after the release
+============  ==============================  ==================================================
+
+With a shorter ``rst_if_n`` the link takes words again later than the interface states.
 
 No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite ready signals are
-low from the reset until the first clk_cfg edge after its release, ``out_valid`` is low during
-``rst_core_n``, and the FIFO write sides take no word during ``rst_core_n`` or ``rst_if_n``.
+low from the first clk_cfg rising edge after the clk_cfg reset falls until the first clk_cfg edge
+after it is released, ``out_valid`` is low from the second clk_core edge of ``rst_core_n``, and the
+FIFO write sides take no word during ``rst_core_n`` or ``rst_if_n``.
 
 Floorplan
 ---------
+
+Size
+~~~~
+
+=========================  =================  ==================================================
+Level                      Plan's estimate    Synthesis
+=========================  =================  ==================================================
+lane, one copy at W = 12   27,000 cells       42,738 cells, 6,941 flip-flops
+top's own logic            15,000 cells       42,529 cells, 13,839 flip-flops                  
+=========================  =================  ==================================================
+
+Both levels are above the plan's estimates, the lane by 58% and the top by a factor of about 2.8,
+and neither estimate is met. The kit has no enable flip-flop and no multiplexer cell, so every held
+bit of the wide bank, drain and register datapaths costs one or two gates beside its flip-flop
+unless a local clock gate holds it, and the top keeps the configuration twice (the clk_cfg
+registers and the hand-over registers). The top's figure is taken from synthesis before the final
+run and will be replaced by that run's count.
 
 Outline
 ~~~~~~~
@@ -848,23 +949,24 @@ The outline is a 2:1 rectangle. The lanes stand in one row along the north edge 
 at most 12 um, above a strip that holds the 84 um tall memories and the trunk channel. The 30 x 30
 um keep-out for the chip's PLL is centred on the south edge.
 
-The lane's outline follows from its placed cell area at the 54% utilization target. The first
-estimate of 27,000 cells a lane (about 4,000 um2) and 1,531.6 um2 of macros gave about 10,200 um2,
-a lane of about 60 x 170 um and a die of about 590 x 295 um. The synthesis of the lane at W = 14
-gives almost twice that cell count, and the outline is derived from it:
+The lane's outline follows from its placed cell area at the 54% utilization target and is derived
+from the lane's synthesis at W = 12:
 
-======================================================  ==============================
+======================================================  ==========================================
 Item                                                    Value
-======================================================  ==============================
-synthesized cells                                       46,711 (7,284 flip-flops)
-synthesized cell area                                   5,823 um2
-placed cell area (scan flip-flops, taps, buffers)       6,327 um2, x 1.087
-rows at 53% (one point kept for tree and hold buffers)  11,938 um2
+======================================================  ==========================================
+synthesized cell area                                   5,396 um2
+growth to placement (scan flip-flops, taps, port and    x 1.09
+repair buffers)
+placed cell area                                        5,875 um2
+rows at 53% (one point kept for tree and hold buffers)  11,096 um2
 macro column with its 1.08 um halos                     1,765 um2
-core needed                                             13,703 um2
-core chosen                                             68.688 x 200.07 um, 13,742 um2
-lane outline                                            69.552 x 201.15 um
-======================================================  ==============================
+core needed                                             12,861 um2
+core chosen                                             66.960 x 193.05 um, 12,927 um2 (rows
+                                                        11,162 um2, placed utilization 52.6%)
+lane outline                                            67.824 x 194.13 um (core inset 0.432 um in
+                                                        x and 0.54 um in y)
+======================================================  ==========================================
 
 The lane width is a multiple of 0.432 um (eight sites, nine M5 tracks) and the height a multiple
 of the 0.27 um row, so a lane copy sits on the top's rows and tracks. The lane is tall enough that
@@ -874,18 +976,34 @@ derives its outline from the lane abstract:
 * lane pitch = lane width + 12 um, snapped down to 0.432 um,
 * die width = row of eight lanes plus one channel on each side, snapped up to 1.08 um,
 * die height = die width / 2, or the column (8.64 um north strip, lane height, 1.08 um margin, 84
-  um memory and 21.6 um trunk channel) if that is taller, and then width = 2 x height.
+  um memory and 21.6 um trunk channel) if that is taller, and then width = 2 x height,
+* lane row centred in x (snapped down to 0.432 um), its lower edge at die height - 8.64 um - lane
+  height (snapped down to 2.16 um).
 
-With the lane above this gives a lane pitch of 81.216 um, channels of 11.664 um, a die of 662.04 x
-331.02 um, the lane row 120.96 um above the south edge and a strip of 119.88 um. These figures are
-a first estimate. They are derived again when the lane's cell count moves by more than 3%, and
-replaced by those of the placed lane.
+With the lane above, the column needs 309.45 um, so the width sets the die:
+
+======================  ===================================================
+Item                    Value
+======================  ===================================================
+lane pitch              79.488 um
+channel                 11.664 um
+die                     648.0 x 324.0 um, core inset by 1.08 um
+lane row                origin (11.664, 120.96) um, 624.24 um long
+north strip             8.91 um, above the lane row
+top strip               119.88 um, from the core edge to the lane row
+keep-out                x 309 to 339 um, y 0 to 30 um
+``clk_core`` pin        M5, x 324.000 to 324.024 um, y 30.0 to 30.5 um
+======================  ===================================================
+
+These figures come from the placed lane. The lane flow holds the placed utilization to 54 +/- 2%
+of the rows, so an RTL change that moves the lane's area shows there first, and the top flow
+derives its outline again from the lane abstract on every run.
 
 Placement
 ~~~~~~~~~
 
-* A strip of 8.64 um along the north edge holds the link input buffers and the clk_if tree, with
-  the lane row below it. Lane k's link pins sit above lane k, in bit order.
+* The north strip holds the link input buffers and the clk_if tree, with the lane row below it. Lane
+  k's link pins sit above lane k, in bit order.
 * In a lane, data flows north to south. The four macros stand in one column along the east edge in
   stage order from north to south, pins facing west to the logic. Link pins are on the north edge
   with clk_if in their middle, ``clk_core`` at the south-edge centre with the inputs west of it
@@ -895,9 +1013,11 @@ Placement
 * The strip holds each bank below its lane (banks 0 to 3 pins west, 4 to 7 pins east), leakage
   memory 0 between banks 1 and 2 and memory 1 between banks 5 and 6, the window memory east of the
   keep-out, registers and AXI4-Lite at the west end, the drain chain along the strip to the output
-  queue at the east end.
-* The south edge has ``clk_core`` on M5 at the keep-out's north side, test and reset pins west of
-  the keep-out, scan pins east of it, and nothing of the block on M1 to M7 over the keep-out.
+  buffer at the east end.
+* The ``clk_core`` pin lies inside the outline with its south end on the keep-out's north edge, on
+  M5 so that the PLL output reaches it by abutment from inside the keep-out. The south edge has
+  test and reset pins west of the keep-out and scan pins east of it, and nothing of the block is
+  on M1 to M7 over the keep-out.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -916,8 +1036,10 @@ is an estimate.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop in shift mode (``test_mode`` and ``scan_en`` high), clocked by
-clk_scan through the root muxes. A lane has four chains: chains 0 to 2 on its clk_core flip-flops
+Every flip-flop except the clk_cfg divider and the flip-flops of the asynchronous reset
+synchronizers is a scan flip-flop. In shift mode (``test_mode`` and ``scan_en`` high) they are
+clocked by clk_scan through the root muxes and through every clock gate, which ``test_mode`` holds
+open. A lane has four chains: chains 0 to 2 on its clk_core flip-flops
 and chain 3 on its clk_if flip-flops, because clk_scan reaches the two roots at different times.
 At the top, chain k < 8 runs through lane k's chains 0, 1 and 2, a lock-up latch on lane k's clock
 and its chain 3. Chain 8 holds the top's own flip-flops. The flow stitches the chains, and
