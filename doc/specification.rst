@@ -932,15 +932,14 @@ Size
 Level                      Plan's estimate    Synthesis
 =========================  =================  ==================================================
 lane, one copy at W = 12   27,000 cells       42,738 cells, 6,941 flip-flops
-top's own logic            15,000 cells       42,529 cells, 13,839 flip-flops                  
+top's own logic            15,000 cells       42,529 cells, 13,839 flip-flops
 =========================  =================  ==================================================
 
 Both levels are above the plan's estimates, the lane by 58% and the top by a factor of about 2.8,
 and neither estimate is met. The kit has no enable flip-flop and no multiplexer cell, so every held
 bit of the wide bank, drain and register datapaths costs one or two gates beside its flip-flop
 unless a local clock gate holds it, and the top keeps the configuration twice (the clk_cfg
-registers and the hand-over registers). The top's figure is taken from synthesis before the final
-run and will be replaced by that run's count.
+registers and the hand-over registers).
 
 Outline
 ~~~~~~~
