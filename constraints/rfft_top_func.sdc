@@ -29,7 +29,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # mode
 # the flow reads this file with test_mode and scan_en left free (flow/rfft_top/flow.sdc), so that it buffers both
-# and repairs the hold of the shift paths; here they hold the functional values
+# and repairs the hold of the shift paths. Sign-off holds them at their functional values.
 if {![info exists ::test_pins_free]} {
   # scan shift is off in functional operation
   set_case_analysis 0 [get_ports test_mode]

@@ -117,8 +117,7 @@
   "flow": {
     "config": "flow/rfft_top/config.mk",
     "sdc": [
-      "constraints/rfft_top_func.sdc",
-      "constraints/rfft_top_shift.sdc"
+      "constraints/rfft_top_func.sdc"
     ]
   },
   "goal": {

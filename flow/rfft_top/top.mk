@@ -20,7 +20,7 @@ $(TOP_BUILD)/lane_views/rfft_lane_%.lib: build/rfft_lane/results/rfft_lane_%.lib
 	python3 flow/rfft_top/ideal_lane_view.py $< $@
 
 # the lanes are black boxes from their Liberty view, so synthesis reads no lane rtl
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(TOP_CONFIG)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(TOP_CONFIG) $(TOP_LANE_VIEWS)
 	$(ORFS_TOP) do-yosys-canonicalize do-yosys
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_LANE_VIEWS)
