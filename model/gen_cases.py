@@ -21,6 +21,8 @@ PROFILES = {
     1: {"len256": False, "points": 128, "ratio": 16384, "scale": 0x67},
     2: {"len256": True, "points": 333, "ratio": 21299, "scale": 0xB3},
     3: {"len256": True, "points": 256, "ratio": 16384, "scale": 0x6D},
+    5: {"len256": True, "points": 256, "ratio": 16384, "scale": 0x00, "window": "flat"},
+    6: {"len256": True, "points": 256, "ratio": 16384, "scale": 0xFF, "window": "flat"},
 }
 
 CASES = {
@@ -40,10 +42,18 @@ CASES = {
         "number": 5, "profiles": [3], "send": 256,
         "text": "full-scale bin 2 on channel lane mod 4 against an opposite template, "
                 "pattern 3 also saturates inside the FFT"},
+    "fullscale": {
+        "number": 6, "profiles": [5, 6], "send": 256,
+        "text": "random full-scale samples on every lane and channel, unscaled (profile 5, "
+                "every rotation saturates) and scaled at every stage (profile 6)"},
 }
 
 LEAK_BIN = 2
 LEAK_TEMPLATE = (-32000, 32000)
+
+# share of full-scale samples in the fullscale case, the rest is uniform
+EXTREME_SHARE = 0.5
+ROTATION_STAGES = range(1, 8)
 
 
 # window and template memories
@@ -52,6 +62,8 @@ def window_value(profile, point):
     length = 128 if profile == 1 else 256
     if point >= length:
         return 0
+    if PROFILES.get(profile, {}).get("window") == "flat":
+        return 65535
     angle = 2.0 * math.pi * point / length
     if profile == 0:
         value = 0.5 - 0.5 * math.cos(angle)
@@ -82,6 +94,10 @@ def template_values(case):
     if case == "leaksat":
         for lane in range(LANES):
             values[3, lane, LEAK_BIN, lane % 4] = LEAK_TEMPLATE
+    if case == "fullscale":
+        for key in values:
+            if key[0] in CASES[case]["profiles"]:
+                values[key] = (0, 0)
     return values
 
 
@@ -108,8 +124,23 @@ def tone_channel(rng, count, total, n_out):
     return tones
 
 
+def extreme_points(rng, n_send):
+    points = np.zeros((n_send, model.NCH, 2), dtype=np.int64)
+    for index in range(n_send):
+        for ch in range(model.NCH):
+            for part in range(2):
+                if rng.random() < EXTREME_SHARE:
+                    value = FULL_SCALE if rng.random() < 0.5 else -FULL_SCALE - 1
+                else:
+                    value = rng.randint(-FULL_SCALE - 1, FULL_SCALE)
+                points[index, ch, part] = value
+    return points
+
+
 def chirp_points(case, lane, pattern, n_send, n_out, ratio):
     rng = random.Random(1000 * CASES[case]["number"] + 10 * lane + pattern)
+    if case == "fullscale":
+        return extreme_points(rng, n_send)
     step = 16384.0 / ratio / n_out
     channels = []
     for ch in range(model.NCH):
@@ -160,9 +191,15 @@ def saturation_summary(counts):
     return front, fft, counts.get("leakage", 0)
 
 
-def check_saturation(case, lane, pattern, profile, front, fft, leakage):
+def check_saturation(case, lane, pattern, profile, front, fft, leakage, counts):
     if front:
         return "resampler or window saturated"
+    if case == "fullscale":
+        if PROFILES[profile]["scale"] == 0:
+            quiet = [stage for stage in ROTATION_STAGES if not counts.get("rotation%d" % stage)]
+            if quiet:
+                return "rotations after stages %s never saturated" % quiet
+        return None
     if case != "leaksat":
         if fft or leakage:
             return "unexpected saturation"
@@ -187,7 +224,7 @@ def generate_case(case, width, folder):
         lines.append("profile %d len %d points %d ratio %d scale %02x window %s" % (
             profile, 256 if PROFILES[profile]["len256"] else 128, PROFILES[profile]["points"],
             PROFILES[profile]["ratio"], PROFILES[profile]["scale"],
-            "hann" if profile == 0 else "blackman"))
+            PROFILES[profile].get("window", "hann" if profile == 0 else "blackman")))
     for profile in profiles:
         sent = settings["send"] if not split_links else PROFILES[profile]["points"]
         lines.append("words %d %d" % (profile, 2 * sent))
@@ -218,7 +255,10 @@ def generate_case(case, width, folder):
                 front, fft, leakage = saturation_summary(counts)
                 lines.append("saturated %d %d %d fft %d leakage %d" % (
                     lane, pattern, profile, fft, leakage))
-                problem = check_saturation(case, lane, pattern, profile, front, fft, leakage)
+                if case == "fullscale":
+                    lines.append("rotations %d %d %d %s" % (lane, pattern, profile, " ".join(
+                        str(counts.get("rotation%d" % stage, 0)) for stage in ROTATION_STAGES)))
+                problem = check_saturation(case, lane, pattern, profile, front, fft, leakage, counts)
                 if problem:
                     failures.append("%s lane %d pattern %d profile %d: %s" % (
                         case, lane, pattern, profile, problem))
@@ -242,9 +282,9 @@ def generate_case(case, width, folder):
     return failures
 
 
-README = """The case folders unit256, unit128, mixed, ratio and leaksat are generated by
-model/gen_cases.py from the reference model in model/rfft_model.py. Do not edit
-them. Regenerate the set for the default rail width (W=12) with
+README = """The case folders unit256, unit128, mixed, ratio, leaksat and fullscale are
+generated by model/gen_cases.py from the reference model in model/rfft_model.py.
+Do not edit them. Regenerate the set for the default rail width (W=12) with
 
     python3 model/gen_cases.py
 

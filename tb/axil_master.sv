@@ -107,7 +107,7 @@ module axil_master (
   endtask
 
   // ok is 0 when the access was abandoned because rst_cfg_n asserted or the slave never answered
-  task automatic do_write(input logic [15:0] addr, input logic [31:0] data, output logic [1:0] resp, output bit ok);
+  task automatic do_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb, output logic [1:0] resp, output bit ok);
     bit aw_done;
     bit w_done;
     bit aw_fire;
@@ -128,7 +128,7 @@ module axil_master (
       awaddr = addr;
       awvalid = 1'b1;
       wdata = data;
-      wstrb = 4'hF;
+      wstrb = strb;
       wvalid = 1'b1;
       bready = 1'b1;
       forever begin
@@ -251,6 +251,7 @@ module axil_master (
     bit          write;
     logic [15:0] addr;
     logic [31:0] data;
+    logic [3:0]  strb;
   } request_t;
 
   request_t    requests [$];
@@ -261,16 +262,21 @@ module axil_master (
   event        request_event;
   event        done_event;
 
-  function automatic int submit(input bit write, input logic [15:0] addr, input logic [31:0] data);
+  function automatic int submit_strobe(input bit write, input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb);
     request_t request;
 
     request.write = write;
     request.addr = addr;
     request.data = data;
+    request.strb = strb;
     requests.push_back(request);
     issued++;
     -> request_event;
     return issued - 1;
+  endfunction
+
+  function automatic int submit(input bit write, input logic [15:0] addr, input logic [31:0] data);
+    return submit_strobe(write, addr, data, 4'hF);
   endfunction
 
   function automatic bit take_ok(input int ticket);
@@ -301,7 +307,7 @@ module axil_master (
       end
       request = requests.pop_front();
       if (request.write) begin
-        do_write(request.addr, request.data, resp, ok);
+        do_write(request.addr, request.data, request.strb, resp, ok);
         data = '0;
       end else begin
         do_read(request.addr, data, resp, ok);

@@ -4,7 +4,7 @@ module rfft_tb;
 
   localparam int NLANE = 8;
   localparam int PATTERNS = 4;
-  localparam int SLOTS = 4;
+  localparam int SLOTS = 8;
   localparam int MAX_WORDS = 1024;
   localparam int MAX_BEATS = 128;
 
@@ -35,9 +35,10 @@ module rfft_tb;
   localparam int CHIRP_CYCLES_256 = 1024;
 
   // figures of the specification that the runs depend on, in clk_core cycles unless named
-  int rst_core_min = 16;
+  int rst_core_min = 4;
   int rst_cfg_min = 12;
-  int rst_if_min = 8;
+  int rst_if_min = 4;
+  int if_reset_blind = 3;
   int core_assert_cycles = 2;
   int cfg_assert_cycles = 10;
   int cfg_release_cycles = 11;
@@ -47,6 +48,7 @@ module rfft_tb;
   int pause_odd_128 = 1850;
   int idle_length = 1068;
   int idle_length_odd = 1580;
+  int skew_window = 16;
   int stall_limit = 101;
   int access_cycles = 14;
   int wake_cycles = 200;
@@ -292,9 +294,20 @@ module rfft_tb;
 
   // register access
   task automatic reg_write(input logic [15:0] address, input logic [31:0] value);
+    reg_write_bytes(address, value, 4'hF);
+  endtask
+
+  task automatic reg_write_bytes(input logic [15:0] address, input logic [31:0] value, input logic [3:0] strobe);
     int ticket;
 
-    ticket = u_axil.submit(1'b1, address, value);
+    if (address >= REG_WIN_DATA && address < REG_WIN_DATA + 16'h10) begin
+      data_known[0] = 1'b0;
+    end
+    if (address >= REG_LK_DATA && address < REG_LK_DATA + 16'h10) begin
+      data_known[1] = 1'b0;
+    end
+
+    ticket = u_axil.submit_strobe(1'b1, address, value, strobe);
     while (u_axil.finished <= ticket) begin
       @(u_axil.done_event);
     end
@@ -340,6 +353,8 @@ module rfft_tb;
   // gate-level runs start every variable of the bench at random, so the arrays are cleared here
   initial begin
     renumber(0);
+    data_known[0] = 1'b0;
+    data_known[1] = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_loaded[slot] = 1'b0;
       slot_len256[slot] = 1'b0;
@@ -485,14 +500,29 @@ module rfft_tb;
     fail($sformatf("%s still pending after 400 status reads", what));
   endtask
 
+  // the data registers hold what was last written, so a loader writes only those that change
+  logic [127:0] data_written [2];
+  bit           data_known [2];
+
+  always @(negedge rst_cfg_n) begin
+    data_known[0] = 1'b0;
+    data_known[1] = 1'b0;
+  end
+
   task automatic memory_write(input int memory, input int address, input logic [127:0] value);
     logic [15:0] base;
+    int set;
 
     base = memory == WINDOW ? REG_WIN_ADDR : REG_LK_ADDR;
+    set = memory == WINDOW ? 0 : 1;
     reg_write(base, memory == WINDOW ? 32'(address) : 32'((memory << 8) | address));
     for (int j = 0; j < 4; j++) begin
-      reg_write(base + 16'h10 + 16'(4 * j), value[32 * j +: 32]);
+      if (!data_known[set] || data_written[set][32 * j +: 32] !== value[32 * j +: 32]) begin
+        reg_write(base + 16'h10 + 16'(4 * j), value[32 * j +: 32]);
+      end
     end
+    data_written[set] = value;
+    data_known[set] = 1'b1;
     reg_write(base + 16'h4, 32'd1);
     wait_access(memory, 1'b1, $sformatf("write of word %0d of memory %0d", address, memory));
   endtask
@@ -502,6 +532,7 @@ module rfft_tb;
     logic [31:0] part;
 
     base = memory == WINDOW ? REG_WIN_ADDR : REG_LK_ADDR;
+    data_known[memory == WINDOW ? 0 : 1] = 1'b0;
     reg_write(base, memory == WINDOW ? 32'(address) : 32'((memory << 8) | address));
     reg_write(base + 16'h4, 32'd2);
     wait_access(memory, 1'b1, $sformatf("read of word %0d of memory %0d", address, memory));
@@ -529,11 +560,11 @@ module rfft_tb;
     end
   endtask
 
-  task automatic check_tables(input int stride, input string what);
+  task automatic check_tables(input int stride, input int profiles, input string what);
     logic [127:0] value;
     int address;
 
-    foreach (table_profiles[k]) begin
+    for (int k = 0; k < profiles && k < table_profiles.size(); k++) begin
       for (int memory = 0; memory < 3; memory++) begin
         for (int word = (k + memory) % stride; word < 32; word += stride) begin
           address = 32 * table_profiles[k] + word;
@@ -621,7 +652,6 @@ module rfft_tb;
   int           order_key = -1;
   bit           order_done [256];
   int           next_lane = 0;
-  bit           allow_short_flagged = 1'b0;
   bit           ignore_frames = 1'b0;
   longint       last_beat_cycle = 0;
 
@@ -729,7 +759,7 @@ module rfft_tb;
           frame.data_ok = 1'b1;
         end
       end
-    end else if (!complete && !allow_short_flagged) begin
+    end else if (!complete) begin
       fail($sformatf("lane %0d: flagged frame with chirp number %0d ended after %0d beats", lane, frame.tag, frame.beats));
     end
     frames[lane].push_back(frame);
@@ -839,12 +869,12 @@ module rfft_tb;
     return found;
   endfunction
 
-  // returns on the clk_if edge that samples the first word of chirp c, plus offset clk_if cycles
+  // returns on the clk_if edge that samples the first word of chirp c, plus offset clk_if cycles;
+  // edges is read on rising edges only, because the falling edges that change it race this task
   task automatic wait_chirp_edge(input int c, input int offset);
-    while (u_link.edges < chirps[c].first_edge + 1 + longint'(offset)) begin
-      @(negedge clk_if);
-    end
-    @(posedge clk_if);
+    do begin
+      @(posedge clk_if);
+    end while (u_link.edges < chirps[c].first_edge + 1 + longint'(offset));
   endtask
 
   function automatic int find_frame(input int lane, input int c);
@@ -1181,7 +1211,7 @@ module rfft_tb;
     int chirp_total;
     real slope;
 
-    chirp_total = 40;
+    chirp_total = 32;
     use_case("unit256", 0);
     start_run(90000);
     queue_sequence(0, chirp_total);
@@ -1196,7 +1226,7 @@ module rfft_tb;
       watch_levels(256);
     join_none
 
-    // words accepted over 24 chirps from the first output beat
+    // words accepted over 16 chirps from the first output beat
     while (u_sink.accepted == 0 && cycle < watchdog_cycles) begin
       @(posedge clk_core);
     end
@@ -1204,7 +1234,7 @@ module rfft_tb;
     for (int lane = 0; lane < NLANE; lane++) begin
       sent_start[lane] = u_link.sent[lane];
     end
-    repeat (24 * CHIRP_CYCLES_256) begin
+    repeat (16 * CHIRP_CYCLES_256) begin
       @(posedge clk_core);
     end
     window_end = cycle;
@@ -1235,15 +1265,33 @@ module rfft_tb;
 
     // the level may rise by what the faster clk_if delivers over the chirps, plus one word of phase
     slope = real'(link_count[0][0][0]) * if_ppm * 1.0e-6;
-    check_levels(1, 32, slope, if_ppm > 0.0 ? 1.0 : 0.0, "workload");
+    check_levels(1, 20, slope, if_ppm > 0.0 ? 1.0 : 0.0, "workload");
     note($sformatf("throughput window %0d cycles from cycle %0d", window_end - window_start, window_start));
     $display("FIGURE throughput_permille %0d", lowest);
+  endtask
+
+  // LANE_LEVEL of every lane is read, which starts its largest level afresh; the lanes in lanes
+  // have seen the starts of one sequence since the previous read, whose levels differ by a word at
+  // most, while the sequence before had a fresh start that waited for a late lane
+  task automatic check_levels_after(input logic [7:0] lanes, input string what);
+    logic [31:0] value;
+
+    for (int lane = 0; lane < NLANE; lane++) begin
+      reg_read(REG_LANE_LEVEL + 16'(4 * lane), value);
+      note($sformatf("%s: LANE_LEVEL[%0d] last %0d largest %0d", what, lane, value[5:0], value[13:8]));
+      if (lanes[lane]) begin
+        expect_true(value[13:8] >= value[5:0] && value[13:8] <= value[5:0] + 6'd1,
+                    $sformatf("%s: LANE_LEVEL[%0d] reads last %0d, largest %0d since the previous read", what, lane, value[5:0], value[13:8]));
+      end
+    end
   endtask
 
   // lost marker, late marker, stale words on a lane made active, leftover words
   task automatic markers();
     int c;
     int late_gap;
+    int count;
+    logic [127:0] word;
 
     use_case("unit256", 0);
     use_case("ratio", 2);
@@ -1265,43 +1313,88 @@ module rfft_tb;
     expect_events(32'h0000_0004, 32'h0000_00FF, 6'h02, 6'h02, "lost marker");
     clear_events();
 
-    // lane 3 sends the marker of chirp 5 after the skew window and drops the tail of that chirp
+    // the first chirp of a sequence waits 16 cycles for late lanes: lane 6 comes 7 words late and
+    // joins, lane 1 comes 11 words late and sits out, and drops its tail to keep in step
     queue_sequence(0, 4);
+    c = send_chirp_lanes(0, 8'hBD, 8'h02);
+    chirps[c].lanes = 8'hFF;
+    count = link_count[0][6][pattern_of(c, 6)];
+    u_link.send_gap(6, skew_window / 2 - 1);
+    u_link.send(6, 0, pattern_of(c, 6), 0, count, 1'b1);
+    count = link_count[0][1][pattern_of(c, 1)];
+    u_link.send_gap(1, skew_window / 2 + 3);
+    u_link.send(1, 0, pattern_of(c, 1), 0, count - skew_window / 2 - 3, 1'b1);
+
+    // lane 3 sends the marker of chirp 5 after the skew window and drops the tail of that chirp
     late_gap = 24;
-    void'(send_chirp(0));
     c = send_chirp_lanes(0, 8'hF7, 8'h08);
     u_link.send_gap(3, late_gap);
     u_link.send(3, 0, pattern_of(c, 3), 0, link_count[0][3][pattern_of(c, 3)] - late_gap, 1'b1);
     void'(send_chirp(0));
-    void'(send_chirp(0));
 
-    // lane 5 leaves the active set at the end of this sequence
-    reg_write(REG_LANE_MASK, 32'hDF);
+    // lane 4 has the marker of chirp 7 in time but its next words come a FIFO depth later, so
+    // the start waits one group for it and then goes on without it
+    c = send_chirp_lanes(0, 8'hEF, 8'h10);
+    chirps[c].lanes = 8'hFF;
+    count = link_count[0][4][pattern_of(c, 4)];
+    u_link.send(4, 0, pattern_of(c, 4), 0, 1, 1'b1);
+    u_link.send_gap(4, 32);
+    u_link.send(4, 0, pattern_of(c, 4), 1, count - 1, 1'b1);
+
+    // lanes 0 to 3 leave the active set at the end of this sequence
+    reg_write(REG_LANE_MASK, 32'hF0);
     wait_chirp(7, 8'hFF, 12000, "late marker");
     wait_idle(8000, "late marker");
+    expect_frames(EXPECT_FLAGGED, 4, 4, 8'h02, "lane 11 words late at a fresh start");
+    expect_frames(EXPECT_CLEAN, 4, 4, 8'hFD, "fresh start, lane 7 words late");
     expect_frames(EXPECT_FLAGGED, 5, 5, 8'h08, "late marker");
-    expect_frames(EXPECT_CLEAN, 4, 7, 8'hF7, "late marker, other lanes");
-    expect_frames(EXPECT_CLEAN, 6, 7, 8'h08, "late marker, lane 3 rejoined");
-    expect_events(32'h0000_0008, 32'h0000_00FF, 6'h02, 6'h02, "late marker");
+    expect_frames(EXPECT_CLEAN, 5, 6, 8'hF7, "late marker, other lanes");
+    expect_frames(EXPECT_CLEAN, 6, 6, 8'h08, "late marker, lane 3 rejoined");
+    expect_frames(EXPECT_FLAGGED, 7, 7, 8'h10, "marker without words at a start");
+    expect_frames(EXPECT_CLEAN, 7, 7, 8'hEF, "marker without words, other lanes");
+    expect_events(32'h0000_001A, 32'hFFFF_FFFF, 6'h02, 6'h3E, "late marker");
     clear_events();
+    check_levels_after(8'h00, "late marker");
 
-    // lane 5 inactive for one sequence while its front end leaves stale words, then active again
-    active_lanes = 8'hDF;
+    // lanes 0 to 3 inactive for one sequence while lane 1 leaves stale words, then lanes 4 to 7,
+    // with template reads while one template memory serves no active lane
+    active_lanes = 8'hF0;
     queue_sequence(0, 1);
-    c = send_chirp_lanes(0, 8'hDF, 8'h00);
-    u_link.send(5, 0, 1, 0, 24, 1'b1);
-    u_link.send(5, 0, 2, 0, 40, 1'b1);
-    reg_write(REG_LANE_MASK, 32'hFF);
-    wait_chirp(c, 8'hDF, 8000, "inactive lane");
-    wait_idle(8000, "inactive lane");
-    active_lanes = 8'hFF;
+    c = send_chirp_lanes(0, 8'hF0, 8'h00);
+    u_link.send(1, 0, 1, 0, 24, 1'b1);
+    u_link.send(1, 0, 2, 0, 40, 1'b1);
+    reg_write(REG_LANE_MASK, 32'h0F);
+    wait_chirp_edge(c, 100);
+    for (int memory = 0; memory < 2; memory++) begin
+      memory_read(memory, 5 + memory, word);
+      expect_true(word === table_word(memory, 5 + memory), $sformatf("template word %0d of memory %0d reads %h with lanes 0 to 3 off",
+                                                                   5 + memory, memory, word));
+    end
+    wait_chirp(c, 8'hF0, 8000, "lanes 0 to 3 inactive");
+    wait_idle(8000, "lanes 0 to 3 inactive");
+    check_levels_after(8'hF0, "one chirp start");
+    active_lanes = 8'h0F;
     queue_sequence(0, 2);
-    void'(send_chirp(0));
-    void'(send_chirp(0));
-    wait_chirp(c + 2, 8'hFF, 12000, "activated lane");
-    wait_idle(8000, "activated lane");
-    expect_frames(EXPECT_ABSENT, c, c, 8'h20, "inactive lane");
-    expect_frames(EXPECT_CLEAN, c + 1, c + 2, 8'hFF, "activated lane with stale words");
+    void'(send_chirp_lanes(0, 8'h0F, 8'h00));
+    void'(send_chirp_lanes(0, 8'h0F, 8'h00));
+    u_link.send(6, 0, 3, 0, 30, 1'b1);
+    reg_write(REG_LANE_MASK, 32'hFF);
+    wait_chirp_edge(c + 1, 100);
+    for (int memory = 0; memory < 2; memory++) begin
+      memory_read(memory, 9 + memory, word);
+      expect_true(word === table_word(memory, 9 + memory), $sformatf("template word %0d of memory %0d reads %h with lanes 4 to 7 off",
+                                                                   9 + memory, memory, word));
+    end
+    wait_chirp(c + 2, 8'h0F, 12000, "lanes 4 to 7 inactive");
+    wait_idle(8000, "lanes 4 to 7 inactive");
+    check_levels_after(8'h0F, "two chirp starts");
+    active_lanes = 8'hFF;
+    expect_frames(EXPECT_ABSENT, c, c, 8'h0F, "lanes 0 to 3 inactive");
+    expect_frames(EXPECT_CLEAN, c, c, 8'hF0, "lanes 0 to 3 inactive, other lanes");
+    expect_frames(EXPECT_CLEAN, c + 1, c + 2, 8'h0F, "lanes 0 to 3 activated with stale words");
+    expect_frames(EXPECT_ABSENT, c + 1, c + 2, 8'hF0, "lanes 4 to 7 inactive");
+    // the stale marker at the head of lane 1 at the clear is a dropped chirp
+    expect_events(32'h0, 32'hFFFF_FFFF, 6'h20, 6'h3E, "lanes inactive");
     clear_events();
 
     // ratio with 7 points left over in every chirp
@@ -1312,7 +1405,7 @@ module rfft_tb;
     end
     wait_chirp(c + 3, 8'hFF, 16000, "ratio");
     wait_idle(8000, "ratio");
-    expect_frames(EXPECT_CLEAN, c, c + 3, 8'hFF, "ratio with leftover words");
+    expect_frames(EXPECT_CLEAN, c, c + 3, 8'hFF, "ratio with leftover words, lanes 4 to 7 activated with stale words");
     expect_events(32'h0, 32'hFFFF_FFFF, 6'h01, 6'h3F, "ratio");
     set_run(1'b0);
   endtask
@@ -1331,7 +1424,6 @@ module rfft_tb;
     use_case("unit256", 0);
     start_run(120000);
     set_run(1'b1);
-    allow_short_flagged = 1'b1;
 
     // one long stall while chirp 2 drains
     queue_sequence(0, 6);
@@ -1350,19 +1442,23 @@ module rfft_tb;
     expect_events(32'h0, 32'h00FF_FFFF, 6'h10, 6'h3E, "200-cycle stall");
     expect_frames(EXPECT_CLEAN, 0, c_stall - 1, 8'hFF, "before the stall");
     expect_frames(EXPECT_CLEAN, c_stall + 2, 5, 8'hFF, "after the stall");
+    // a dropped frame is absent and only the lane's overrun bit records it, and the frame that was
+    // being read when the drop came is sent complete
     dropped = 0;
     for (int c = c_stall; c <= c_stall + 1; c++) begin
       for (int lane = 0; lane < NLANE; lane++) begin
         index = find_frame(lane, c);
-        if (index < 0 || frames[lane][index].err || !frames[lane][index].complete) begin
+        if (index < 0) begin
           dropped++;
-          expect_true(events[24 + lane] || (index >= 0 && frames[lane][index].err),
-                      $sformatf("lane %0d lost chirp %0d without an overrun bit or a flagged frame", lane, c));
+          expect_true(events[24 + lane], $sformatf("lane %0d lost chirp %0d without its overrun bit", lane, c));
+        end else begin
+          expect_true(!frames[lane][index].err && frames[lane][index].data_ok,
+                      $sformatf("lane %0d chirp %0d sent flagged or unlike the model next to a dropped frame", lane, c));
         end
       end
     end
     expect_true(dropped > 0, "a 200-cycle stall at full load dropped no frame");
-    note($sformatf("%0d lane frames dropped or flagged after the 200-cycle stall, overrun bits %b", dropped, events[31:24]));
+    note($sformatf("%0d lane frames dropped after the 200-cycle stall, overrun bits %b", dropped, events[31:24]));
     clear_events();
 
     // 20 cycles in every chirp over 8 back-to-back chirps, then 3 chirps without a stall
@@ -1539,6 +1635,132 @@ module rfft_tb;
     set_run(1'b0);
   endtask
 
+  // register read-back: every RW register with a value of its own and then its complement
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] mask;
+    logic [31:0] pattern;
+    logic [31:0] value;
+  } register_t;
+
+  function automatic logic [31:0] scramble(input logic [15:0] address);
+    logic [31:0] value;
+
+    value = {address ^ 16'h5A3C, ~address} * 32'd2654435761;
+    return value ^ (value >> 13);
+  endfunction
+
+  function automatic void add_register(inout register_t list [$], input logic [15:0] address, input logic [31:0] mask, input logic [31:0] pattern);
+    register_t entry;
+
+    entry.address = address;
+    entry.mask = mask;
+    entry.pattern = pattern;
+    entry.value = '0;
+    list.push_back(entry);
+  endfunction
+
+  task automatic register_readback();
+    register_t list [$];
+    logic [31:0] value;
+    logic [31:0] sent;
+    logic [31:0] entry;
+    logic [15:0] spare [] = '{16'h001C, 16'h0060, 16'h0140, 16'h0300, 16'h0408, 16'h0420, 16'h0508, 16'h0520, 16'h0600, 16'hFFFC};
+
+    // CTRL keeps run at 0, so only its unused bits are seen
+    add_register(list, REG_CTRL, 32'h0, scramble(REG_CTRL) & 32'hFFFF_FFFE);
+    add_register(list, REG_LANE_MASK, 32'hFF, scramble(REG_LANE_MASK));
+    add_register(list, REG_IRQ_ENABLE, 32'h3F, scramble(REG_IRQ_ENABLE));
+    for (int p = 0; p < 8; p++) begin
+      add_register(list, REG_PROF_A + 16'(8 * p), 32'h03FF_FF01, scramble(REG_PROF_A + 16'(8 * p)));
+      add_register(list, REG_PROF_B + 16'(8 * p), 32'h0000_FFFF, scramble(REG_PROF_B + 16'(8 * p)));
+    end
+
+    // entry i holds profile i[2:0] ^ i[5:3] and last = parity of i, so entries one address bit
+    // apart always differ and every profile value appears
+    for (int i = 0; i < 64; i++) begin
+      entry = 32'((i & 7) ^ (i >> 3)) | (32'(^6'(i)) << 8);
+      add_register(list, REG_SEQ + 16'(4 * i), 32'h107, (scramble(REG_SEQ + 16'(4 * i)) & ~32'h107) | entry);
+    end
+    add_register(list, REG_WIN_ADDR, 32'hFF, scramble(REG_WIN_ADDR));
+    add_register(list, REG_LK_ADDR, 32'h1FF, scramble(REG_LK_ADDR));
+    for (int j = 0; j < 4; j++) begin
+      add_register(list, REG_WIN_DATA + 16'(4 * j), 32'hFFFF_FFFF, scramble(REG_WIN_DATA + 16'(4 * j)));
+      add_register(list, REG_LK_DATA + 16'(4 * j), 32'hFFFF_FFFF, scramble(REG_LK_DATA + 16'(4 * j)));
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (list[k]) begin
+        sent = pass == 0 ? list[k].pattern : ~list[k].pattern;
+        if (list[k].address == REG_CTRL) begin
+          sent[0] = 1'b0;
+        end
+        list[k].value = sent & list[k].mask;
+        reg_write(list[k].address, sent);
+      end
+      foreach (spare[k]) begin
+        reg_write(spare[k], scramble(spare[k]));
+      end
+      reg_write(REG_ID, 32'hFFFF_FFFF);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      reg_write(REG_CHIRP_COUNT, 32'hFFFF_FFFF);
+      reg_write(REG_LANE_LEVEL + 16'(4 * pass), 32'hFFFF_FFFF);
+      foreach (list[k]) begin
+        reg_expect(list[k].address, list[k].value, 32'hFFFF_FFFF, $sformatf("read-back pass %0d", pass));
+      end
+      foreach (spare[k]) begin
+        reg_expect(spare[k], 32'h0, 32'hFFFF_FFFF, "unmapped address");
+      end
+      reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+      reg_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a write");
+      reg_expect(REG_CHIRP_COUNT, 32'h0, 32'hFFFF_FFFF, "CHIRP_COUNT after a write");
+      reg_expect(REG_LANE_LEVEL + 16'(4 * pass), 32'h0, 32'hFFFF_FFFF, "LANE_LEVEL after a write");
+      reg_expect(REG_WIN_CMD, 32'h0, 32'hFFFF_FFFF, "WIN_CMD");
+      reg_expect(REG_LK_CMD, 32'h0, 32'hFFFF_FFFF, "LK_CMD");
+      reg_expect(REG_LANE_MASK | 16'h3, list[1].value, 32'hFFFF_FFFF, "address bits 1:0 ignored");
+    end
+
+    // every bit set and then rst_cfg_n of the stated minimum length clears every register
+    foreach (list[k]) begin
+      reg_write(list[k].address, list[k].address == REG_CTRL ? 32'hFFFF_FFFE : 32'hFFFF_FFFF);
+    end
+    reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    @(negedge clk_core);
+    rst_cfg_n = 1'b0;
+    cycles(rst_cfg_min);
+    rst_cfg_n = 1'b1;
+    foreach (list[k]) begin
+      list[k].value = list[k].address == REG_LANE_MASK ? 32'hFF : 32'h0;
+      reg_expect(list[k].address, list[k].value, 32'hFFFF_FFFF, "reset value after rst_cfg_n");
+    end
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "reset value after rst_cfg_n");
+    reg_expect(REG_LANE_EVENTS, 32'h0, 32'hFFFF_FFFF, "reset value after rst_cfg_n");
+
+    // one byte lane at a time
+    value = list[3].value;
+    reg_write_bytes(REG_PROF_A, 32'hFFFF_FFFF, 4'b0100);
+    reg_expect(REG_PROF_A, {value[31:24], 8'hFF, value[15:0]} & 32'h03FF_FF01, 32'hFFFF_FFFF, "PROF_A[0] written by byte 2");
+    reg_write_bytes(REG_PROF_A, 32'h0, 4'b1001);
+    reg_expect(REG_PROF_A, {8'h00, 8'hFF, value[15:8], 8'h00} & 32'h03FF_FF01, 32'hFFFF_FFFF, "PROF_A[0] written by bytes 3 and 0");
+    for (int i = 0; i < 2; i++) begin
+      value = list[19 + i].value;
+      reg_write_bytes(REG_SEQ + 16'(4 * i), 32'hFFFF_FFFF, i == 0 ? 4'b0001 : 4'b0010);
+      reg_expect(REG_SEQ + 16'(4 * i), i == 0 ? {value[31:3], 3'b111} : {value[31:9], 1'b1, value[7:0]}, 32'hFFFF_FFFF,
+                 $sformatf("SEQ[%0d] written by one byte", i));
+    end
+    value = list[1].value;
+    reg_write_bytes(REG_LANE_MASK, ~value, 4'b1110);
+    reg_expect(REG_LANE_MASK, value, 32'hFFFF_FFFF, "LANE_MASK written without its byte");
+
+    // the run itself needs its own profiles, an open lane mask and no interrupt
+    for (int i = 0; i + 1 < case_writes.size(); i += 2) begin
+      reg_write(case_writes[i][15:0], case_writes[i + 1]);
+    end
+    reg_write(REG_LANE_MASK, 32'hFF);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    next_entry = 0;
+  endtask
+
   // window and template words written and read back while idle and while a sequence runs
   task automatic tables();
     int c;
@@ -1547,10 +1769,13 @@ module rfft_tb;
     int address;
 
     use_case("unit256", 0);
+    use_case("fullscale", 5);
+    use_case("fullscale", 6);
     start_run(100000);
-    check_tables(4, "idle read-back");
+    register_readback();
+    check_tables(4, 1, "idle read-back");
 
-    // profile 0 runs while words of profile 5 are written and words of profile 0 are read
+    // profile 0 runs while words of profile 4 are written and words of profile 0 are read
     set_run(1'b1);
     queue_sequence(0, 6);
     c = chirps.size();
@@ -1560,7 +1785,7 @@ module rfft_tb;
     wait_chirp(c, 8'hFF, 12000, "tables");
     for (int memory = 0; memory < 3; memory++) begin
       for (int word = 0; word < 4; word++) begin
-        address = 32 * 5 + 7 * word + memory;
+        address = 32 * 4 + 7 * word + memory;
         fresh = {$urandom, $urandom, $urandom, $urandom};
         memory_write(memory, address, fresh);
         memory_read(memory, address, value);
@@ -1575,7 +1800,16 @@ module rfft_tb;
     wait_chirp(c + 5, 8'hFF, 12000, "tables");
     wait_idle(8000, "tables");
     expect_frames(EXPECT_CLEAN, c, c + 5, 8'hFF, "sequence with table accesses");
-    check_tables(8, "read-back after the sequence");
+    check_tables(8, 1, "read-back after the sequence");
+
+    // full-scale samples, unscaled so that every rotation of every lane saturates, then scaled
+    queue_list('{5, 6});
+    c = chirps.size();
+    void'(send_chirp(5));
+    void'(send_chirp(6));
+    wait_chirp(c + 1, 8'hFF, 12000, "full scale");
+    wait_idle(8000, "full scale");
+    expect_frames(EXPECT_CLEAN, c, c + 1, 8'hFF, "full-scale samples");
     set_run(1'b0);
   endtask
 
@@ -1583,6 +1817,7 @@ module rfft_tb;
   task automatic irq_leaksat();
     int c;
     int rises;
+    logic [7:0] late;
     logic [31:0] value;
     logic [127:0] word;
 
@@ -1634,33 +1869,44 @@ module rfft_tb;
     memory_read(WINDOW, 200, word);
     expect_true(word === 128'h1111_2222_3333_4444_5555_6666_7777_8888, $sformatf("window word 200 reads %h after one command", word));
 
-    // lane 1 sends the marker of a chirp in its second half: the lane sits out, keeps that marker
-    // at its head and overflows once while the sequence runs
+    // the odd lanes and then the even lanes send the marker of a chirp in its second half: each
+    // sits out, keeps that marker at its head and overflows once, and after the overflow the
+    // marker of the damaged chirp is discarded, so the lane joins the next chirp clean
     clear_events();
     cycles(20);
     expect_true(irq === 1'b0, "irq high with every status bit clear");
     rises = irq_rises;
-    queue_sequence(3, 4);
+    queue_sequence(3, 5);
     void'(send_chirp(3));
-    c = send_chirp_lanes(3, 8'hFD, 8'h02);
-    u_link.send_gap(1, 300);
-    u_link.send(1, 3, pattern_of(c, 1), 0, link_count[3][1][pattern_of(c, 1)] - 300, 1'b1);
-    void'(send_chirp(3));
-    void'(send_chirp(3));
-    wait_chirp(c + 2, 8'hFF, 12000, "overflow");
+    for (int round = 0; round < 2; round++) begin
+      late = round == 0 ? 8'hAA : 8'h55;
+      c = send_chirp_lanes(3, ~late, late);
+      chirps[c].lanes = 8'hFF;
+      for (int lane = 0; lane < NLANE; lane++) begin
+        if (late[lane]) begin
+          u_link.send_gap(lane, 300);
+          u_link.send(lane, 3, pattern_of(c, lane), 0, link_count[3][lane][pattern_of(c, lane)] - 300, 1'b1);
+        end
+      end
+      void'(send_chirp(3));
+    end
+    wait_chirp(c + 1, 8'hFF, 12000, "overflow");
     wait_idle(8000, "overflow");
-    expect_frames(EXPECT_FLAGGED, c, c, 8'h02, "lane sat out for a marker in the second half");
-    expect_frames(EXPECT_CLEAN, c + 2, c + 2, 8'h02, "two chirps after the overflow");
-    expect_frames(EXPECT_CLEAN, c - 1, c + 2, 8'hFD, "overflow, other lanes");
-    reg_read(REG_LANE_EVENTS, value);
-    expect_true(value[15:8] == 8'h02, $sformatf("overflow: LANE_EVENTS reads %h, the overflow bit of lane 1 alone expected", value));
-    expect_true(irq_rises == rises + 1, $sformatf("one overflow and one missed chirp: irq rose %0d times", irq_rises - rises));
-    reg_expect(REG_IRQ_STATUS, 32'h04, 32'h04, "overflow");
+    expect_frames(EXPECT_FLAGGED, c - 2, c - 2, 8'hAA, "lane sat out for a marker in the second half");
+    expect_frames(EXPECT_FLAGGED, c, c, 8'h55, "lane sat out for a marker in the second half");
+    expect_frames(EXPECT_CLEAN, c - 2, c - 2, 8'h55, "overflow, other lanes");
+    expect_frames(EXPECT_CLEAN, c, c, 8'hAA, "overflow, other lanes");
+    expect_frames(EXPECT_CLEAN, c - 3, c - 3, 8'hFF, "before the overflows");
+    expect_frames(EXPECT_CLEAN, c - 1, c - 1, 8'hFF, "chirp after an overflow");
+    expect_frames(EXPECT_CLEAN, c + 1, c + 1, 8'hFF, "chirp after an overflow");
+    reg_expect(REG_LANE_EVENTS, 32'h0000_FFFF, 32'hFFFF_FFFF, "one missed chirp and one overflow on every lane");
+    expect_true(irq_rises == rises + 1, $sformatf("overflows and missed chirps: irq rose %0d times", irq_rises - rises));
+    reg_expect(REG_IRQ_STATUS, 32'h06, 32'h3F, "overflows and missed chirps");
     clear_events();
     cycles(200);
     expect_true(irq === 1'b0 && irq_rises == rises + 1, "irq raised again after the events were cleared");
     reg_read(REG_CHIRP_COUNT, value);
-    expect_true(value == 32'd9, $sformatf("CHIRP_COUNT is %0d after 9 chirps", value));
+    expect_true(value == 32'd10, $sformatf("CHIRP_COUNT is %0d after 10 chirps", value));
     set_run(1'b0);
   endtask
 
@@ -1713,9 +1959,10 @@ module rfft_tb;
     set_run(1'b1);
 
     // released just before the marker of chirp c + 1, which the lanes must not take: after the
-    // release a lane takes no word on the first three clk_if edges
+    // release a lane takes no word on the first three clk_if edges; the reset is long enough for
+    // two register reads
     c = reset_burst(8'h00);
-    wait_chirp_edge(c + 1, -rst_core_min / 2 - 2);
+    wait_chirp_edge(c + 1, -10);
     @(negedge clk_core);
     rst_core_n = 1'b0;
     start = cycle;
@@ -1786,6 +2033,9 @@ module rfft_tb;
   // cycle of the crossing of a link word
   task automatic reset_if();
     int c;
+    int ticket;
+    int edge_count;
+    int length;
     logic [31:0] value;
 
     use_case("unit256", 0);
@@ -1793,25 +2043,43 @@ module rfft_tb;
     queue_threes(0);
     set_run(1'b1);
 
-    // the tail of chirp c is sent in reset, the marker of c + 1 in the first cycle after it
-    c = chirps.size();
-    renumber(c);
-    for (int i = 0; i < 4; i++) begin
-      void'(send_chirp_lanes(0, 8'hFF, i == 0 ? 8'hFF : 8'h00));
+    // the tail of chirp c is sent during the link reset, and the marker of c + 1 on the third
+    // clk_if edge after it, which no lane takes, or on the fourth, which every lane takes; the
+    // reset lasts the stated minimum, and a cycle less in the last round, after which the link
+    // takes words no earlier
+    for (int round = 0; round < 3; round++) begin
+      edge_count = round == 1 ? if_reset_blind + 1 : if_reset_blind;
+      length = round == 2 ? rst_if_min - 1 : rst_if_min;
+      c = chirps.size();
+      renumber(c);
+      for (int i = 0; i < (edge_count == if_reset_blind ? 4 : 3); i++) begin
+        void'(send_chirp_lanes(0, 8'hFF, i == 0 ? 8'hFF : 8'h00));
+      end
+      wait_chirp_edge(c + 1, -edge_count - length);
+      @(negedge clk_core);
+      rst_if_n = 1'b0;
+      ticket = u_axil.submit(1'b0, REG_ID, 32'h0);
+      wait_chirp_edge(c + 1, -edge_count);
+      @(negedge clk_core);
+      rst_if_n = 1'b1;
+      while (u_axil.finished <= ticket) begin
+        @(u_axil.done_event);
+      end
+      expect_true(u_axil.take_ok(ticket), "read sent while rst_if_n is asserted was not answered");
+      value = u_axil.take_data(ticket);
+      expect_true(value == ID_VALUE, $sformatf("ID reads %h when read while rst_if_n is asserted", value));
+      expect_frames(EXPECT_NOT_CLEAN, c, c, 8'hFF, "chirp cut by the link reset");
+      if (edge_count == if_reset_blind) begin
+        expect_frames(EXPECT_ABSENT, c + 1, c + 1, 8'hFF, $sformatf("chirp whose marker came on clk_if edge %0d after a link reset of %0d cycles",
+                                                                  edge_count, length));
+        expect_frames(EXPECT_CLEAN, c + 2, c + 3, 8'hFF, "after a link reset in mid-traffic");
+      end else begin
+        expect_frames(EXPECT_CLEAN, c + 1, c + 2, 8'hFF, $sformatf("chirp whose marker came on clk_if edge %0d after a link reset of %0d cycles",
+                                                                 edge_count, length));
+      end
+      wait_chirp(chirps.size() - 1, 8'hFF, 12000, "link reset");
+      wait_idle(8000, "link reset");
     end
-    wait_chirp_edge(c + 1, -rst_if_min - 1);
-    @(negedge clk_core);
-    rst_if_n = 1'b0;
-    reg_read(REG_ID, value);
-    expect_true(value == ID_VALUE, "ID read while rst_if_n is asserted");
-    wait_chirp_edge(c + 1, -1);
-    @(negedge clk_core);
-    rst_if_n = 1'b1;
-    expect_frames(EXPECT_NOT_CLEAN, c, c, 8'hFF, "chirp cut by the link reset");
-    expect_frames(EXPECT_ABSENT, c + 1, c + 1, 8'hFF, "chirp whose marker came in the first cycle after the link reset");
-    expect_frames(EXPECT_CLEAN, c + 2, c + 3, 8'hFF, "after a link reset in mid-traffic");
-    wait_chirp(c + 3, 8'hFF, 12000, "link reset");
-    wait_idle(8000, "link reset");
 
     // at each clk_core cycle of the crossing of the first word of a chirp, counted from its sampling edge
     for (int j = 0; j < 4; j++) begin
@@ -1960,7 +2228,7 @@ module rfft_tb;
       reg_write(REG_LANE_MASK, 32'($urandom) | 32'h1);
       reg_write(REG_WIN_ADDR, 32'($urandom_range(224, 255)));
       void'(u_axil.submit(1'b1, REG_WIN_CMD, 32'd1));
-      cycles($urandom_range(1500, 4500));
+      cycles($urandom_range(1000, 3000));
 
       rst_core_n = 1'b0;
       rst_cfg_n = 1'b0;

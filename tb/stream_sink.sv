@@ -77,6 +77,9 @@ module stream_sink (
       if (out_valid && $isunknown({out_tag, out_last})) begin
         fail($sformatf("unknown bits on out_tag %h or out_last with out_valid", out_tag));
       end
+      if (!out_valid && out_last !== 1'b0) begin
+        fail("out_last not 0 while out_valid is low");
+      end
       held = out_valid && !out_ready;
       held_data = out_data;
       held_tag = out_tag;
