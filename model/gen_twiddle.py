@@ -1,11 +1,6 @@
 #!/usr/bin/env python3
-"""Writes rtl/lane_fft_twiddle_rom.sv, the first-quadrant table of the W256 coefficients.
-
-Entry r holds round(16384*cos(2*pi*r/256)) and round(16384*sin(2*pi*r/256)) for r = 0..63,
-Python round (half to even). lane_fft_twiddle builds the coefficient of index e = 64*q + r
-from entry r by swapping and negating per quadrant q. The script checks that this gives
-exactly round(16384*cos(2*pi*e/256)) and round(-16384*sin(2*pi*e/256)) for all 256 indices.
-"""
+# lane_fft_twiddle builds the coefficient of index e = 64*q + r from first-quadrant entry r by
+# swapping and negating per quadrant q, so the check below compares all 256 indices with the table
 import math
 import pathlib
 import sys

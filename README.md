@@ -39,7 +39,7 @@ Figures through the memories rest on the kit's single typical SRAM views and are
 | insertion, skew, lane-pin spread | 595/420 ps, 80/100 ps, 25 ps | not measured: no clock tree yet | |
 | gated clk_core flops | at least 90% | not measured | |
 | static IR | 1% lane, 1% top | not measured | |
-| mutants | 85% of 30, 70% of 20 | see signoff/pending | `signoff run ... --only mutants` |
+| mutants | 85% of 30, 70% of 20 | 93% (28 of 30), 90% (18 of 20) | runs/mutants.rst |
 
 ## Closed
 
@@ -52,6 +52,7 @@ Figures through the memories rest on the kit's single typical SRAM views and are
 - Floorplan, macro and pin placement, power grid and placement of both levels, with scan flops and
   clock gates in the placed design.
 - Early sign-off (`signoff run --early`) of both levels on their placed databases.
+- Mutants: the bench catches 28 of 30 drawn mutants and 18 of 20 in control logic.
 
 ## Open
 
