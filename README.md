@@ -95,4 +95,5 @@ Other commands:
 - doc/interface.rst: ports, registers and the outcome where requests meet.
 - doc/integration.rst: what chip integration provides and may assume.
 - doc/design_review.rst: the review findings and the runs that cover them.
+- doc/flow.rst: the implementation flow by stage and the tool behaviour it works around.
 - runs/: the run table and a record of each run that decided something.
