@@ -106,7 +106,9 @@ head and the marker of the word at any offset below 32 from the head.
 
 When a word arrives at a full FIFO, the word is dropped, an overflow is counted and the write side
 drops every later word until the next marker, which it writes if there is room. The overflow
-crosses to clk_core as a toggle. After any reset of the write side, the write side first waits
+crosses to clk_core as a toggle. A link reset clears the toggle only in its third clk_if cycle,
+so that the change reaches clk_core after the synchronized link reset, which masks overflow events,
+and is never counted as an overflow. After any reset of the write side, the write side first waits
 until it sees the read pointer back at zero and then takes words only from the next marker on, so
 that no fragment of a chirp enters.
 

@@ -50,6 +50,7 @@ module lane_link_fifo #(
   logic        write_take;
   logic        write_lost;
   logic        overflow_toggle;
+  logic [1:0]  reset_age;
 
   // read side
   logic [AW:0]           write_gray_core;
@@ -91,13 +92,25 @@ module lane_link_fifo #(
   assign write_take = link_valid && write_armed && !write_full && (!write_dropping || link_marker);
   assign write_lost = link_valid && write_armed && write_full && (!write_dropping || link_marker);
 
+  // A link reset clears the overflow toggle only from its third clk_if cycle on. The clear then
+  // reaches clk_core after the synchronized reset that masks it, and never shows as an overflow.
+  always_ff @(posedge clk_if) begin
+    if (!rst_if_n) begin
+      reset_age <= {reset_age[0], 1'b1};
+    end else begin
+      reset_age <= 2'b00;
+    end
+  end
+
   always_ff @(posedge clk_if) begin
     if (!rst_if_n) begin
       write_binary <= '0;
       write_gray <= '0;
       write_armed <= 1'b0;
       write_dropping <= 1'b1;
-      overflow_toggle <= 1'b0;
+      if (reset_age[1]) begin
+        overflow_toggle <= 1'b0;
+      end
     end else begin
       if (read_gray_if == write_gray) begin
         write_armed <= 1'b1;

@@ -39,6 +39,7 @@ module rfft_tb;
   int rst_cfg_min = 12;
   int rst_if_min = 4;
   int if_reset_blind = 3;
+  int last_pop_offset = 21;
   int core_assert_cycles = 2;
   int cfg_assert_cycles = 10;
   int cfg_release_cycles = 11;
@@ -1083,6 +1084,13 @@ module rfft_tb;
     irq_seen = irq;
   end
 
+  // time of the last clk_if edge
+  real if_edge_time = 0.0;
+
+  always @(clk_if) begin
+    if_edge_time = $realtime;
+  end
+
   // clk_cfg_out carries no pulse shorter than one clk_core cycle, in reset or out of it
   real cfg_edge_time = 0.0;
 
@@ -2041,7 +2049,7 @@ module rfft_tb;
     use_case("unit256", 0);
     start_run(160000);
     queue_threes(0);
-    set_run(1'b1);
+    overflow_then_link_reset();
 
     // the tail of chirp c is sent during the link reset, and the marker of c + 1 on the third
     // clk_if edge after it, which no lane takes, or on the fourth, which every lane takes; the
@@ -2094,6 +2102,101 @@ module rfft_tb;
       wait_chirp(c + 3, 8'hFF, 12000, "link reset sweep");
       wait_idle(8000, "link reset sweep");
     end
+    set_run(1'b0);
+    last_pop_sweep(last_pop_offset - 2, 5);
+  endtask
+
+  // Every lane overflows once while the sequencer is idle, so the write side's overflow toggle is
+  // left set. A link reset in the next sequence then clears the toggle, which is no overflow and
+  // must raise no event. The reset is asserted in a clk_core cycle in which clk_if rises, so the
+  // cleared toggle can reach the read side before the synchronized reset does.
+  task automatic overflow_then_link_reset();
+    for (int lane = 0; lane < NLANE; lane++) begin
+      u_link.send(lane, 0, lane % PATTERNS, 0, 40, 1'b1);
+    end
+    wait_links(200);
+    cycles(40);
+    set_run(1'b1);
+    clear_events();
+
+    do begin
+      @(posedge clk_core);
+      #(0.01 * period_ns);
+    end while (clk_if !== 1'b0 || if_edge_time + if_period_ns / 2.0 > $realtime + 0.98 * period_ns);
+    rst_if_n = 1'b0;
+    if_cycles(rst_if_min);
+    rst_if_n = 1'b1;
+    cycles(40);
+    expect_events(32'h0, 32'hFFFF_FFFF, 6'h00, 6'h3E, "link reset after an overflow, with no word lost");
+    clear_events();
+  endtask
+
+  // A link reset is sent a cycle later in each of rounds chirps, around the chirp's last pop. A
+  // chirp still joined when the read side sees the reset is flagged, and one that has made its
+  // last pop is clean, so the flagged chirps come first. With steps of one cycle the last flagged
+  // chirp saw the reset in the cycle of its last pop, whose empty FIFO is an underflow, and the
+  // clean chirp after it shows that the lane joins again. A fresh start pops its first point at a
+  // level of 12 words, so the last pop comes about 24 cycles after the last link word, and the
+  // read side sees a link reset a few cycles after it is asserted.
+  task automatic last_pop_sweep(input int first_offset, input int rounds);
+    int c;
+    int index;
+    int flagged;
+    int words;
+    bit flag;
+    bit clean_seen;
+
+    // a link reset while idle, so that an overflow left by the earlier sequences raises no event
+    // in this one (see overflow_then_link_reset)
+    cycles(100);
+    rst_if_n = 1'b0;
+    if_cycles(rst_if_min);
+    rst_if_n = 1'b1;
+    cycles(40);
+    clear_events();
+
+    queue_sequence(0, rounds);
+    set_run(1'b1);
+    c = chirps.size();
+    for (int i = 0; i < rounds; i++) begin
+      void'(send_chirp(0));
+      send_gap(8'hFF, 40);
+    end
+    for (int round = 0; round < rounds; round++) begin
+      words = link_count[0][0][pattern_of(c + round, 0)];
+      wait_chirp_edge(c + round, words - 1);
+      cycles(first_offset + round);
+      rst_if_n = 1'b0;
+      if_cycles(rst_if_min);
+      rst_if_n = 1'b1;
+    end
+    wait_chirp(c + rounds - 1, 8'hFF, 12000, "last pop sweep");
+    wait_idle(8000, "last pop sweep");
+
+    flagged = 0;
+    clean_seen = 1'b0;
+    for (int round = 0; round < rounds; round++) begin
+      index = find_frame(0, c + round);
+      flag = index >= 0 && frames[0][index].err;
+      for (int lane = 0; lane < NLANE; lane++) begin
+        index = find_frame(lane, c + round);
+        if (index < 0) begin
+          fail($sformatf("last pop sweep: lane %0d delivered no frame for chirp %0d", lane, c + round));
+        end else begin
+          expect_true(frames[lane][index].err == flag, $sformatf("last pop sweep: lane %0d flags chirp %0d as %0d, lane 0 as %0d",
+                                                               lane, c + round, frames[lane][index].err, flag));
+          expect_true(frames[lane][index].err || frames[lane][index].data_ok,
+                      $sformatf("last pop sweep: lane %0d chirp %0d clean but unlike the model", lane, c + round));
+        end
+      end
+      expect_true(!(flag && clean_seen), $sformatf("last pop sweep: chirp %0d flagged after a clean chirp with an earlier reset", c + round));
+      clean_seen = clean_seen || !flag;
+      flagged += flag;
+      note($sformatf("last pop sweep: link reset %0d cycles after the last link word, chirp %s", first_offset + round, flag ? "flagged" : "clean"));
+    end
+    expect_true(flagged > 0 && flagged < rounds, $sformatf("last pop sweep: %0d of %0d chirps flagged, so the sweep missed the last pop", flagged, rounds));
+    expect_events(32'h00FF_0000, 32'hFFFF_FFFF, 6'h08, 6'h3E, "last pop sweep");
+    clear_events();
     set_run(1'b0);
   endtask
 
