@@ -1,4 +1,4 @@
-include = "signoff/rfft_top.limits.toml"
+include = ["signoff/rfft_top.limits.toml", "signoff/rfft_top.feeds.toml"]
 design = "designs/rfft_top.json"
 patience = 4
 
@@ -42,3 +42,23 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[[coverage.exclude]]
+module = "lane_fft_twiddle_rom"
+text = ["6'd37: word", "6'd43: word", "6'd53: word", "6'd59: word"]
+reason = "The rotations after stages 3 and 6 address the table with the low six bits of a product of a 5-bit and a 3-bit count field (times 8 after stage 6), and no such product leaves 37, 43, 53 or 59 there, so these four entries are never read."
+
+[[coverage.exclude]]
+module = "top_sequencer"
+text = ["default: begin"]
+reason = "The state register resets to S_IDLE and is only ever assigned one of the six named states, so the two unused codes of its three bits never occur."
+
+[[coverage.exclude]]
+module = "lane_control"
+text = ["if (npts <= 10'd1) begin"]
+reason = "A start with a pop carries the profile's input points M, which the interface limits to 2 to 1023. The clear and the drop start without a pop."
+
+[[coverage.exclude]]
+module = "top_bank"
+text = ["if (full_drop) begin", "if (push && frame_writing && cut_short) begin"]
+reason = "The sequencer starts every frame at a multiple of its length in points, so each real frame reaches its bank whole before the next first sample and no frame is cut short. A complete frame has waited for the read of the word 256 steps below each of its words, so at most two frames are queued when a first sample arrives and the queue of four never fills."

@@ -73,7 +73,7 @@ and Python 3 with NumPy.
 
 The test command, which CI runs:
 
-    signoff run signoff/rfft_top.toml --only lock,design,bench,mutants
+    signoff run signoff/rfft_top.toml --only lock,design,bench,coverage,mutants
 
 Other commands:
 
