@@ -13,6 +13,15 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(abspath $(2))/reports OBJECTS_DIR=$(abspath $(2))/objects \
 	DONT_USE_CELLS='$(DONT_USE)'
 
+# a stage depends on stamps of its inputs, which change only when an input's content changes
+STAMPS = build/stamps
+stamps = $(foreach file,$(1),$(STAMPS)/$(file).sha1)
+$(STAMPS)/%.sha1: FORCE
+	@mkdir -p $(dir $@)
+	@sha1sum $* | cmp -s - $@ || sha1sum $* > $@
+.PHONY: FORCE
+FORCE:
+
 # $(call openroad,SCRIPT) runs a script of the project's own in a fresh session
 openroad = openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(1)
 
@@ -32,36 +41,50 @@ LANE_SDC = constraints/rfft_lane_func.sdc
 LANE_FLOW_TCL = flow/lib/floorplan.tcl flow/lib/scan.tcl flow/rfft_lane/setup.tcl
 ORFS_LANE = $(call orfs,$(LANE_CONFIG),$(LANE_BUILD)) LANE_RTL='$(abspath $(LANE_RTL))'
 
-.PHONY: lane-synth lane-floorplan lane-gp lane-place lane-cts lane-report lane-picture lane-early lane-settings lane-clean
+.PHONY: lane-synth lane-floorplan lane-gp lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-early lane-settings lane-clean
 lane-synth: $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-gp: $(LANE_RESULTS)/3_3_place_gp.odb
 lane-place: $(LANE_RESULTS)/3_place.odb lane-report
 lane-cts: $(LANE_RESULTS)/4_cts.odb
+lane-grt: $(LANE_RESULTS)/5_1_grt.odb
+lane-route: $(LANE_RESULTS)/5_route.odb
+lane-final: $(LANE_RESULTS)/6_final.odb
 
-$(LANE_RESULTS)/1_2_yosys.v: $(LANE_RTL) flow/rfft_lane/synth.mk
+$(LANE_RESULTS)/1_2_yosys.v: $(call stamps,$(LANE_RTL) flow/rfft_lane/synth.mk)
 	$(ORFS_LANE) do-yosys-canonicalize do-yosys
 
 # the constraints are refreshed without a new synthesis
-$(LANE_RESULTS)/1_synth.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_SDC)
+$(LANE_RESULTS)/1_synth.odb: $(LANE_RESULTS)/1_2_yosys.v $(call stamps,$(LANE_SDC))
 	cp $(LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
 	$(ORFS_LANE) do-1_synth
 	LEVEL=rfft_lane RESULTS=$(LANE_RESULTS) OUTPUT=$(LANE_BUILD)/reports/synth_cells.txt \
 		$(call openroad,scripts/report_synth.tcl) > /dev/null
 	cat $(LANE_BUILD)/reports/synth_cells.txt
 
-$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(LANE_CONFIG) $(LANE_FLOW_TCL) \
-		flow/rfft_lane/floorplan.tcl flow/rfft_lane/scan_swap.tcl flow/rfft_lane/pdn.tcl
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(call stamps,$(LANE_CONFIG) $(LANE_FLOW_TCL) \
+		flow/rfft_lane/floorplan.tcl flow/rfft_lane/scan_swap.tcl flow/rfft_lane/pdn.tcl)
 	$(ORFS_LANE) do-floorplan
 
-$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb flow/rfft_lane/scan_stitch.tcl
+$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb $(call stamps,flow/rfft_lane/scan_stitch.tcl)
 	$(ORFS_LANE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb flow/rfft_lane/place.tcl
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb $(call stamps,flow/rfft_lane/place.tcl)
 	$(ORFS_LANE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb flow/rfft_lane/clock.tcl $(LANE_SDC)
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(call stamps,flow/rfft_lane/clock_pre.tcl flow/rfft_lane/clock.tcl)
 	$(ORFS_LANE) do-cts
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
+	$(ORFS_LANE) do-5_1_grt
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(ORFS_LANE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
+	$(ORFS_LANE) do-final do-gds
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
 
 STAGE ?= 3_place
 STAGE_SDC = $(if $(filter 3_place 4_% 5_% 6_%,$(STAGE)),$(STAGE),2_floorplan).sdc
@@ -79,10 +102,16 @@ lane-settings:
 # corner's clock-to-output; the views have no rule of their own, so a top build never rebuilds the lane
 LANE_ABSTRACT_SOURCE ?= 3_place
 LANE_VIEWS = $(LANE_RESULTS)/rfft_lane.lef $(foreach corner,slow fast typical,$(LANE_RESULTS)/rfft_lane_$(corner).lib)
-.PHONY: lane-abstract
+.PHONY: lane-abstract lane-views
 lane-abstract:
 	test -f $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb
 	$(foreach corner,slow fast typical,$(ORFS_LANE) do-generate_abstract ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) CORNERS=$(corner) &&) true
+
+# the routed lane's views for the top, from its parasitics and the sign-off constraints without clock drivers
+lane-views: $(LANE_RESULTS)/rfft_lane_slow.lib
+$(LANE_RESULTS)/rfft_lane_slow.lib: $(LANE_RESULTS)/6_final.odb $(call stamps,flow/rfft_lane/abstract.tcl $(LANE_SDC))
+	$(foreach corner,fast typical slow,$(ORFS_LANE) run RUN_SCRIPT=$(abspath flow/rfft_lane/abstract.tcl) \
+		RUN_LOG_NAME_STEM=6_view_$(corner) ABSTRACT_SOURCE=6_final CORNERS=$(corner) > /dev/null &&) true
 
 # drawn at 50 nm a pixel, where the cells show
 lane-picture:
@@ -128,8 +157,39 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-fail
 
+# the project's own checks on a bad input each, which must fail
+.PHONY: check-clock-fail check-reset-fail check-scan-fail check-flat-fail
+check-clock-fail:
+	scripts/clock_check --level rfft_lane --netlist tests/cases/clock_check_bad/rfft_lane.v \
+		--spef tests/cases/clock_check_bad/rfft_lane.spef --corners slow --modes func \
+		--result build/clock_check_bad/clock_check.txt > build/clock_check_bad.log 2>&1; \
+		status=$$?; tail -n 5 build/clock_check_bad.log; test $$status -ne 0
+	grep -q '^FAIL slow func lane skew clk_core' build/clock_check_bad.log
+	@echo "clock_check rejects the slow clock wire, as it must"
+
+check-reset-fail:
+	scripts/reset_four_state rfft_top $$(cat tests/cases/reset_four_state_bad/plusargs.txt) > build/reset_bad.log 2>&1; \
+		status=$$?; tail -n 3 build/reset_bad.log; test $$status -ne 0
+	grep -q '^RESET_FOUR_STATE failures [1-9]' build/reset_bad.log
+	@echo "reset_four_state rejects the short rst_cfg_n, as it must"
+
+check-scan-fail:
+	python3 tests/cases/scan_shift_bad/bypass_flop.py $(LANE_RESULTS)/6_final.v build/scan/rfft_lane_bad.v \
+		$(LANE_BUILD)/reports/scan_chains.txt 0
+	scripts/scan_shift rfft_lane build/scan/rfft_lane_bad.v --work build/scan/rfft_lane_bad > build/scan_bad.log 2>&1; \
+		status=$$?; tail -n 6 build/scan_bad.log; test $$status -ne 0
+	grep -q '^SCAN_SHIFT failures [1-9]' build/scan_bad.log
+	@echo "scan_shift rejects the shortened chain, as it must"
+
+check-flat-fail:
+	scripts/flat_timing --mode func --corner slow --sdc tests/cases/flat_timing_bad/clk_core_100ps.sdc \
+		> build/flat_bad.log 2>&1; status=$$?; tail -n 5 build/flat_bad.log; test $$status -ne 0
+	grep -q 'FAIL func slow setup' build/flat_bad.log
+	@echo "flat_timing rejects the 100 ps clock, as it must"
+
 # top
 -include flow/rfft_top/top.mk
+include flow/signoff.mk
 
 top-%:
 	@echo "flow/rfft_top/top.mk defines no target top-$*" >&2

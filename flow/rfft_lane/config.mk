@@ -38,6 +38,8 @@ export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/place.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree: the constraints are read again once the tree exists, so port budgets count from it
+export PRE_CTS_TCL = $(LANE_FLOW)/clock_pre.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN ?= 10
@@ -46,3 +48,9 @@ export SETUP_SLACK_MARGIN ?= 0
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+# the kit has no diode cell, and global routing's repair leaves no violation; the check after detailed
+# routing still runs, and its repair loop took minutes a round on the 7,000-pin scan enable
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# finishing: the fakeram views have no layout of their own
+export GDS_ALLOW_EMPTY = fake.*
