@@ -60,9 +60,18 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export SKIP_REPORT_METRICS = 1
 
-# clock tree
+# clock tree: regional gates under their lanes, memories on register leaves, constraints read again after the tree
 export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/clock_post.tcl
+export HOLD_SLACK_MARGIN ?= 10
+export SETUP_SLACK_MARGIN ?= 0
 
 # routing: the top ends at M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# finishing: the lanes' layout comes from their own GDS, the memories have none
+export ADDITIONAL_GDS = $(LANE_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*

@@ -9,32 +9,57 @@ TOP_LANE_VIEWS = build/rfft_lane/results/rfft_lane.lef $(TOP_BUILD)/lane_views/r
 	$(TOP_BUILD)/lane_views/rfft_lane_fast.lib
 ORFS_TOP = $(call orfs,$(TOP_CONFIG),$(TOP_BUILD)) TOP_RTL='$(abspath $(TOP_RTL))'
 
-.PHONY: top-synth top-floorplan top-place top-report top-timing top-picture top-early top-settings top-clean top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-timing top-picture top-early top-settings top-clean top-check-floorplan
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb top-report top-timing top-picture
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
 
 # the placed lane's views with ideal clocks inside, as the top's own clocks are ideal here
 $(TOP_BUILD)/lane_views/rfft_lane_%.lib: build/rfft_lane/results/rfft_lane_%.lib flow/rfft_top/ideal_lane_view.py
 	mkdir -p $(dir $@)
 	python3 flow/rfft_top/ideal_lane_view.py $< $@
 
-# the lanes are black boxes from their Liberty view, so synthesis reads no lane rtl
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(TOP_CONFIG) $(TOP_LANE_VIEWS)
+# the lanes are black boxes from their Liberty view, so synthesis reads no lane rtl; it needs the views to
+# exist, but not their timing
+$(TOP_RESULTS)/1_2_yosys.v: $(call stamps,$(TOP_RTL) $(TOP_CONFIG)) | $(TOP_LANE_VIEWS)
 	$(ORFS_TOP) do-yosys-canonicalize do-yosys
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_LANE_VIEWS)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(call stamps,$(TOP_SDC) $(TOP_CONSTRAINTS)) | $(TOP_LANE_VIEWS)
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(ORFS_TOP) do-1_synth
 	LEVEL=rfft_top RESULTS=$(TOP_RESULTS) OUTPUT=$(TOP_BUILD)/reports/synth_cells.txt \
 		$(call openroad,scripts/report_synth.tcl) > /dev/null
 	cat $(TOP_BUILD)/reports/synth_cells.txt
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW_TCL)
+TOP_FLOORPLAN_TCL = $(wildcard flow/lib/floorplan.tcl flow/lib/scan.tcl) $(addprefix flow/rfft_top/,setup.tcl \
+	floorplan.tcl scan_swap.tcl pdn.tcl)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(call stamps,$(TOP_FLOORPLAN_TCL))
 	$(ORFS_TOP) do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call stamps,flow/rfft_top/scan_stitch.tcl flow/rfft_top/place.tcl)
 	$(ORFS_TOP) do-place
+
+# from the clock tree on, the top reads the routed lane's own views, whose clock arcs carry the lane's tree
+TOP_LANE_RESULTS ?= build/rfft_lane/results
+ORFS_TOP_ROUTED = $(ORFS_TOP) LANE_VIEWS=$(abspath $(TOP_LANE_RESULTS)) \
+	LANE_LIB_SLOW=$(abspath $(TOP_LANE_RESULTS)/rfft_lane_slow.lib) \
+	LANE_LIB_FAST=$(abspath $(TOP_LANE_RESULTS)/rfft_lane_fast.lib)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_LANE_RESULTS)/rfft_lane_slow.lib \
+		$(call stamps,flow/lib/clock.tcl flow/rfft_top/clock.tcl flow/rfft_top/clock_post.tcl)
+	$(ORFS_TOP_ROUTED) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(ORFS_TOP_ROUTED) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(ORFS_TOP_ROUTED) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_LANE_RESULTS)/6_final.gds
+	$(ORFS_TOP_ROUTED) do-final do-gds
 
 # area and utilization, and slack under the flow's constraints
 top-report:
@@ -76,3 +101,7 @@ top-check-floorplan:
 	$(MAKE) --no-print-directory top-settings > $(TOP_BUILD)/settings.txt
 	scripts/check_floorplan --level rfft_top --odb $(TOP_RESULTS)/3_place.odb \
 		--settings $(TOP_BUILD)/settings.txt --chains $(TOP_BUILD)/reports/scan_chains.txt
+
+# the chip's feed points on the top's M7 straps, the IR sources of the sign-off configuration
+top-feeds: $(TOP_RESULTS)/2_floorplan.odb
+	ODB=$(TOP_RESULTS)/2_floorplan.odb OUTPUT=signoff/rfft_top.feeds.toml $(call openroad,scripts/feed_points.tcl)
