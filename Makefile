@@ -38,6 +38,7 @@ LANE_RESULTS = $(LANE_BUILD)/results
 LANE_RTL ?= rtl/rfft_lane.sv $(sort $(wildcard rtl/lane_*.sv)) $(wildcard rtl/cells/cell_*.sv) \
 	rtl/mem/mem_sp_256x64.sv rtl/mem/mem_sp_128x64.sv rtl/mem/mem_tp_64x64.sv
 LANE_SDC = constraints/rfft_lane_func.sdc
+LANE_FLOW_SDC = flow/rfft_lane/flow.sdc
 LANE_FLOW_TCL = flow/lib/floorplan.tcl flow/lib/scan.tcl flow/rfft_lane/setup.tcl
 ORFS_LANE = $(call orfs,$(LANE_CONFIG),$(LANE_BUILD)) LANE_RTL='$(abspath $(LANE_RTL))'
 
@@ -55,8 +56,8 @@ $(LANE_RESULTS)/1_2_yosys.v: $(call stamps,$(LANE_RTL) flow/rfft_lane/synth.mk)
 	$(ORFS_LANE) do-yosys-canonicalize do-yosys
 
 # the constraints are refreshed without a new synthesis
-$(LANE_RESULTS)/1_synth.odb: $(LANE_RESULTS)/1_2_yosys.v $(call stamps,$(LANE_SDC))
-	cp $(LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
+$(LANE_RESULTS)/1_synth.odb: $(LANE_RESULTS)/1_2_yosys.v $(call stamps,$(LANE_SDC) $(LANE_FLOW_SDC))
+	cp $(LANE_FLOW_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
 	$(ORFS_LANE) do-1_synth
 	LEVEL=rfft_lane RESULTS=$(LANE_RESULTS) OUTPUT=$(LANE_BUILD)/reports/synth_cells.txt \
 		$(call openroad,scripts/report_synth.tcl) > /dev/null

@@ -9,10 +9,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mode
-# test_mode is low in operation: the reset synchronizers act and the clock gates follow their enables
-set_case_analysis 0 [get_ports test_mode]
-# scan_en is low in operation, so every flop takes its functional data
-set_case_analysis 0 [get_ports scan_en]
+# the flow reads this file with test_mode and scan_en left free (flow/rfft_lane/flow.sdc), so that it buffers
+# the scan enable and repairs the hold of the scan paths. Sign-off holds them at their functional values.
+if {![info exists ::test_pins_free]} {
+  # test_mode is low in operation: the reset synchronizers act and the clock gates follow their enables
+  set_case_analysis 0 [get_ports test_mode]
+  # scan_en is low in operation, so every flop takes its functional data
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -359,7 +359,7 @@ proc loads_through_buffers {net {depth 0}} {
   return $found
 }
 proc driving_port {iterm} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     lassign [net_driver [$iterm getNet]] kind driver
     if {$kind eq "port"} {
       return [$driver getName]

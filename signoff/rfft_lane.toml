@@ -73,3 +73,41 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# crossings between clk_if and clk_core, and the raw resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.overflow_toggle", "u_fifo.read_gray", "u_fifo.write_gray"]
+reason = "the link FIFO's Gray pointers and its overflow toggle, each through a two-flop cell_sync into the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_if_n"]
+to = ["u_if_reset_sync.stage1", "u_if_reset_sync.stage2"]
+modes = ["func"]
+reason = "the raw link reset asserts asynchronously and is released through its own synchronizer on clk_if"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_if_reset_sync.stage1", "u_if_reset_sync.stage2"]
+modes = ["func"]
+reason = "the raw core reset asserts asynchronously and is released through the synchronizers of both clocks"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_if_reset_sync.stage2"]
+modes = ["func"]
+reason = "the link side's synchronized reset clears the FIFO's write side, whose state reaches clk_core only through the pointer synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].data_q"]
+to = ["word_first", "word_second"]
+reason = "FIFO words, read on clk_core only below the write pointer that crossed through its synchronizer, so an entry is stable when read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].marker_q"]
+to = ["u_control.sts_head_marker", "u_control.sts_ready", "u_fifo.head_marker", "u_fifo.next_marker"]
+reason = "FIFO marker bits, read on clk_core only below the synchronized write pointer, like the words"

@@ -42,7 +42,7 @@ foreach entry $::macro_clock_pins {
 
 # port budgets count from the built tree, so the constraints are read again before timing repair
 set ::clock_tree_built 1
-read_sdc $::env(LANE_SDC)
+read_sdc $::env(LANE_FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

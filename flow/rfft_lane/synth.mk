@@ -7,8 +7,11 @@ LANE_RTL ?= $(PROJECT_ROOT)/rtl/rfft_lane.sv \
             $(PROJECT_ROOT)/rtl/mem/mem_tp_64x64.sv
 export VERILOG_FILES = $(LANE_RTL)
 export SYNTH_HDL_FRONTEND = slang
+# the flow's constraints leave the scan enable free, so that placement buffers its 7,000 loads; the views
+# and sign-off read the functional constraints themselves
 export LANE_SDC = $(PROJECT_ROOT)/constraints/rfft_lane_func.sdc
-export SDC_FILE = $(LANE_SDC)
+export LANE_FLOW_SDC = $(PROJECT_ROOT)/flow/rfft_lane/flow.sdc
+export SDC_FILE = $(LANE_FLOW_SDC)
 
 # macros
 LANE_MACROS = fakeram_256x64 fakeram7_128x64 fakeregfile_64x64

@@ -4,29 +4,31 @@ if {[info level] > 0} {
   return
 }
 
-# the tree builder clones the clk_cfg mux to share out its load, which leaves clk_cfg_out without a path from
-# the generated clock's source pin: the clone's loads go back to the mux
+# the tree builder clones the clk_cfg mux to share out its load, which leaves clk_cfg_out and part of the clk_cfg
+# tree without a path from the generated clock's source pin: a buffer on the mux's output takes the clone's place
 set block [ord::get_db_block]
 set cfg_mux [$block findInst u_clocking/u_cfg_mux/u_mux]
 set cfg_net [[$cfg_mux findITerm Y] getNet]
+set clones {}
 foreach inst [$block getInsts] {
-  if {![string match clone*u_cfg_mux/u_mux [$inst getName]]} {
-    continue
+  if {[string match clone*u_cfg_mux/u_mux [$inst getName]]} {
+    lappend clones $inst
   }
+}
+set cfg_buffer 0
+foreach inst $clones {
   set clone_net [[$inst findITerm Y] getNet]
-  foreach load [$clone_net getITerms] {
-    if {[$load isInputSignal]} {
-      $load disconnect
-      $load connect $cfg_net
-    }
-  }
-  foreach bterm [$clone_net getBTerms] {
-    $bterm disconnect
-    $bterm connect $cfg_net
-  }
-  puts "clock: [$inst getName] merged into u_clocking/u_cfg_mux/u_mux"
+  lassign [$inst getLocation] x y
   odb::dbInst_destroy $inst
-  odb::dbNet_destroy $clone_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] cfg_mux_buffer_$cfg_buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $cfg_net
+  [$buffer findITerm Y] connect $clone_net
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  puts "clock: [$clone_net getName] driven from u_clocking/u_cfg_mux/u_mux through cfg_mux_buffer_$cfg_buffer"
+  incr cfg_buffer
 }
 
 # memory clock pins join the nearest register leaf of their own gated net
@@ -34,14 +36,37 @@ attach_macro_clock_pins $::held_clock_pins
 
 source [file join [file dirname [info script]] trunk.tcl]
 
-# the divider's nets are protected from timing repair again
+# the divider's data loads move behind a buffer of their own, away from the early tap's clock path, so that
+# hold repair can delay them while the nets into the clk_cfg mux stay dont-touch
+set split 0
 foreach name $::divider_nets {
-  [[ord::get_db_block] findNet $name] setDoNotTouch 1
+  set net [$block findNet $name]
+  set data_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$inst eq $cfg_mux} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getName] in $::divider_nets} {
+      continue
+    }
+    lappend data_loads $iterm
+  }
+  if {[llength $data_loads] > 0} {
+    delay_in_front $data_loads divider_data_$split
+    incr split
+  }
+  $net setDoNotTouch 1
 }
 
-# port budgets count from the built tree, so the constraints are read again before timing repair
+# port budgets count from the built tree, so the constraints are read again before timing repair; hold follows
+# in a fast-corner step of its own (hold.tcl)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement

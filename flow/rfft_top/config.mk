@@ -71,6 +71,12 @@ export SETUP_SLACK_MARGIN ?= 0
 # routing: the top ends at M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# the repair after global routing rerouted the whole block for each repeater that it added (over 20 minutes
+# for a few hundred nets), so the top keeps the repairs of placement, the tree and the hold step
+export SKIP_INCREMENTAL_REPAIR = 1
+# the kit has no diode cell and global routing's repair leaves no violation; the check after detailed routing
+# still runs
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # finishing: the lanes' layout comes from their own GDS, the memories have none
 export ADDITIONAL_GDS = $(LANE_VIEWS)/6_final.gds

@@ -49,8 +49,9 @@ ORFS_TOP_ROUTED = $(ORFS_TOP) LANE_VIEWS=$(abspath $(TOP_LANE_RESULTS)) \
 	LANE_LIB_SLOW=$(abspath $(TOP_LANE_RESULTS)/rfft_lane_slow.lib) \
 	LANE_LIB_FAST=$(abspath $(TOP_LANE_RESULTS)/rfft_lane_fast.lib)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_LANE_RESULTS)/rfft_lane_slow.lib \
-		$(call stamps,flow/lib/clock.tcl flow/rfft_top/clock.tcl flow/rfft_top/clock_post.tcl)
+		$(call stamps,flow/lib/clock.tcl $(addprefix flow/rfft_top/,clock.tcl clock_post.tcl trunk.tcl hold.tcl flow.sdc))
 	$(ORFS_TOP_ROUTED) do-cts
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/hold.tcl) RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(ORFS_TOP_ROUTED) do-5_1_grt
