@@ -294,6 +294,17 @@ folder and fails on any difference.
 
 floorplan_bad_layer is written by hand: the lane's flow settings with a wrong top
 routing layer, which scripts/check_floorplan must reject.
+
+The other *_bad folders are written by hand as well. Each holds an input that one of the
+project's own checks must reject, with a README.txt giving the command:
+
+| folder               | check                      | make target           |
+|----------------------|----------------------------|-----------------------|
+| check_layout_bad     | scripts/check_layout       | make check-layout-fail |
+| clock_check_bad      | scripts/clock_check        | make check-clock-fail |
+| flat_timing_bad      | scripts/flat_timing        | make check-flat-fail  |
+| reset_four_state_bad | scripts/reset_four_state   | make check-reset-fail |
+| scan_shift_bad       | scripts/scan_shift         | make check-scan-fail  |
 """
 
 
