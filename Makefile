@@ -109,10 +109,13 @@ lane-abstract:
 	$(foreach corner,slow fast typical,$(ORFS_LANE) do-generate_abstract ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) CORNERS=$(corner) &&) true
 
 # the routed lane's views for the top, from its parasitics and the sign-off constraints without clock drivers
-lane-views: $(LANE_RESULTS)/rfft_lane_slow.lib
-$(LANE_RESULTS)/rfft_lane_slow.lib: $(LANE_RESULTS)/6_final.odb $(call stamps,flow/rfft_lane/abstract.tcl $(LANE_SDC))
+# (a marker file stands for the views, so that the placed lane's views of lane-abstract never call for a route)
+LANE_VIEWS_DONE = $(LANE_RESULTS)/6_final_views.done
+lane-views: $(LANE_VIEWS_DONE)
+$(LANE_VIEWS_DONE): $(LANE_RESULTS)/6_final.odb $(call stamps,flow/rfft_lane/abstract.tcl $(LANE_SDC))
 	$(foreach corner,fast typical slow,$(ORFS_LANE) run RUN_SCRIPT=$(abspath flow/rfft_lane/abstract.tcl) \
 		RUN_LOG_NAME_STEM=6_view_$(corner) ABSTRACT_SOURCE=6_final CORNERS=$(corner) > /dev/null &&) true
+	touch $@
 
 # drawn at 50 nm a pixel, where the cells show
 lane-picture:

@@ -933,7 +933,7 @@ Size
 =========================  =================  ==================================================
 Level                      Plan's estimate    Synthesis
 =========================  =================  ==================================================
-lane, one copy at W = 12   27,000 cells       42,738 cells, 6,941 flip-flops
+lane, one copy at W = 12   27,000 cells       42,691 cells, 6,943 flip-flops
 top's own logic            15,000 cells       42,529 cells, 13,839 flip-flops
 =========================  =================  ==================================================
 
@@ -998,7 +998,16 @@ keep-out                x 309 to 339 um, y 0 to 30 um
 
 These figures come from the placed lane. The lane flow holds the placed utilization to 54 +/- 2%
 of the rows, so an RTL change that moves the lane's area shows there first, and the top flow
-derives its outline again from the lane abstract on every run.
+derives its outline again from the lane abstract on every run. The clock tree and hold repair add
+about 4 points, so the routed lane stands at 56.7% of its rows.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit aaf55e3, the last change being the link FIFO's overflow toggle. The
+outline above (lane 67.824 x 194.13 um, die 648.0 x 324.0 um, channels 11.664 um) is the one that
+the 54% utilization target gives for this RTL. A later change to the RTL needs a reason from a
+sign-off report, a review finding or a failing test, and is recorded in runs/.
 
 Placement
 ~~~~~~~~~
