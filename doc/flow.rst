@@ -22,8 +22,16 @@ power grid         ``pdn.tcl``: M1 to M6, supply pins on M6    ``pdn.tcl``: to M
                                                                M6 to M7 by a macro grid
 placement          stock, then ``scan_stitch.tcl``             wire-length driven, then
                                                                ``place.tcl`` repairs setup
-clock tree         ``clock.tcl`` reads the constraints again   placeholder
-                   once the tree exists
+clock tree         ``clock_pre.tcl`` holds the memories'       ``clock.tcl`` places the lane gates,
+                   clock pins out of the tree builder and      holds the lane gates, the divider and
+                   estimates clock wires on M5; ``clock.tcl``  the memories out of the tree builder;
+                   joins them to register leaves, reads the    ``clock_post.tcl`` and ``trunk.tcl``
+                   constraints again and repairs timing        build the trunk, match latencies and
+                                                               repair setup
+hold               with the tree                               ``hold.tcl`` at the fast corner alone
+routing            stock global and detailed routing,          stock, without the repair after
+                   antenna repair at global routing only       global routing
+views              ``abstract.tcl``, one corner a session      reads the routed lane's views
 =================  ==========================================  ====================================
 
 The grid at the top uses M5 straps of 0.12 um and M6 straps of 0.288 um at a 5.4 um pitch, and
@@ -50,9 +58,21 @@ Tool behaviour that the scripts work around
 - Yosys's ABC stopped with "ABC failed with status B" when a stand-alone synthesis passed four
   Liberty files separately. The stock flow merges them into one file first, which ABC reads.
 
-Open work
----------
-
-A trial of the lane's clock-tree stage stalled hold repair at -50 ps on 3,855 endpoints, because
-the macros' clock pins got a tree of their own. The tree stage, routing, fill, GDS and the views of
-the routed lane are the next work at both levels.
+- The tree builder gives memories a tree of their own, whose arrival drifted from the registers'
+  and left hold repair 50 ps short. Their clock pins leave the tree builder and join the nearest
+  register leaf of their own net afterwards.
+- At the top the tree builder balanced every register against the lanes' internal latency and
+  against clk_cfg (top registers at 1.5 ns). The lane gates and the divider leave it, and the trunk
+  is built by script (doc/trunk.rst).
+- The tree builder cloned the clk_cfg mux, so clk_cfg_out lost its path from the generated clock.
+  A buffer on the mux's output takes the clone's place.
+- With both corners loaded, the timer gives clk_cfg the slow corner's latency up to its divider at
+  the fast corner too, and hold repair chased 430 ps of misses that no corner has, up to the buffer
+  limit (RSZ-0060). Hold is repaired in a fast-corner session of its own, and the flow's constraints
+  leave hold into clk_cfg to that step.
+- The repair after global routing rerouted the whole top for each repeater it added. It is off at
+  the top.
+- The antenna checks after detailed routing took about 10 minutes each on the lane's 6,938-pin scan
+  enable. The kit has no diode cell, so the repair loop after detailed routing is off at both levels.
+- A view written with a driving cell on the clock port counts its delay into every arc. The views
+  are written from the sign-off constraints with ``::timing_view`` set, which drops that driver.

@@ -14,7 +14,12 @@ lane, W = 14, area     placement    +90.9     0         n/a        n/a       n/a
 lane, W = 12 (450f08b) placement    +150.2    0         -12.7      n/a       n/a  5,875     lane_placement.rst
 top, placed lane view  placement    -1,832    n/a       n/a        n/a       n/a  n/a       top_placement.rst
 top (450f08b)          placement    +0.6      0         -10.8      n/a       n/a  8,566     top_placement.rst
+lane (450f08b)         routed       n/a       n/a       n/a        0         0    6,331     lane_routing.rst
+top trials (450f08b)   clock tree   n/a       n/a       n/a        n/a       n/a  n/a       top_clock_tree.rst
+lane (400cd90)         sign-off     +144.3    0         -195.7     0         0    6,264     lane_signoff.rst
 =====================  ===========  ========  ========  =========  ========  ===  ========  ===========================
 
-Area is the standard-cell area as placed (macros aside). No run has reached global routing, so
-overflow and DRC counts do not exist yet.
+Area is the standard-cell area (macros aside), as placed or as routed. The sign-off row's slack is
+the sign-off command's worst over both modes and every corner (its hold figure is a shift-mode
+miss at the lane's scan ports; functional hold is met), and its DRC count is the kit deck's. The
+routed lane of 450f08b was timed only by the project's own checks.
