@@ -62,3 +62,37 @@ reason = "A start with a pop carries the profile's input points M, which the int
 module = "top_bank"
 text = ["if (full_drop) begin", "if (push && frame_writing && cut_short) begin"]
 reason = "The sequencer starts every frame at a multiple of its length in points, so each real frame reaches its bank whole before the next first sample and no frame is cut short. A complete frame has waited for the read of the word 256 steps below each of its words, so at most two frames are queued when a first sample arrives and the queue of four never fills."
+
+# crossings: the raw resets and the scan path into each lane's clk_if chain
+[[crossing]]
+scheme = "reset"
+from = ["rst_if_n"]
+to = ["u_clocking.u_if_reset_sync.stage1", "u_clocking.u_if_reset_sync.stage2"]
+modes = ["func"]
+reason = "the raw link reset asserts asynchronously and is released through its own synchronizer on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clocking.u_core_reset_sync.stage1", "u_clocking.u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the raw core reset asserts asynchronously and is released through its own synchronizer on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_clocking.u_cfg_reset_sync.stage1"]
+modes = ["func"]
+reason = "rst_cfg_n is synchronized to clk_core in both directions before the rst_cfg_n sequence acts on it"
+
+[[crossing]]
+scheme = "other"
+from = ["g_lane[*].u_lockup.u_latch", "scan_in"]
+to = ["g_lane[*].u_lane.scan_in"]
+reason = "scan data only: with scan_en low the lanes ignore scan_in, and in shift mode clk_scan drives both lane roots, with the lock-up latch between the clk_core chains and the clk_if chain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_if_n", "rst_core_n"]
+to = ["g_lane[*].u_lane.rst_if_n", "g_lane[*].u_lane.rst_core_n"]
+reason = "the raw resets reach each lane, which releases them through its own synchronizers (the lane's own sign-off lists those)"
