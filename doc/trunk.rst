@@ -10,25 +10,31 @@ gates.
 Structure
 ---------
 
-=====================  ======================  ==================================================
-Buffer                 Position (um)           Drives
-=====================  ======================  ==================================================
-``trunk_root``         x 323.6, y 37.0         the split, and the clk_cfg divider
-``trunk_split``        x 323.2, y 112.0        both repeaters
-``trunk_west_repeat``  x 244.1, y 112.0        ``trunk_west``
-``trunk_east_repeat``  x 402.3, y 112.0        ``trunk_east``
-``trunk_west``         x 164.8, y 112.0        the leaves of lanes 0 and 1, 2 and 3
-``trunk_east``         x 481.8, y 112.0        the leaves of lanes 4 and 5, 6 and 7
-``trunk_leaf_K``       between lanes K, K+1    the two lane gates
-=====================  ======================  ==================================================
+Positions are the lower-left corners in the routed top (commit e2a230c), in um.
+
+==================================  ======================  ==============================================
+Cell                                Position                Drives
+==================================  ======================  ==============================================
+``u_core_mux`` (AO22x2)             322.5, 77.2             the trunk and the tree builder's tree
+``trunk_delay_lane_0`` to ``4``     322.5, 78.6 to 79.9     the latency match, in front of the root
+``trunk_root``                      322.5, 78.3             the split, and the clk_cfg divider
+``trunk_split``                     323.2, 111.8            both repeaters
+``trunk_west_repeat``               243.7, 111.5            ``trunk_west``
+``trunk_east_repeat``               402.7, 111.8            ``trunk_east``
+``trunk_west``                      164.2, 111.8            the leaves of lanes 0 to 3
+``trunk_east``                      482.2, 111.8            the leaves of lanes 4 to 7
+``trunk_leaf_0`` to ``6``           84.7 to 561.6, 111.8    the gates of lanes K and K+1
+lane gates (ICGx5)                  44.6 to 600.9, 117.7    the lane's clk_core pin and status registers
+==================================  ======================  ==============================================
 
 Every trunk buffer is a BUFx12 on LVT. The split and each leaf sit halfway between the points that
-they drive, so every lane gate sees the same number of buffers and the same wire length up to the
-small offset of the clk_core pin from the lane row's centre. The lane gate (``ICGx5``) and its
-enable register stand under the lane's clk_core pin, 2.97 um below the lane row (y 118.0 um). The
-bank gate of the same column stands beside it. The regional gates of the window, leakage and drain
-regions, the hand-over and cfg edge gates and all local gates are placed with their logic and are
-clocked from the tree builder's tree.
+they drive, so every lane gate sees the same number of buffers and nearly the same wire. The clock
+mux was moved by placement to 47 um north of the clk_core pin, so the trunk starts there. The lane
+gate stands under the lane's pin, 2.4 um below the lane row, with its enable register beside it.
+The script places each bank gate beside its lane gate as well, but in the routed top the bank gates
+stand at y 61 to 69 um in their columns, moved by a later legalization. The window, leakage and
+drain gates (x 282, 279 and 406 um, y 69 to 76 um), the hand-over and cfg edge gates and all local
+gates are placed with their logic and clocked from the tree builder's tree.
 
 The tree builder's own tree starts at the same clock mux and reaches every top register, clock
 gate and memory except the lane gates and the clk_cfg divider. The divider is clocked from
@@ -49,8 +55,20 @@ measure (``/opt/signoff/sdc.tcl``).
 Split between trunk and lanes
 -----------------------------
 
-The plan gave the trunk 320 ps including the regional gate and the lane 260 ps. The routed lane's
-tree takes 183 to 232 ps at SS (its view's clock-tree arcs), inside its share. The top's own tree
-sets the block's latency: the tree builder balances its gated branches (a bank passes two gates in
-series) at about 720 ps mid at SS, and the lanes are delayed to match. The measured figures are
-given with the sign-off results in ``runs/``.
+The plan gave the trunk 320 ps including the regional gate and the lane 260 ps. Measured on the
+routed top with ``scripts/clock_check`` (extracted parasitics, 5% late derate):
+
+=====================================  ==================  ==================
+Figure                                 SS                  FF
+=====================================  ==================  ==================
+trunk latency to the lane pins         508.5 to 535.0 ps   300.5 to 322.6 ps
+lane-pin spread (limit 25 ps)          26.5 ps (missed)    22.1 ps
+lane tree (routed lane, clk_core)      281.3 ps            166.7 ps
+clk_core insertion, block (595 ps)     1,015 ps (missed)   651.8 ps
+clk_cfg insertion, block (420 ps)      899.7 ps (missed)   495.5 ps
+clk_cfg from its mux                   347.9 ps            219.6 ps
+=====================================  ==================  ==================
+
+The trunk carries five delay buffers from the latency match, about 110 ps at SS, because the top's
+own tree, which balances a bank's two gates in series, is the latest branch. Lane 5 is the latest and lane 4
+the next, both on the east half of the H-tree.

@@ -17,9 +17,12 @@ top (450f08b)          placement    +0.6      0         -10.8      n/a       n/a
 lane (450f08b)         routed       n/a       n/a       n/a        0         0    6,331     lane_routing.rst
 top trials (450f08b)   clock tree   n/a       n/a       n/a        n/a       n/a  n/a       top_clock_tree.rst
 lane (400cd90)         sign-off     +144.3    0         -195.7     0         0    6,264     lane_signoff.rst
+top (e2a230c)          sign-off     -549.7    -186,500  -446.4     0         n/a  n/a       top_routing.rst, top_signoff.rst
 =====================  ===========  ========  ========  =========  ========  ===  ========  ===========================
 
 Area is the standard-cell area (macros aside), as placed or as routed. The sign-off row's slack is
 the sign-off command's worst over both modes and every corner (its hold figure is a shift-mode
 miss at the lane's scan ports; functional hold is met), and its DRC count is the kit deck's. The
-routed lane of 450f08b was timed only by the project's own checks.
+routed lane of 450f08b was timed only by the project's own checks. The top's DRC count is n/a
+where its deck had not finished when this table was written, and its area is left out because the
+sign-off parts report none.

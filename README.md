@@ -9,7 +9,7 @@ bit-reversed order in one bank a lane and drains the bins east as a 256-bit vali
 tagged by profile, chirp and lane. The block is hardened as eight copies of `rfft_lane` under
 `rfft_top`, with 43 SRAM macros.
 
-![rfft_top](runs/rfft_top_place.png)
+![rfft_top, routed](runs/rfft_top_final.png)
 
 The design is not signed off. Both levels are routed to GDS without a routing violation and have
 had a full sign-off run: the lane passes 23 checks and misses four, the top misses timing, clocks,
