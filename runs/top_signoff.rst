@@ -46,9 +46,10 @@ Function and logic
 ------------------
 
 Lock, design, size, equiv, bench, coverage and gate-level simulation pass (the bench passes on the
-synthesized and the final netlists from every start). Structure fails until the lock-up latches,
-the constant response bits and out_tag[14], and the unread address and protection bits are listed
-under ``[[allow]]``. Crossings failed because the configuration listed none; the entries are now in
-signoff/rfft_top.toml and were not yet run. The rtl check finds 465 of 13,730 registers whose next
+synthesized and the final netlists from every start). Structure and crossings failed because the configuration listed no lock-up latch, constant or
+unread interface bit and no crossing. With the ``[[allow]]`` and ``[[crossing]]`` entries now in
+signoff/rfft_top.toml, ``--only structure,crossings`` passes everything but one item: scan_out[8]
+has two drivers, the stitched chain's last flop and, it appears, the tie cell that held the port
+low before the stitch. The rtl check finds 465 of 13,730 registers whose next
 state differs from the RTL (the banks' read_kind1 first) and 149 RTL registers without a partner;
 this is not yet diagnosed.

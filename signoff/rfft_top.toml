@@ -96,3 +96,18 @@ scheme = "other"
 from = ["rst_if_n", "rst_core_n"]
 to = ["g_lane[*].u_lane.rst_if_n", "g_lane[*].u_lane.rst_core_n"]
 reason = "the raw resets reach each lane, which releases them through its own synchronizers (the lane's own sign-off lists those)"
+
+[[allow]]
+what = "latch"
+names = ["g_lane[*].u_lockup.u_latch", "scan_lockup_0"]
+reason = "lock-up latches of the scan chains: one between each lane's clk_core chains and its clk_if chain, and one where chain 8 passes from one clock tree to the other"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp", "out_tag[14]"]
+reason = "the register interface always answers OKAY, and out_tag[21:14] carries the first bin 2j, which is always even"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_awprot", "axil_arprot"]
+reason = "registers are 32 bits wide at word addresses, so the two low address bits are not decoded, and the protection bits are accepted and ignored"

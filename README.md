@@ -80,10 +80,9 @@ on the kit's single typical SRAM views and are estimates.
 - The top's timing: setup -549.7 ps at SS and hold misses in both modes, with a clock tree whose
   gated branches stand 736 ps apart at SS (runs/top_signoff.rst).
 - Electrical limits at the top (long nets that the repair after global routing, now off, would
-  have buffered), tap cells in the north strip, the structure items to list under [[allow]], and
-  465 registers that the rtl check finds different from the RTL, while gate-level simulation of
-  both netlists passes.
-- The top's crossing entries are written but not yet run.
+  have buffered), tap cells in the north strip, IR drop of 1.44% against 1%, two drivers on
+  scan_out[8], and 465 registers that the rtl check finds different from the RTL, while gate-level
+  simulation of both netlists passes.
 
 ## Use
 
