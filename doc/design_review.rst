@@ -63,16 +63,17 @@ row says so.
      - serious
      - Link and stream budgets count from the mean clock arrival at the port registers, which the chip
        matches with balanced trees. The constraints use that reference.
-     - sign-off timing of ``out_*`` and ``out_ready`` in func at SS and FF, not run yet because the
-       top is placed but not routed
+     - sign-off timing of the routed top (runs/top_signoff.rst): the stream ports' registers miss the
+       port-skew bar (104 ps against 50 ps at SS) and out_data output hold by 6 ps at FF; open
    * - R6
      - Enable registers on the early branch of each gate arrive about 310 ps before every other
        flip-flop, which breaks the block skew and costs the sequencer's path as much.
      - serious
      - The enable registers stand beside their gates on balanced leaves and drive the gates' enables
        directly. The enable reaches a gate about 810 ps after the edge against about 1,150 ps required.
-     - sign-off clock-gating checks at SS and FF, not run yet on a routed top. The project's skew
-       script over all clk_core flip-flops does not exist yet.
+     - the gating checks are among the routed top's setup items, which miss (runs/top_signoff.rst);
+       ``scripts/clock_check`` over all clk_core flip-flops gives 736 ps of block skew at SS, a
+       miss
    * - R7
      - Every clk_cfg to clk_core bit fails hold by 90 to 170 ps, about 1,500 hold cells if repaired.
      - serious
@@ -93,14 +94,15 @@ row says so.
      - 25 ps of lane-pin spread plus 80 ps inside a lane exceeds the block's 100 ps.
      - minor
      - The lane's share is 65 ps, the top's own flip-flops keep 10 ps.
-     - sign-off skew at the port registers of each level, not run yet on routed databases. The
-       project's skew script does not exist yet.
+     - sign-off port skew of both routed levels (the lane passes, the top misses) and
+       ``scripts/clock_check`` (lane skew 38 ps, block skew 736 ps at SS)
    * - R10
      - The insertion split added to 560 ps, not to the 595 ps ceiling.
      - minor
      - 595 ps and 420 ps are ceilings. The trunk takes at most 320 ps with the gate, the lane tree
        260 ps.
-     - none yet. The insertion script for SS and FF does not exist, and no clock tree is built.
+     - ``scripts/clock_check`` at SS and FF: lane tree 281 ps, trunk 509 to 535 ps, block insertion
+       1,015 ps at SS, a miss (doc/trunk.rst)
    * - R11
      - One-cycle events between clk_core and clk_cfg are lost or counted twice.
      - minor
@@ -120,9 +122,8 @@ row says so.
      - A supply grid above M7 at the top breaks the layer limit.
      - minor
      - The top routes signals and supply to M7 and has its supply pins on M7 straps.
-     - sign-off routing, power-grid and static IR checks at the top, not run yet because the top
-       is not routed. ``scripts/check_floorplan`` has the top's layer rules, but the flow runs it
-       on the lane only.
+     - sign-off routing and grid checks of the routed top pass, its static IR misses (1.44%), and
+       ``scripts/check_layout`` finds nothing above M7 at the top.
    * - R14
      - The leakage subtraction overflows the 16-bit container.
      - minor
@@ -134,15 +135,16 @@ row says so.
        unknown in four-state simulation.
      - minor
      - The divider is reset from ``rst_cfg_n`` synchronized to clk_core.
-     - ``+test=reset_cfg``, ``+test=reset_all``. The four-state reset simulation does not exist
-       yet.
+     - ``+test=reset_cfg``, ``+test=reset_all``, and ``scripts/reset_four_state`` (no control output
+       unknown after reset, top and lane).
    * - R16
      - In shift mode clk_scan reaches a lane's clk_if and clk_core roots at different times.
      - minor
      - The clk_if flip-flops have their own chain, a lock-up latch joins the chains at the top, and the
        lane's shift constraints carry an offset of 250 ps.
-     - sign-off shift-mode hold at FF, not run yet on a routed top. The scan shift simulation does
-       not exist yet.
+     - sign-off shift-mode hold of both routed levels (misses at the lane's chain 3 ports, -196 ps,
+       and at the top, -325 ps at FF) and ``scripts/scan_shift`` through every chain of both final
+       netlists (all pass)
    * - R17
      - The top's estimate of 15,000 cells leaves the drain and the bank staging (about 10,500) little
        room.
