@@ -39,7 +39,11 @@ sessions also fail because one driver is only partly annotated.
 Layout and decks
 ----------------
 
-Placement, macros, grid and power pass. LVS fails on wells: 2,864 n-wells in the north strip and
+Placement, macros, grid, power and routing pass. Static IR misses: 1.44% on VDD and 1.46% on VSS
+against 1%, at the lanes (g_lane[2] and g_lane[7]), with the chip's 357 feed points a rail as
+sources. The DRC deck splits the top's GDS into 429 windows; 97 of them had been checked when
+this record was written and the run could not finish in the session, so the top has no DRC
+figure yet. LVS fails on wells: 2,864 n-wells in the north strip and
 at the channel ends reach no tap, because the rows there have no tap cell.
 
 Function and logic

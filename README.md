@@ -73,8 +73,11 @@ on the kit's single typical SRAM views and are estimates.
   buffer. The lane flow now leaves the scan enable free so that placement buffers it; that flow
   has been run to placement only.
 - Shift-mode hold at the lane's chain 3 ports (-196 ps), which the flow does not repair.
-- Insertion delay of about 720 ps at SS against 595 ps: the tree builder's balance of the top's
-  gated branches sets it, and the lanes are delayed to match.
+- The top's DRC: the deck (429 windows) did not finish within the session, so the top has no DRC
+  result yet.
+- Insertion delay of 1,015 ps (clk_core) and 900 ps (clk_cfg) at SS against 595 and 420 ps, and
+  736 ps of block skew: the top's own tree balances its gated branches poorly, and the lanes are
+  delayed to match it (doc/trunk.rst).
 - Utilization of the routed lane, 56.7% against 54%.
 - Cell counts far above the specification's estimates at both levels.
 - The top's timing: setup -549.7 ps at SS and hold misses in both modes, with a clock tree whose
