@@ -275,9 +275,92 @@ proc free_output_port {bterm} {
   }
 }
 
+# the buffer between a port and its net, or "" where the port meets logic directly
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    return ""
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [$iterm getInst]
+}
+
+proc new_port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set name [string map {[ _ ] {}} [$bterm getName]]_buffer
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set box [lindex [$bterm getBPins] 0]
+  set box [lindex [$box getBoxes] 0]
+  set die [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$die xMin]), [$die xMax] - 2000)}]
+  set y [expr {min(max([$box yMin], [$die yMin]), [$die yMax] - 2000)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  return $inst
+}
+
+# the chain's first flop takes the scan input through a buffer at the port, as the flow buffers every other port
+proc buffer_scan_input {bterm} {
+  set net [port_net $bterm]
+  set buffer [port_buffer $bterm]
+  if {$buffer ne ""} {
+    return [output_net [$buffer findITerm Y]]
+  }
+  set block [ord::get_db_block]
+  set loads [$net getITerms]
+  set inst [new_port_buffer $bterm]
+  set buffered [odb::dbNet_create $block [$inst getName]_out]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $buffered
+  return $buffered
+}
+
+# the chain's last flop drives the scan output through the port's buffer: the flow's own buffer, which drove the
+# port from a tie cell, moves to the chain, and the tie goes if it drives nothing else
+proc connect_scan_output {bterm net} {
+  set buffer [port_buffer $bterm]
+  if {$buffer eq ""} {
+    free_output_port $bterm
+    set buffer [new_port_buffer $bterm]
+    set port [odb::dbNet_create [ord::get_db_block] [$buffer getName]_out]
+    $bterm connect $port
+    [$buffer findITerm Y] connect $port
+  }
+  set input [$buffer findITerm A]
+  set tie_net [$input getNet]
+  $input disconnect
+  $input connect $net
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set loads 0
+    set ties {}
+    foreach iterm [$tie_net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ties [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach inst $ties {
+        odb::dbInst_destroy $inst
+      }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+
 proc scan_stitch {chain scan_in scan_out} {
   set block [ord::get_db_block]
-  set previous [port_net [$block findBTerm $scan_in]]
+  set previous [buffer_scan_input [$block findBTerm $scan_in]]
   foreach inst $chain {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
@@ -286,9 +369,7 @@ proc scan_stitch {chain scan_in scan_out} {
     $si connect $previous
     set previous [output_net [$inst findITerm QN]]
   }
-  set out [$block findBTerm $scan_out]
-  free_output_port $out
-  $out connect $previous
+  connect_scan_output [$block findBTerm $scan_out] $previous
 }
 
 proc write_scan_report {file chains} {

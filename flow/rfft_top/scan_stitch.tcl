@@ -57,7 +57,7 @@ set chain [keep_off_ends $chain $first_stages]
 # a lock-up latch on the launching clock where the chain moves to another tree, since shift mode reaches the
 # trees through different muxes
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
-set previous [port_net [$block findBTerm {scan_in[8]}]]
+set previous [buffer_scan_input [$block findBTerm {scan_in[8]}]]
 set previous_inst ""
 set previous_root ""
 set latches 0
@@ -81,9 +81,7 @@ foreach inst $chain {
   set previous_inst $inst
   set previous_root $root
 }
-set out [$block findBTerm {scan_out[8]}]
-free_output_port $out
-$out connect $previous
+connect_scan_output [$block findBTerm {scan_out[8]}] $previous
 
 utl::info FLW 941 "scan: chain 8 over [dict size $by_root] trees, [llength $chain] flops, $latches lock-up latches"
 write_scan_report $::env(REPORTS_DIR)/scan_chains.txt [list 8 [join [lsort [dict keys $by_root]] +] $chain]
