@@ -73,8 +73,10 @@ $(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb $(call stamps,
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb $(call stamps,flow/rfft_lane/place.tcl)
 	$(ORFS_LANE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(call stamps,flow/rfft_lane/clock_pre.tcl flow/rfft_lane/clock.tcl)
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(call stamps,flow/rfft_lane/clock_pre.tcl flow/rfft_lane/clock.tcl \
+		flow/rfft_lane/hold.tcl constraints/rfft_lane_shift.sdc)
 	$(ORFS_LANE) do-cts
+	$(ORFS_LANE) run RUN_SCRIPT=$(abspath flow/rfft_lane/hold.tcl) RUN_LOG_NAME_STEM=4_2_hold_shift
 
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
 	$(ORFS_LANE) do-5_1_grt
@@ -162,7 +164,7 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan-fail
 
 # the project's own checks on a bad input each, which must fail
-.PHONY: check-clock-fail check-reset-fail check-scan-fail check-flat-fail
+.PHONY: check-clock-fail check-reset-fail check-scan-fail check-flat-fail check-wells-fail
 check-clock-fail:
 	scripts/clock_check --level rfft_lane --netlist tests/cases/clock_check_bad/rfft_lane.v \
 		--spef tests/cases/clock_check_bad/rfft_lane.spef --corners slow --modes func \
@@ -190,6 +192,12 @@ check-flat-fail:
 		> build/flat_bad.log 2>&1; status=$$?; tail -n 5 build/flat_bad.log; test $$status -ne 0
 	grep -q 'FAIL func slow setup' build/flat_bad.log
 	@echo "flat_timing rejects the 100 ps clock, as it must"
+
+check-wells-fail:
+	scripts/lane_wells --tap $$(cat tests/cases/lane_wells_bad/tap.txt) > build/lane_wells_bad.log 2>&1; \
+		status=$$?; tail -n 3 build/lane_wells_bad.log; test $$status -ne 0
+	grep -q '^LANE_WELLS [0-9]* n-wells in the lanes, failures [1-9]' build/lane_wells_bad.log
+	@echo "lane_wells rejects the decap taken for a tap, as it must"
 
 # top
 -include flow/rfft_top/top.mk
