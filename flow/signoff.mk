@@ -36,6 +36,7 @@ signoff:
 	@$(call signoff_step,clock_check-rfft_lane,scripts/clock_check --level rfft_lane --spef build/rfft_lane/results/6_final.spef)
 	@$(call signoff_step,clock_check-rfft_top,scripts/clock_check --level rfft_top --spef build/rfft_top/results/6_final.spef)
 	@$(call signoff_step,flat_timing,scripts/flat_timing)
+	@$(call signoff_step,lane_wells,scripts/lane_wells)
 	@$(call signoff_step,scan_shift-rfft_lane,scripts/scan_shift rfft_lane)
 	@$(call signoff_step,scan_shift-rfft_top,scripts/scan_shift rfft_top)
 	@$(call signoff_step,reset_four_state-rfft_lane,scripts/reset_four_state rfft_lane)
