@@ -25,17 +25,21 @@ placement          stock, then ``scan_stitch.tcl``             wire-length drive
 clock tree         ``clock_pre.tcl`` holds the memories'       ``clock.tcl`` places the lane gates,
                    clock pins out of the tree builder and      holds the lane gates, the divider and
                    estimates clock wires on M5; ``clock.tcl``  the memories out of the tree builder;
-                   joins them to register leaves, reads the    ``clock_post.tcl`` and ``trunk.tcl``
-                   constraints again and repairs timing        build the trunk, match latencies and
-                                                               repair setup
-hold               with the tree                               ``hold.tcl`` at the fast corner alone
+                   joins them to register leaves, buffers      ``clock_post.tcl`` and ``trunk.tcl``
+                   registers far from their tree buffer,       build the trunk and match latencies,
+                   reads the constraints again and repairs     ``balance.tcl`` delays early
+                   timing                                      branches, then setup is repaired
+hold               with the tree; ``hold.tcl`` repairs hold    ``hold.tcl``: hold at the fast corner
+                   again under the shift constraints           alone, then setup, slew and load at
+                                                               the slow corner alone
 routing            stock global and detailed routing,          stock, without the repair after
                    antenna repair at global routing only       global routing
 views              ``abstract.tcl``, one corner a session      reads the routed lane's views
 =================  ==========================================  ====================================
 
 The grid at the top uses M5 straps of 0.12 um and M6 straps of 0.288 um at a 5.4 um pitch, and
-M7 straps of 0.544 um at 10.8 um that carry the supply pins. The M5 and M6 straps stop at the
+M7 straps of 0.544 um, also at 5.4 um, that carry the supply pins. At a 10.8 um M7 pitch the static
+drop reached 1.44% at the lanes against the top's share of 1%. The M5 and M6 straps stop at the
 lanes, whose LEF obstructs M1 to M6, and the M7 straps run over them. Vias between M6 and M7 use a
 cut pitch of 0.34 x 0.08 um to keep the V6 spacing. Nothing of the grid lies over the keep-out.
 
@@ -69,7 +73,21 @@ Tool behaviour that the scripts work around
 - With both corners loaded, the timer gives clk_cfg the slow corner's latency up to its divider at
   the fast corner too, and hold repair chased 430 ps of misses that no corner has, up to the buffer
   limit (RSZ-0060). Hold is repaired in a fast-corner session of its own, and the flow's constraints
-  leave hold into clk_cfg to that step.
+  leave hold into clk_cfg to that step. A fast-corner hold step does not see setup at the slow
+  corner: in the first routed top its 12,077 hold buffers cost up to 550 ps of setup there, so a
+  slow-corner step repairs setup afterwards without removing buffers.
+- A later session estimates clock wires at the platform's 51 ohm/um unless it sets the M5 estimate
+  again. The hold step then saw the top's branches up to 170 ps apart where the tree step had
+  balanced them, so ``hold.tcl`` sets it as ``clock.tcl`` does.
+- The tree builder balances the top's gated branches against each other with delay buffers of its
+  own (158 of them), which put the top's flops 645 to 1,015 ps after the pin at SS in the first
+  routed top. They are removed after the tree, and ``balance.tcl`` delays each early branch at
+  the highest tree pin below which every register is early, with BUFx2 chains: delay cells
+  (HB4xp67) lost half their delay at the fast corner against two fifths for the tree's buffers,
+  which opened 90 ps of skew there.
+- In the two-corner session of the tree step, clk_cfg's registers read about 150 ps earlier at SS
+  than a slow-corner session gives, because of the same mixing. Its branches are balanced against
+  each other there, and the offset to clk_core that remains is measured by ``scripts/clock_check``.
 - The repair after global routing rerouted the whole top for each repeater it added. It is off at
   the top.
 - The antenna checks after detailed routing took about 10 minutes each on the lane's 6,938-pin scan

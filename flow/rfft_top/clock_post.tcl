@@ -34,6 +34,59 @@ foreach inst $clones {
 # memory clock pins join the nearest register leaf of their own gated net
 attach_macro_clock_pins $::held_clock_pins
 
+# the tree builder's delay buffers go, since balance.tcl sets each branch's delay once the trunk stands
+set delay_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [lindex [split [$inst getName] /] end]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  incr delay_buffers
+}
+puts "clock: $delay_buffers delay buffers of the tree builder removed"
+
+# each lane gate also clocks the lane's status registers in the top, which get a buffer of their own beside
+# them, so that balance.tcl can delay them to the lane's flops without delaying the lane
+set status_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+dict for {index entry} $::lane_gate_pins {
+  set gate [$block findInst [lindex $entry 0]]
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $status_master lane_status_clock_$index]
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block lane_status_clock_${index}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+
 source [file join [file dirname [info script]] trunk.tcl]
 
 # the divider's data loads move behind a buffer of their own, away from the early tap's clock path, so that
@@ -62,6 +115,8 @@ foreach name $::divider_nets {
   }
   $net setDoNotTouch 1
 }
+
+source [file join [file dirname [info script]] balance.tcl]
 
 # port budgets count from the built tree, so the constraints are read again before timing repair; hold follows
 # in a fast-corner step of its own (hold.tcl)

@@ -1,16 +1,42 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# hold at the fast corner alone, where clk_cfg keeps its own latency up to the divider: with both corners
-# loaded the timer gives it the slow corner's there, and the flow's constraints leave hold into clk_cfg out
-set hold_sdc $::env(RESULTS_DIR)/4_hold.sdc
-set channel [open $hold_sdc w]
+# hold and setup after the tree, each step in a session of one corner
+# with both corners loaded the timer gives clk_cfg the slow corner's latency up to its divider at the fast corner
+# too, so hold is repaired at the fast corner alone first; the slow corner then repairs slew and load with a
+# margin for the routed wires, the setup that the hold buffers cost (without removing buffers) and its own hold,
+# where clk_cfg stands later against clk_core than at the fast corner; shift-mode hold follows at both corners
+set mode [expr {$::env(TIMING_STEP) eq "shift" ? "shift" : "func"}]
+set step_sdc $::env(RESULTS_DIR)/4_$::env(TIMING_STEP)_$::env(CORNERS).sdc
+set channel [open $step_sdc w]
 puts $channel "set ::clock_tree_built 1"
-puts $channel "set ::test_pins_free 1"
-puts $channel "source $::env(PROJECT_ROOT)/constraints/rfft_top_func.sdc"
+if {$mode eq "func"} {
+  puts $channel "set ::test_pins_free 1"
+}
+puts $channel "source $::env(PROJECT_ROOT)/constraints/rfft_top_$mode.sdc"
 close $channel
 
-load_design 4_cts.odb [file tail $hold_sdc]
+load_design 4_cts.odb [file tail $step_sdc]
+
+# clock wires are estimated on M5, where they are routed, as in the tree step; at the platform's average the clock
+# branches moved apart by up to 170 ps and hold repair chased misses that the routed top does not have
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
+
+# a step that reaches its buffer limit keeps what it inserted, and the misses left show at sign-off
+proc repair_hold {percent} {
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $percent -verbose} message]} {
+    puts "hold: $message"
+  }
+}
+
+if {$::env(TIMING_STEP) eq "setup"} {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -skip_buffer_removal -verbose
+  repair_hold 5
+} elseif {$::env(TIMING_STEP) eq "hold"} {
+  repair_hold 20
+} else {
+  repair_hold 5
+}
 detailed_placement
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb

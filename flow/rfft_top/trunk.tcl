@@ -54,8 +54,7 @@ foreach half {0 1} side {west east} {
 puts "clock: trunk from [[$mux findITerm Y] getName] at x [format %.2f $root_x], y [format %.2f $trunk_y]"
 
 # latency match
-# the lanes' flops see the trunk, the gate and the lane's own tree, the top's flops the tree just built; delay
-# buffers go on the earlier side's root until the slow-corner means agree within one buffer
+# the lanes' flops see the trunk, the gate and the lane's own tree, the top's flops the tree just built
 set lane_view [lsearch -inline $::env(SLOW_LIB_FILES) *rfft_lane_slow.lib]
 set channel [open $lane_view r]
 set view_text [read $channel]
@@ -70,11 +69,20 @@ set lane_internal [expr {($internal(min) + $internal(max)) / 2.0}]
 
 source /opt/signoff/sdc.tcl
 
-# mean latencies at the slow corner, from the sign-off constraints' own arrival measure (the registers' mid
-# arrival, macros aside); the timer's pin properties mix the corners of this session
-proc register_latency {clock} {
+# latencies at the slow corner, from the sign-off constraints' own arrival measure (the registers' mid arrival,
+# macros aside): the mean, or the value below which a given fraction of the registers lie; the timer's pin
+# properties mix the corners of this session
+proc register_latency {clock {fraction ""}} {
   lassign [::clock_arrival::measure $clock] name pins means
-  return [sta::time_sta_ui [dict get $means slow]]
+  if {$fraction eq ""} {
+    return [sta::time_sta_ui [dict get $means slow]]
+  }
+  set values {}
+  dict for {pin corners} $pins {
+    lappend values [sta::time_sta_ui [dict get $corners slow]]
+  }
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 
 proc lane_flop_latency {internal} {
@@ -99,12 +107,6 @@ proc delay_in_front {load_pins name} {
   }
 }
 
-set tree_root_pins {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "trunk_root"} {
-    lappend tree_root_pins $iterm
-  }
-}
 set trunk_root_pin [[$block findInst trunk_root] findITerm A]
 
 # the divider on the trunk's first tap
@@ -112,30 +114,16 @@ lassign $::divider_clock_pin divider_name
 set divider_pin [[$block findInst $divider_name] findITerm CLK]
 $divider_pin connect [[[$block findInst trunk_root] findITerm Y] getNet]
 set_propagated_clock [all_clocks]
-for {set step 0} {$step < 40} {incr step} {
-  estimate_parasitics -placement
-  set top [register_latency clk_core]
-  set lane [lane_flop_latency $lane_internal]
-  puts "clock: slow-corner mean mid latency, top flops [format %.1f $top], lane flops [format %.1f $lane]"
-  if {abs($top - $lane) < 15.0} {
-    break
-  }
-  if {$top < $lane} {
-    delay_in_front $tree_root_pins trunk_delay_top_$step
-  } else {
-    delay_in_front [list $trunk_root_pin] trunk_delay_lane_$step
-  }
-}
 
-# clk_cfg registers after clk_core's: the divider moves down a delay chain until they agree
+# the lanes' flops must not be earlier than the top's late flops, which balance.tcl can delay but not advance
 for {set step 0} {$step < 40} {incr step} {
   estimate_parasitics -placement
-  set core [register_latency clk_core]
-  set cfg [register_latency clk_cfg]
-  puts "clock: slow-corner mean mid latency, clk_core flops [format %.1f $core], clk_cfg flops [format %.1f $cfg]"
-  if {$cfg > $core - 15.0} {
+  set top [register_latency clk_core 0.95]
+  set lane [lane_flop_latency $lane_internal]
+  puts "clock: slow-corner mid latency, top flops 95% [format %.1f $top], lane flops [format %.1f $lane]"
+  if {$lane > $top - 15.0} {
     break
   }
-  delay_in_front [list $divider_pin] trunk_delay_cfg_$step
+  delay_in_front [list $trunk_root_pin] trunk_delay_lane_$step
 }
 detailed_placement

@@ -1,0 +1,176 @@
+# tree balance
+# the tree builder balances the top's gated branches only coarsely: its own delay buffers put the top's flops
+# 645 to 1,015 ps after the clock pin at SS, against about 800 ps for the lanes' flops. Its delay buffers are
+# removed before the trunk (clock_post.tcl), and each branch that is then early gets delay cells in front of it,
+# at the highest tree pin below which every register is early by at least that much.
+# the delay cells are buffers of the tree's own kind, so that the branches keep their balance at the fast corner;
+# delay cells (HB4xp67) lost half their delay there against two fifths for the tree
+set balance_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set balance_step 22.0
+set balance_tolerance 8.0
+set ::balance_cells 0
+
+# the clock input of the tree cell that drives a pin's net, or "" at the trunk, a lane gate or the root
+proc tree_input {iterm} {
+  lassign [net_driver [$iterm getNet]] kind driver
+  if {$kind ne "pin"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set name [$inst getName]
+  if {[string match trunk_* $name] || [string match u_clocking/g_lane_gate* $name]} {
+    return ""
+  }
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+    return [$inst findITerm A]
+  }
+  return ""
+}
+
+# slow-corner mid latency in ps of each register clock pin of a clock, as {iterm ps ...}
+proc slow_latencies {clock} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure $clock] name pins means
+  set found {}
+  dict for {pin corners} $pins {
+    dict set found [sta::sta_to_db_pin $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return $found
+}
+
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+# a chain of cells in front of one clock input
+proc delay_chain {iterm masters} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  $iterm disconnect
+  foreach master $masters {
+    set name balance_delay_$::balance_cells
+    incr ::balance_cells
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    set net $output
+  }
+  $iterm connect $net
+}
+
+# one round: the delay that each tree pin can take is the least earliness of the registers below it, less what
+# its ancestors take; a first round plans only part of it, so that no branch ends late
+proc balance_round {clock target share} {
+  global balance_cell balance_step balance_tolerance
+  set earliness {}
+  set parent {}
+  set depth {}
+  set pins {}
+  set latest 0.0
+  dict for {iterm latency} [slow_latencies $clock] {
+    set latest [expr {max($latest, $latency)}]
+    set margin [expr {$target - $latency}]
+    set path {}
+    set pin [tree_input $iterm]
+    while {$pin ne ""} {
+      lappend path $pin
+      set pin [tree_input $pin]
+    }
+    set count [llength $path]
+    for {set index 0} {$index < $count} {incr index} {
+      set pin [lindex $path $index]
+      set key [[$pin getInst] getName]
+      if {![dict exists $earliness $key] || $margin < [dict get $earliness $key]} {
+        dict set earliness $key $margin
+      }
+      dict set pins $key $pin
+      dict set depth $key [expr {$count - $index}]
+      if {$index + 1 < $count} {
+        dict set parent $key [[[lindex $path [expr {$index + 1}]] getInst] getName]
+      }
+    }
+  }
+  set taken {}
+  set planned 0
+  set chains 0
+  set order {}
+  dict for {key level} $depth {
+    lappend order [list $level $key]
+  }
+  foreach entry [lsort -integer -index 0 $order] {
+    set key [lindex $entry 1]
+    set above 0.0
+    if {[dict exists $parent $key]} {
+      set above [dict get $taken [dict get $parent $key]]
+    }
+    set room [expr {[dict get $earliness $key] - $above}]
+    set masters {}
+    set delay 0.0
+    if {$room > $balance_tolerance} {
+      set count [expr {int($share * $room / $balance_step)}]
+      set masters [lrepeat $count $balance_cell]
+      set delay [expr {$balance_step * $count}]
+    }
+    if {[llength $masters] > 0} {
+      delay_chain [dict get $pins $key] $masters
+      incr planned [llength $masters]
+      incr chains
+    }
+    dict set taken $key [expr {$above + $delay}]
+  }
+  puts "clock: $clock balance round, target [format %.1f $target] ps, latest [format %.1f $latest] ps, $planned cells in $chains chains"
+  return $planned
+}
+
+proc latency_summary {clock} {
+  set values [dict values [slow_latencies $clock]]
+  puts [format "clock: %s slow-corner mid latency of %d registers, %.1f to %.1f ps, 5%% at %.1f, 95%% at %.1f" \
+    $clock [llength $values] [percentile $values 0.0] [percentile $values 1.0] [percentile $values 0.05] \
+    [percentile $values 0.95]]
+}
+
+set balance_target [lane_flop_latency $lane_internal]
+latency_summary clk_core
+balance_round clk_core $balance_target 0.9
+for {set round 0} {$round < 2} {incr round} {
+  if {[balance_round clk_core $balance_target 1.0] == 0} {
+    break
+  }
+}
+latency_summary clk_core
+
+# clk_cfg registers with clk_core's: the divider moves down a delay chain until clk_cfg's late registers reach
+# the target, and clk_cfg's own branches are balanced to it as well
+lassign $::divider_clock_pin divider_name
+set divider_pin [[$block findInst $divider_name] findITerm CLK]
+for {set step 0} {$step < 8} {incr step} {
+  set late [percentile [dict values [slow_latencies clk_cfg]] 0.95]
+  puts "clock: clk_cfg 95% latency [format %.1f $late] ps against [format %.1f $balance_target] ps"
+  set count [expr {int(($balance_target - $late) / 24.0)}]
+  if {$count < 1} {
+    break
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    delay_in_front [list $divider_pin] trunk_delay_cfg_${step}_$index
+  }
+}
+balance_round clk_cfg $balance_target 0.9
+for {set round 0} {$round < 2} {incr round} {
+  if {[balance_round clk_cfg $balance_target 1.0] == 0} {
+    break
+  }
+}
+latency_summary clk_cfg
+detailed_placement
