@@ -52,12 +52,26 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival clk_core]
-set link_reference [at_mean_arrival clk_if]
 
 # link
-set link_ports [get_ports {link_data[*] link_valid[*] link_marker[*]}]
-set_input_delay {*}$link_reference -max 1000 $link_ports
-set_input_delay {*}$link_reference -min 0 $link_ports
+# the link's port registers are the lanes' FIFO write registers, which the arrival measure leaves out with the
+# lanes, so once the tree is built each lane's link ports count from that lane's clk_if pin; the lane's own clk_if
+# tree (at most 176 ps at SS in the routed lane's view) is added to the late budget, while the early budget counts
+# from the pin itself
+for {set lane 0} {$lane < 8} {incr lane} {
+  set names [list "link_valid\\\[$lane\\\]" "link_marker\\\[$lane\\\]"]
+  for {set bit [expr {48 * $lane}]} {$bit < 48 * $lane + 48} {incr bit} {
+    lappend names "link_data\\\[$bit\\\]"
+  }
+  set link_reference [list -clock clk_if]
+  set link_late 1000
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    lappend link_reference -reference_pin [get_pins "g_lane\\\[$lane\\\].u_lane/clk_if"]
+    set link_late 1180
+  }
+  set_input_delay {*}$link_reference -max $link_late [get_ports $names]
+  set_input_delay {*}$link_reference -min 0 [get_ports $names]
+}
 
 # output stream
 set_input_delay {*}$core_reference -max 500 [get_ports out_ready]
@@ -81,6 +95,13 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay -ignore_clock_latency 1000 -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
+
+# crossings
+# clk_core and clk_if are asynchronous, and at the top they meet only where each lane's chain passes from its
+# clk_core chains to its clk_if chain through a lock-up latch, which carries nothing while scan_en is low: bound
+# the skew, no hold
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks clk_if]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_if]
 
 # resets
 # raw resets assert asynchronously and are released by the synchronizers at the top and in each lane

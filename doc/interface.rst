@@ -109,6 +109,9 @@ Port timing budgets
 The link and output budgets count from the mean clock arrival at the block's own port registers at
 each corner, because the chip's link receivers and radar-cube memory sit on the same balanced
 trees. The AXI4-Lite budgets count from the ``clk_cfg_out`` pin. Minimum delays are hold budgets.
+At the top, the link's port registers are inside the lanes, so the sign-off constraints time each
+lane's link ports from that lane's ``clk_if`` pin and add the lane's own clk_if tree (at most 176 ps
+at SS) to the late budget. Both sides of that are at least as strict as the budget itself.
 
 The top level in functional mode:
 
