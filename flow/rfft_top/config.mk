@@ -47,6 +47,8 @@ export CORE_AREA := $(shell $(TOP_OUTLINE) core)
 # lanes, memories, keep-out and pins are placed by floorplan.tcl, so the flow's own pin placer does not run
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+# the lanes' tap cell (their first threshold is LVT), so that both levels' n-wells reach taps of one kind
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
