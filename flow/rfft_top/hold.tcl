@@ -4,7 +4,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # with both corners loaded the timer gives clk_cfg the slow corner's latency up to its divider at the fast corner
 # too, so hold is repaired at the fast corner alone first; the slow corner then repairs slew and load with a
 # margin for the routed wires, the setup that the hold buffers cost (without removing buffers) and its own hold,
-# where clk_cfg stands later against clk_core than at the fast corner; shift-mode hold follows at both corners
+# where clk_cfg stands later against clk_core than at the fast corner; shift-mode hold follows at both corners,
+# and a last fast-corner step mends the hold that the slow corner's repairs of slew and setup undid
 set mode [expr {$::env(TIMING_STEP) eq "shift" ? "shift" : "func"}]
 set step_sdc $::env(RESULTS_DIR)/4_$::env(TIMING_STEP)_$::env(CORNERS).sdc
 set channel [open $step_sdc w]

@@ -58,6 +58,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_LANE_RESULTS)/6_final
 		TIMING_STEP=setup CORNERS=slow
 	$(foreach corner,slow fast,$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/hold.tcl) \
 		RUN_LOG_NAME_STEM=4_4_shift_$(corner) TIMING_STEP=shift CORNERS=$(corner) &&) true
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/hold.tcl) RUN_LOG_NAME_STEM=4_5_hold \
+		TIMING_STEP=hold CORNERS=fast
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(ORFS_TOP_ROUTED) do-5_1_grt
