@@ -216,6 +216,12 @@ foreach clock $expected {
       incr silent
       continue
     }
+    # a register whose output is a clock (the clk_cfg divider) is a source of that clock, not a sink of this
+    # one, as in the sign-off constraints' arrival measure; its tap is listed
+    if {![is_macro $pin] && [::clock_arrival::active_edge [lindex [$pin vertices] 0]] eq ""} {
+      info_line "clock source [get_full_name $pin] on $clock" $time
+      continue
+    }
     set port [lindex [trace_origin $pin] 0 0]
     if {$port eq ""} {
       set port none
