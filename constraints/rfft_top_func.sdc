@@ -59,9 +59,9 @@ set core_reference [at_mean_arrival clk_core]
 # tree (at most 176 ps at SS in the routed lane's view) is added to the late budget, while the early budget counts
 # from the pin itself
 for {set lane 0} {$lane < 8} {incr lane} {
-  set names [list "link_valid\\\[$lane\\\]" "link_marker\\\[$lane\\\]"]
+  set names [list "link_valid\[$lane\]" "link_marker\[$lane\]"]
   for {set bit [expr {48 * $lane}]} {$bit < 48 * $lane + 48} {incr bit} {
-    lappend names "link_data\\\[$bit\\\]"
+    lappend names "link_data\[$bit\]"
   }
   set link_reference [list -clock clk_if]
   set link_late 1000
