@@ -1,0 +1,71 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# hold after routing, at the fast corner alone
+# the routed top keeps hold misses that the steps after the tree did not see (the link inputs, up to 87 ps at FF,
+# when their budgets were missing from those steps), so hold is repaired once more here and only the nets that
+# the repair touched are routed again
+set eco_sdc $::env(RESULTS_DIR)/5_eco_hold.sdc
+set channel [open $eco_sdc w]
+puts $channel "set ::clock_tree_built 1"
+puts $channel "set ::test_pins_free 1"
+puts $channel "source $::env(PROJECT_ROOT)/constraints/rfft_top_func.sdc"
+close $channel
+
+load_design 5_route.odb [file tail $eco_sdc]
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# the routed cells are locked, so that legalization moves only the new and resized ones
+remove_fillers
+set block [ord::get_db_block]
+set placed {}
+set status {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [$inst getLocation]
+  dict set status [$inst getName] [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
+  puts "eco: $message"
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $status $name] && [dict get $status $name] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# the wires of every net with a new or moved pin are destroyed, so that the router connects them again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
