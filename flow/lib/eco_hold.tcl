@@ -1,14 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # hold after routing, at the fast corner alone
-# the routed top keeps hold misses that the steps after the tree did not see (the link inputs, up to 87 ps at FF,
-# when their budgets were missing from those steps), so hold is repaired once more here and only the nets that
-# the repair touched are routed again
+# a routed block keeps hold misses that the steps after the tree did not see: the top's link inputs (up to 87 ps
+# at FF, when their budgets were missing from those steps) and the lane's first chain 3 flop, whose port path the
+# repair after global routing rebuffered (-173 ps in shift mode); hold is repaired once more under the given
+# constraints, and only the nets that the repair touched are routed again
 set eco_sdc $::env(RESULTS_DIR)/5_eco_hold.sdc
 set channel [open $eco_sdc w]
 puts $channel "set ::clock_tree_built 1"
-puts $channel "set ::test_pins_free 1"
-puts $channel "source $::env(PROJECT_ROOT)/constraints/rfft_top_func.sdc"
+if {$::env(ECO_TEST_PINS_FREE)} {
+  puts $channel "set ::test_pins_free 1"
+}
+puts $channel "source $::env(PROJECT_ROOT)/$::env(ECO_CONSTRAINTS)"
 close $channel
 
 load_design 5_route.odb [file tail $eco_sdc]
