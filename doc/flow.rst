@@ -34,6 +34,8 @@ hold               with the tree; ``hold.tcl`` repairs hold    ``hold.tcl``: hol
                                                                the slow corner alone
 routing            stock global and detailed routing,          stock, without the repair after
                    antenna repair at global routing only       global routing
+hold ECO           ``flow/lib/eco_hold.tcl`` on the routed     the same under the functional
+                   lane under the shift constraints            constraints
 views              ``abstract.tcl``, one corner a session      reads the routed lane's views
 =================  ==========================================  ====================================
 
@@ -89,7 +91,13 @@ Tool behaviour that the scripts work around
   than a slow-corner session gives, because of the same mixing. Its branches are balanced against
   each other there, and the offset to clk_core that remains is measured by ``scripts/clock_check``.
 - The repair after global routing rerouted the whole top for each repeater it added. It is off at
-  the top.
+  the top. At the lane it rebuffered the long path from ``scan_in[3]`` to chain 3's first flop and
+  undid that path's shift-mode hold buffers (-173 ps at FF after routing).
+- Hold misses left after routing are repaired on the routed database at the fast corner
+  (``flow/lib/eco_hold.tcl``): the placed cells are locked, so that only the new buffers move, the
+  wires of every net with a new pin are destroyed, and those nets alone are routed again.
+- OpenSTA reads ``link_valid\[0\]`` in a port pattern as no port at all, with a warning only, so a
+  port list built in Tcl names bus bits with plain brackets.
 - The antenna checks after detailed routing took about 10 minutes each on the lane's 6,938-pin scan
   enable. The kit has no diode cell, so the repair loop after detailed routing is off at both levels.
 - A view written with a driving cell on the clock port counts its delay into every arc. The views

@@ -42,15 +42,19 @@ gate and memory except the lane gates and the clk_cfg divider. The divider is cl
 mux before its own tree. Memories' clock pins are held out of the tree builder and joined to the
 nearest register leaf of their own gated net afterwards.
 
-Latency match
--------------
+Latency match and balance
+-------------------------
 
-Delay buffers (BUFx12) go in front of the root of whichever side is earlier, until the mean
-latency of the lanes' flip-flops and of the top's flip-flops agree within 15 ps at SS. A lane
-flip-flop's latency is its lane pin's arrival plus the mid value of the lane view's clock-tree
-arcs. A second chain in front of the divider then brings the clk_cfg registers' mean to within
-15 ps of the clk_core registers'. Both means are the sign-off constraints' own per-corner arrival
-measure (``/opt/signoff/sdc.tcl``).
+The tree builder's own delay buffers are removed once the tree stands. Delay buffers (BUFx12) then
+go in front of the trunk root until the lanes' flip-flops are no earlier than the top's latest 5%
+at SS; the top's branches cannot be made earlier, only later. A lane flip-flop's latency is its lane
+pin's arrival plus the mid value of the lane view's clock-tree arcs. ``flow/rfft_top/balance.tcl``
+then delays every top branch that is early against the lanes' flip-flops: each tree pin takes the
+least earliness of the registers below it, less what its ancestors already took, as a chain of
+BUFx2 in front of it, in three rounds of measurement. clk_cfg's branches are balanced to the same
+target, and a chain in front of the divider would move clk_cfg later where its registers were
+early. All latencies are the sign-off constraints' own per-corner arrival measure
+(``/opt/signoff/sdc.tcl``), at SS with placement parasitics and clock wires estimated on M5.
 
 Split between trunk and lanes
 -----------------------------

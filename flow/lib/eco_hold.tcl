@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # a routed block keeps hold misses that the steps after the tree did not see: the top's link inputs (up to 87 ps
 # at FF, when their budgets were missing from those steps) and the lane's first chain 3 flop, whose port path the
 # repair after global routing rebuffered (-173 ps in shift mode); hold is repaired once more under the given
-# constraints, and only the nets that the repair touched are routed again
+# constraints, and the block is routed again from its guides
 set eco_sdc $::env(RESULTS_DIR)/5_eco_hold.sdc
 set channel [open $eco_sdc w]
 puts $channel "set ::clock_tree_built 1"
@@ -44,7 +44,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the wires of every net with a new or moved pin are destroyed, so that the router connects them again
+# the repair's nets keep their guides; every signal wire is destroyed and routed again from the guides, because
+# an incremental route of only the touched nets stopped on DRT-1231 (a scan enable pin without an access point,
+# on a net that the repair had not touched)
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -54,17 +56,23 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+      dict set touched [$net getName] 1
     }
   }
 }
-dict for {name net} $touched {
+puts "eco: [dict size $touched] nets touched by the repair"
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: $destroyed nets routed again"
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
