@@ -1,9 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # hold after routing, at the fast corner alone
-# a routed block keeps hold misses that the steps after the tree did not see: the top's link inputs (up to 87 ps
-# at FF, when their budgets were missing from those steps) and the lane's first chain 3 flop, whose port path the
-# repair after global routing rebuffered (-173 ps in shift mode); hold is repaired once more under the given
+# a routed block keeps hold misses that the steps after the tree did not see (the top's link inputs, up to 87 ps
+# at FF, when their budgets were missing from those steps); hold is repaired once more under the given
 # constraints, and the block is routed again from its guides
 set eco_sdc $::env(RESULTS_DIR)/5_eco_hold.sdc
 set channel [open $eco_sdc w]
