@@ -34,8 +34,8 @@ hold               with the tree; ``hold.tcl`` repairs hold    ``hold.tcl``: hol
                                                                the slow corner alone
 routing            stock global and detailed routing,          stock, without the repair after
                    antenna repair at global routing only       global routing
-hold ECO           ``flow/lib/eco_hold.tcl`` on the routed     the same under the functional
-                   lane under the shift constraints            constraints
+hold ECO           none                                        ``flow/lib/eco_hold.tcl`` on the
+                                                               routed top, functional constraints
 views              ``abstract.tcl``, one corner a session      reads the routed lane's views
 =================  ==========================================  ====================================
 
@@ -91,11 +91,14 @@ Tool behaviour that the scripts work around
   than a slow-corner session gives, because of the same mixing. Its branches are balanced against
   each other there, and the offset to clk_core that remains is measured by ``scripts/clock_check``.
 - The repair after global routing rerouted the whole top for each repeater it added. It is off at
-  the top. At the lane it rebuffered the long path from ``scan_in[3]`` to chain 3's first flop and
-  undid that path's shift-mode hold buffers (-173 ps at FF after routing).
-- Hold misses left after routing are repaired on the routed database at the fast corner
-  (``flow/lib/eco_hold.tcl``): the placed cells are locked, so that only the new buffers move, the
-  wires of every net with a new pin are destroyed, and those nets alone are routed again.
+  the top. In a routed lane the path from ``scan_in[3]`` to chain 3's first flop missed shift-mode
+  hold by 173 ps at FF although the step after the tree had repaired it, and it held only the long
+  wire repeaters of that repair. A fast-corner hold ECO on that lane found no miss with placement
+  parasitics, so the lane has no ECO stage.
+- Hold misses left after routing are repaired on the routed top at the fast corner
+  (``flow/lib/eco_hold.tcl``): the placed cells are locked, so that only the new buffers move, and
+  every signal net is routed again from its guides. Routing only the nets with a new pin stopped on
+  DRT-1231 at a pin of a net that the repair had not touched.
 - OpenSTA reads ``link_valid\[0\]`` in a port pattern as no port at all, with a warning only, so a
   port list built in Tcl names bus bits with plain brackets.
 - The antenna checks after detailed routing took about 10 minutes each on the lane's 6,938-pin scan
