@@ -185,6 +185,35 @@ proc is_macro {pin} {
   return [expr {$ref eq "rfft_lane" || [get_property [get_property $cell liberty_cell] is_memory]}]
 }
 
+# cells that hold a generated clock's source pin
+set source_cells {}
+foreach generated [all_clocks] {
+  if {[get_property $generated is_generated]} {
+    foreach source [get_property $generated sources] {
+      if {[get_cells -quiet -of_objects $source] ne ""} {
+        lappend source_cells [get_full_name [get_cells -of_objects $source]]
+      }
+    }
+  }
+}
+
+proc is_clock_source_register {clock_pin} {
+  global source_cells
+  set cell [get_cells -of_objects $clock_pin]
+  foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq ""} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_full_name [get_cells -of_objects $load]] in $source_cells} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc spread {values} {
   set sorted [lsort -real $values]
   return [list [lindex $sorted 0] [lindex $sorted end]]
@@ -216,9 +245,9 @@ foreach clock $expected {
       incr silent
       continue
     }
-    # a register whose output is a clock (the clk_cfg divider) is a source of that clock, not a sink of this
-    # one, as in the sign-off constraints' arrival measure; its tap is listed
-    if {![is_macro $pin] && [::clock_arrival::active_edge [lindex [$pin vertices] 0]] eq ""} {
+    # a register whose output feeds the cell of a generated clock's source pin (the clk_cfg divider) is a
+    # source of that clock, not a sink of this one; its tap is listed
+    if {![is_macro $pin] && [is_clock_source_register $pin]} {
       info_line "clock source [get_full_name $pin] on $clock" $time
       continue
     }
