@@ -10,13 +10,13 @@ gates.
 Structure
 ---------
 
-Positions are the lower-left corners in the routed top (commit e2a230c), in um.
+Positions are the lower-left corners in the routed top of runs/top_routing.rst, in um.
 
 ==================================  ======================  ==============================================
 Cell                                Position                Drives
 ==================================  ======================  ==============================================
 ``u_core_mux`` (AO22x2)             322.5, 77.2             the trunk and the tree builder's tree
-``trunk_delay_lane_0`` to ``4``     322.5, 78.6 to 79.9     the latency match, in front of the root
+``trunk_delay_lane_0`` to ``5``     322.5, 78.6 to 80.2     the latency match, in front of the root
 ``trunk_root``                      322.5, 78.3             the split, and the clk_cfg divider
 ``trunk_split``                     323.2, 111.8            both repeaters
 ``trunk_west_repeat``               243.7, 111.5            ``trunk_west``
@@ -24,15 +24,18 @@ Cell                                Position                Drives
 ``trunk_west``                      164.2, 111.8            the leaves of lanes 0 to 3
 ``trunk_east``                      482.2, 111.8            the leaves of lanes 4 to 7
 ``trunk_leaf_0`` to ``6``           84.7 to 561.6, 111.8    the gates of lanes K and K+1
-lane gates (ICGx5)                  44.6 to 600.9, 117.7    the lane's clk_core pin and status registers
+lane gates (ICGx5)                  44.6 to 600.9, 117.7    the lane's clk_core pin and its status buffer
 ==================================  ======================  ==============================================
 
 Every trunk buffer is a BUFx12 on LVT. The split and each leaf sit halfway between the points that
 they drive, so every lane gate sees the same number of buffers and nearly the same wire. The clock
 mux was moved by placement to 47 um north of the clk_core pin, so the trunk starts there. The lane
 gate stands under the lane's pin, 2.4 um below the lane row, with its enable register beside it.
-The script places each bank gate beside its lane gate as well, but in the routed top the bank gates
-stand at y 61 to 69 um in their columns, moved by a later legalization. The window, leakage and
+Besides the lane's clock pin, each lane gate drives one BUFx4 (``lane_status_clock_k``) at the
+centre of the lane's status registers in the top (x 170 to 423 um), which the balance step delays
+to the lanes' flops. The script places each bank gate beside its lane gate as well, but in the
+first routed top the bank gates stood at y 61 to 69 um in their columns, moved by a later
+legalization. The window, leakage and
 drain gates (x 282, 279 and 406 um, y 69 to 76 um), the hand-over and cfg edge gates and all local
 gates are placed with their logic and clocked from the tree builder's tree.
 

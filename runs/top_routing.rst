@@ -1,6 +1,38 @@
 Top clock tree and routing
 ==========================
 
+Second routed top
+-----------------
+
+The top was placed again with the flow of commit c6b2fab (M7 straps every 5.4 um, scan ports
+buffered at the stitch) and taken through the tree, the balance step and the hold and setup
+steps of runs/top_balance.rst (flow of c0d0a7c), with the lane views of the routed lane of
+400cd90. Global routing ended without overflow (M7 at 1.43% of its tracks, 10.08% over all
+layers), and detailed routing with no violation. The final stage, the GDS merge and sign-off read
+the views and the GDS of the lane of runs/lane_signoff.rst, whose LEF is the same.
+
+Two things differ from what the committed flow now does. The hold ECO after routing
+(``flow/lib/eco_hold.tcl``) found the 400 link inputs up to 87 ps short of hold at FF and added 842
+buffers; its incremental route of the 1,642 touched nets stopped on DRT-1231 after 18 minutes, and
+the full route from the guides that followed had not finished when this top went to sign-off, so
+the top is the routed database before the ECO. Its 10,871 tap cells were placed as
+TAPCELL_ASAP7_75t_R and changed by ``swapMaster`` to TAPCELL_ASAP7_75t_L, the lanes' kind, before
+the final stage; the same footprint, no wire moved, and the committed floorplan now places the
+lanes' kind from the start.
+
+=========================  =================  ====================
+Figure                     first routed top   second routed top
+=========================  =================  ====================
+hold buffers after tree    12,077             7,681
+tree balance cells         none               1,026
+trunk delay buffers        5                  6
+global route overflow      0                  0
+detailed route violations  0                  0
+=========================  =================  ====================
+
+First routed top
+----------------
+
 The placed top (commit 450f08b) was taken through the clock-tree stage, the fast-corner hold step,
 global and detailed routing with the flow of commit e2a230c. The tree and routing stages read the
 lane views of the routed lane at commit 450f08b. The final stage, the GDS merge and sign-off read
@@ -8,7 +40,7 @@ the views and the GDS of the lane rebuilt at commit 400cd90, whose clock-tree ar
 earlier ones by about 5 ps (188.5 to 236.1 ps at slow, against 183.4 to 232.2 ps).
 
 First run
----------
+~~~~~~~~~
 
 The clock-tree stage repaired setup and hold together in its two-corner session and stopped::
 
@@ -36,7 +68,7 @@ those buffers. A trial that delayed each early clock-gate branch to the latest o
 260 buffers) made bank to drain worse (-262 ps on 2,692 endpoints) and was dropped.
 
 Fix
----
+~~~
 
 The clock-tree stage repairs setup only, and ``flow/rfft_top/hold.tcl`` repairs hold with the
 sign-off constraints in a session with the fast corner alone; the flow's constraints leave hold
@@ -51,7 +83,7 @@ one; after 20 minutes it had done 30,000 of 64,000 nets and the run was stopped.
 top (``SKIP_INCREMENTAL_REPAIR``).
 
 Routing
--------
+~~~~~~~
 
 Global routing had no overflow (888,010 um of wire; M2 14%, M3 10%, M4 11%, M5 6%, M6 17%, M7 1%).
 Detailed routing took 5,072 s on 7 threads and ended without a violation::

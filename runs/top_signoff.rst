@@ -1,59 +1,53 @@
 Top sign-off
 ============
 
-The routed top (runs/top_routing.rst) was judged by ``signoff run signoff/rfft_top.toml`` in three
-parts run side by side, each with its own ``--out``: ``--only timing``, ``--only layout,decks`` and
-``--only function,logic,project``. Together they cover every check of a whole run. The lanes are
-timed by the routed lane's views (commit 400cd90) and merged from its GDS.
+The second routed top (runs/top_routing.rst) was judged by one whole
+``signoff run signoff/rfft_top.toml --record -j 12``, with the lanes timed by the views of the lane
+of runs/lane_signoff.rst and merged from its GDS. The first routed top had been judged in three
+``--only`` parts, so this is the top's first whole run and its first row in runs/signoff.csv.
 
-Timing
-------
+SUMMARY_BLOCK
 
-::
-
-    FAIL  slack        32 of 42 items passed
-          setup/func/SS: -0.54965 ns, u_sequencer/seq_lane_mask[5] to u_sequencer/last_started; 1175 of 30362 endpoints miss
-          hold/func/FF: -0.11073 ns, g_lane[3].u_lane/res_data[0] to g_bank[3].u_bank/in_data[0]; 1305 of 30336 endpoints miss
-          hold/shift/SS: -0.44643 ns, u_regs/g_prof[1].u_len256/field to u_regs/cfg_prof_len256_n[1]; 1558 of 29940 endpoints miss
-    FAIL  clocks       7 of 13 items passed
-          slew/func/TT: 471 ps (at most 60), g_lane[7].level_q[0]/CLK; 56 of 13840 pins over
-          port_skew/func/SS/clk_core: 0.10408 ns (at most 0.05); 287 of 287 port registers over
-    FAIL  electrical   0 of 13 items passed
-          slew/func/SS: 1497 pins over; worst wire3071/Y 7.765 ns (at most 0.32)
-          capacitance/func/SS: 38 pins over; worst u_leakage/g_memory[1].u_template/hold4956/Y 31.84 fF
-    PASS  parasitics, corners, sdc, constrained, exceptions
-
-``scripts/clock_check`` on the same database explains most of the timing misses. The trunk reaches
-the lane pins at 509 to 535 ps at SS (spread 26.5 ps, 22.1 ps at FF), and the gated branches of the
-top's own tree stand up to 736 ps apart at SS (461 ps at FF): the lane gates also clock the lanes'
-status registers, at the trunk's latency and with a 471 ps edge, and the divider's early tap puts
-clk_cfg's registers apart from clk_core's. Insertion is 1,015 ps for clk_core and 900 ps for
-clk_cfg at SS. The flow repaired setup only with placement parasitics, after the tree, because its
-repair after global routing is off, and the electrical misses are long nets that that repair would
-have buffered.
-
-``scripts/flat_timing`` (both netlists, each instance's parasitics) agrees at the top's boundary:
-func setup at SS -549.7 ps on 7,901 endpoints, func hold at FF -115.0 ps on 1,325 endpoints. Its
-sessions also fail because one driver is only partly annotated.
-
-Layout and decks
+Before and after
 ----------------
 
-Placement, macros, grid, power and routing pass. Static IR misses: 1.44% on VDD and 1.46% on VSS
-against 1%, at the lanes (g_lane[2] and g_lane[7]), with the chip's 357 feed points a rail as
-sources. The DRC deck splits the top's GDS into 429 windows; 97 of them had been checked when
-this record was written and the run could not finish in the session, so the top has no DRC
-figure yet. LVS fails on wells: 2,864 n-wells in the north strip and
-at the channel ends reach no tap, because the rows there have no tap cell.
+=====================================  ======================  ======================
+Check                                  first routed top        second routed top
+=====================================  ======================  ======================
+setup, func, SS                        -549.7 ps, 1,175        -313.2 ps, 115
+hold, func, FF                         -110.7 ps, 1,305        -83.3 ps, 1,032
+hold, shift, SS                        -446.4 ps, 1,558        -343.9 ps, 1,033
+clock-pin slew, TT                     471 ps, 56 pins         347.7 ps, 37 pins
+port skew at the port registers        104 ps at SS (missed)   met
+slew, SS                               1,497 pins              711 pins
+capacitance, SS                        38 pins                 30 pins
+static IR, VDD and VSS                 1.44% and 1.46%         1.33% and 1.34%
+LVS wells                              2,864 untapped          met
+scan_out[8] drivers                    2                       1 (met)
+port buffers                           scan_in[8] bare         met
+=====================================  ======================  ======================
 
-Function and logic
-------------------
+Misses
+------
 
-Lock, design, size, equiv, bench, coverage and gate-level simulation pass (the bench passes on the
-synthesized and the final netlists from every start). Structure and crossings failed because the configuration listed no lock-up latch, constant or
-unread interface bit and no crossing. With the ``[[allow]]`` and ``[[crossing]]`` entries now in
-signoff/rfft_top.toml, ``--only structure,crossings`` passes everything but one item: scan_out[8]
-has two drivers, the stitched chain's last flop and, it appears, the tie cell that held the port
-low before the stitch. The rtl check finds 465 of 13,730 registers whose next
-state differs from the RTL (the banks' read_kind1 first) and 149 RTL registers without a partner;
-this is not yet diagnosed.
+- Setup at SS: the worst 115 endpoints are the leakage memory 1's data and address inputs. The
+  leakage gate spans both leakage memories, 300 um apart, and its branch holds the latest registers
+  of the tree (the memory's clock pin at about 940 ps against 730 ps for most flops), so the
+  balance step, which can only add delay, cannot bring it back.
+- Output setup at SS: lane ``scan_out[3]`` to the top's ``scan_out`` ports (-316 ps, 8 endpoints).
+  In functional mode these carry nothing and are only bounded to one clk_core period; chain 3's end
+  now sits behind the lane's shift-mode hold buffers.
+- Hold in functional mode: the 400 link inputs, up to 87 ps at FF, which the hold ECO repairs (842
+  buffers) but whose route did not finish in the session, and the rest of the 1,032 endpoints at
+  FF.
+- Hold in shift mode: clk_cfg registers into the hand-over registers, -344 ps at SS on 1,033
+  endpoints. The flow's shift-mode hold steps, with placement parasitics, found two misses; the
+  difference is not yet diagnosed.
+- Clock-pin slew at TT: the lock-up latches of the lanes' chains hang on the lane gates' outputs
+  without a buffer of their own (347.7 ps, 37 pins).
+- Electrical: 711 pins over the slew limit and 30 over the load limit at SS, in long nets and in hold
+  buffers with heavy loads, with the repair after global routing off.
+- IR: 1.33% on VDD and 1.34% on VSS at the lanes, against the top's share of 1%.
+- rtl: each bank holds two unnamed flops whose inputs repeat those of named registers, for which the
+  check finds no partner; the 465 registers that they feed are reported. Gate-level simulation of
+  both netlists passes.
