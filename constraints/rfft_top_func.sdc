@@ -66,8 +66,14 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set link_reference [list -clock clk_if]
   set link_late 1000
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    lappend link_reference -reference_pin [get_pins "g_lane\\\[$lane\\\].u_lane/clk_if"]
-    set link_late 1180
+    set lane_pin [get_pins "g_lane\\\[$lane\\\].u_lane/clk_if"]
+    if {![get_property $lane_pin is_hierarchical]} {
+      lappend link_reference -reference_pin $lane_pin
+      set link_late 1180
+    } else {
+      # a flat netlist shows the port registers themselves, and a module's pin can't be a reference
+      set link_reference [at_mean_arrival clk_if]
+    }
   }
   set_input_delay {*}$link_reference -max $link_late [get_ports $names]
   set_input_delay {*}$link_reference -min 0 [get_ports $names]

@@ -197,18 +197,32 @@ foreach generated [all_clocks] {
   }
 }
 
-proc is_clock_source_register {clock_pin} {
+# a register whose output reaches such a cell, through buffers and inverters
+proc reaches_source_cell {net depth} {
   global source_cells
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[get_full_name $cell] in $source_cells} {
+      return 1
+    }
+    if {$depth > 0 && [regexp {^(BUF|INV|CKINV|HB)} [get_property $cell ref_name]]} {
+      foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set next [get_nets -quiet -of_objects $output]
+        if {$next ne "" && [reaches_source_cell $next [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc is_clock_source_register {clock_pin} {
   set cell [get_cells -of_objects $clock_pin]
   foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $output]
-    if {$net eq ""} {
-      continue
-    }
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      if {[get_full_name [get_cells -of_objects $load]] in $source_cells} {
-        return 1
-      }
+    if {$net ne "" && [reaches_source_cell $net 3]} {
+      return 1
     }
   }
   return 0

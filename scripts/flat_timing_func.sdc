@@ -3,8 +3,8 @@ source constraints/rfft_top_func.sdc
 
 # port budgets
 # sdc.tcl's mean clock arrival counts every register of the flat netlist, the lanes' included, where the top's
-# own sign-off counts only the top's registers. clk_if clocks no top register, so its ports count from a lane
-# register here and from the clock edge there.
+# own sign-off counts only the top's registers. clk_if clocks no top register, so its ports count from the lanes'
+# registers here and from each lane's clk_if pin there.
 
 # lane memories
 # the top's constraints derate only the top's typical-only memory, so the lanes' memories get the lane's 10% here
