@@ -63,25 +63,26 @@ row says so.
      - serious
      - Link and stream budgets count from the mean clock arrival at the port registers, which the chip
        matches with balanced trees. The constraints use that reference.
-     - sign-off timing of the routed top (runs/top_signoff.rst): the stream ports' registers miss the
-       port-skew bar (104 ps against 50 ps at SS) and out_data output hold by 6 ps at FF; open
+     - sign-off timing of the second routed top (runs/top_signoff.rst): port skew and the stream
+       ports' setup and hold pass; the link inputs miss hold by up to 83 ps at FF, open
    * - R6
      - Enable registers on the early branch of each gate arrive about 310 ps before every other
        flip-flop, which breaks the block skew and costs the sequencer's path as much.
      - serious
      - The enable registers stand beside their gates on balanced leaves and drive the gates' enables
        directly. The enable reaches a gate about 810 ps after the edge against about 1,150 ps required.
-     - the gating checks are among the routed top's setup items, which miss (runs/top_signoff.rst);
-       ``scripts/clock_check`` over all clk_core flip-flops gives 736 ps of block skew at SS, a
-       miss
+     - sign-off of the second routed top: one gate enable misses setup, the output gate's from the
+       ``out_ready`` port (-61 ps at SS, runs/top_signoff.rst); ``scripts/clock_check`` gives
+       255.7 ps of block skew at SS, a miss
    * - R7
      - Every clk_cfg to clk_core bit fails hold by 90 to 170 ps, about 1,500 hold cells if repaired.
      - serious
      - Hand-over registers are clocked by ``handover_clk``, whose gate enable is derived from the
        divider output, so they load only on the clk_core edge in the middle of a clk_cfg period.
        The constraints give a hold multicycle of one with its reason.
-     - the immediate assertion in a clocked block of ``top_regs``, checked in every bench run.
-       Sign-off hold at FF on a routed top has not been run yet.
+     - the immediate assertion in a clocked block of ``top_regs``, checked in every bench run, and
+       sign-off hold of the second routed top, where two hand-over registers miss in functional mode
+       at FF and none at SS or TT; in shift mode they miss by up to 344 ps at SS, open
    * - R8
      - With back-to-back 256-point chirps at full load, ``out_ready`` low longer than the bank slack
        lets a frame overwrite unread data without a flag, and the lag never shrinks.
@@ -94,8 +95,8 @@ row says so.
      - 25 ps of lane-pin spread plus 80 ps inside a lane exceeds the block's 100 ps.
      - minor
      - The lane's share is 65 ps, the top's own flip-flops keep 10 ps.
-     - sign-off port skew of both routed levels (the lane passes, the top misses) and
-       ``scripts/clock_check`` (lane skew 38 ps, block skew 736 ps at SS)
+     - sign-off port skew of both routed levels (both pass) and ``scripts/clock_check`` (lane skew
+       36.8 ps, block skew 255.7 ps at SS)
    * - R10
      - The insertion split added to 560 ps, not to the 595 ps ceiling.
      - minor

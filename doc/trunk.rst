@@ -68,14 +68,20 @@ routed top with ``scripts/clock_check`` (extracted parasitics, 5% late derate):
 =====================================  ==================  ==================
 Figure                                 SS                  FF
 =====================================  ==================  ==================
-trunk latency to the lane pins         508.5 to 535.0 ps   300.5 to 322.6 ps
-lane-pin spread (limit 25 ps)          26.5 ps (missed)    22.1 ps
-lane tree (routed lane, clk_core)      281.3 ps            166.7 ps
-clk_core insertion, block (595 ps)     1,015 ps (missed)   651.8 ps
-clk_cfg insertion, block (420 ps)      899.7 ps (missed)   495.5 ps
-clk_cfg from its mux                   347.9 ps            219.6 ps
+trunk latency to the lane pins         511.2 to 533.1 ps   300.3 to 318.3 ps
+lane-pin spread (limit 25 ps)          21.9 ps             18.0 ps
+lane tree (routed lane, clk_core)      280.5 ps            168.4 ps
+clk_core insertion, block (595 ps)     917.5 ps (missed)   565.6 ps
+clk_core block skew (100 ps)           255.7 ps (missed)   141.1 ps (missed)
+clk_cfg insertion, block (420 ps)      862.7 ps (missed)   455.7 ps
+clk_cfg from its mux                   292.4 ps            169.7 ps
+clk_cfg divider tap                    272.1 ps            153.8 ps
 =====================================  ==================  ==================
 
-The trunk carries five delay buffers from the latency match, about 110 ps at SS, because the top's
-own tree, which balances a bank's two gates in series, is the latest branch. Lane 5 is the latest and lane 4
-the next, both on the east half of the H-tree.
+The trunk carries six delay buffers from the latency match, because the top's latest branches (a
+bank's two gates in series, and the leakage gate, whose memories stand 300 um apart) end at about
+740 ps at SS and the lanes' flops must not be earlier than them. The block skew counts the top's
+flops after the balance step, the lanes' flops and the memories; the clk_cfg divider, which stands
+on the trunk's first tap so that clk_cfg reaches its registers with clk_core, is counted as that
+clock's source. Figures come from ``scripts/clock_check`` on the top of runs/top_routing.rst
+(second routed top), with extracted parasitics and the 5% late derate.
