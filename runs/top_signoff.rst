@@ -6,7 +6,19 @@ The second routed top (runs/top_routing.rst) was judged by one whole
 of runs/lane_signoff.rst and merged from its GDS. The first routed top had been judged in three
 ``--only`` parts, so this is the top's first whole run and its first row in runs/signoff.csv.
 
-SUMMARY_BLOCK
+::
+
+    figures: bench_throughput_permille=1000 synth_cells=42529 die_area_um2=2.0995e+05 core_area_um2=2.0786e+05
+    cell_area_um2=9847.1 wire_length_um=7.7569e+05 power_mw=425.79 period_ns=1 setup_slack_ns=-0.31609
+    hold_slack_ns=-0.34392 timed_endpoints=61385 exceptions=19 excepted_endpoints=2558 max_delays_ns=3
+    SIGNOFF FAIL rfft_top (not signed off): 21 passed; failed: structure, lvs, slack, clocks, electrical,
+    record; open: rtl, ir, levels
+
+Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, crossings, placement, macros,
+grid, routing, power, drc (0 violations, 2,015 s), corners, parasitics, sdc, constrained,
+exceptions and goals. Structure, LVS and record failed only on pending rows that no longer had a
+miss (scan_out[8]'s drivers, the wells, the missing record), which have been removed since. Levels
+stays open while the lane fails.
 
 Before and after
 ----------------
@@ -51,3 +63,19 @@ Misses
 - rtl: each bank holds two unnamed flops whose inputs repeat those of named registers, for which the
   check finds no partner; the 465 registers that they feed are reported. Gate-level simulation of
   both netlists passes.
+
+Own checks
+----------
+
+=========================  ======================================================================
+Script                     Result
+=========================  ======================================================================
+``clock_check``            trunk 511.2 to 533.1 ps at SS, lane-pin spread 21.9 ps at SS and 18.0 ps
+                           at FF (PASS); clk_core insertion 917.5 ps and block skew 255.7 ps at SS
+                           (FAIL), clk_cfg insertion 862.7 ps (FAIL), gated share 98.9% (PASS)
+``check_layout``           channels 11.664 um, keep-out clear, M7 at most, SLVT 12.5% at the top and
+                           20.1% over the block, all PASS
+``scan_shift``             all nine chains of the final netlist (chain 8: 13,826 flops), PASS
+``lane_wells``             2,864 n-wells in the lanes, each on a tap, PASS
+``flat_timing``            FLAT_RESULT
+=========================  ======================================================================
