@@ -77,5 +77,7 @@ Script                     Result
                            20.1% over the block, all PASS
 ``scan_shift``             all nine chains of the final netlist (chain 8: 13,826 flops), PASS
 ``lane_wells``             2,864 n-wells in the lanes, each on a tap, PASS
-``flat_timing``            FLAT_RESULT
+``flat_timing``            both netlists flat: func setup -313.2 ps at SS (120 endpoints), func hold
+                           -58.9 ps at FF (4,891 endpoints), shift setup met, shift hold -229.7 ps
+                           at FF (2,008 endpoints), FAIL
 =========================  ======================================================================

@@ -79,11 +79,11 @@ Every row of signoff/pending, and:
   not finish its route); shift-mode hold of the hand-over registers (-344 ps at SS, not yet
   diagnosed); the clock-pin slew of the lanes' lock-up latches; slew and load limits on long nets.
 - Insertion and block skew against the specification (figures above): the top's gated branches
-  end at about 730 ps at SS with two gates in series, and the lanes are delayed to match them.
+  end at about 740 ps at SS with two gates in series, and the lanes are delayed to match them.
 - IR drop at the top of 1.33% against 1%, which halving the M7 pitch moved only from 1.44%.
-- The lane: one shift-mode hold endpoint at chain 3's first flop (-168 ps at FF), whose hold
-  buffers did not survive the repair after global routing, and 68.3 ps of clock-pin slew at TT on
-  three pins against 60 ps.
+- The lane: one shift-mode hold endpoint at chain 3's first flop (-168 ps at FF), whose path in the
+  routed lane holds no hold buffer although the step after the tree repaired it, and 68.3 ps of
+  clock-pin slew at TT on three pins against 60 ps.
 - Utilization of the routed lane, 56.9% against 54%, and cell counts far above the
   specification's estimates at both levels.
 - The hold ECO on the routed top (`flow/lib/eco_hold.tcl`) repaired the link inputs (842 buffers)
@@ -97,7 +97,7 @@ Every row of signoff/pending, and:
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts at
 `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
-and Python 3 with NumPy.
+and Python 3 with NumPy and the klayout module (scripts/lane_wells).
 
 The test command, which CI runs:
 
@@ -117,7 +117,7 @@ Other commands:
 | `make check-clock-fail check-reset-fail check-scan-fail check-flat-fail check-layout-fail check-wells-fail` | each own check on its bad input, which must fail |
 | `make check-floorplan top-check-floorplan` | outline, utilization, pins, macros, chains, layers |
 | `make lane-early top-early` | early sign-off of each level |
-| `bash .ci/run` | everything CI runs (about 13 minutes from a clean clone with an empty HOME; CI_RESULT) |
+| `bash .ci/run` | everything CI runs (about 13 minutes from a clean clone with an empty HOME; at commit 76cfca2: 17 passed, 0 failed) |
 
 `build/` holds every generated file and is not committed.
 
