@@ -23,7 +23,7 @@ lanes' kind from the start.
 =========================  =================  ====================
 Figure                     first routed top   second routed top
 =========================  =================  ====================
-hold buffers after tree    12,077             7,681
+hold buffers after tree    12,077             7,685
 tree balance cells         none               1,026
 trunk delay buffers        5                  6
 global route overflow      0                  0
