@@ -20,8 +20,9 @@ frozen at commit aaf55e3 (doc/specification.rst, "RTL freeze").
 
 Lane figures come from the whole sign-off run of the lane built with the flow of commit 98c520c
 (runs/lane_signoff.rst, runs/signoff.csv). Top figures come from the top built on that lane with
-the flow of commit c0d0a7c and the constraints of e041fbf (runs/top_balance.rst,
-runs/top_routing.rst), its whole sign-off run (runs/top_signoff.rst) and the own checks on it.
+the flow of commit c0d0a7c, whose steps read the link ports without budgets (runs/top_balance.rst,
+runs/top_routing.rst), and judged with the constraints of e041fbf in its whole sign-off run
+(runs/top_signoff.rst) and by the own checks.
 Figures through the memories rest on the kit's single typical SRAM views and are estimates.
 
 | target | specification | measured | source |
