@@ -74,15 +74,19 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/3_3_place_gp.odb $(call stamps,flow
 	$(ORFS_LANE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(call stamps,flow/rfft_lane/clock_pre.tcl flow/rfft_lane/clock.tcl \
-		flow/rfft_lane/hold.tcl constraints/rfft_lane_shift.sdc)
+		flow/lib/clock.tcl flow/rfft_lane/hold.tcl constraints/rfft_lane_shift.sdc)
 	$(ORFS_LANE) do-cts
 	$(ORFS_LANE) run RUN_SCRIPT=$(abspath flow/rfft_lane/hold.tcl) RUN_LOG_NAME_STEM=4_2_hold_shift
 
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
 	$(ORFS_LANE) do-5_1_grt
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+# a shift-mode hold ECO on the routed lane, with test_mode free so that the registers behind clock gates are timed;
+# it routes the lane again only where it changed something
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/eco_hold.tcl)
 	$(ORFS_LANE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_LANE) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_hold CORNERS=fast \
+		ECO_CONSTRAINTS=constraints/rfft_lane_shift.sdc ECO_TEST_PINS_FREE=1
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 	$(ORFS_LANE) do-final do-gds

@@ -11,7 +11,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # scan shift: chains selected
 set_case_analysis 1 [get_ports scan_en]
 # scan shift: synchronizer resets held off, clock gates open
-set_case_analysis 1 [get_ports test_mode]
+# the flow's shift-mode steps leave test_mode free (::test_pins_free): OpenSTA passes no edge through a clock gate
+# whose test enable is held at 1, so the gated registers would go untimed there, while sign-off times them
+if {![info exists ::test_pins_free]} {
+  set_case_analysis 1 [get_ports test_mode]
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

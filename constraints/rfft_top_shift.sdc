@@ -10,7 +10,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # mode
 # the chains shift
-set_case_analysis 1 [get_ports test_mode]
+# the flow's shift-mode steps leave test_mode free (::test_pins_free): OpenSTA passes no edge through a clock gate
+# whose test enable is held at 1, so the gated registers would go untimed there, while sign-off times them; the
+# clock muxes then pass clk_scan as well, since no other clock is defined in this mode
+if {![info exists ::test_pins_free]} {
+  set_case_analysis 1 [get_ports test_mode]
+}
 # the chains shift
 set_case_analysis 1 [get_ports scan_en]
 

@@ -33,9 +33,46 @@ proc hold_macro_clock_pins {masters} {
   return $held
 }
 
-# each held pin joins the nearest leaf buffer of its own net's tree, or the net itself where it got no tree
+# a leaf buffer of its own for a memory's clock pins, beside them and driven from the same net as the nearest
+# register leaf buffer, so that the memory keeps that leaf's latency without its wire: hung on a register leaf, a
+# memory 20 to 300 um away took the leaf's edge to 68 ps (lane) and its own to 296 ps (top) at TT and SS
+proc sibling_leaf_buffer {leaf_net iterms name} {
+  set block [ord::get_db_block]
+  lassign [net_driver $leaf_net] kind driver
+  if {$kind ne "pin"} {
+    foreach iterm $iterms {
+      $iterm connect $leaf_net
+    }
+    return $leaf_net
+  }
+  set leaf [$driver getInst]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
+  return $output
+}
+
+# each held pin joins a leaf buffer of its own beside the memory, a sibling of the nearest leaf buffer of its own
+# net's tree, or the net itself where it got no tree
 proc attach_macro_clock_pins {held} {
   set block [ord::get_db_block]
+  set groups {}
   foreach entry $held {
     lassign $entry inst_name pin source_name
     set iterm [[$block findInst $inst_name] findITerm $pin]
@@ -64,7 +101,13 @@ proc attach_macro_clock_pins {held} {
         set best_net $net
       }
     }
-    $iterm connect $best_net
-    puts "clock: $inst_name/$pin on [$best_net getName]"
+    dict lappend groups [list $inst_name [$best_net getName]] $iterm
+  }
+  set index 0
+  dict for {key iterms} $groups {
+    lassign $key inst_name net_name
+    set net [sibling_leaf_buffer [$block findNet $net_name] $iterms macro_clock_$index]
+    puts "clock: $inst_name on [$net getName], beside a sibling of $net_name"
+    incr index
   }
 }

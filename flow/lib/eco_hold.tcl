@@ -32,6 +32,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+set before [llength [$block getInsts]]
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  # slew and load on the long nets that the hold buffers drive, before hold is repaired
+  repair_design -verbose
+}
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
   puts "eco: $message"
 }
@@ -59,7 +64,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: [dict size $touched] nets touched by the repair"
+puts "eco: [dict size $touched] nets touched by the repair, [expr {[llength [$block getInsts]] - $before}] cells added"
+if {[dict size $touched] == 0} {
+  # nothing changed: the routed database stands as it is
+  puts "eco: nothing to route again"
+  exit
+}
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {

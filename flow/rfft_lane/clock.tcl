@@ -1,7 +1,10 @@
 source $::env(FLOW_LIB)/scan.tcl
+source $::env(FLOW_LIB)/clock.tcl
 
-# macro clock pins join the nearest leaf buffer that drives registers of the same clock
+# macro clock pins get a leaf buffer of their own, a sibling of the nearest leaf buffer that drives registers of
+# the same clock (sibling_leaf_buffer)
 set block [ord::get_db_block]
+set groups {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin root
   set iterm [[$block findInst $inst_name] findITerm $pin]
@@ -36,8 +39,14 @@ foreach entry $::macro_clock_pins {
   if {$best_net eq ""} {
     error "no register leaf of $root for $inst_name/$pin"
   }
-  $iterm connect $best_net
-  puts "clock: $inst_name/$pin on [$best_net getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  dict lappend groups [list $inst_name [$best_net getName]] $iterm
+}
+set index 0
+dict for {key iterms} $groups {
+  lassign $key inst_name net_name
+  set net [sibling_leaf_buffer [$block findNet $net_name] $iterms macro_clock_$index]
+  puts "clock: $inst_name on [$net getName], beside a sibling of $net_name"
+  incr index
 }
 
 # registers far from their tree buffer

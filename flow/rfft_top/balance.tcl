@@ -173,4 +173,75 @@ for {set round 0} {$round < 2} {incr round} {
   }
 }
 latency_summary clk_cfg
+
+# clk_cfg in shift mode: test_mode takes clk_scan straight into the clk_cfg mux, past the divider and its delay
+# chain, so that clk_cfg's registers would shift some 550 ps ahead of where they stand against clk_core's in
+# operation (the hand-over registers missed hold by 344 ps at SS). The mux's clk_scan input gets a chain that makes
+# up the difference: the divider's output at the mux less clk_scan there, less the same difference at the clk_core
+# mux's output, all late at SS; clk_scan is timed by a probe clock for the measurement only
+proc slow_late_clock {iterm clock} {
+  set pin [lindex [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] 0]
+  set found [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+  if {![dict exists $found [list $clock slow rise]]} {
+    utl::error FLW 964 "no slow-corner arrival of $clock at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [sta::time_sta_ui [dict get $found [list $clock slow rise]]]
+}
+proc slow_late_data {iterm} {
+  set pin [lindex [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] 0]
+  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  if {$path eq "NULL"} {
+    utl::error FLW 966 "no arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+proc from_port {iterm port} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    lassign [net_driver $net] kind driver
+    if {$kind eq "port"} {
+      return [expr {[$driver getName] eq $port}]
+    }
+    if {$kind ne "pin"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+set cfg_mux [$block findInst u_clocking/u_cfg_mux/u_mux]
+set core_mux [$block findInst u_clocking/u_core_mux/u_mux]
+set scan_input ""
+set divider_input ""
+foreach iterm [$cfg_mux getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  if {[from_port $iterm clk_scan]} {
+    set scan_input $iterm
+  } elseif {[[$iterm getNet] getName] in $::divider_nets} {
+    set divider_input $iterm
+  }
+}
+if {$scan_input eq "" || $divider_input eq ""} {
+  utl::error FLW 965 "the clk_cfg mux's clk_scan or divider input was not found"
+}
+create_clock -name balance_probe_scan -period 10000 [get_ports clk_scan]
+set_propagated_clock [get_clocks balance_probe_scan]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set core_output [$core_mux findITerm Y]
+set cfg_gap [expr {[slow_late_data $divider_input] - [slow_late_clock $scan_input balance_probe_scan] - \
+  [slow_late_clock $core_output clk_core] + [slow_late_clock $core_output balance_probe_scan]}]
+delete_clock [get_clocks balance_probe_scan]
+set count [expr {int($cfg_gap / $balance_step + 0.5)}]
+puts "clock: clk_cfg mux's clk_scan input [format %.1f $cfg_gap] ps early in shift mode at SS, $count cells in front\
+  of [[$scan_input getMTerm] getName]"
+if {$count > 0} {
+  delay_chain $scan_input [lrepeat $count $balance_cell]
+}
 detailed_placement

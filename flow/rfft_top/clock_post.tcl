@@ -52,30 +52,23 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $delay_buffers delay buffers of the tree builder removed"
 
-# each lane gate also clocks the lane's status registers in the top, which get a buffer of their own beside
-# them, so that balance.tcl can delay them to the lane's flops without delaying the lane
-set status_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-dict for {index entry} $::lane_gate_pins {
-  set gate [$block findInst [lindex $entry 0]]
-  set net [[$gate findITerm GCLK] getNet]
-  set loads {}
+# each lane gate also clocks the lane's status registers in the top and the lane's lock-up latch, which get
+# buffers of their own beside them, so that balance.tcl can delay them to the lane's flops without delaying the
+# lane; the latch sits by the lane's scan pins away from the status registers, and on their buffer its clock
+# edge took 348 ps at TT
+proc local_clock_buffer {net loads master name} {
+  set block [ord::get_db_block]
   set sum_x 0
   set sum_y 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-      lappend loads $iterm
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
   }
-  if {[llength $loads] == 0} {
-    continue
-  }
-  set buffer [odb::dbInst_create $block $status_master lane_status_clock_$index]
+  set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block lane_status_clock_${index}_clk]
+  set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
@@ -84,6 +77,28 @@ dict for {index entry} $::lane_gate_pins {
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output
+  }
+}
+set status_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+dict for {index entry} $::lane_gate_pins {
+  set gate [$block findInst [lindex $entry 0]]
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  set latches {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      if {[string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+        lappend latches $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  if {[llength $loads] > 0} {
+    local_clock_buffer $net $loads $status_master lane_status_clock_$index
+  }
+  if {[llength $latches] > 0} {
+    local_clock_buffer $net $latches $status_master lane_lockup_clock_$index
   }
 }
 

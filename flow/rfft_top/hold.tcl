@@ -5,14 +5,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # too, so hold is repaired at the fast corner alone first; the slow corner then repairs slew and load with a
 # margin for the routed wires, the setup that the hold buffers cost (without removing buffers) and its own hold,
 # where clk_cfg stands later against clk_core than at the fast corner; shift-mode hold follows at both corners,
-# and a last fast-corner step mends the hold that the slow corner's repairs of slew and setup undid
+# a fast-corner step mends the hold that the slow corner's repairs of slew and setup undid, and a last slow-corner
+# step repairs the slew and load of the delay cells that it added
 set mode [expr {$::env(TIMING_STEP) eq "shift" ? "shift" : "func"}]
 set step_sdc $::env(RESULTS_DIR)/4_$::env(TIMING_STEP)_$::env(CORNERS).sdc
 set channel [open $step_sdc w]
 puts $channel "set ::clock_tree_built 1"
-if {$mode eq "func"} {
-  puts $channel "set ::test_pins_free 1"
-}
+# test_mode and scan_en are free in the functional steps, and test_mode in the shift steps, where a clock gate held
+# open by test_mode would leave its registers untimed (the hand-over registers missed hold by 344 ps at sign-off)
+puts $channel "set ::test_pins_free 1"
 puts $channel "source $::env(PROJECT_ROOT)/constraints/rfft_top_$mode.sdc"
 close $channel
 
@@ -34,6 +35,10 @@ if {$::env(TIMING_STEP) eq "setup"} {
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -skip_buffer_removal -verbose
   repair_hold 5
+} elseif {$::env(TIMING_STEP) eq "design"} {
+  # slew and load at SS on the nets that the last hold step's delay cells drive: such a cell driving 33 fF of wire
+  # took 335 ps into the leakage memory 1 at sign-off
+  repair_design -slew_margin 20 -cap_margin 20
 } elseif {$::env(TIMING_STEP) eq "hold"} {
   repair_hold 20
 } else {

@@ -50,7 +50,7 @@ ORFS_TOP_ROUTED = $(ORFS_TOP) LANE_VIEWS=$(abspath $(TOP_LANE_RESULTS)) \
 	LANE_LIB_FAST=$(abspath $(TOP_LANE_RESULTS)/rfft_lane_fast.lib)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_LANE_RESULTS)/6_final_views.done \
 		$(call stamps,flow/lib/clock.tcl $(addprefix flow/rfft_top/,clock.tcl clock_post.tcl trunk.tcl balance.tcl \
-		hold.tcl flow.sdc))
+		hold.tcl flow.sdc) $(TOP_CONSTRAINTS))
 	$(ORFS_TOP_ROUTED) do-cts
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/hold.tcl) RUN_LOG_NAME_STEM=4_2_hold \
 		TIMING_STEP=hold CORNERS=fast
@@ -60,6 +60,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_LANE_RESULTS)/6_final
 		RUN_LOG_NAME_STEM=4_4_shift_$(corner) TIMING_STEP=shift CORNERS=$(corner) &&) true
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/hold.tcl) RUN_LOG_NAME_STEM=4_5_hold \
 		TIMING_STEP=hold CORNERS=fast
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/hold.tcl) RUN_LOG_NAME_STEM=4_6_design \
+		TIMING_STEP=design CORNERS=slow
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(ORFS_TOP_ROUTED) do-5_1_grt
