@@ -86,7 +86,7 @@ $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/eco_hold.tcl)
 	$(ORFS_LANE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS_LANE) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_hold CORNERS=fast \
-		ECO_CONSTRAINTS=constraints/rfft_lane_shift.sdc ECO_TEST_PINS_FREE=1
+		ECO_STEP=hold ECO_CONSTRAINTS=constraints/rfft_lane_shift.sdc ECO_TEST_PINS_FREE=1
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 	$(ORFS_LANE) do-final do-gds

@@ -25,23 +25,29 @@ placement          stock, then ``scan_stitch.tcl``             wire-length drive
 clock tree         ``clock_pre.tcl`` holds the memories'       ``clock.tcl`` places the lane gates,
                    clock pins out of the tree builder and      holds the lane gates, the divider and
                    estimates clock wires on M5; ``clock.tcl``  the memories out of the tree builder;
-                   joins them to register leaves, buffers      ``clock_post.tcl`` and ``trunk.tcl``
-                   registers far from their tree buffer,       build the trunk and match latencies,
-                   reads the constraints again and repairs     ``balance.tcl`` delays early
-                   timing                                      branches, then setup is repaired
+                   gives them leaf buffers of their own,       ``clock_post.tcl`` and ``trunk.tcl``
+                   buffers registers far from their tree       build the trunk and match latencies,
+                   buffer, reads the constraints again and     ``balance.tcl`` delays early
+                   repairs timing                              branches and clk_scan into the
+                                                               clk_cfg mux, then setup is repaired
 hold               with the tree; ``hold.tcl`` repairs hold    ``hold.tcl``: hold at the fast corner
                    again under the shift constraints           alone, then setup, slew and load at
-                                                               the slow corner alone
+                                                               the slow corner alone, shift-mode
+                                                               hold, and slew and load once more
 routing            stock global and detailed routing,          stock, without the repair after
                    antenna repair at global routing only       global routing
-hold ECO           none                                        ``flow/lib/eco_hold.tcl`` on the
-                                                               routed top, functional constraints
+ECO                ``flow/lib/eco_hold.tcl``: shift-mode       ``flow/lib/eco_hold.tcl``: slew, load
+                   hold at the fast corner                     and setup at the slow corner, then
+                                                               functional hold at the fast corner
 views              ``abstract.tcl``, one corner a session      reads the routed lane's views
 =================  ==========================================  ====================================
 
 The grid at the top uses M5 straps of 0.12 um and M6 straps of 0.288 um at a 5.4 um pitch, and
-M7 straps of 0.544 um, also at 5.4 um, that carry the supply pins. At a 10.8 um M7 pitch the static
-drop reached 1.44% at the lanes against the top's share of 1%. The M5 and M6 straps stop at the
+M7 straps of 0.544 um, also at 5.4 um, that carry the supply pins. The chip's M8 rails feed every
+M7 strap of their net every 54 um (``scripts/feed_points.tcl`` writes these points into
+signoff/rfft_top.feeds.toml from the floorplan). The file must be written again whenever the M7 pitch
+changes: after the pitch went from 10.8 to 5.4 um, the old file fed only every other strap, and the
+drop read 1.33% where the full set of points gives 0.88% on the same layout. The M5 and M6 straps stop at the
 lanes, whose LEF obstructs M1 to M6, and the M7 straps run over them. Vias between M6 and M7 use a
 cut pitch of 0.34 x 0.08 um to keep the V6 spacing. Nothing of the grid lies over the keep-out.
 
@@ -90,15 +96,29 @@ Tool behaviour that the scripts work around
 - In the two-corner session of the tree step, clk_cfg's registers read about 150 ps earlier at SS
   than a slow-corner session gives, because of the same mixing. Its branches are balanced against
   each other there, and the offset to clk_core that remains is measured by ``scripts/clock_check``.
+- OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so under the shift
+  constraints every register behind a clock gate was untimed in the flow, while sign-off times it.
+  The shift-mode steps missed the lane's path from ``scan_in[3]`` into the FIFO (-168 ps at FF) and
+  the top's hand-over registers (-344 ps at SS). The shift constraints leave ``test_mode`` free
+  when ``::test_pins_free`` is set, as every flow step sets it, and hold ``scan_en`` at 1.
+- In shift mode clk_scan enters the clk_cfg mux past the divider and its delay chain, which put
+  clk_cfg's registers some 570 ps earlier against clk_core's than in operation. ``balance.tcl``
+  measures the difference with a probe clock on ``clk_scan`` and delays that mux input by a chain of
+  tree buffers.
+- A memory hung on a register leaf loaded it with its clock pin and up to 300 um of wire, so the
+  leaf's edge reached 68 ps (lane) and the memory's own 296 ps (top). Each memory now gets a leaf
+  buffer beside it, a sibling of the nearest register leaf, and each lane's lock-up latch one of its
+  own beside the lane's scan pins.
 - The repair after global routing rerouted the whole top for each repeater it added. It is off at
-  the top. In a routed lane the path from ``scan_in[3]`` to chain 3's first flop missed shift-mode
-  hold by 173 ps at FF although the step after the tree had repaired it, and it held only the long
-  wire repeaters of that repair. A fast-corner hold ECO on that lane found no miss with placement
-  parasitics, so the lane has no ECO stage.
-- Hold misses left after routing are repaired on the routed top at the fast corner
-  (``flow/lib/eco_hold.tcl``): the placed cells are locked, so that only the new buffers move, and
-  every signal net is routed again from its guides. Routing only the nets with a new pin stopped on
-  DRT-1231 at a pin of a net that the repair had not touched.
+  the top, and a last slow-corner step after the hold steps repairs the slew and load of the delay
+  cells that they add.
+- After routing, ``flow/lib/eco_hold.tcl`` reads the routed wires' parasitics (OpenRCX) and repairs
+  one corner a session: at the top, slew, load and setup at the slow corner, then hold at the fast
+  corner; in the lane, shift-mode hold at the fast corner. The placed cells are locked, so that only
+  new and resized cells move, and every signal net is routed again from its guides, since routing
+  only the nets with a new pin stopped on DRT-1231 at a pin of a net that the repair had not touched.
+  With placement parasitics the repair had missed both the lane's shift miss and the 805 ps of slew
+  into the top's leakage memory 1.
 - OpenSTA reads ``link_valid\[0\]`` in a port pattern as no port at all, with a warning only, so a
   port list built in Tcl names bus bits with plain brackets.
 - The antenna checks after detailed routing took about 10 minutes each on the lane's 6,938-pin scan

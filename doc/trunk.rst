@@ -33,7 +33,7 @@ mux was moved by placement to 47 um north of the clk_core pin, so the trunk star
 gate stands under the lane's pin, 2.4 um below the lane row, with its enable register beside it.
 Besides the lane's clock pin, each lane gate drives one BUFx4 (``lane_status_clock_k``) at the
 centre of the lane's status registers in the top (x 170 to 423 um), which the balance step delays
-to the lanes' flops. The script places each bank gate beside its lane gate as well, but in the
+to the lanes' flops, and one BUFx4 (``lane_lockup_clock_k``) beside the lane's lock-up latch. The script places each bank gate beside its lane gate as well, but in the
 first routed top the bank gates stood at y 61 to 69 um in their columns, moved by a later
 legalization. The window, leakage and
 drain gates (x 282, 279 and 406 um, y 69 to 76 um), the hand-over and cfg edge gates and all local
@@ -42,8 +42,9 @@ gates are placed with their logic and clocked from the tree builder's tree.
 The tree builder's own tree starts at the same clock mux and reaches every top register, clock
 gate and memory except the lane gates and the clk_cfg divider. The divider is clocked from
 ``trunk_root``, ahead of every other register, because clk_cfg passes its register and the clk_cfg
-mux before its own tree. Memories' clock pins are held out of the tree builder and joined to the
-nearest register leaf of their own gated net afterwards.
+mux before its own tree. Memories' clock pins are held out of the tree builder and get a leaf
+buffer of their own afterwards (``macro_clock_k``), beside the memory and driven from the same net
+as the nearest register leaf of their own gated net.
 
 Latency match and balance
 -------------------------
@@ -58,6 +59,11 @@ BUFx2 in front of it, in three rounds of measurement. clk_cfg's branches are bal
 target, and a chain in front of the divider would move clk_cfg later where its registers were
 early. All latencies are the sign-off constraints' own per-corner arrival measure
 (``/opt/signoff/sdc.tcl``), at SS with placement parasitics and clock wires estimated on M5.
+
+In shift mode clk_scan reaches the clk_cfg mux directly, without the divider's tap on the trunk and
+the divider register. A chain of BUFx2 in front of the mux's clk_scan input restores the balance of
+operation: its length is the divider output's arrival at the mux less clk_scan's there, less the
+same difference at the clk_core mux's output (567 ps at SS with placement parasitics, 26 cells).
 
 Split between trunk and lanes
 -----------------------------

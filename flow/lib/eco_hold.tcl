@@ -1,10 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# hold after routing, at the fast corner alone
-# a routed block keeps hold misses that the steps after the tree did not see (the top's link inputs, up to 87 ps
-# at FF, when their budgets were missing from those steps); hold is repaired once more under the given
-# constraints, and the block is routed again from its guides
-set eco_sdc $::env(RESULTS_DIR)/5_eco_hold.sdc
+# repairs on the routed block, one corner a session, with the routed wires' parasitics
+# a routed block keeps misses that the steps before routing did not see: hold at the top's link inputs (up to 87 ps
+# at FF), and slew and setup where hold buffers drive long wires (805 ps of slew into the leakage memory 1 at SS).
+# The design step repairs slew, load and setup at the slow corner and leaves its nets unrouted; the hold step
+# repairs hold at the fast corner and routes the block again from its guides.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "hold"}]
+set eco_sdc $::env(RESULTS_DIR)/5_eco_$step.sdc
 set channel [open $eco_sdc w]
 puts $channel "set ::clock_tree_built 1"
 if {$::env(ECO_TEST_PINS_FREE)} {
@@ -17,6 +19,10 @@ load_design 5_route.odb [file tail $eco_sdc]
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_$step.spef
+read_spef $::env(RESULTS_DIR)/5_eco_$step.spef
 
 # the routed cells are locked, so that legalization moves only the new and resized ones
 remove_fillers
@@ -31,14 +37,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-global_route -start_incremental
 set before [llength [$block getInsts]]
-if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
-  # slew and load on the long nets that the hold buffers drive, before hold is repaired
+if {$step eq "design"} {
   repair_design -verbose
-}
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
-  puts "eco: $message"
+  repair_timing -setup -skip_buffer_removal -verbose
+} else {
+  global_route -start_incremental
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
+    puts "eco: $message"
+  }
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -64,8 +71,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: [dict size $touched] nets touched by the repair, [expr {[llength [$block getInsts]] - $before}] cells added"
-if {[dict size $touched] == 0} {
+puts "eco: [dict size $touched] nets touched by the $step step, [expr {[llength [$block getInsts]] - $before}] cells added"
+if {$step eq "design"} {
+  # the hold step routes these nets with its own
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+if {[dict size $touched] == 0 && $unrouted == 0} {
   # nothing changed: the routed database stands as it is
   puts "eco: nothing to route again"
   exit
