@@ -6,6 +6,21 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # The design step repairs slew, load and setup at the slow corner and leaves its nets unrouted; the hold step
 # repairs hold at the fast corner and routes the block again from its guides.
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "hold"}]
+
+# the routed wires are extracted before the constraints are read, because the port budgets count from the
+# register nearest the mean clock arrival, which without parasitics was another register (the lane's chain 3
+# port then read -14 ps where sign-off reads -23 ps); the resizer keeps these parasitics only when no
+# placement estimate is made in the session
+set base_sdc $::env(RESULTS_DIR)/5_eco_base.sdc
+set channel [open $base_sdc w]
+puts $channel "set ::clock_tree_built 1"
+close $channel
+load_design 5_route.odb [file tail $base_sdc]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_$step.spef
+read_spef $::env(RESULTS_DIR)/5_eco_$step.spef
+
 set eco_sdc $::env(RESULTS_DIR)/5_eco_$step.sdc
 set channel [open $eco_sdc w]
 puts $channel "set ::clock_tree_built 1"
@@ -14,15 +29,8 @@ if {$::env(ECO_TEST_PINS_FREE)} {
 }
 puts $channel "source $::env(PROJECT_ROOT)/$::env(ECO_CONSTRAINTS)"
 close $channel
-
-load_design 5_route.odb [file tail $eco_sdc]
+read_sdc $eco_sdc
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_$step.spef
-read_spef $::env(RESULTS_DIR)/5_eco_$step.spef
 
 # the routed cells are locked, so that legalization moves only the new and resized ones
 remove_fillers
@@ -39,8 +47,9 @@ foreach inst [$block getInsts] {
 
 set before [llength [$block getInsts]]
 if {$step eq "design"} {
+  # no gate cloning: it cloned the leakage region's clock gate on the second routed top
   repair_design -verbose
-  repair_timing -setup -skip_buffer_removal -verbose
+  repair_timing -setup -skip_buffer_removal -skip_gate_cloning -verbose
 } else {
   global_route -start_incremental
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
