@@ -96,12 +96,11 @@ set_output_delay -clock clk_cfg_out -min 0 $axil_outputs
 
 # scan ports
 # with scan_en low the scan ports carry nothing, and they have budgets only in shift mode, so here their paths are
-# only bounded: the inputs and the top's own chain (8) to one clk_core period, and scan_out[0] to [7], which leave
-# each lane's last chain on its clk_if registers, to one clk_if period
+# only bounded: the inputs to one clk_core period, and the outputs to one clk_if period, since scan_out[0] to [7]
+# leave each lane's last chain on its clk_if registers
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay -ignore_clock_latency 2000 -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_max_delay -ignore_clock_latency 1000 -to [get_ports {scan_out[8]}]
+set_max_delay -ignore_clock_latency 2000 -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # crossings
