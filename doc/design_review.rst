@@ -81,8 +81,8 @@ row says so.
        divider output, so they load only on the clk_core edge in the middle of a clk_cfg period.
        The constraints give a hold multicycle of one with its reason.
      - the immediate assertion in a clocked block of ``top_regs``, checked in every bench run, and
-       sign-off hold of the second routed top, where two hand-over registers miss in functional mode
-       at FF and none at SS or TT; in shift mode they miss by up to 344 ps at SS, open
+       sign-off hold of the third routed top before its ECO, where no hand-over register misses in
+       either mode (the second top missed by 344 ps in shift mode, runs/shift_hold.rst)
    * - R8
      - With back-to-back 256-point chirps at full load, ``out_ready`` low longer than the bank slack
        lets a frame overwrite unread data without a flag, and the lag never shrinks.
@@ -96,14 +96,14 @@ row says so.
      - minor
      - The lane's share is 65 ps, the top's own flip-flops keep 10 ps.
      - sign-off port skew of both routed levels (both pass) and ``scripts/clock_check`` (lane skew
-       36.8 ps, block skew 255.7 ps at SS)
+       24.7 ps, block skew 261.0 ps at SS on the third routed top, a miss)
    * - R10
      - The insertion split added to 560 ps, not to the 595 ps ceiling.
      - minor
      - 595 ps and 420 ps are ceilings. The trunk takes at most 320 ps with the gate, the lane tree
        260 ps.
-     - ``scripts/clock_check`` at SS and FF: lane tree 281 ps, trunk 509 to 535 ps, block insertion
-       1,015 ps at SS, a miss (doc/trunk.rst)
+     - ``scripts/clock_check`` at SS and FF: lane tree 273 ps, block insertion 943.1 ps at SS on the
+       third routed top, a miss (doc/trunk.rst)
    * - R11
      - One-cycle events between clk_core and clk_cfg are lost or counted twice.
      - minor
@@ -123,8 +123,8 @@ row says so.
      - A supply grid above M7 at the top breaks the layer limit.
      - minor
      - The top routes signals and supply to M7 and has its supply pins on M7 straps.
-     - sign-off routing and grid checks of the routed top pass, its static IR misses (1.44%), and
-       ``scripts/check_layout`` finds nothing above M7 at the top.
+     - sign-off routing, grid and static IR checks of the third routed top pass (0.88% and 0.93%),
+       and ``scripts/check_layout`` finds nothing above M7 at the top.
    * - R14
      - The leakage subtraction overflows the 16-bit container.
      - minor
@@ -143,9 +143,9 @@ row says so.
      - minor
      - The clk_if flip-flops have their own chain, a lock-up latch joins the chains at the top, and the
        lane's shift constraints carry an offset of 250 ps.
-     - sign-off shift-mode hold of both routed levels (misses at the lane's chain 3 ports, -196 ps,
-       and at the top, -325 ps at FF) and ``scripts/scan_shift`` through every chain of both final
-       netlists (all pass)
+     - sign-off shift-mode hold of both routed levels (the lane passes; the third top before its
+       ECO misses only on functional D paths, -124 ps at FF) and ``scripts/scan_shift`` through
+       every chain of both final netlists
    * - R17
      - The top's estimate of 15,000 cells leaves the drain and the bank staging (about 10,500) little
        room.

@@ -69,19 +69,20 @@ Split between trunk and lanes
 -----------------------------
 
 The plan gave the trunk 320 ps including the regional gate and the lane 260 ps. Measured on the
-routed top with ``scripts/clock_check`` (extracted parasitics, 5% late derate):
+third routed top before its ECO with ``scripts/clock_check`` (extracted parasitics, 5% late
+derate):
 
 =====================================  ==================  ==================
 Figure                                 SS                  FF
 =====================================  ==================  ==================
-trunk latency to the lane pins         511.2 to 533.1 ps   300.3 to 318.3 ps
-lane-pin spread (limit 25 ps)          21.9 ps             18.0 ps
-lane tree (routed lane, clk_core)      280.5 ps            168.4 ps
-clk_core insertion, block (595 ps)     917.5 ps (missed)   565.6 ps
-clk_core block skew (100 ps)           255.7 ps (missed)   141.1 ps (missed)
-clk_cfg insertion, block (420 ps)      862.7 ps (missed)   455.7 ps
-clk_cfg from its mux                   292.4 ps            169.7 ps
-clk_cfg divider tap                    272.1 ps            153.8 ps
+trunk latency to the lane pins         517.8 to 547.4 ps   309.7 to 329.0 ps
+lane-pin spread (limit 25 ps)          29.6 ps (missed)    19.3 ps
+lane tree (routed lane, clk_core)      272.5 ps            160.6 ps
+clk_core insertion, block (595 ps)     943.1 ps (missed)   603.8 ps (missed)
+clk_core block skew (100 ps)           261.0 ps (missed)   230.5 ps (missed)
+clk_cfg insertion, block (420 ps)      919.6 ps (missed)   497.8 ps (missed)
+clk_cfg from its mux                   329.5 ps            201.8 ps
+clk_cfg divider tap                    270.3 ps            153.4 ps
 =====================================  ==================  ==================
 
 The trunk carries six delay buffers from the latency match, because the top's latest branches (a
@@ -89,5 +90,6 @@ bank's two gates in series, and the leakage gate, whose memories stand 300 um ap
 740 ps at SS and the lanes' flops must not be earlier than them. The block skew counts the top's
 flops after the balance step, the lanes' flops and the memories; the clk_cfg divider, which stands
 on the trunk's first tap so that clk_cfg reaches its registers with clk_core, is counted as that
-clock's source. Figures come from ``scripts/clock_check`` on the top of runs/top_routing.rst
-(second routed top), with extracted parasitics and the 5% late derate.
+clock's source. Lane 4's pin is the earliest (517.8 ps at SS against 529 to 547 ps for the
+others), where the second routed top spread 21.9 ps. The lane gates now also drive the lock-up
+latches' buffers, which may account for it; the cause has not been traced.

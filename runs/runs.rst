@@ -21,12 +21,14 @@ top (e2a230c)          sign-off     -549.7    -186,500  -446.4     0         n/a
 top trials (c6b2fab)   clock tree   -15.6     n/a       -39.5      n/a       n/a  n/a       top_balance.rst
 lane (98c520c)         sign-off     +91.1     0         -167.6     0         0    6,289     lane_signoff.rst
 top (c0d0a7c)          sign-off     -316.1    -12,968   -343.9     0         0    9,847     top_routing.rst, top_signoff.rst
+lane (faf3b78)         sign-off     +45.1     0         +5.5       0         0    6,331     lane_signoff.rst, shift_hold.rst
+top (faf3b78), no ECO  sign-off     -309.6    -15,780   -124.4     0         0    9,955     top_signoff.rst, shift_hold.rst
 =====================  ===========  ========  ========  =========  ========  ===  ========  ===========================
 
 Area is the standard-cell area (macros aside), as placed or as routed. A sign-off row's slack is
 the sign-off command's worst over both modes and every corner, and its DRC count is the kit deck's.
-Every sign-off row's hold figure is a shift-mode miss; functional hold is met in the lanes and
-misses by 83.3 ps at FF in the second top. The
+Up to the lane of faf3b78, which passes, every sign-off row's hold figure is a shift-mode miss;
+functional hold is met in the lanes and missed by 83.3 ps at FF in the second top. The
 routed lane of 450f08b was timed only by the project's own checks. The first top's DRC count is n/a
 because its deck had not finished in that session, and its area is left out because the sign-off
 parts report none. The trials row gives slack with placement parasitics after the steps that

@@ -1,68 +1,61 @@
 Top sign-off
 ============
 
-The second routed top (runs/top_routing.rst) was judged by one whole
-``signoff run signoff/rfft_top.toml --record -j 12``, with the lanes timed by the views of the lane
-of runs/lane_signoff.rst and merged from its GDS. The first routed top had been judged in three
-``--only`` parts, so this is the top's first whole run and its first row in runs/signoff.csv.
+The third routed top was built on the lane of runs/lane_signoff.rst with the flow of commit
+faf3b78 up to detailed routing: the shift-mode hold steps time the gated registers, clk_scan is
+delayed into the clk_cfg mux by 26 tree buffers, memories and lock-up latches have clock buffers of
+their own, and a last slow-corner step repairs slew and load (runs/shift_hold.rst). Detailed
+routing left no violation. The routed database before the ECO stage (``5_3_fillcell.odb``, finished
+to GDS in a folder of its own) was judged by one whole
+``signoff run signoff/rfft_top.toml -j 6`` with the constraints of commit 9d2d633 and the lane's
+views, and not recorded into runs/signoff.csv, which keeps the second top's figures.
 
 ::
 
     figures: bench_throughput_permille=1000 synth_cells=42529 die_area_um2=2.0995e+05 core_area_um2=2.0786e+05
-    cell_area_um2=9847.1 wire_length_um=7.7569e+05 power_mw=425.79 period_ns=1 setup_slack_ns=-0.31609
-    hold_slack_ns=-0.34392 timed_endpoints=61385 exceptions=19 excepted_endpoints=2558 max_delays_ns=3
-    SIGNOFF FAIL rfft_top (not signed off): 21 passed; failed: structure, lvs, slack, clocks, electrical,
-    record; open: rtl, ir, levels
+    cell_area_um2=9954.7 wire_length_um=7.7935e+05 power_mw=426.64 period_ns=1 setup_slack_ns=-0.30963
+    hold_slack_ns=-0.12442 timed_endpoints=61385 exceptions=19 excepted_endpoints=2558 max_delays_ns=3
+    SIGNOFF FAIL rfft_top (not signed off): 23 passed; failed: ir, slack, electrical, levels, record;
+    open: rtl, clocks
 
-Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, crossings, placement, macros,
-grid, routing, power, drc (0 violations, 2,015 s), corners, parasitics, sdc, constrained,
-exceptions and goals. Structure, LVS and record failed only on pending rows that no longer had a
-miss (scan_out[8]'s drivers, the wells, the missing record), which have been removed since. Levels
-stays open while the lane fails.
+Passed: lock, size, placement, structure, design, crossings, grid, parasitics, equiv, corners,
+power, coverage, lvs, bench, macros, exceptions, sdc, constrained, routing, gatesim, mutants, drc
+(0 violations on the 429 windows that the deck samples, 4,008 s) and goals. Electrical, IR, slack and
+levels also failed on pending rows that no longer had a miss (the capacitance limits, the IR drop,
+the scan_out bound and the lane, which now passes), which have been removed since. Record failed
+because runs/signoff.csv keeps the second top's hold figure (-0.344 ns).
 
 Before and after
 ----------------
 
 =====================================  ======================  ======================
-Check                                  first routed top        second routed top
+Check                                  second routed top       third, before its ECO
 =====================================  ======================  ======================
-setup, func, SS                        -549.7 ps, 1,175        -313.2 ps, 115
-hold, func, FF                         -110.7 ps, 1,305        -83.3 ps, 1,032
-hold, shift, SS                        -446.4 ps, 1,558        -343.9 ps, 1,033
-clock-pin slew, TT                     471 ps, 56 pins         347.7 ps, 37 pins
-port skew at the port registers        104 ps at SS (missed)   met
-slew, SS                               1,497 pins              711 pins
-capacitance, SS                        38 pins                 30 pins
-static IR, VDD and VSS                 1.44% and 1.46%         1.33% and 1.34%
-LVS wells                              2,864 untapped          met
-scan_out[8] drivers                    2                       1 (met)
-port buffers                           scan_in[8] bare         met
+setup, func, SS                        -313.2 ps, 115          -309.6 ps, 212
+output setup (scan_out), SS            -316.1 ps, 8            met
+hold, func, FF                         -83.3 ps, 1,032         -124.4 ps, 1,786
+hold, shift, SS                        -343.9 ps, 1,033        -93.5 ps, 295
+clock-pin slew, TT                     347.7 ps, 37 pins       322.8 ps, 7 pins
+slew, SS                               711 pins                706 pins
+capacitance, SS                        30 pins                 met
+static IR, VDD and VSS                 1.33% and 1.34%         0.88% and 0.93%
+lane (levels)                          FAIL                    PASS
 =====================================  ======================  ======================
 
 Misses
 ------
 
-- Setup at SS: the worst 115 endpoints are the leakage memory 1's data and address inputs. The
-  leakage gate spans both leakage memories, 300 um apart, and its branch holds the latest registers
-  of the tree (the memory's clock pin at about 940 ps against 730 ps for most flops), so the
-  balance step, which can only add delay, cannot bring it back.
-- Output setup at SS: lane ``scan_out[3]`` to the top's ``scan_out`` ports (-316 ps, 8 endpoints).
-  In functional mode these carry nothing and are only bounded to one clk_core period; chain 3's end
-  now sits behind the lane's shift-mode hold buffers.
-- Hold in functional mode: the 400 link inputs, up to 87 ps at FF, which the hold ECO repairs (842
-  buffers) but whose route did not finish in the session, and the rest of the 1,032 endpoints at
-  FF.
-- Hold in shift mode: clk_cfg registers into the hand-over registers, -344 ps at SS on 1,033
-  endpoints. The flow's shift-mode hold steps, with placement parasitics, found two misses; the
-  difference is not yet diagnosed.
-- Clock-pin slew at TT: the lock-up latches of the lanes' chains hang on the lane gates' outputs
-  without a buffer of their own (347.7 ps, 37 pins).
-- Electrical: 711 pins over the slew limit and 30 over the load limit at SS, in long nets and in hold
-  buffers with heavy loads, with the repair after global routing off.
-- IR: 1.33% on VDD and 1.34% on VSS at the lanes, against the top's share of 1%.
-- rtl: each bank holds two unnamed flops whose inputs repeat those of named registers, for which the
-  check finds no partner; the 465 registers that they feed are reported. Gate-level simulation of
-  both netlists passes.
+- Setup at SS: ``u_drain/own_beat[3]`` to ``u_drain/g_chain[3].data_q[67]`` (-309.6 ps, 212
+  endpoints). The leakage memory 1 no longer appears. The ECO's slow-corner step, with the routed
+  wires, reads -248 ps at this endpoint and closes it by sizing.
+- Hold in functional mode: bank stage registers into the drain's chain and the lanes' ``res_data``
+  into the banks' ``in_data`` (-124.4 ps at FF, 1,786 endpoints). The same D paths are timed in shift
+  mode. The hand-over registers, which missed by 344 ps in shift mode, pass. The ECO's fast-corner
+  step repairs these misses with 3,179 hold buffers.
+- Clock-pin slew at TT: one leaf of the drain region (``clknet_leaf_33_drain_clk_regs``) reaches
+  registers from x 210 to 315 um, placed beside the banks that they serve (322.8 ps, 7 pins).
+- Electrical: 706 pins over the slew limit at SS, worst 0.83 ns at bank 4's scan enable pins.
+- rtl: unchanged from the second top (465 registers unmatched).
 
 Own checks
 ----------
@@ -70,14 +63,11 @@ Own checks
 =========================  ======================================================================
 Script                     Result
 =========================  ======================================================================
-``clock_check``            trunk 511.2 to 533.1 ps at SS, lane-pin spread 21.9 ps at SS and 18.0 ps
-                           at FF (PASS); clk_core insertion 917.5 ps and block skew 255.7 ps at SS
-                           (FAIL), clk_cfg insertion 862.7 ps (FAIL), gated share 98.9% (PASS)
-``check_layout``           channels 11.664 um, keep-out clear, M7 at most, SLVT 12.5% at the top and
-                           20.1% over the block, all PASS
-``scan_shift``             all nine chains of the final netlist (chain 8: 13,826 flops), PASS
-``lane_wells``             2,864 n-wells in the lanes, each on a tap, PASS
-``flat_timing``            both netlists flat: func setup -313.2 ps at SS (120 endpoints), func hold
-                           -58.9 ps at FF (4,891 endpoints), shift setup met, shift hold -229.7 ps
-                           at FF (2,008 endpoints), FAIL
+``clock_check``            clk_core insertion 943.1 ps and block skew 261.0 ps at SS, clk_if block
+                           skew 107.1 ps, clk_cfg insertion 919.6 ps and skew 106.4 ps, lane-pin
+                           spread 29.6 ps at SS (FAIL, 19.3 ps at FF), gated share 98.9% (PASS)
+``check_layout``           channels 11.664 um, keep-out clear, M7 at most, SLVT 12.3% at the top and
+                           19.9% over the block, all PASS
+``scan_shift``             not finished on this top when this record was written
+``flat_timing``            not run on this top
 =========================  ======================================================================
