@@ -8,7 +8,8 @@ their own, and a last slow-corner step repairs slew and load (runs/shift_hold.rs
 routing left no violation. The routed database before the ECO stage (``5_3_fillcell.odb``, finished
 to GDS in a folder of its own) was judged by one whole
 ``signoff run signoff/rfft_top.toml -j 6`` with the constraints of commit 9d2d633 and the lane's
-views, and not recorded into runs/signoff.csv, which keeps the second top's figures.
+views, and not recorded into runs/signoff.csv, which holds the figures of the run after the ECO
+(below).
 
 ::
 
@@ -23,7 +24,7 @@ power, coverage, lvs, bench, macros, exceptions, sdc, constrained, routing, gate
 (0 violations on the 429 windows that the deck samples, 4,008 s) and goals. Electrical, IR, slack and
 levels also failed on pending rows that no longer had a miss (the capacitance limits, the IR drop,
 the scan_out bound and the lane, which now passes), which have been removed since. Record failed
-because runs/signoff.csv keeps the second top's hold figure (-0.344 ns).
+because runs/signoff.csv then held the second top's hold figure (-0.344 ns).
 
 Before and after
 ----------------
@@ -71,3 +72,47 @@ Script                     Result
 ``scan_shift``             not finished on this top when this record was written
 ``flat_timing``            not run on this top
 =========================  ======================================================================
+
+After the ECO
+-------------
+
+The ECO stage then ran on the routed top, its slow-corner step with the script of commit faf3b78 and
+its fast-corner step with that of f00eda6. The slow-corner step
+read the extracted wires, repaired 229 slew misses (123 buffers, 54 resized cells) and 69 setup
+misses (from -248.2 ps to -24.3 ps, 23 resized cells), and the fast-corner step repaired 2,462 hold
+misses (-124.4 ps at worst) with 3,179 buffers, legalized the 7 cells that the slow-corner step had
+resized in place, and routed the top again (71 minutes, 0 violations). It was judged by
+``signoff run signoff/rfft_top.toml --record -j 8`` with every check but drc, which was left out for
+time:
+
+::
+
+    figures: bench_throughput_permille=1000 synth_cells=42529 die_area_um2=2.0995e+05 core_area_um2=2.0786e+05
+    cell_area_um2=10288 wire_length_um=7.8069e+05 power_mw=426.67 period_ns=1 setup_slack_ns=-0.095369
+    hold_slack_ns=-0.049351 timed_endpoints=61385 exceptions=19 excepted_endpoints=2558 max_delays_ns=3
+    SIGNOFF FAIL rfft_top (not signed off): 21 passed; failed: routing, lvs, parasitics; open: rtl, slack,
+    clocks, electrical; not applicable: record; not run: frozen, antenna, drc, rebuilt, faults
+
+IR (0.88% and 0.93%) and levels pass. Routing, LVS and parasitics failed on the ECO's unrouted nets,
+which now have pending rows.
+
+=====================================  ======================  ======================
+Check                                  before the ECO          after the ECO
+=====================================  ======================  ======================
+setup, func, SS                        -309.6 ps, 212          -95.4 ps, 312
+hold, func, FF                         -124.4 ps, 1,786        -49.4 ps, 11
+hold, func, SS                         -93.5 ps, 295           -42.2 ps, 20
+slew, SS                               706 pins                200 pins
+clock-pin slew, TT                     322.8 ps, 7 pins        325.9 ps, 7 pins
+routing, LVS opens                     none                    123 nets
+parasitics                             met                     123 nets without
+=====================================  ======================  ======================
+
+The 123 open nets are the nets of the slow-corner step. That step leaves its nets unrouted for the
+hold step, whose incremental global route gave guides only to the nets that changed in its own
+session, so the detailed router never routed them. Their paths are timed without wire, so the
+slack figures after the ECO are optimistic where they pass through those nets. The hold step now
+routes globally in full; that version has not yet been run. The worst setup path after the ECO runs
+from ``u_clocking/cfg_reset_q`` into the window-access registers of ``u_regs`` (-95.4 ps, 312
+endpoints), and the worst hold from ``u_window/win_acc_rdata`` into a bank's stage registers
+(-49.4 ps at FF).

@@ -51,7 +51,6 @@ if {$step eq "design"} {
   repair_design -verbose
   repair_timing -setup -skip_buffer_removal -skip_gate_cloning -verbose
 } else {
-  global_route -start_incremental
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
     puts "eco: $message"
   }
@@ -71,9 +70,8 @@ if {[catch {check_placement -verbose} message]} {
   check_placement -verbose
 }
 
-# the repair's nets keep their guides; every signal wire is destroyed and routed again from the guides, because
-# an incremental route of only the touched nets stopped on DRT-1231 (a scan enable pin without an access point,
-# on a net that the repair had not touched)
+# every signal wire is destroyed and the block routed again, because an incremental route of only the touched
+# nets stopped on DRT-1231 (a scan enable pin without an access point, on a net that the repair had not touched)
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -116,7 +114,9 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $destroyed nets routed again"
-global_route -end_incremental
+# a full global route, since an incremental one gave no guides to the nets of the design step, which were
+# unrouted when the session began (123 nets left open on the third routed top)
+global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
 filler_placement $::env(FILL_CELLS)

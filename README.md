@@ -13,8 +13,9 @@ tagged by profile, chirp and lane. The block is hardened as eight copies of `rff
 
 The design is not signed off. The lane signs off: its whole sign-off run ends in SIGNOFF PASS with
 27 checks (flow of commit faf3b78, runs/lane_signoff.rst). The top is routed to GDS without a routing
-violation and has had a whole sign-off run before the ECO stage that follows its routing; its
-misses are listed below and in signoff/pending. RTL is frozen at commit aaf55e3
+violation and has had a whole sign-off run before the ECO stage that follows its routing. After
+the ECO, which left 123 of its own nets unrouted, it has had a run of every check but DRC; the
+misses of that run are in signoff/pending. RTL is frozen at commit aaf55e3
 (doc/specification.rst, "RTL freeze").
 
 ## Targets and results
@@ -30,8 +31,8 @@ Figures through the memories rest on the kit's single typical SRAM views and are
 | --- | --- | --- | --- |
 | clk_core setup at SS, lane | 1.0 GHz | +45.1 ps, sign-off, both modes | runs/lane_signoff.rst |
 | hold at FF, lane | no violation | +5.5 ps over both modes (met) | same |
-| clk_core setup at SS, top | 1.0 GHz | -309.6 ps, 212 of 30,362 endpoints, before the ECO (missed) | runs/top_signoff.rst |
-| hold at FF, top | no violation | -124.4 ps, 1,786 endpoints in func and shift, before the ECO (missed) | same |
+| clk_core setup at SS, top | 1.0 GHz | -309.6 ps, 212 of 30,362 endpoints, before the ECO; -95.4 ps, 312 endpoints, after it with 123 nets unrouted (missed) | runs/top_signoff.rst |
+| hold at FF, top | no violation | -124.4 ps, 1,786 endpoints in func and shift, before the ECO; -49.4 ps, 11 endpoints, after it (missed) | same |
 | throughput | at least 990 per mille | 1000 per mille | bench, `+test=workload` |
 | cells per lane | about 27,000 | 42,691 synthesized at W = 12 | signoff size check |
 | cells at the top | about 15,000 | 42,529 synthesized | runs/top_size.rst |
@@ -79,19 +80,23 @@ Figures through the memories rest on the kit's single typical SRAM views and are
 Every row of signoff/pending, and:
 
 - The top after its ECO. The ECO stage after routing (`flow/lib/eco_hold.tcl`) repairs slew, load
-  and setup at SS and then hold at FF with the routed wires (123 buffers and 23 resized cells, then
+  and setup at SS and then hold at FF with the routed wires (123 buffers and 77 resized cells, then
   3,179 hold buffers), and routes the top again. Its first route finished clean but lost the
   database on a placement check (7 cells that the slow-corner step had resized in place); the
-  second, with the placement checked and legalized before routing, had not been judged by sign-off
-  when these figures were taken. The top judged here is the routed top before that ECO.
-- The top's timing before the ECO: setup -310 ps at SS in the drain's chain, and hold at FF
-  (-124 ps) from the banks into the drain and from the lanes into the banks, in both modes.
+  second routed clean, but the 123 nets of the slow-corner step stayed unrouted, since the hold
+  step's incremental global route gave them no guides. Sign-off reports them as opens (routing,
+  LVS) and without parasitics, and times setup at -95.4 ps and hold at -49.4 ps with them. The
+  script now routes globally in full, which has not yet been run. DRC was not run on this top.
+- The top's timing: setup into the window-access registers from `u_clocking/cfg_reset_q` after the
+  ECO (-310 ps in the drain's chain before it), and hold from the window into the banks' stage
+  registers (-124 ps at FF from the banks into the drain before it).
 - Clock-pin slew on one leaf of the drain region (322.8 ps on 7 pins), whose registers stand
   105 um apart; the top flow has no step that buffers far sinks, as the lane flow has.
 - Insertion, block skew and now the lane-pin spread against the specification (figures above):
   the top's gated branches end at about 740 ps at SS with two gates in series, and the lanes are
   delayed to match them.
-- Slew on long nets of the top before the ECO (706 pins at SS, worst on bank 4's scan enable).
+- Slew on long nets of the top (200 pins at SS after the ECO, 706 before it, worst on bank 4's scan
+  enable).
 - Utilization of the routed lane, 57.3% against 54%, and cell counts far above the
   specification's estimates at both levels.
 - The rtl check's registers at the top: in each bank `read_kind1` differs and two flops without a
