@@ -69,8 +69,8 @@ Script                     Result
                            spread 29.6 ps at SS (FAIL, 19.3 ps at FF), gated share 98.9% (PASS)
 ``check_layout``           channels 11.664 um, keep-out clear, M7 at most, SLVT 12.3% at the top and
                            19.9% over the block, all PASS
-``scan_shift``             not finished on this top when this record was written
-``flat_timing``            not run on this top
+``scan_shift``             not run on this top; after the ECO all nine chains shift, PASS
+``flat_timing``            not run on this top (see below for the run after the ECO)
 =========================  ======================================================================
 
 After the ECO
@@ -116,3 +116,8 @@ routes globally in full; that version has not yet been run. The worst setup path
 from ``u_clocking/cfg_reset_q`` into the window-access registers of ``u_regs`` (-95.4 ps, 312
 endpoints), and the worst hold from ``u_window/win_acc_rdata`` into a bank's stage registers
 (-49.4 ps at FF).
+
+The own checks after the ECO: ``clock_check`` gives clk_core insertion 944.6 ps and block skew
+261.8 ps at SS, clk_cfg insertion 918.0 ps, lane-pin spread 28.4 ps at SS and 19.2 ps at FF (9
+failures, as before the ECO); ``check_layout`` passes every item; ``scan_shift`` shifts all nine
+chains of the final netlist (chain 8: 13,826 flops).
