@@ -120,4 +120,6 @@ endpoints), and the worst hold from ``u_window/win_acc_rdata`` into a bank's sta
 The own checks after the ECO: ``clock_check`` gives clk_core insertion 944.6 ps and block skew
 261.8 ps at SS, clk_cfg insertion 918.0 ps, lane-pin spread 28.4 ps at SS and 19.2 ps at FF (9
 failures, as before the ECO); ``check_layout`` passes every item; ``scan_shift`` shifts all nine
-chains of the final netlist (chain 8: 13,826 flops).
+chains of the final netlist (chain 8: 13,826 flops); ``flat_timing`` gives func setup -95.4 ps at SS
+(312 endpoints), func hold -49.4 ps at FF (11), shift setup met and shift hold -74.0 ps at FF (638
+endpoints), and finds the 123 unrouted nets without parasitics (8 failures).

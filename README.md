@@ -102,7 +102,9 @@ Every row of signoff/pending, and:
 - The rtl check's registers at the top: in each bank `read_kind1` differs and two flops without a
   source attribute have no partner, and the drain's tag arrays carry their bits under other
   indices in the netlist. Gate-level simulation of both netlists passes.
-- Flat timing (`scripts/flat_timing`) has not been run on the third routed top.
+- Flat timing (`scripts/flat_timing`) of the top after its ECO: func setup -95.4 ps at SS, func
+  hold -49.4 ps at FF, shift hold -74.0 ps at FF on 638 endpoints, where sign-off, with the lanes'
+  views, reads -49.4 ps on 11.
 
 ## Use
 
