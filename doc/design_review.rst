@@ -145,7 +145,9 @@ row says so.
        lane's shift constraints carry an offset of 250 ps.
      - sign-off shift-mode hold of both routed levels (the lane passes; the third top before its
        ECO misses only on functional D paths, -124 ps at FF) and ``scripts/scan_shift`` through
-       every chain of both final netlists
+       every chain of both final netlists; flat timing of the top after its ECO finds shift-mode
+       hold misses inside the lanes (-74 ps at FF), where the two lane clock pins stand further
+       apart than the 250 ps budget, open
    * - R17
      - The top's estimate of 15,000 cells leaves the drain and the bank staging (about 10,500) little
        room.
