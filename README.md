@@ -130,7 +130,7 @@ Other commands:
 | `make check-clock-fail check-reset-fail check-scan-fail check-flat-fail check-layout-fail check-wells-fail` | each own check on its bad input, which must fail |
 | `make check-floorplan top-check-floorplan` | outline, utilization, pins, macros, chains, layers |
 | `make lane-early top-early` | early sign-off of each level |
-| `bash .ci/run` | everything CI runs (about 13 minutes from a clean clone with an empty HOME; at commit cef01bf: 16 passed, top_early failed on an SDC bound that matched no path, mended in 9d2d633, where top_early passes) |
+| `bash .ci/run` | everything CI runs (about 13 minutes from a clean clone with an empty HOME; at commit c906348: 16 passed, and the bench step stopped on a pending row with a two-word reason, mended in 03d0e96, where that step passes again) |
 
 `build/` holds every generated file and is not committed.
 
