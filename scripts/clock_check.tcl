@@ -513,55 +513,120 @@ proc pin_slack {pin kind} {
   return $value
 }
 
+# net at the head of the buffers and inverters in front of a pin, as {net buffers inverters}
+proc enable_head {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  set buffers 0
+  set inverters 0
+  while {$net ne "" && [llength [get_ports -quiet -of_objects $net]] == 0} {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $drivers]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {![regexp {^(BUF|HB|INV|CKINV)} [get_property $cell ref_name] -> kind] || [llength $inputs] != 1} {
+      break
+    }
+    set next [get_nets -quiet -of_objects $inputs]
+    if {$next eq ""} {
+      break
+    }
+    if {[string match *INV $kind]} {
+      incr inverters
+    } else {
+      incr buffers
+    }
+    set net $next
+  }
+  return [list $net $buffers $inverters]
+}
+
 if {$level eq "rfft_lane" && $mode eq "func"} {
   note "gate enables and latency split: the regional gates stand in the top"
 }
 if {$level eq "rfft_top" && $mode eq "func"} {
-  # the gates in u_clocking, and their copies named regional_gate_* on the same enable net
+  # enable registers, so that an enable head can be named by its register
+  foreach cell [all_registers -cells] {
+    if {[get_property $cell ref_name] ne "rfft_lane" && ![get_property [get_property $cell liberty_cell] is_memory]} {
+      set registers([get_full_name $cell]) 1
+    }
+  }
+  set enable_failures 0
+
+  # the gates in u_clocking, keyed by the head of their enable
   set regional {}
-  set enable_nets {}
+  set originals {}
+  set copies {}
   set gate_cells [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
   foreach gate $gate_cells {
     set name [get_full_name $gate]
     if {[regexp {^u_clocking/([^/]+)} $name -> label]} {
       regsub {\.u_gate$} $label {} label
       dict set regional $name [list $gate $label]
-      set enable_net [get_nets -quiet -of_objects [cell_pin $gate ENA]]
-      if {$enable_net ne ""} {
-        dict set enable_nets [get_full_name $enable_net] $label
+      lassign [enable_head [cell_pin $gate ENA]] head buffers inverters
+      if {$head ne ""} {
+        set key [list [get_full_name $head] [expr {$inverters % 2}]]
+        if {![dict exists $originals $key]} {
+          dict set originals $key [list $gate $name $label]
+        }
       }
     }
   }
   # a gate on the clock root outside u_clocking (the register file's data gates) counts as regional once the flow
   # has copied it by column pair, and its copies then stand beside it
-  set other_gates {}
   foreach gate $gate_cells {
     set name [get_full_name $gate]
-    if {![dict exists $regional $name] && ![string match regional_gate_* $name]} {
-      set enable_net [get_nets -quiet -of_objects [cell_pin $gate ENA]]
-      if {$enable_net ne ""} {
-        dict set other_gates [get_full_name $enable_net] [list $gate $name]
+    if {![dict exists $regional $name] && ![regexp {^(regional|local)_gate_} $name]} {
+      lassign [enable_head [cell_pin $gate ENA]] head buffers inverters
+      if {$head ne ""} {
+        set key [list [get_full_name $head] [expr {$inverters % 2}]]
+        if {![dict exists $originals $key]} {
+          dict set originals $key [list $gate $name $name]
+        }
       }
     }
   }
+
+  # timing repair buffers the enable nets after the flow copies a gate, so a copy and its original are matched on
+  # the head of their enables, with the same parity of inverters in front of each
   foreach gate $gate_cells {
     set name [get_full_name $gate]
     if {[string match regional_gate_* $name]} {
-      set enable_net [get_nets -quiet -of_objects [cell_pin $gate ENA]]
-      if {$enable_net ne "" && [dict exists $enable_nets [get_full_name $enable_net]]} {
+      lassign [enable_head [cell_pin $gate ENA]] head buffers inverters
+      set path [format "%d buffer%s and %d inverter%s" $buffers [expr {$buffers == 1 ? "" : "s"}] $inverters \
+        [expr {$inverters == 1 ? "" : "s"}]]
+      set key [expr {$head eq "" ? "" : [list [get_full_name $head] [expr {$inverters % 2}]]}]
+      if {[dict exists $originals $key]} {
+        lassign [dict get $originals $key] original original_name original_label
+        dict set regional $original_name [list $original $original_label]
         dict set regional $name [list $gate $name]
-        note "$name is a copy of [dict get $enable_nets [get_full_name $enable_net]]"
-      } elseif {$enable_net ne "" && [dict exists $other_gates [get_full_name $enable_net]]} {
-        lassign [dict get $other_gates [get_full_name $enable_net]] original original_name
-        dict set regional $original_name [list $original $original_name]
-        dict set regional $name [list $gate $name]
-        note "$name is a copy of $original_name"
-      } else {
-        fail "gate enable $name" "named as a copy of a regional gate, but no other gate shares its enable net"
+        dict set copies $name $original_label
+        note "$name is a copy of $original_label, both enables traced to [get_full_name $head], this one through $path"
+        continue
       }
+      if {$head eq ""} {
+        set reached "an unconnected pin"
+      } elseif {[llength [get_ports -quiet -of_objects $head]] > 0} {
+        set reached "port [get_full_name [get_ports -of_objects $head]]"
+      } else {
+        set drivers [get_pins -quiet -of_objects $head -filter "direction == output"]
+        set cells [lmap driver $drivers {get_full_name [get_cells -of_objects $driver]}]
+        if {[llength $cells] == 1 && [info exists registers([lindex $cells 0])]} {
+          set reached "register [lindex $cells 0]"
+        } elseif {[llength $cells] == 0} {
+          set reached "the undriven net [get_full_name $head]"
+        } else {
+          set reached "net [get_full_name $head] from [join $cells {, }]"
+        }
+      }
+      fail "gate enable $name" "named as a copy of a regional gate, but its enable, traced through $path to\
+        $reached, reaches no other gate's enable"
+      incr enable_failures
     } elseif {![dict exists $regional $name] && [string match *u_clocking/* $name]} {
-      fail "gate enable $name" "named after a regional gate, but neither named regional_gate_* nor on that gate's\
-        enable net, so its enable is not checked"
+      fail "gate enable $name" "named after a regional gate, but neither in u_clocking nor named regional_gate_*,\
+        so its enable is not checked"
+      incr enable_failures
     }
   }
   if {[dict size $regional] == 0} {
@@ -569,12 +634,6 @@ if {$level eq "rfft_top" && $mode eq "func"} {
   }
 
   # enable sources and decode depth
-  foreach cell [all_registers -cells] {
-    if {[get_property $cell ref_name] ne "rfft_lane" && ![get_property [get_property $cell liberty_cell] is_memory]} {
-      set registers([get_full_name $cell]) 1
-    }
-  }
-  set enable_failures 0
   set deepest 0
   set worst_setup Inf
   set worst_hold Inf
@@ -600,9 +659,10 @@ if {$level eq "rfft_top" && $mode eq "func"} {
     }
     set setup [pin_slack $enable_pin max]
     set hold [pin_slack $enable_pin min]
-    puts [format "ENABLE %s %s %s %s %d %s %s" $corner $mode $label \
+    puts [format "ENABLE %s %s %s %s %d %s %s %s" $corner $mode $label \
       [expr {[llength $from] > 0 ? [join $from ,] : "-"}] $depth \
-      [expr {$setup eq "" ? "-" : [format %.1f $setup]}] [expr {$hold eq "" ? "-" : [format %.1f $hold]}]]
+      [expr {$setup eq "" ? "-" : [format %.1f $setup]}] [expr {$hold eq "" ? "-" : [format %.1f $hold]}] \
+      [expr {[dict exists $copies $name] ? [dict get $copies $name] : "-"}]]
 
     set problems {}
     if {[llength $others] > 0} {
