@@ -227,6 +227,7 @@ check-wells-fail:
 # top
 -include flow/rfft_top/top.mk
 include flow/signoff.mk
+include flow/views.mk
 
 top-%:
 	@echo "flow/rfft_top/top.mk defines no target top-$*" >&2

@@ -145,3 +145,55 @@ Tool behaviour that the scripts work around
   enable. The kit has no diode cell, so the repair loop after detailed routing is off at both levels.
 - A view written with a driving cell on the clock port counts its delay into every arc. The views
   are written from the sign-off constraints with ``::timing_view`` set, which drops that driver.
+
+Hand-off views
+--------------
+
+``make views`` writes the views that chip integration receives into ``build/views/rfft_lane`` and
+``build/views/rfft_top`` (``VIEWS_BUILD`` names another folder). They are taken from the final
+routed databases in ``build/rfft_lane/results`` and ``build/rfft_top/results``
+(``VIEWS_LANE_RESULTS`` and ``VIEWS_TOP_RESULTS``), and each view is written again only when the
+content of its inputs changes. The scripts are in ``flow/views``.
+
+===========  ========================================  ========================================
+View         Lane                                      Top
+===========  ========================================  ========================================
+database     ``rfft_lane.odb``                         ``rfft_top.odb``
+layout       ``rfft_lane.gds``                         ``rfft_top.gds``, with the lanes merged
+abstract     ``rfft_lane.lef``, the one the top reads  ``rfft_top.lef``
+timing       ``rfft_lane_slow.lib``,                   ``rfft_top_slow.lib``,
+             ``rfft_lane_typical.lib``,                ``rfft_top_typical.lib``,
+             ``rfft_lane_fast.lib``                    ``rfft_top_fast.lib``
+netlist      ``rfft_lane.v``                           ``rfft_top.v``, the lanes as instances of
+                                                       module ``rfft_lane``
+parasitics   ``rfft_lane.spef``                        ``rfft_top.spef``
+constraints  ``rfft_lane_func.sdc``,                   ``rfft_top_func.sdc``,
+             ``rfft_lane_shift.sdc``                   ``rfft_top_shift.sdc``
+===========  ========================================  ========================================
+
+The Liberty views model the functional mode at SS (slow), TT (typical) and FF (fast), with the
+kit's NLDM libraries of that corner. The lane's are the ones that ``flow/rfft_lane/abstract.tcl``
+writes for the top. The top's are written by ``write_timing_model`` in one OpenROAD session a
+corner, on the lanes' views of the same corner, because with several corners loaded the fast view
+takes the slow corner's delays and hides hold misses. They are written from the sign-off
+constraints with ``::clock_tree_built`` set, so that the clock arcs carry the built tree from the
+clock pin to the port registers. The top's constraints give every input a driving cell, clock
+ports included, which the model would add to every clock arc, so ``liberty.tcl`` reads a copy in
+which only the data inputs have one. Note that the AXI4-Lite ports and ``irq`` have no arcs in the
+top's view: they are timed against the forwarded clock ``clk_cfg_out``, which
+``write_timing_model`` does not model, and must be timed from the netlist and SPEF.
+
+The kit's OpenRCX rules hold one RC model, and OpenRCX skips extraction with RCX-0222 when a
+second corner is defined, so one SPEF of each level serves all three corners. Its hierarchy
+divider is a bar, because names in the flat layout contain slashes that the netlist writes as part
+of escaped names. The netlists contain
+the scan chains and leave out taps, fillers and decaps. The constraints are the sign-off files as
+they are. They source ``/opt/signoff/sdc.tcl`` for the port budgets, and ``::clock_tree_built``
+must be set to 1 before they are read on the routed views.
+
+``make views-check`` reads every view back once into ``build/views/check``: each Liberty file in
+OpenSTA, each abstract's pins against the routed database's in OpenROAD, each GDS's cells against
+the database's masters in KLayout, each netlist linked in OpenSTA, and the top's netlist timed at
+each corner from the lanes' Liberty views and its own SPEF. It prints the flat figures of
+``scripts/flat_timing`` beside those, from the folder that ``VIEWS_FLAT`` names. The last read-back
+is recorded in runs/handoff.rst.
