@@ -1,0 +1,141 @@
+Hand-off views
+==============
+
+The hand-off views were built by ``make views`` from the fourth routed top (RTL of commit cdda388,
+``build/rfft_top/results/6_final.odb``) and the lane of flow commit 10a22dc
+(``build/rfft_lane/results/6_final.odb``), and read back once by ``make views-check
+VIEWS_FLAT=build/flat_v4``. The views took about 4 minutes on 4 threads and the read-back about
+3 minutes. Every one of the 15 read-back checks passed. All figures below come from these two
+databases and their views. A second ``make views`` did nothing, and an edit of
+``flow/views/liberty.tcl`` ran only the top's three Liberty steps again (2 minutes), which wrote the
+same files.
+
+The written netlists are identical to the flow's ``6_final.v`` of both levels, and the fresh
+OpenRCX extraction is identical to the flow's ``6_final.spef`` but for its date. The top's GDS
+already holds the lanes: its ``rfft_lane`` cell has the same 352,132 shapes, 172 child cells and
+box as the lane's own GDS.
+
+Per-corner parasitics
+---------------------
+
+Per-corner extraction is not possible with the installed kit. The ASAP7 platform ships a single
+rules file (``rcx_patterns.rules``) that holds one RC model (``DensityModel 0``). Asking OpenRCX for
+a second corner ends without extraction, and the session then crashed on exit::
+
+    [WARNING RCX-0222] There were 2 extraction models defined but only 1 exists in the extraction
+    rules file /opt/orfs/flow/platforms/asap7/rcx_patterns.rules
+    [INFO RCX-0128] skipping Extraction ...
+    [INFO RCX-0134] Can't execute write_spef command. There's no extraction data.
+    Signal 11 received
+
+Each level therefore gets one SPEF (``rfft_lane.spef``, ``rfft_top.spef``) that serves SS, TT and
+FF, as in sign-off, which also extracts ASAP7 with one rule set. No scaled corner was made up,
+because the kit gives no factors for one.
+
+Timing models
+-------------
+
+Each of the top's three Liberty views was written in a session of its own from the sign-off
+functional constraints with ``::clock_tree_built`` set. Because ``constraints/rfft_top_func.sdc``
+has no ``::timing_view`` switch, it puts BUFx4 on ``clk_core`` and ``clk_if`` as well. The view
+therefore reads a copy in which the driving cell is on ``[all_inputs -no_clocks]``. With that
+copy, the SS view's clock arcs at ``out_valid`` are 5.4 ps shorter:
+
+=====================================  ====================  ====================
+SS view, ``clk_core``                  driver on the clock   no driver (hand-off)
+=====================================  ====================  ====================
+``out_valid`` clock to output          751.7 ps              746.3 ps
+max clock tree path                    631.6 ps              626.2 ps
+min clock tree path                    40.5 ps               35.3 ps
+=====================================  ====================  ====================
+
+Each corner keeps its own delays. The max clock tree path is 626.2, 498.2 and 424.9 ps at SS, TT
+and FF at the top, and 169.8, 143.4 and 131.6 ps in the lane's views.
+
+The top's views carry no arcs for the AXI4-Lite ports and ``irq``. The constraints time them
+against the forwarded clock ``clk_cfg_out``, a generated clock on an output port, and
+``write_timing_model`` writes only a clock arc of ``clk_cfg_out`` on itself. ``scan_en`` and
+``test_mode`` are constants in functional mode, and the ``scan_in`` paths are bounded only by
+``set_max_delay``, so these have no arcs either. Chip integration must time the register interface
+from ``rfft_top.v`` and ``rfft_top.spef``. No shift-mode view was written.
+
+Read-back
+---------
+
+The lines of ``make views-check``, shortened::
+
+    PASS liberty rfft_top_fast.lib: cell rfft_top/rfft_top, 499 inputs, 334 outputs, 1111 timing groups, 0.77 V, 0.0 C
+    PASS pins rfft_top: every pin of the layout is in the abstract with its direction, layers and positions
+    PASS gds rfft_top: a cell for every master, with the database's instance counts, rfft_lane merged
+    PASS netlist rfft_top: 59110 leaf cells linked, each with a timing view, as many as the database's logic cells
+      slow setup: wns -159.6 ps, tns -883.5 ps, 27 of 31149 endpoints failing, u_drain/own_beat[3]$_SDFFE_PN0P_/QN
+      -> u_drain/g_chain[3].data_q[233]$_DFF_P_/D
+      fast hold: wns -47.5 ps, tns -3208.3 ps, 248 of 31149 endpoints failing, u_drain/g_chain[3].data_q[255]$_DFF_P_/QN
+      -> g_bank[3].u_bank/stage_low[126]$_DFF_P_/SI
+    PASS timing fast: the top's netlist timed from the lanes' Liberty and its own SPEF
+    FAIL func fast hold: wns -47.6 ps, tns -3202.9 ps, 250 of 145077 endpoints failing (flat_timing's report)
+    views-check: 0 of 15 checks failed
+
+=================  ============================  ==========================================
+View               Read by                       Result
+=================  ============================  ==========================================
+Liberty, 6 files   OpenSTA ``read_liberty``      read without error, 167 pins (lane) and
+                                                 833 (top) each, one corner each
+LEF, lane          OpenROAD, against the routed  167 pins, 387 shapes: names, directions,
+                   lane                          layers (M5, supplies on M6), positions equal
+LEF, top           OpenROAD, against the routed  833 pins, 1,071 shapes equal (M4 and M5,
+                   top                           supplies on M7), size 648 x 324 um
+GDS, lane          KLayout                       159 masters, 100,439 instances as in the
+                                                 database; fakeram cells empty
+GDS, top           KLayout                       210 masters, 267,224 instances as in the
+                                                 database; ``rfft_lane`` merged
+netlist, lane      OpenSTA ``link_design``       44,154 cells, none unresolved
+netlist, top       OpenSTA, with the lane's      59,110 cells, none unresolved
+                   Liberty
+SPEF, top          OpenSTA ``read_spef``         every loaded driver annotated (461
+                                                 unloaded: 451 ``clkload`` cells and 10
+                                                 unread ports)
+=================  ============================  ==========================================
+
+Against flat timing
+-------------------
+
+The top timed from the lanes' Liberty views and its own SPEF agrees with ``scripts/flat_timing``
+on the same top (``build/flat_v4``) within 0.2 ps at the worst paths, which lie inside the top:
+
+=====================================  ===================  ===================
+Functional mode                        flat                 top with lane views
+=====================================  ===================  ===================
+setup, SS                              -159.4 ps, 27        -159.6 ps, 27
+hold, FF                               -47.6 ps, 250        -47.5 ps, 248
+hold, SS                               not timed            -24.1 ps, 1
+setup, TT / hold, TT                   not timed            +120.3 ps / -36.7 ps, 16
+setup, FF                              not timed            +163.9 ps
+top to lane register, setup SS         162.8 ps             183.7 ps
+lane to top register, setup SS         585.5 ps             592.3 ps
+top to lane register, hold FF          133.1 ps             118.8 ps
+lane to top register, hold FF          3.2 ps               13.4 ps
+=====================================  ===================  ===================
+
+The two hold endpoints that only flat timing fails lie inside the lanes (the FIFO pointer
+synchronizers into a scan input, -0.3 ps on clk_if), which a Liberty view hides. The boundary rows
+compare the same start and end registers, and there the two readings differ by 7 to 21 ps. These
+paths were not traced cell by cell. A lane pin's arc in the view is one table computed in the lane
+alone, with the lane's own pin slews and derates, while flat timing follows every cell of the lane
+with the top's clock slew at the lane pin, so some difference is expected. The view is optimistic by 20.9 ps for setup into the lane at SS and by 10.2 ps for
+hold out of the lane at FF (``res_data[19]`` into bank 0). A chip-level hold check on these views
+must therefore keep at least 10 ps of margin at the lane's outputs. Flat timing runs setup at SS
+and hold at FF only, so the other rows have nothing to compare with.
+
+Not run or not matched
+----------------------
+
+- SPEF per corner: not possible with the kit's rules (above). One nominal SPEF was written.
+- The top's Liberty has no arcs for the AXI4-Lite ports and ``irq``, and no view was written for
+  shift mode.
+- The GDS check compares cells and instance counts only. DRC and LVS of these files were not run
+  here, since they belong to sign-off.
+- The Liberty check reads each file and counts its pins and arcs. The arcs themselves were only
+  exercised through the top's timing with the lanes' views.
+- The hand-off constraints source ``/opt/signoff/sdc.tcl`` for their port references, so they
+  read only where that file is installed.
