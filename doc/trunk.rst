@@ -176,42 +176,59 @@ lane tree behind ``rfft_lane/clk_core``                          5349   123.8  1
 =======================================  =====  =====  ========  =====  =====  =====  =====
 
 Every regional gate's enable comes from a register in at most three gates, with its slack met at
-SS and FF in func mode. In that run the check knew copies only of the gates in ``u_clocking``, and
-it failed on the six copies of the register file's data gates (``regional_gate_6``, ``7``, ``8``,
-``10``, ``11`` and ``14``), whose originals stand in ``u_regs``. With the rule that takes a copy
-of any gate sharing its enable net, the check's second run accepts ``regional_gate_6`` and still
-fails on the other five, whose enable nets no other gate shares (the repairs after the tree
-buffered those enables), so their enables are not yet in the table. Its other figures agree with
-the first run (clk_cfg 640.1 ps at SS):
+SS and FF in func mode. These figures come from ``scripts/clock_check`` at 8352033 on the fourth
+routed top (RTL at cdda388), whose other figures agree with the runs above (clk_cfg 640.1 ps at SS).
 
-====================  ==============================================================================  =====  ========  =======  ========  =======
-Gate                  Enable register                                                                 Gates  Setup SS  Hold SS  Setup FF  Hold FF
-====================  ==============================================================================  =====  ========  =======  ========  =======
-``g_bank_gate[0]``    ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                          2      464.4     355.2    685.2     193.9
-``g_bank_gate[1]``    ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                          3      454.6     364.4    686.2     195.0
-``g_bank_gate[2]``    ``u_clocking/g_bank_gate[2].u_gate/enable$_SDFF_PN1_``                          1      487.6     334.3    704.5     178.2
-``g_bank_gate[3]``    ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                          1      519.5     304.0    721.3     162.7
-``g_bank_gate[4]``    ``u_clocking/g_bank_gate[4].u_gate/enable$_SDFF_PN1_``                          1      549.7     280.4    736.7     152.4
-``g_bank_gate[5]``    ``u_clocking/g_bank_gate[5].u_gate/enable$_SDFF_PN1_``                          1      512.5     315.1    709.0     173.6
-``g_bank_gate[6]``    ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                          1      486.3     337.3    683.8     191.4
-``g_bank_gate[7]``    ``u_clocking/g_bank_gate[7].u_gate/enable$_SDFF_PN1_``                          3      402.7     413.9    647.5     231.1
-``g_lane_gate[0]``    ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                          1      517.9     343.2    727.1     181.9
-``g_lane_gate[1]``    ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                          1      476.1     370.7    708.4     195.9
-``g_lane_gate[2]``    ``u_clocking/g_lane_gate[2].u_gate/enable$_SDFF_PN1_``                          1      492.6     364.9    701.0     202.1
-``g_lane_gate[3]``    ``u_clocking/g_lane_gate[3].u_gate/enable$_SDFF_PN1_``                          1      467.9     386.2    692.7     208.5
-``g_lane_gate[4]``    ``u_clocking/g_lane_gate[4].u_gate/enable$_SDFF_PN1_``                          1      533.0     325.5    725.4     181.5
-``g_lane_gate[5]``    ``u_clocking/g_lane_gate[5].u_gate/enable$_SDFF_PN1_``                          1      479.4     373.1    698.1     205.5
-``g_lane_gate[6]``    ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                          1      461.4     399.8    704.1     202.3
-``g_lane_gate[7]``    ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                          1      463.2     378.0    705.6     198.5
-``u_cfg_edge_gate``   ``u_clocking/cfg_edge_q$_DFF_P_``                                               1      600.6     234.4    780.8     119.4
-``u_drain_gate``      ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                   1      455.0     370.5    672.5     203.0
-``u_handover_gate``   ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``  3      478.5     315.2    720.9     155.7
-``u_leak_gate``       ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                    1      510.4     312.7    729.4     158.6
-``u_win_gate``        ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                     2      469.9     363.1    692.4     206.2
-``regional_gate_9``   ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``  3      488.5     262.8    710.1     130.8
-``regional_gate_12``  ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                          1      615.0     194.2    772.7     103.6
-``regional_gate_13``  ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                          3      484.8     328.7    694.0     185.0
-====================  ==============================================================================  =====  ========  =======  ========  =======
+Each copy of a gate (``regional_gate_N``) starts on its original's enable net, and timing repair
+later buffers some of those nets, on the copy's side or the original's. The check therefore traces
+every enable back through buffers and inverters to the first net that a register, a decode gate or
+a port drives, and a copy belongs to the gate whose enable reaches the same net through the same
+parity of inverters. A copy fails when its enable reaches no other gate's enable or comes from a
+port. Every cell between the enable register and the gate's ENA pin counts toward the four gates,
+buffers and inverters of timing repair included, because the limit bounds the enable's path to the
+gate's early clock.
+
+The five copies that the earlier rule of a shared enable net left untraced belong to the window,
+drain and bank 0 gates, not to the register file's data gates. ``u_win_gate`` itself sits behind
+one repair buffer and ``regional_gate_7`` behind none, while ``regional_gate_8``, ``10``, ``11``
+and ``14`` sit one buffer or two behind their originals. Only ``regional_gate_6`` copies a data
+gate (``u_regs/u_win_data_gate``).
+
+================================  ================================  ================================================================================  =====  ========  =======  ========  =======
+Gate                              Copy of                           Enable register                                                                   Gates  Setup SS  Hold SS  Setup FF  Hold FF
+================================  ================================  ================================================================================  =====  ========  =======  ========  =======
+``g_bank_gate[0]``                                                  ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            2      464.4     355.2    685.3     193.9
+``g_bank_gate[1]``                                                  ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      454.6     364.4    686.2     195.0
+``g_bank_gate[2]``                                                  ``u_clocking/g_bank_gate[2].u_gate/enable$_SDFF_PN1_``                            1      487.6     334.3    704.6     178.2
+``g_bank_gate[3]``                                                  ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      519.5     304.0    721.3     162.7
+``g_bank_gate[4]``                                                  ``u_clocking/g_bank_gate[4].u_gate/enable$_SDFF_PN1_``                            1      549.7     280.4    736.7     152.4
+``g_bank_gate[5]``                                                  ``u_clocking/g_bank_gate[5].u_gate/enable$_SDFF_PN1_``                            1      512.5     315.1    709.0     173.6
+``g_bank_gate[6]``                                                  ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            1      486.3     337.3    683.8     191.4
+``g_bank_gate[7]``                                                  ``u_clocking/g_bank_gate[7].u_gate/enable$_SDFF_PN1_``                            3      402.7     413.9    647.5     231.1
+``g_lane_gate[0]``                                                  ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            1      517.9     343.2    727.1     181.9
+``g_lane_gate[1]``                                                  ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            1      476.1     370.7    708.4     195.9
+``g_lane_gate[2]``                                                  ``u_clocking/g_lane_gate[2].u_gate/enable$_SDFF_PN1_``                            1      492.6     364.9    701.0     202.1
+``g_lane_gate[3]``                                                  ``u_clocking/g_lane_gate[3].u_gate/enable$_SDFF_PN1_``                            1      467.9     386.2    692.7     208.5
+``g_lane_gate[4]``                                                  ``u_clocking/g_lane_gate[4].u_gate/enable$_SDFF_PN1_``                            1      533.0     325.5    725.4     181.5
+``g_lane_gate[5]``                                                  ``u_clocking/g_lane_gate[5].u_gate/enable$_SDFF_PN1_``                            1      479.4     373.1    698.1     205.5
+``g_lane_gate[6]``                                                  ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      461.4     399.8    704.1     202.3
+``g_lane_gate[7]``                                                  ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            1      463.2     378.0    705.6     198.5
+``u_cfg_edge_gate``                                                 ``u_clocking/cfg_edge_q$_DFF_P_``                                                 1      600.6     234.4    780.8     119.4
+``u_drain_gate``                                                    ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     1      455.0     370.4    672.5     203.0
+``u_handover_gate``                                                 ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      478.5     315.2    720.9     155.7
+``u_leak_gate``                                                     ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      1      510.4     312.7    729.4     158.6
+``u_win_gate``                                                      ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       2      469.8     363.1    692.4     206.2
+``u_regs/u_win_data_gate/u_icg``                                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      478.1     248.3    704.2     120.1
+``regional_gate_6``               ``u_regs/u_win_data_gate/u_icg``  ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      489.6     268.1    714.9     132.6
+``regional_gate_7``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       1      519.7     290.8    721.2     153.9
+``regional_gate_8``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       3      483.1     320.5    692.5     186.5
+``regional_gate_9``               ``u_handover_gate``               ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      488.5     262.8    710.1     130.8
+``regional_gate_10``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     3      315.2     497.5    578.8     290.4
+``regional_gate_11``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     2      380.9     438.1    621.4     248.0
+``regional_gate_12``              ``g_bank_gate[3]``                ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      615.0     194.2    772.7     103.6
+``regional_gate_13``              ``g_bank_gate[1]``                ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      484.8     328.7    694.0     185.0
+``regional_gate_14``              ``g_bank_gate[0]``                ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            3      378.0     437.4    629.4     245.4
+================================  ================================  ================================================================================  =====  ========  =======  ========  =======
 
 Measured split of the first structure
 -------------------------------------
