@@ -39,7 +39,7 @@ proc hold_macro_clock_pins {masters} {
 proc sibling_leaf_buffer {leaf_net iterms name} {
   set block [ord::get_db_block]
   lassign [net_driver $leaf_net] kind driver
-  if {$kind ne "pin"} {
+  if {$kind ne "pin" || [[$driver getInst] findITerm A] eq "NULL"} {
     foreach iterm $iterms {
       $iterm connect $leaf_net
     }

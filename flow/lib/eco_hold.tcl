@@ -48,8 +48,12 @@ foreach inst [$block getInsts] {
 set before [llength [$block getInsts]]
 if {$step eq "design"} {
   # no gate cloning: it cloned the leakage region's clock gate on the second routed top
-  repair_design -verbose
-  repair_timing -setup -skip_buffer_removal -skip_gate_cloning -verbose
+  # margins on slew, load (percent) and setup (ps), since the nets are routed again afterwards: on the fourth routed
+  # top two wire buffers of this step drove 35 to 37 fF once rerouted (23 fF allowed), and setup fell from +3.0 to
+  # -159.6 ps at SS
+  set margin [expr {[info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 0}]
+  repair_design -slew_margin $margin -cap_margin $margin -verbose
+  repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_gate_cloning -verbose
 } else {
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
     puts "eco: $message"
@@ -86,8 +90,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [dict size $touched] nets touched by the $step step, [expr {[llength [$block getInsts]] - $before}] cells added"
-if {$step eq "design"} {
-  # the hold step routes these nets with its own
+# a step without its own route leaves its nets to the last hold step
+if {$step eq "design" || ([info exists ::env(ECO_REROUTE)] && !$::env(ECO_REROUTE))} {
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
@@ -102,9 +106,12 @@ if {[dict size $touched] == 0 && $unrouted == 0} {
   puts "eco: nothing to route again"
   exit
 }
+# clock nets that no repair touched keep their wires: routed again, the fourth top's clock arrivals moved so far
+# that hold misses which this step had repaired at FF came back at sign-off (-47.6 ps on scan hops from the drain
+# into the banks)
 set destroyed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+  if {[$net isSpecial] || ([$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]])} {
     continue
   }
   set wire [$net getWire]

@@ -7,6 +7,9 @@
 # delay cells (HB4xp67) lost half their delay there against two fifths for the tree
 set balance_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set balance_step 22.0
+# the shift-mode chains are set once, without a second measurement: on the routed fourth top a chain cell took 21 to
+# 30 ps at SS (25.6 ps mean) against 22 ps estimated at placement, and its 27-cell chain left clk_cfg 143 ps late
+set chain_step 25.6
 set balance_tolerance 8.0
 set ::balance_cells 0
 
@@ -33,7 +36,7 @@ proc tree_input {iterm} {
 
 # slow-corner mid latency in ps of each register clock pin of a clock, as {iterm ps ...}
 proc slow_latencies {clock} {
-  estimate_parasitics -placement
+  clock_parasitics
   lassign [::clock_arrival::measure $clock] name pins means
   set found {}
   dict for {pin corners} $pins {
@@ -51,12 +54,14 @@ proc percentile {values fraction} {
   return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 
-# a chain of cells in front of one clock input
-proc delay_chain {iterm masters} {
+# a chain of cells in front of clock inputs of one net
+proc delay_chain {iterms masters} {
   set block [ord::get_db_block]
-  set net [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
-  $iterm disconnect
+  set net [[lindex $iterms 0] getNet]
+  lassign [[[lindex $iterms 0] getInst] getLocation] x y
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
   foreach master $masters {
     set name balance_delay_$::balance_cells
     incr ::balance_cells
@@ -71,7 +76,9 @@ proc delay_chain {iterm masters} {
     [$inst findITerm VSS] connect [$block findNet VSS]
     set net $output
   }
-  $iterm connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
 }
 
 # one round: the delay that each tree pin can take is the least earliness of the registers below it, less what
@@ -83,7 +90,8 @@ proc balance_round {clock target share} {
   set depth {}
   set pins {}
   set latest 0.0
-  dict for {iterm latency} [slow_latencies $clock] {
+  set latencies [slow_latencies $clock]
+  dict for {iterm latency} $latencies {
     set latest [expr {max($latest, $latency)}]
     set margin [expr {$target - $latency}]
     set path {}
@@ -134,6 +142,29 @@ proc balance_round {clock target share} {
     }
     dict set taken $key [expr {$above + $delay}]
   }
+
+  # registers that stay early against others below the same buffer (the lanes' status registers beside registers
+  # on far buffers, 100 ps early on the fifth top's first trial) get a chain of their own, one for each net and
+  # delay
+  set groups {}
+  dict for {iterm latency} $latencies {
+    set pin [tree_input $iterm]
+    set above [expr {$pin eq "" ? 0.0 : [dict get $taken [[$pin getInst] getName]]}]
+    set room [expr {$target - $latency - $above}]
+    if {$room <= $balance_tolerance} {
+      continue
+    }
+    set count [expr {int($share * $room / $balance_step)}]
+    if {$count > 0} {
+      dict lappend groups [list [[$iterm getNet] getName] $count] $iterm
+    }
+  }
+  dict for {key iterms} $groups {
+    set count [lindex $key 1]
+    delay_chain $iterms [lrepeat $count $balance_cell]
+    incr planned $count
+    incr chains
+  }
   puts "clock: $clock balance round, target [format %.1f $target] ps, latest [format %.1f $latest] ps, $planned cells in $chains chains"
   return $planned
 }
@@ -145,6 +176,7 @@ proc latency_summary {clock} {
     [percentile $values 0.95]]
 }
 
+clock_parasitics
 set balance_target [lane_flop_latency $lane_internal]
 latency_summary clk_core
 balance_round clk_core $balance_target 0.9
@@ -219,11 +251,11 @@ proc scan_input_of {mux} {
 }
 create_clock -name balance_probe_scan -period 10000 [get_ports clk_scan]
 set_propagated_clock [get_clocks balance_probe_scan]
-estimate_parasitics -placement
+clock_parasitics
 set lane_gap [expr {[probe_mean g_lane*/clk_core] - [probe_mean g_lane*/clk_if]}]
 delete_clock [get_clocks balance_probe_scan]
 set early_mux [expr {$lane_gap > 0 ? "u_clocking/u_if_mux/u_mux" : "u_clocking/u_core_mux/u_mux"}]
-set count [expr {int(abs($lane_gap) / $balance_step + 0.5)}]
+set count [expr {int(abs($lane_gap) / $chain_step + 0.5)}]
 puts "clock: lane clk_core pins [format %.1f $lane_gap] ps after clk_if pins in shift mode at SS, $count cells in\
   front of $early_mux"
 if {$count > 0} {
@@ -249,7 +281,7 @@ if {$scan_input eq "" || $divider_input eq ""} {
 }
 create_clock -name balance_probe_scan -period 10000 [get_ports clk_scan]
 set_propagated_clock [get_clocks balance_probe_scan]
-estimate_parasitics -placement
+clock_parasitics
 sta::worst_slack_cmd max
 set core_output [$core_mux findITerm Y]
 set cfg_gap [expr {[slow_late_data $divider_input] - [slow_late_clock $scan_input balance_probe_scan] - \
@@ -258,7 +290,7 @@ delete_clock [get_clocks balance_probe_scan]
 # in operation clk_cfg leads clk_core at the registers; in shift mode the chain takes that lead away as well, since
 # scan hops from clk_cfg to clk_core registers have no multicycle there
 set cfg_lead [expr {[register_latency clk_core] - [register_latency clk_cfg]}]
-set count [expr {int(($cfg_gap + $cfg_lead) / $balance_step + 0.5)}]
+set count [expr {int(($cfg_gap + $cfg_lead) / $chain_step + 0.5)}]
 puts "clock: clk_cfg mux's clk_scan input [format %.1f $cfg_gap] ps early in shift mode at SS, clk_cfg lead\
   [format %.1f $cfg_lead] ps, $count cells in front of [[$scan_input getMTerm] getName]"
 if {$count > 0} {

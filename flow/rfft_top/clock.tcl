@@ -80,7 +80,7 @@ foreach lane [find_macros_of rfft_lane] {
   [$gate findITerm CLK] disconnect
 
   # the gate drives the lane's 17 fF clock pin and its status registers, which an ICGx2 passes with a slow edge
-  $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+  $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 }
 
 set divider [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] {u_clocking/divider_q*}] 0]
@@ -225,9 +225,11 @@ foreach gate $regional {
 }
 puts "clock: [llength $regional] regional gates on the clock root, $local_count gates below them"
 
+# a regional gate gets a copy in every pair that holds one of its registers: joined to a neighbour's copy, the
+# leakage memories' enable registers hung 120 um from their leaf and ended at 663 ps at SS
 set ::regional_gates {}
 foreach gate $regional {
-  foreach entry [split_gate $gate regional_gate 8] {
+  foreach entry [split_gate $gate regional_gate 1] {
     lappend ::regional_gates $entry
   }
 }
@@ -240,7 +242,7 @@ puts "clock: [llength $::held_clock_pins] memory clock pins held back from the t
 
 
 # the regional gates and the gates below them drive tree roots 20 to 60 fF away, where an ICGx2 took 114 ps
-set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set strong_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set upsized 0
 foreach entry $::regional_gates {
   set gate [lindex $entry 1]
@@ -256,8 +258,8 @@ foreach entry $::regional_gates {
 }
 puts "clock: $upsized regional and second gates on ICGx5"
 
-# every other gate, the clk_cfg field gates among them, on LVT: the field gates' ICGx2 on RVT took 104 ps
-set fast_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+# every other gate, the clk_cfg field gates among them, on SLVT: the field gates' ICGx2 on RVT took 104 ps
+set fast_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
 set swapped 0
 foreach inst [$block getInsts] {
   if {[regexp {^ICGx[12]_ASAP7_75t_(R|SL)$} [[$inst getMaster] getName]]} {
@@ -265,7 +267,18 @@ foreach inst [$block getInsts] {
     incr swapped
   }
 }
-puts "clock: $swapped other gates on ICGx3 LVT"
+puts "clock: $swapped other gates on ICGx3 SLVT"
+
+# the clock cells of the top are SLVT, as in the lanes' trees: on LVT the trunk, a regional gate and its tree took
+# 650 ps to the leakage registers at SS against the 595 ps limit. The three clock muxes follow.
+foreach name {u_clocking/u_core_mux/u_mux u_clocking/u_cfg_mux/u_mux u_clocking/u_if_mux/u_mux} {
+  set mux [$block findInst $name]
+  set fast [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [[$mux getMaster] getName] _ASAP7_75t_SL]]
+  if {$fast eq "NULL"} {
+    utl::error FLW 970 "no SLVT twin of [[$mux getMaster] getName] for $name"
+  }
+  $mux swapMaster $fast
+}
 
 # clk_cfg source: the divider stands beside the clock mux, so that the mux's output net stays short
 lassign [$core_mux getLocation] mux_x mux_y
@@ -273,7 +286,7 @@ place_at [$block findInst $::divider_name] [expr {[microns $mux_x] - 3.0}] [expr
 
 # clk_cfg: the divider register is upsized, and the buffer that drives the clk_cfg_out port's 300 um wire stands
 # beside the clk_cfg mux, since with that wire on the mux the mux took 218 ps
-[$block findInst $::divider_name] swapMaster [[ord::get_db] findMaster DFFHQNx3_ASAP7_75t_L]
+[$block findInst $::divider_name] swapMaster [[ord::get_db] findMaster DFFHQNx3_ASAP7_75t_SL]
 set cfg_mux [$block findInst u_clocking/u_cfg_mux/u_mux]
 set cfg_net [[$cfg_mux findITerm Y] getNet]
 set ::trunk_nets {}
@@ -294,13 +307,13 @@ if {$net ne $cfg_net} {
   utl::error FLW 969 "clk_cfg_out is more than four buffers from the clk_cfg mux"
 }
 foreach buffer $port_buffers {
-  $buffer swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  $buffer swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 }
 lassign [$cfg_mux getLocation] x y
 place_at [lindex $port_buffers end] [expr {[microns $x] - 2.0}] [microns $y]
 
 # the clk_cfg tree starts at a buffer beside the mux, and the inverter between divider and mux is upsized
-set cfg_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] cfg_root]
+set cfg_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] cfg_root]
 place_at $cfg_root [expr {[microns $x] + 2.0}] [microns $y]
 set cfg_tree [odb::dbNet_create $block cfg_root_clk]
 $cfg_tree setSigType CLOCK
@@ -320,7 +333,7 @@ foreach iterm [$cfg_mux getITerms] {
   }
   lassign [net_driver [$iterm getNet]] kind driver
   if {$kind eq "pin" && [string match INV* [[[$driver getInst] getMaster] getName]]} {
-    [$driver getInst] swapMaster [[ord::get_db] findMaster INVx5_ASAP7_75t_L]
+    [$driver getInst] swapMaster [[ord::get_db] findMaster INVx5_ASAP7_75t_SL]
     place_at [$driver getInst] [expr {[microns $x] - 1.0}] [expr {[microns $y] + 0.27}]
   }
 }
@@ -335,7 +348,7 @@ foreach iterm [load_pins $core_root] {
   }
 }
 set ungated [loads_by_pair $ungated_loads]
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 dict for {pair loads} $ungated {
   set name core_root_$pair
   set buffer [odb::dbInst_create $block $buffer_master $name]
@@ -396,7 +409,9 @@ foreach inst [$block getInsts] {
   lappend tree_nets [$net getName]
 }
 puts "clock: [llength $tree_nets] nets for the tree builder"
-# no -repair_clock_nets, which buffers every clock net and so the trunk as well
+# no -repair_clock_nets, which buffers every clock net and so the trunk as well; a buffer every 60 um, since an
+# unbuffered branch of the drain's tree drove 62 fF and took 142 ps to its leaf at SS on a global route
 set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none \
-  -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_size 24 -sink_clustering_max_diameter 35 \
-  -balance_levels -clk_nets [join $tree_nets " "]]
+  -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 35 -balance_levels -distance_between_buffers 60 \
+  -clk_nets [join $tree_nets " "]]

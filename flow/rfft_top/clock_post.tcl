@@ -20,7 +20,7 @@ foreach inst $clones {
   set clone_net [[$inst findITerm Y] getNet]
   lassign [$inst getLocation] x y
   odb::dbInst_destroy $inst
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] cfg_mux_buffer_$cfg_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] cfg_mux_buffer_$cfg_buffer]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $cfg_net
@@ -61,6 +61,29 @@ foreach inst [$block getInsts] {
 # clk_cfg mux (148 ps); it goes back beside the mux and drives the wire itself
 lassign [[$block findInst u_clocking/u_cfg_mux/u_mux] getLocation] x y
 place_at [$block findInst cfg_root] [expr {[microns $x] + 2.0}] [microns $y]
+
+# the tree builder also moves each gate to the centre of the tree below it, which left the leakage gate 42 um from
+# its tree's root buffer (25 ps of wire at a 92 ps edge): each gate or ungated root on a feeder goes beside the one
+# buffer that it drives
+set relocated 0
+foreach inst [$block getInsts] {
+  if {![string match trunk_feed_* [$inst getName]]} {
+    continue
+  }
+  set loads [load_pins [[$inst findITerm Y] getNet]]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set region [[lindex $loads 0] getInst]
+  set output [$region findITerm [expr {[string match ICG* [[$region getMaster] getName]] ? "GCLK" : "Y"}]]
+  set below [load_pins [$output getNet]]
+  if {[llength $below] == 1 && [string match BUF* [[[[lindex $below 0] getInst] getMaster] getName]]} {
+    lassign [[[lindex $below 0] getInst] getLocation] x y
+    place_at $region [expr {[microns $x] - 2.0}] [microns $y]
+    incr relocated
+  }
+}
+puts "clock: $relocated gates and roots beside their tree's root buffer"
 
 # memory clock pins join the nearest register leaf of their own gated net
 attach_macro_clock_pins $::held_clock_pins
@@ -103,7 +126,7 @@ proc local_clock_buffer {net loads master name x y} {
     $iterm connect $output
   }
 }
-set status_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set status_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 dict for {index gate_name} $::lane_gate_pins {
   set gate [$block findInst $gate_name]
   lassign [$gate getLocation] gate_x gate_y
@@ -157,7 +180,7 @@ foreach net [$block getNets] {
     dict lappend bins [list [expr {int($x / 30.0)}] [expr {int($y / 30.0)}]] $sink
   }
   dict for {bin sinks} $bins {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_far_$far_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] clock_far_$far_buffers]
     lassign [centroid $sinks] x y
     place_at $buffer $x $y
     set output [odb::dbNet_create $block clock_far_${far_buffers}_clk]
@@ -176,19 +199,22 @@ foreach net [$block getNets] {
 }
 
 # latencies
-# the lanes' flops see the trunk, the gate and the lane's own tree, whose mid value the lane view's clock-tree arcs
-# give; the top's registers see the trunk and their own trees
-set lane_view [lsearch -inline $::env(SLOW_LIB_FILES) *rfft_lane_slow.lib]
-set channel [open $lane_view r]
-set view_text [read $channel]
-close $channel
-foreach side {min max} {
-  set pattern [format {pin\("clk_core"\).*?%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $side]
-  if {![regexp $pattern $view_text -> internal($side)]} {
-    utl::error FLW 962 "no clk_core clock-tree arc in $lane_view"
+# the lanes' flops see the trunk, the gate and the lane's own tree. Its spread behind the lane pin comes from the
+# routed lane's clock check at SS, since the view's clock-tree arcs (86 to 170 ps) missed the flops' 173 to 208 ps.
+# The top's registers are balanced to the middle of that spread.
+set figures [open $::env(LANE_CLOCK_FIGURES) r]
+set lane_internal ""
+while {[gets $figures line] >= 0} {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[lrange $fields 0 4] eq {ARRIVAL slow func clk_core clk_core}} {
+    set lane_internal [expr {([lindex $fields 5] + [lindex $fields 6]) / 2.0}]
   }
 }
-set lane_internal [expr {($internal(min) + $internal(max)) / 2.0}]
+close $figures
+if {$lane_internal eq ""} {
+  utl::error FLW 962 "no slow-corner clk_core arrivals in $::env(LANE_CLOCK_FIGURES)"
+}
+puts [format "clock: lane flops %.1f ps behind the lane pin at SS, from %s" $lane_internal $::env(LANE_CLOCK_FIGURES)]
 
 source /opt/signoff/sdc.tcl
 
@@ -283,7 +309,24 @@ foreach name $::divider_nets {
   $net setDoNotTouch 1
 }
 
+# the balance reads its arrivals on a global route, which is kept up to date as it adds delay cells: on the
+# placement estimate the top's registers stood 25 to 45 ps earlier against the lane pins than on the route, and the
+# lanes' status registers in the top 60 ps, so that the routed block skew grew by that much
+set ::balance_routed 0
+proc clock_parasitics {} {
+  if {$::balance_routed} {
+    global_route -end_incremental
+  } else {
+    global_route -allow_congestion -congestion_iterations 30
+    set ::balance_routed 1
+  }
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
 source [file join [file dirname [info script]] balance.tcl]
+if {$::balance_routed} {
+  global_route -end_incremental
+}
 
 # port budgets count from the built tree, so the constraints are read again before timing repair; hold follows
 # in a fast-corner step of its own (hold.tcl)

@@ -45,10 +45,20 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call stamps,flow/rf
 
 # from the clock tree on, the top reads the routed lane's own views, whose clock arcs carry the lane's tree
 TOP_LANE_RESULTS ?= build/rfft_lane/results
+TOP_LANE_CLOCK ?= $(TOP_LANE_RESULTS)/../reports/clock_check.txt
 ORFS_TOP_ROUTED = $(ORFS_TOP) LANE_VIEWS=$(abspath $(TOP_LANE_RESULTS)) \
 	LANE_LIB_SLOW=$(abspath $(TOP_LANE_RESULTS)/rfft_lane_slow.lib) \
-	LANE_LIB_FAST=$(abspath $(TOP_LANE_RESULTS)/rfft_lane_fast.lib)
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_LANE_RESULTS)/6_final_views.done \
+	LANE_LIB_FAST=$(abspath $(TOP_LANE_RESULTS)/rfft_lane_fast.lib) \
+	LANE_CLOCK_FIGURES=$(abspath $(TOP_LANE_CLOCK))
+
+# the routed lane's clock arrivals behind its pins, to which the top's tree balances its registers; a lane that
+# misses a clock target still gives its figures, so only missing figures stop the top
+$(TOP_LANE_CLOCK): $(TOP_LANE_RESULTS)/6_final.odb
+	-scripts/clock_check --level rfft_lane --odb $(TOP_LANE_RESULTS)/6_final.odb \
+		--spef $(TOP_LANE_RESULTS)/6_final.spef --result $@
+	grep -q '^ARRIVAL slow func clk_core clk_core' $@
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_LANE_RESULTS)/6_final_views.done $(TOP_LANE_CLOCK) \
 		$(call stamps,flow/lib/clock.tcl $(addprefix flow/rfft_top/,clock.tcl clock_post.tcl trunk.tcl balance.tcl \
 		hold.tcl flow.sdc) $(TOP_CONSTRAINTS))
 	$(ORFS_TOP_ROUTED) do-cts
@@ -70,7 +80,12 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/ec
 	$(ORFS_TOP_ROUTED) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/trunk_rule.tcl) RUN_LOG_NAME_STEM=5_4_trunk_rule
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_design CORNERS=slow \
-		ECO_STEP=design ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1
+		ECO_STEP=design ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1 ECO_DESIGN_MARGIN=25
+	$(foreach corner,slow fast,$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) \
+		RUN_LOG_NAME_STEM=5_5_eco_shift_$(corner) CORNERS=$(corner) ECO_STEP=hold ECO_REROUTE=0 \
+		ECO_CONSTRAINTS=constraints/rfft_top_shift.sdc ECO_TEST_PINS_FREE=1 &&) true
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_5_eco_hold_slow CORNERS=slow \
+		ECO_STEP=hold ECO_REROUTE=0 ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_5_eco_hold CORNERS=fast \
 		ECO_STEP=hold ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/scan_tree_eco.tcl) RUN_LOG_NAME_STEM=5_6_scan_tree

@@ -27,18 +27,18 @@ if {![info exists ::trunk_nets]} {
 }
 lassign [$core_mux getLocation] mux_x mux_y
 set root_x [mean_of $pair_x]
-set rise [trunk_buffer trunk_root BUFx16f_ASAP7_75t_L [microns $mux_x] [expr {[microns $mux_y] + 1.08}] $core_root]
-set split [trunk_buffer trunk_split BUFx16f_ASAP7_75t_L $root_x $trunk_y $rise]
+set rise [trunk_buffer trunk_root BUFx24_ASAP7_75t_SL [microns $mux_x] [expr {[microns $mux_y] + 1.08}] $core_root]
+set split [trunk_buffer trunk_split BUFx24_ASAP7_75t_SL $root_x $trunk_y $rise]
 set leaves {}
 set branches {}
 set early_taps {}
 foreach half {0 1} side {west east} {
   set half_x [mean_of [lrange $pair_x [expr {2 * $half}] [expr {2 * $half + 1}]]]
-  set branch [trunk_buffer trunk_$side BUFx16f_ASAP7_75t_L $half_x $trunk_y $split]
-  set early [trunk_buffer trunk_early_$side BUFx16f_ASAP7_75t_L $half_x [expr {$trunk_y - 2.16}] $split]
+  set branch [trunk_buffer trunk_$side BUFx16f_ASAP7_75t_SL $half_x $trunk_y $split]
+  set early [trunk_buffer trunk_early_$side BUFx16f_ASAP7_75t_SL $half_x [expr {$trunk_y - 2.16}] $split]
   foreach pair [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
     set first [expr {2 * $pair}]
-    dict set leaves $pair [trunk_buffer trunk_leaf_$first BUFx12_ASAP7_75t_L [lindex $pair_x $pair] $trunk_y $branch]
+    dict set leaves $pair [trunk_buffer trunk_leaf_$first BUFx12f_ASAP7_75t_SL [lindex $pair_x $pair] $trunk_y $branch]
     dict set branches $pair $branch
     dict set early_taps $pair $early
   }
@@ -51,13 +51,15 @@ dict for {index gate_name} $::lane_gate_pins {
 
 # taps: the pair's regional gates and ungated roots hang on one buffer fed from the branch, so that the leaves carry
 # the lane gates alone, and the top's branches, which end later than the lanes' pins, start a level earlier. The
-# tap drives one feeder beside each gate or root: the tree builder clones the driver of a net that it builds on
-# and hung a clone of a tap 300 um away on the branch, so it builds only below the gates
-set feeder_master BUFx8_ASAP7_75t_L
+# tap drives one feeder for each gate or root: the tree builder clones the driver of a net that it builds on and
+# hung a clone of a tap 300 um away on the branch, so it builds only below the gates. The feeders stand beside
+# their tap and each drives its own wire down to its gate: beside the gates, they left the tap seven wires of
+# 67 fF together, and 196 ps from the early tap's input to a feeder's output at SS.
+set feeder_master BUFx16f_ASAP7_75t_SL
 set feeders 0
 dict for {pair branch} $branches {
   set first [expr {2 * $pair}]
-  set tap [trunk_buffer trunk_tap_$first BUFx16f_ASAP7_75t_L [lindex $pair_x $pair] [expr {$trunk_y - 2.16}] $branch]
+  set tap [trunk_buffer trunk_tap_$first BUFx16f_ASAP7_75t_SL [lindex $pair_x $pair] [expr {$trunk_y - 2.16}] $branch]
   set count 0
   foreach entry [concat $::regional_gates $::core_roots] {
     lassign $entry entry_pair inst
@@ -81,8 +83,10 @@ dict for {pair branch} $branches {
         }
       }
     }
-    lassign [$inst getLocation] x y
-    set feed [trunk_buffer trunk_feed_$feeders $feeder_master [microns $x] [expr {[microns $y] + 0.27}] $source]
+    lassign [net_driver $source] kind driver
+    lassign [[$driver getInst] getLocation] x y
+    set feed [trunk_buffer trunk_feed_$feeders $feeder_master [microns $x] [expr {[microns $y] - 0.27 * ($count + 1)}] \
+      $source]
     set ::trunk_nets [lrange $::trunk_nets 0 end-1]
     $iterm connect $feed
     incr feeders
