@@ -106,31 +106,11 @@ if {[dict size $touched] == 0 && $unrouted == 0} {
   puts "eco: nothing to route again"
   exit
 }
-# clock nets whose cells all stand where detailed routing left them keep their wires: routed again, the fourth
-# top's clock arrivals moved so far that hold misses which this step had repaired at FF came back at sign-off
-# (-47.6 ps on scan hops from the drain into the banks). A cell that an earlier step without a route moved, resized
-# or added opens the wire, so such nets are found against the detailed route's database.
-set reference [odb::dbDatabase_create]
-odb::read_db $reference $::env(RESULTS_DIR)/5_2_route.odb
-set routed [[$reference getChip] getBlock]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set before [$routed findInst [$inst getName]]
-    if {$before eq "NULL" || [$before getLocation] ne [$inst getLocation] || [$before getOrient] ne [$inst getOrient] \
-        || [[$before getMaster] getName] ne [[$inst getMaster] getName]} {
-      dict set touched [$net getName] 1
-      break
-    }
-  }
-}
-odb::dbDatabase_destroy $reference
+# every wire goes, the clock nets' too: kept through a full global route, the fifth top's clock wires lay outside
+# their new guides and detailed routing left 107 of them open (DRT-0206)
 set destroyed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || ([$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]])} {
+  if {[$net isSpecial]} {
     continue
   }
   set wire [$net getWire]
