@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set nets {}
+set connected 0
 foreach port {scan_en test_mode} {
   set port_net [[$block findBTerm $port] getNet]
   set root ""
@@ -27,9 +28,18 @@ foreach port {scan_en test_mode} {
     if {[$input getNet] eq "NULL"} {
       $input connect $root_output
       puts "eco: [$inst getName]/A on [$root_output getName]"
+      incr connected
     }
   }
 }
+# with every quarter connected at placement the routed top stands as it is: routed again alone, the root nets
+# stopped detailed routing on a pin without an access point (DRT-1231, fifth top)
+if {$connected == 0} {
+  puts "eco: every quarter buffer was connected"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
 # the two root nets are routed again: an incremental global route gave them no guides, since they had no wire when
 # the session began, so the global router takes just these nets and the detailed router routes what has no wire
 foreach net $nets {
