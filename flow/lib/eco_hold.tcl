@@ -54,6 +54,28 @@ if {$step eq "design"} {
   set margin [expr {[info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 0}]
   repair_design -slew_margin $margin -cap_margin $margin -verbose
   repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_gate_cloning -verbose
+} elseif {$step eq "drive"} {
+  # a balance chain whose last BUFx2 drives a group of registers passed edges up to 138 ps at TT to 553 clock pins
+  # of the fifth top (60 ps allowed); such cells become BUFx6f, which also takes back part of the chain's overshoot
+  set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set driven 0
+  foreach inst [$block getInsts] {
+    if {![string match balance_delay_* [$inst getName]] || [[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_L"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= 5} {
+      $inst swapMaster $strong
+      $inst setPlacementStatus PLACED
+      incr driven
+    }
+  }
+  puts "eco: $driven balance cells on BUFx6f"
 } else {
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
     puts "eco: $message"
