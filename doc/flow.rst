@@ -43,8 +43,12 @@ routing            stock global and detailed routing,          stock, without th
 ECO                ``flow/lib/eco_hold.tcl``: shift-mode       ``trunk_rule.tcl`` sets the trunk's
                    hold at the fast corner                     rule to double spacing, then
                                                                ``flow/lib/eco_hold.tcl``: slew, load
-                                                               and setup at the slow corner, then
-                                                               functional hold at the fast corner
+                                                               and setup at the slow corner (25%
+                                                               and 25 ps of margin), shift-mode hold
+                                                               at both corners, functional hold at the
+                                                               slow and then the fast corner, and
+                                                               the drive step for the balance
+                                                               chains
 views              ``abstract.tcl``, one corner a session      reads the routed lane's views
 =================  ==========================================  ====================================
 
@@ -133,10 +137,15 @@ Tool behaviour that the scripts work around
   the top, and a last slow-corner step after the hold steps repairs the slew and load of the delay
   cells that they add.
 - After routing, ``flow/lib/eco_hold.tcl`` reads the routed wires' parasitics (OpenRCX) and repairs
-  one corner a session: at the top, slew, load and setup at the slow corner, then hold at the fast
-  corner; in the lane, shift-mode hold at the fast corner. The placed cells are locked, so that only
-  new and resized cells move, and every signal net is routed again from its guides, since routing
-  only the nets with a new pin stopped on DRT-1231 at a pin of a net that the repair had not touched.
+  one corner and mode a session: at the top, slew, load and setup at the slow corner, shift-mode
+  hold at the slow and the fast corner and functional hold at the slow corner, each without a route
+  of its own, then functional hold at the fast corner with a route of the whole top, and last the
+  drive step, which puts a BUFx6f at the end of each balance chain that drives five or more clock
+  pins and routes the top again; in the lane, shift-mode hold at the fast corner. The placed cells
+  are locked, so that only new and resized cells move, and every net, clock nets included, is routed
+  again from a new global route, since routing only the nets with a new pin stopped on DRT-1231 at a
+  pin of a net that the repair had not touched, and clock wires kept through a full global route
+  lay outside their new guides and were left open (DRT-0206).
   With placement parasitics the repair had missed both the lane's shift miss and the 805 ps of slew
   into the top's leakage memory 1.
 - OpenSTA reads ``link_valid\[0\]`` in a port pattern as no port at all, with a warning only, so a

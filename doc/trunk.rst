@@ -16,44 +16,51 @@ Structure
 ====================================  ========================================================
 Cell                                  Drives
 ====================================  ========================================================
-``u_core_mux`` (AO22x2)               ``trunk_root`` and the clk_cfg divider beside it
-``trunk_root`` (BUFx16f)              ``trunk_split`` in the channel
-``trunk_split`` (BUFx16f)             the branches and early taps, 160 um each way
+``u_core_mux`` (AO22x2, SLVT)         ``trunk_root`` and the clk_cfg divider beside it
+``trunk_root`` (BUFx24)               ``trunk_split`` in the channel
+``trunk_split`` (BUFx24)              the branches and early taps, 160 um each way
 ``trunk_west``, ``trunk_east``        two leaves and two taps each, 80 um each way
-``trunk_leaf_K`` (BUFx12)             the lane gates of lanes K and K+1 (K = 0, 2, 4, 6)
-``trunk_tap_K`` (BUFx16f)             one feeder for each regional gate and ungated root of
+(BUFx16f)
+``trunk_leaf_K`` (BUFx12f)            the lane gates of lanes K and K+1 (K = 0, 2, 4, 6)
+``trunk_tap_K`` (BUFx16f)             the feeders of the regional gates and ungated roots of
                                       columns K and K+1 without a second gate
-``trunk_early_west``, ``_east``       one feeder for each bank and drain gate of the half
-``trunk_feed_N`` (BUFx8)              one regional gate or ungated root, beside it
+``trunk_early_west``, ``_east``       the feeders of the bank and drain gates of the half
+(BUFx16f)
+``trunk_feed_N`` (BUFx16f)            one regional gate or ungated root, from beside its tap
 lane gate (ICGx5)                     the lane's clk_core pin, its status and lock-up buffers
-regional gate (ICGx5)                 the tree of its region, placed at the region's centroid
+regional gate (ICGx5)                 the tree of its region, beside that tree's root buffer
 ====================================  ========================================================
 
-The trunk nets carry a non-default rule of double spacing, and every clock net above
-the leaves, the trunk among them, is routed on M6 and M7. Each leaf's load is the same (two ICGx5),
-so the lane pins see equal trunks up to their gates.
+Every clock cell of the top is SLVT, as in the lanes' trees, and the lanes' gates, the regional
+gates and the gates below them are ICGx5. The trunk nets carry a non-default rule of double
+spacing, and every clock net above the leaves, the trunk among them, is routed on M6 and M7. Each
+leaf's load is the same (two ICGx5), so the lane pins see equal trunks up to their gates.
 
-A regional gate whose registers spread over more than one column pair (the window, leakage and
-drain gates, the hand-over gate) is cloned once for each column pair that holds its registers, so
-that every gate stands with its own cluster (``regional_gate_N``). The clones share the enable net
-of the original gate. Below a regional gate at most one more gate follows on any path (a bank's
-stage gates, the drain's stage and output-buffer gates), placed at the centroid of its registers
-and cloned by cluster in the same way (``local_gate_N``). Every regional and second gate is an
-ICGx5. The tree builder then builds one tree below each gate and ungated root whose loads are more
-than a dozen or spread over more than 25 um, from the list of those nets, and leaves the trunk,
-taps and feeders alone. A feeder stands between each tap and its gate because the tree builder
-clones the driver of a net that it builds on and places the clone by the loads: a clone of a tap
-300 um from its branch spread the lane pins by 30 ps. Memories' clock pins get a leaf buffer of
-their own beside the memory, registers more than 40 um from their leaf driver get one as well, and
-the lanes' status and lock-up buffers stand beside the lane gates.
+A regional gate whose registers stand over more than one column pair (the window, leakage and
+drain gates, the hand-over gate, some banks) is copied once for each column pair that holds one of
+its registers, so that every gate stands with its own cluster (``regional_gate_N``). The copies
+share the enable net of the original gate. Below a regional gate at most one more gate follows on
+any path (a bank's stage gates, the drain's stage and output-buffer gates), placed at the centroid
+of its registers and copied by cluster in the same way (``local_gate_N``). The tree builder then
+builds one tree below each gate and ungated root whose loads are more than a dozen or spread over
+more than 25 um, from the list of those nets, with a buffer at least every 60 um, and leaves the
+trunk, taps and feeders alone. A feeder stands between each tap and its gate because the tree
+builder copies the driver of a net that it builds on and places the copy by the loads: a copy of a
+tap 300 um from its branch spread the lane pins by 30 ps. Each feeder stands beside its tap and
+drives its own wire down to its gate, and each gate is moved beside the root buffer of its tree
+once the tree is built. Memories' clock pins get a leaf buffer of their own beside the memory,
+registers more than 40 um from their leaf driver get one as well, and the lanes' status and
+lock-up buffers stand beside the lane gates.
 
 clk_cfg starts at the divider register (DFFHQNx3) beside the clock mux, passes an INVx5 and the
 clk_cfg mux, and drives its tree from a BUFx16f beside the mux. The clk_cfg_out port hangs on a
 buffer of its own beside the mux.
 
 The top's branches end earlier than the lanes' flip-flops, so a chain of BUFx2 is put in front of
-each early branch until its registers meet the lanes' mean (``flow/rfft_top/balance.tcl``). Nothing
-is put in front of the lanes unless the top's latest branch ends after them.
+each early branch, and in front of registers that stay early against others below the same buffer,
+until its registers meet the middle of the lanes' flip-flop arrivals (``flow/rfft_top/balance.tcl``).
+The lanes' arrivals behind their pin come from the routed lane's own clock check, and the balance
+reads the top's arrivals on a global route of the placed tree. Nothing is put in front of the lanes.
 
 Latency budget
 --------------
@@ -104,42 +111,43 @@ Shift mode
 In shift mode clk_scan enters the clk_core mux, the clk_if mux and the clk_cfg mux. Inside a lane
 the shift constraints time the clk_if and clk_core pins as one clock, so the top must bring the two
 pins of each lane together: a chain of BUFx2 goes in front of the clk_scan input of whichever root
-mux is earlier at the lane pins, sized from the measured difference at SS. The clk_cfg mux keeps its
-chain, which gives clk_cfg the same lead on clk_core in shift mode as in operation.
+mux is earlier at the lane pins, sized from the measured difference at SS. The clk_cfg mux's clk_scan input
+gets a chain as well, sized so that clk_cfg's registers meet clk_core's in shift mode, because scan
+hops between the two clocks have no multicycle there. Both chains are sized from arrivals on a
+global route at SS, with 25.6 ps a cell, the mean that a chain cell took on the fourth routed top.
 
 Measured split at the clock-tree stage
 --------------------------------------
 
-The top that was routed (runs/top_clock_tree.rst, trial 5) measured at SS after its tree and balance
-step, on global-route parasitics and the lane views of the lane's clock-tree database:
+The top that was routed (runs/top_clock_tree.rst, trial 10) measured at SS after its tree and
+balance step, on global-route parasitics:
 
 ==========================================  ==================  ======================
 Point                                       Arrival (ps)        Budget (ps)
 ==========================================  ==================  ======================
-clock mux output                            47                  60
-``trunk_split`` output                      122
-branch output                               191
-leaf output                                 243 to 246          220
-tap output                                  229 to 239
-lane gate clock pin                         247 to 250
-lane pin                                    293.0 to 295.6      280 (spread 25)
-top registers after the balance             400 to 600          450 to 510
-clk_cfg registers                           550 to 700          at most 420
+clock mux output                            30.8                60
+``trunk_split`` output                      98.6
+branch output                               173.8 to 174.2
+leaf output                                 214.7 to 216.6      220
+tap output                                  213.0 to 219.1
+lane pin                                    260.7 to 262.8      280 (spread 25)
+top registers after the balance             399.9 to 502.8      450 to 510
+clk_cfg registers                           377 to 496          at most 420
 ==========================================  ==================  ======================
 
-The trunk is 15 to 25 ps over its budget at each stage, the lane pins agree within 3 ps, and
-clk_cfg misses its limit by 130 ps or more. The figures of the routed top are in
-runs/top_signoff.rst.
+The trunk is within its budget at every stage, and the lane pins agree within 3 ps. On the routed
+top (below) the lane pins come 20 to 25 ps earlier than on the global route.
 
 Measured on the routed top
 --------------------------
 
-``scripts/clock_check`` on the fourth routed top (runs/top_signoff.rst), with extracted parasitics
-and the 5% late derate, gives the split below at SS, the lanes' own tree from the routed lane's
-check. The lane pins lie at 288.6 to 295.9 ps (spread 5.1 ps at SS, 4.0 ps at FF), 10 to 16 ps
-above the budget. The lanes' flip-flops end at 525 ps, within the 595 ps limit, but the leakage
-region ends at 663 ps and the drain at 639 ps, so the block misses its insertion (663.2 ps) and
-skew (234.9 ps) at SS. clk_cfg ends at 639.4 ps.
+``scripts/clock_check`` on the fifth routed top (runs/top_signoff.rst, flow of commit 91cabe7),
+with extracted parasitics and the 5% late derate, gives the split below at SS, the lanes' own tree
+from the routed lane's check (its minimum of 123.8 ps is a memory's clock pin, its flops lie at 172.8
+to 207.9 ps). The lane pins lie at 234.2 to 241.9 ps (spread 7.7 ps at SS, 6.6 ps at FF), so the
+lanes' flops end at 449.9 ps. The top's registers lie at 356.5 to 494.7 ps, the latest in the drain,
+so clk_core meets its insertion (494.7 ps) and its block skew at SS (99.9 ps) and misses the skew at
+FF (116.5 ps), where the balance, set at SS, no longer holds. clk_cfg ends at 473.6 ps at SS.
 
 Arrivals of clk_core at SS in func mode, in ps:
 
@@ -147,37 +155,47 @@ Arrivals of clk_core at SS in func mode, in ps:
 Point                                    In     Out    Lane pin  Sinks  Min    Mean   Max
 =======================================  =====  =====  ========  =====  =====  =====  =====
 ``clk_core`` port                               0.0
-``u_clocking/u_core_mux/u_mux``          1.8    46.4
+``u_clocking/u_core_mux/u_mux``          1.8    29.9
 lane tree behind ``rfft_lane/clk_core``                          5349   123.8  193.7  207.9
-``g_bank_gate[0]``                       302.8  339.1            478    512.0  516.8  522.9
-``g_bank_gate[1]``                       301.0  338.8            475    481.6  513.0  523.1
-``g_bank_gate[2]``                       298.2  336.8            772    525.5  533.3  552.5
-``g_bank_gate[3]``                       305.6  345.5            708    512.2  557.0  588.0
-``g_bank_gate[4]``                       314.1  347.1            772    515.0  529.8  542.4
-``g_bank_gate[5]``                       299.1  332.9            772    491.4  516.3  527.6
-``g_bank_gate[6]``                       298.8  333.9            772    502.6  514.4  520.2
-``g_bank_gate[7]``                       281.9  318.6            772    443.6  499.7  507.9
-``g_lane_gate[0]``                       247.1  291.8  294.0     5360   417.8  487.7  510.6
-``g_lane_gate[1]``                       247.2  292.0  294.3     5360   418.1  487.9  505.8
-``g_lane_gate[2]``                       248.0  293.0  295.3     5360   419.1  489.1  516.4
-``g_lane_gate[3]``                       248.2  293.7  295.9     5360   419.7  489.6  514.6
-``g_lane_gate[4]``                       247.5  292.4  294.7     5360   418.6  488.5  525.2
-``g_lane_gate[5]``                       247.2  291.9  294.1     5360   417.9  487.8  521.2
-``g_lane_gate[6]``                       244.9  289.2  291.4     5360   415.2  485.1  499.3
-``g_lane_gate[7]``                       244.5  288.6  290.8     5360   414.6  484.6  498.8
-``u_cfg_edge_gate``                      409.5  432.8            37     510.4  519.0  538.0
-``u_drain_gate``                         286.9  328.2            837    475.6  542.0  639.2
-``u_handover_gate``                      355.6  381.3            734    506.3  519.6  566.7
-``u_leak_gate``                          360.1  419.7            160    582.0  612.8  663.2
-``u_win_gate``                           351.9  378.4            214    503.9  512.1  522.9
-``regional_gate_9``                      416.6  443.1            124    514.2  517.6  522.2
-``regional_gate_12``                     414.7  438.2            64     522.2  523.1  524.2
-``regional_gate_13``                     343.6  372.5            297    501.5  513.5  520.1
+``g_bank_gate[0]``                       234.2  263.0            478    421.8  428.9  436.4
+``g_bank_gate[1]``                       239.2  272.5            475    425.2  434.9  446.1
+``g_bank_gate[2]``                       230.5  261.9            772    433.2  450.1  461.7
+``g_bank_gate[3]``                       218.8  261.0            708    433.3  445.8  460.3
+``g_bank_gate[4]``                       254.8  282.6            772    423.7  431.9  454.3
+``g_bank_gate[5]``                       238.1  264.9            772    406.0  434.8  441.6
+``g_bank_gate[6]``                       253.2  279.8            770    416.1  440.9  449.2
+``g_bank_gate[7]``                       222.4  251.5            772    371.7  426.9  442.6
+``g_lane_gate[0]``                       201.2  236.5  238.5     5360   362.4  432.2  446.5
+``g_lane_gate[1]``                       201.0  236.3  238.6     5360   362.4  432.3  446.5
+``g_lane_gate[2]``                       203.9  239.7  241.9     5360   365.8  435.7  449.9
+``g_lane_gate[3]``                       202.9  238.7  240.9     5360   364.8  434.6  448.9
+``g_lane_gate[4]``                       200.9  237.1  239.3     5360   363.1  433.0  447.2
+``g_lane_gate[5]``                       200.4  236.4  238.5     5360   362.3  432.1  446.4
+``g_lane_gate[6]``                       197.3  232.7  234.8     5360   358.6  428.4  442.7
+``g_lane_gate[7]``                       196.8  232.2  234.2     5360   358.1  427.9  442.2
+``u_cfg_edge_gate``                      361.3  383.3            36     435.9  437.3  440.6
+``u_drain_gate``                         209.7  248.2            836    421.7  458.3  494.7
+``u_handover_gate``                      279.2  300.9            733    425.0  436.0  455.8
+``u_leak_gate``                          300.5  322.2            157    420.2  434.4  455.6
+``u_win_gate``                           267.7  289.3            215    421.4  437.4  454.9
+``u_regs/u_win_data_gate/u_icg``         357.6  379.3            109    436.5  438.0  440.0
+``regional_gate_6``                      371.5  393.1            19     439.7  439.9  440.2
+``regional_gate_7``                      310.5  332.2            271    431.6  439.2  446.4
+``regional_gate_8``                      318.7  340.4            41     410.5  417.6  420.5
+``regional_gate_9``                      393.5  437.3            3      438.0  439.0  441.1
+``regional_gate_10``                     337.4  359.0            125    437.9  439.5  443.2
+``regional_gate_11``                     188.4  214.8            1921   403.8  423.3  441.3
+``regional_gate_12``                     192.0  219.0            1209   408.9  429.1  456.3
+``regional_gate_13``                     428.7  448.3            1      448.4  448.4  448.4
+``regional_gate_14``                     392.4  414.5            2      415.1  424.8  434.5
+``regional_gate_15``                     329.0  348.5            64     429.0  429.9  431.0
+``regional_gate_16``                     267.8  292.4            297    405.6  436.3  440.3
+``regional_gate_17``                     219.3  248.5            294    356.5  419.6  429.8
 =======================================  =====  =====  ========  =====  =====  =====  =====
 
-Every regional gate's enable comes from a register in at most three gates, with its slack met at
-SS and FF in func mode. These figures come from ``scripts/clock_check`` at 8352033 on the fourth
-routed top (RTL at cdda388), whose other figures agree with the runs above (clk_cfg 640.1 ps at SS).
+Every regional gate's enable comes from a register in at most four gates, repair buffers
+included, with its slack met at SS and FF in func mode (34 gates, worst setup 314.0 ps at SS,
+worst hold 51.6 ps at FF), from the same run.
 
 Each copy of a gate (``regional_gate_N``) starts on its original's enable net, and timing repair
 later buffers some of those nets, on the copy's side or the original's. The check therefore traces
@@ -188,46 +206,43 @@ port. Every cell between the enable register and the gate's ENA pin counts towar
 buffers and inverters of timing repair included, because the limit bounds the enable's path to the
 gate's early clock.
 
-The five copies that the earlier rule of a shared enable net left untraced belong to the window,
-drain and bank 0 gates, not to the register file's data gates. ``u_win_gate`` itself sits behind
-one repair buffer and ``regional_gate_7`` behind none, while ``regional_gate_8``, ``10``, ``11``
-and ``14`` sit one buffer or two behind their originals. Only ``regional_gate_6`` copies a data
-gate (``u_regs/u_win_data_gate``).
-
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
 Gate                              Copy of                           Enable register                                                                   Gates  Setup SS  Hold SS  Setup FF  Hold FF
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
-``g_bank_gate[0]``                                                  ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            2      464.4     355.2    685.3     193.9
-``g_bank_gate[1]``                                                  ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      454.6     364.4    686.2     195.0
-``g_bank_gate[2]``                                                  ``u_clocking/g_bank_gate[2].u_gate/enable$_SDFF_PN1_``                            1      487.6     334.3    704.6     178.2
-``g_bank_gate[3]``                                                  ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      519.5     304.0    721.3     162.7
-``g_bank_gate[4]``                                                  ``u_clocking/g_bank_gate[4].u_gate/enable$_SDFF_PN1_``                            1      549.7     280.4    736.7     152.4
-``g_bank_gate[5]``                                                  ``u_clocking/g_bank_gate[5].u_gate/enable$_SDFF_PN1_``                            1      512.5     315.1    709.0     173.6
-``g_bank_gate[6]``                                                  ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            1      486.3     337.3    683.8     191.4
-``g_bank_gate[7]``                                                  ``u_clocking/g_bank_gate[7].u_gate/enable$_SDFF_PN1_``                            3      402.7     413.9    647.5     231.1
-``g_lane_gate[0]``                                                  ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            1      517.9     343.2    727.1     181.9
-``g_lane_gate[1]``                                                  ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            1      476.1     370.7    708.4     195.9
-``g_lane_gate[2]``                                                  ``u_clocking/g_lane_gate[2].u_gate/enable$_SDFF_PN1_``                            1      492.6     364.9    701.0     202.1
-``g_lane_gate[3]``                                                  ``u_clocking/g_lane_gate[3].u_gate/enable$_SDFF_PN1_``                            1      467.9     386.2    692.7     208.5
-``g_lane_gate[4]``                                                  ``u_clocking/g_lane_gate[4].u_gate/enable$_SDFF_PN1_``                            1      533.0     325.5    725.4     181.5
-``g_lane_gate[5]``                                                  ``u_clocking/g_lane_gate[5].u_gate/enable$_SDFF_PN1_``                            1      479.4     373.1    698.1     205.5
-``g_lane_gate[6]``                                                  ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      461.4     399.8    704.1     202.3
-``g_lane_gate[7]``                                                  ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            1      463.2     378.0    705.6     198.5
-``u_cfg_edge_gate``                                                 ``u_clocking/cfg_edge_q$_DFF_P_``                                                 1      600.6     234.4    780.8     119.4
-``u_drain_gate``                                                    ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     1      455.0     370.4    672.5     203.0
-``u_handover_gate``                                                 ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      478.5     315.2    720.9     155.7
-``u_leak_gate``                                                     ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      1      510.4     312.7    729.4     158.6
-``u_win_gate``                                                      ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       2      469.8     363.1    692.4     206.2
-``u_regs/u_win_data_gate/u_icg``                                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      478.1     248.3    704.2     120.1
-``regional_gate_6``               ``u_regs/u_win_data_gate/u_icg``  ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      489.6     268.1    714.9     132.6
-``regional_gate_7``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       1      519.7     290.8    721.2     153.9
-``regional_gate_8``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       3      483.1     320.5    692.5     186.5
-``regional_gate_9``               ``u_handover_gate``               ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      488.5     262.8    710.1     130.8
-``regional_gate_10``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     3      315.2     497.5    578.8     290.4
-``regional_gate_11``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     2      380.9     438.1    621.4     248.0
-``regional_gate_12``              ``g_bank_gate[3]``                ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      615.0     194.2    772.7     103.6
-``regional_gate_13``              ``g_bank_gate[1]``                ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      484.8     328.7    694.0     185.0
-``regional_gate_14``              ``g_bank_gate[0]``                ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            3      378.0     437.4    629.4     245.4
+``g_bank_gate[0]``                                                  ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            2      494.8     342.5    686.9     197.8
+``g_bank_gate[1]``                                                  ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      485.8     346.2    682.8     199.9
+``g_bank_gate[2]``                                                  ``u_clocking/g_bank_gate[2].u_gate/enable$_SDFF_PN1_``                            1      548.1     295.9    709.7     173.6
+``g_bank_gate[3]``                                                  ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      531.2     300.1    701.3     174.1
+``g_bank_gate[4]``                                                  ``u_clocking/g_bank_gate[4].u_gate/enable$_SDFF_PN1_``                            1      586.9     261.2    748.9     144.8
+``g_bank_gate[5]``                                                  ``u_clocking/g_bank_gate[5].u_gate/enable$_SDFF_PN1_``                            1      549.2     295.5    713.1     169.5
+``g_bank_gate[6]``                                                  ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            4      396.9     402.5    645.9     233.3
+``g_bank_gate[7]``                                                  ``u_clocking/g_bank_gate[7].u_gate/enable$_SDFF_PN1_``                            4      314.0     477.7    608.4     271.0
+``g_lane_gate[0]``                                                  ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            1      575.6     300.0    750.5     166.6
+``g_lane_gate[1]``                                                  ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            1      526.0     339.0    731.8     181.7
+``g_lane_gate[2]``                                                  ``u_clocking/g_lane_gate[2].u_gate/enable$_SDFF_PN1_``                            1      548.6     324.6    730.5     181.6
+``g_lane_gate[3]``                                                  ``u_clocking/g_lane_gate[3].u_gate/enable$_SDFF_PN1_``                            1      520.0     350.4    717.0     193.8
+``g_lane_gate[4]``                                                  ``u_clocking/g_lane_gate[4].u_gate/enable$_SDFF_PN1_``                            1      582.7     288.5    751.6     162.3
+``g_lane_gate[5]``                                                  ``u_clocking/g_lane_gate[5].u_gate/enable$_SDFF_PN1_``                            1      527.2     336.7    725.0     186.1
+``g_lane_gate[6]``                                                  ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      495.0     380.5    721.7     191.4
+``g_lane_gate[7]``                                                  ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            1      519.2     336.8    729.8     182.3
+``u_cfg_edge_gate``                                                 ``u_clocking/cfg_edge_q$_DFF_P_``                                                 1      661.9     194.0    799.8     100.7
+``u_drain_gate``                                                    ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     1      510.0     325.7    686.5     193.7
+``u_handover_gate``                                                 ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      534.3     283.6    736.0     145.3
+``u_leak_gate``                                                     ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      1      601.5     263.9    743.2     150.9
+``u_win_gate``                                                      ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       2      507.2     346.0    691.2     209.9
+``u_regs/u_win_data_gate/u_icg``                                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  3      388.3     347.9    618.3     180.3
+``regional_gate_6``               ``u_regs/u_win_data_gate/u_icg``  ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  3      416.8     348.9    643.5     177.4
+``regional_gate_7``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       1      589.1     240.7    732.1     143.9
+``regional_gate_8``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       3      498.8     331.0    677.5     205.9
+``regional_gate_9``               ``u_leak_gate``                   ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      3      559.4     250.0    731.1     136.0
+``regional_gate_10``              ``u_handover_gate``               ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      532.7     243.2    707.6     127.4
+``regional_gate_11``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     3      349.6     483.1    562.8     304.9
+``regional_gate_12``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     2      429.2     410.5    620.6     254.2
+``regional_gate_13``              ``u_cfg_edge_gate``               ``u_clocking/cfg_edge_q$_DFF_P_``                                                 1      701.2     115.2    818.5     51.6
+``regional_gate_14``              ``g_bank_gate[6]``                ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            4      540.8     268.6    740.9     151.3
+``regional_gate_15``              ``g_bank_gate[3]``                ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      641.0     188.3    767.1     113.2
+``regional_gate_16``              ``g_bank_gate[1]``                ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      505.9     322.8    690.0     191.0
+``regional_gate_17``              ``g_bank_gate[0]``                ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            3      411.1     420.8    628.7     244.7
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
 
 Measured split of the first structure

@@ -127,6 +127,18 @@ hold out of the lane at FF (``res_data[19]`` into bank 0). A chip-level hold che
 must therefore keep at least 10 ps of margin at the lane's outputs. Flat timing runs setup at SS
 and hold at FF only, so the other rows have nothing to compare with.
 
+Fifth top
+---------
+
+``make views`` and ``make views-check`` ran again on the fifth top (flow of commit 91cabe7) with
+the same lane. Every read-back passed (0 of 15 checks failed): 833 pins of the top's abstract and
+167 of the lane's match the layout, the GDS has a cell for every master with the lanes merged, the
+top's netlist links 58,830 leaf cells, and the Liberty files read at their corners. Timed from the
+lanes' views and its own SPEF, the top gives setup -83.7 ps at SS on 35 endpoints and hold -12.0 ps
+at FF on 32, where flat timing gives -83.7 ps on 34 and -12.0 ps on 34; the two extra hold endpoints
+of flat timing lie inside the lanes. At TT the views give setup +110.8 ps and hold -0.2 ps (one
+AXI4-Lite input).
+
 Not run or not matched
 ----------------------
 

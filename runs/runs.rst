@@ -27,6 +27,8 @@ top (f00eda6), ECO     sign-off     -95.4     -8,153    -49.4      0         n/a
 lane (10a22dc)         sign-off     +49.0     0         +1.1       0         0    6,079     lane_signoff.rst, lane_closure.rst
 top trials (bdfd83f)   clock tree   n/a       n/a       n/a        0         n/a  n/a       top_clock_tree.rst
 top (786627b), ECO     sign-off     -159.6    -884      -143.4     0         n/a  9,839     top_signoff.rst
+top trials (68d3017)   clock tree   n/a       n/a       n/a        0         n/a  n/a       top_clock_tree.rst
+top (91cabe7), ECO     sign-off     -83.7     -1,022    -12.0      0         0    9,934     top_signoff.rst
 =====================  ===========  ========  ========  =========  ========  ===  ========  ===========================
 
 Area is the standard-cell area (macros aside), as placed or as routed. A sign-off row's slack is
@@ -38,6 +40,8 @@ because its deck had not finished in that session, and its area is left out beca
 parts report none. The trials row gives slack with placement parasitics after the steps that
 follow the tree. The ECO row is the third top after its ECO, with 123 nets left unrouted and no DRC
 run. The second trials row is the new clock structure on the fourth top's placement, judged by clock
-arrivals on global-route parasitics, with its global route's overflow. The last row is the fourth
-top after its ECO and scan-tree step, judged without DRC; its hold figure is a shift-mode miss
-(-47.6 ps in func mode at FF).
+arrivals on global-route parasitics, with its global route's overflow. The fourth top's row is
+after its ECO and scan-tree step, judged without DRC; its hold figure is a shift-mode miss
+(-47.6 ps in func mode at FF). The third trials row is the fifth structure (trials 7 to 10), and
+the last row is the fifth top, judged by one whole run whose DRC deck ran on 429 of the die's 2,145
+windows; its hold figure is -12.0 ps at FF in both modes.

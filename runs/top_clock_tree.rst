@@ -116,3 +116,57 @@ registers are the AXI4-Lite registers at the west edge, 300 um from the mux::
 clk_cfg stays over its 420 ps limit in every trial. The divider, its inverter, the clk_cfg mux and
 the buffer at the root of the clk_cfg tree take about 240 ps together, and the tree to 1,140
 registers and their 208 field gates the rest.
+
+Fifth structure: SLVT, feeders at the taps, balance on a global route
+--------------------------------------------------------------------
+
+The routed fourth top put its latest registers at 663 ps (leakage) and 639 ps (drain) at SS,
+against 525 ps for the lanes' flops. Its clock paths, read on the routed database with
+``report_checks -format full_clock_expanded``, showed four causes:
+
+- the tree builder moves each gate to the centre of the tree below it, so the leakage gate stood
+  100 um from the feeder that had been put beside it (53 ps of wire at a 162 ps edge) and 42 um
+  from its tree's root buffer, and bank 3's gate drove 49 ps of wire to its root;
+- the leakage memories' enable registers joined a neighbouring pair's gate copy and hung 120 um
+  from their leaf behind a far-register buffer;
+- an H-tree branch of the drain's tree drove 62 fF to seven leaf buffers, 142 ps to the farthest;
+- the balance aimed at the lane view's clock-tree arcs (mid 128 ps behind the pin at SS), where
+  the routed lane's own clock check puts the flops at 173 to 208 ps, and read the top on the
+  placement estimate, which put the top's registers 25 to 45 ps early against the lane pins and the
+  lanes' status registers 60 ps early.
+
+Each trial below was built on the fifth top's placement (RTL cdda388) and measured at SS with the
+sign-off constraints' arrival measure on global-route parasitics (the same script for every trial).
+The lanes' flops lie 173 to 208 ps behind their pins.
+
+=====  ===============================================  ===========  ===============  ============
+Trial  Change                                           Lane pins    Top registers    clk_cfg
+=====  ===============================================  ===========  ===============  ============
+7      SLVT clock cells, a gate copy in every pair      252 to 256   up to 584.8      up to 492
+       with a register, gates beside their tree's
+       root, feeders beside the gates, lane figures
+       from the lane's clock check
+8      feeders beside their taps (BUFx16f), BUFx24      261 to 263   up to 563.2      up to 455
+       at the trunk root and split
+8b     and a tree buffer at least every 60 um           261 to 263   up to 518.6      up to 462
+9      and the balance read on a global route of the    261 to 263   332 to 519.3     up to 473
+       placed tree
+10     and chains in front of registers that stay       261 to 263   399.9 to 502.8   377 to 496
+       early against others below the same buffer
+=====  ===============================================  ===========  ===============  ============
+
+In trial 7 the feeders beside the gates left each tap seven long wires (67 fF), and an early tap's
+feeder took 121 ps. Trial 8 puts the feeders beside their taps, each driving its own wire. The
+latest register of trials 7 to 10 is the drain's chain 0 behind ``local_gate_5``; in trial 8b the
+tree builder's buffers every 60 um take that leaf from 142 to 124 ps. In trial 9 the lanes' status
+registers stayed 100 ps early because they share a buffer with registers on far-register buffers,
+and the balance put delay only at tree pins; trial 10 also puts a chain in front of such a group of
+registers. Its histogram at SS: 6 registers at 350 to 400 ps, 11,090 at 400 to 450, 1,548 at 450
+to 500 and 44 at 500 to 503 ps, against the lanes' 434 to 471 ps. The chains in front of register
+groups end up to 22 ps past the target (95% of the registers at 457.7 ps against a target of
+435.6 ps), because their last BUFx2 drives the whole group; this was left as built.
+
+The trunk's topology of doc/trunk.rst (one trunk, taps, early taps, feeders, gates split by column
+pair, at most one gate below a regional gate) is unchanged; the fifth structure changes cells,
+positions and the balance, and was not put through the design review again. The fifth top was
+routed from trial 10 (commit 68d3017); its figures are in runs/top_signoff.rst.

@@ -1,7 +1,105 @@
 Top sign-off
 ============
 
-The fourth top was built in this round on the lane of runs/lane_signoff.rst (200.61 um tall) with
+Fifth top
+---------
+
+The fifth top has the RTL of commit cdda388 and the lane of runs/lane_signoff.rst. Placement was
+redone with the committed placement hook, which connects the scan_en and test_mode quarter buffers,
+and the clock tree is trial 10 of runs/top_clock_tree.rst (flow of commit 68d3017: SLVT clock cells,
+feeders beside their taps, gates beside their tree's root, a buffer every 60 um, the balance read on a
+global route to the routed lane's measured flop arrivals). Detailed routing ended with 0 violations
+in 25 minutes, against 3 hours on the fourth top. The ECO then ran with the flow of commits 6bd44da
+to 91cabe7:
+
+=================================  ======================================================================
+ECO step                           Result
+=================================  ======================================================================
+slew, load and setup at SS         1,003 slew and 12 load misses at a 25% margin: 811 buffers, 433 resized
+                                   cells; 92 setup endpoints repaired to +25.3 ps (its margin)
+shift-mode hold at SS and FF       60 endpoints, 51 buffers; 1,482 endpoints, 1,398 buffers
+func hold at SS                    10 endpoints, 7 buffers
+func hold at FF, then a full route 45 endpoints, 58 buffers; 58,248 nets routed, 0 violations
+drive                              150 balance cells that drove five or more clock pins on BUFx6f, then a
+                                   full route of 60,574 nets, 0 violations
+=================================  ======================================================================
+
+The hold buffers of the steps after the tree number 3,671 by their names (1,219 on scan hops into
+the drain, 301 on scan hops in the register file, 256 on the drain's data, about 600 on the banks'
+scan hops), against 4,271 on the fourth top.
+
+Three steps failed on the way and are mended in the committed flow. The final hold step first kept
+the wires of clock nets that no repair had touched, so that their arrivals would not move: detailed
+routing then left clock nets open (DRT-0206), first those of cells that the slow-corner step had
+legalized again, then 107 nets whose kept wires lay outside the guides of the new global route. The
+step routes every net again, as before. The scan-tree step routed the two root nets of scan_en and
+test_mode alone and stopped on a pin without an access point (DRT-1231); it now leaves the routed
+top as it is when placement connected every quarter buffer. A quick sign-off run after the final
+hold step found 553 clock pins with edges over 60 ps at TT (138 ps at worst): the balance's chains in
+front of register groups ended in a BUFx2, which drove more than a dozen registers in 67 chains
+and five to twelve in 83. The drive step puts those 150 cells on BUFx6f.
+
+The fifth top was judged by one whole run, ``signoff run signoff/rfft_top.toml -j 10 --record``::
+
+    PASS  parasitics   3 of 3 items passed, 348 s
+    OPEN  electrical   1 of 13 items passed, 349 s
+    FAIL  slack        38 of 45 items passed, 350 s
+            fail pending/hold/func/SS: nothing fails under the pending row rfft_top:slack:hold/func/SS: remove the row
+            fail setup/func/SS: -0.083682 ns (at least 0), u_sequencer/lane_start_level[26]$_SDFFE_PN0P_/QN to
+              u_regs/level_max_q[4][1]$_SDFFCE_PP0P_/D; 35 of 30356 endpoints miss, by 1.022 ns in all
+            fail hold/func/FF: -0.012026 ns (at least 0), u_sequencer/level_q[34]$_DFF_P_/QN to
+              u_drain/slot_meta[49]$_DFF_P_/SI; 32 of 30322 endpoints miss, by 0.102 ns in all
+    PASS  lvs          7 of 7 items passed, 639 s
+    OPEN  clocks       11 of 13 items passed, 793 s
+            fail slew/func/TT: 96.827 ps (at most 60), u_regs/event_taken_q[35]$_SDFF_PN0_/CLK; 20 of 13829 pins over
+    PASS  routing      6 of 6 items passed, 1047 s
+    OPEN  ir           0 of 2 items passed, 1193 s
+            fail drop/VDD: 1.1433 % (at most 1), 8 mV at clkload440 (241.488, 61.29)
+    PASS  drc          3 of 3 items passed, 2186 s
+            note: the deck ran on 429 of the die's 2145 windows; --seed draws others
+    figures: bench_throughput_permille=1000 synth_cells=43748 die_area_um2=2.0995e+05 cell_area_um2=9934.4
+    wire_length_um=7.9861e+05 power_mw=424.25 period_ns=1 setup_slack_ns=-0.083682 hold_slack_ns=-0.012026
+    SIGNOFF FAIL rfft_top (not signed off): 25 passed; failed: slack; open: ir, clocks, electrical; not
+    applicable: frozen, antenna, rebuilt, faults, record
+
+The slack check failed only on three pending rows of the fourth top that no longer fail (hold in
+func mode at SS and in shift mode at SS and TT); signoff/pending now holds the fifth top's rows, and
+the slack, clocks and electrical checks, run again with them (``--only slack,clocks,electrical``),
+end OPEN. Every other failing item is on the pending list.
+
+=========================  ====================================  ====================================
+Check                      fourth top                            fifth top
+=========================  ====================================  ====================================
+setup, SS                  -159.6 ps, 27 endpoints (drain)       -83.7 ps, 35 endpoints (22 clk_cfg
+                                                                 registers fed from clk_core, 13 in
+                                                                 the drain and bank 3)
+hold, FF func              -47.6 ps, 248 endpoints (scan hops)   -12.0 ps, 32 endpoints (scan hops)
+hold, SS and TT func       -24.1 ps and -36.7 ps                 met and -0.2 ps (one AXI4-Lite input)
+hold, shift                -143.4 ps SS, -86.5 ps FF             met at SS and TT, -12.0 ps FF
+clock-pin slew, TT         101.8 ps, 30 pins                     96.8 ps, 20 pins (a clk_cfg leaf);
+                                                                 138 ps on 553 pins before the drive
+                                                                 step
+slew and load, SS          505 and 14 pins                       540 and 52 pins (long-wire buffers
+                                                                 of the repairs in the drain)
+IR, VDD / VSS              0.98% / 1.03%                         1.14% / 1.09% (missed)
+DRC                        not run                               passes (429 of 2,145 windows)
+=========================  ====================================  ====================================
+
+Own checks on the fifth top: ``scripts/clock_check`` gives clk_core insertion 494.7 ps at SS and
+370.0 ps at FF, block skew 99.9 ps at SS and 116.5 ps at FF (missed), clk_if 335.6 ps and 57.4 ps,
+clk_cfg 473.6 ps at SS (missed) with a skew of 119.6 ps (missed; 98.5 ps at FF), lane-pin spread
+7.7 ps at SS and 6.6 ps at FF, gated share 98.9%, and 34 regional gates whose enables come from
+registers within four gates with their slack met (doc/trunk.rst); 3 failures.
+``scripts/check_layout rfft_top`` passes (channels 11.664 um, SLVT 17.1% of the top and 22.3% of
+the block, nothing above M7, keep-out clear). ``scripts/flat_timing`` gives func setup -83.7 ps at
+SS, func hold -12.0 ps at FF, shift setup met and shift hold -31.5 ps at FF (-31.3 ps inside the
+lanes on the FIFO pointer synchronizers); 3 failures. ``scripts/scan_shift rfft_top`` shifts all nine chains of the final netlist (chain 8: 13,815 flops).
+``scripts/reset_four_state rfft_top`` passes.
+
+Fourth top
+----------
+
+The fourth top was built on the lane of runs/lane_signoff.rst (200.61 um tall) with
 the new clock structure of doc/trunk.rst, on the RTL of commit cdda388: synthesis and placement
 with the flow of commit cdda388 (its scan_en and test_mode trees), the tree and its steps with the
 flow of commit bdfd83f and the lane views of the lane's clock-tree database, routing, and then the
