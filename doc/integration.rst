@@ -12,8 +12,9 @@ The block is not signed off. A figure without a run of its own comes from the fo
 commit cdda388), judged by the sign-off command with every check but DRC, gate-level simulation and
 the function group, and by the project's own checks (runs/top_signoff.rst). That top holds the lane
 of lane flow commit 10a22dc, which signs off (runs/lane_signoff.rst). Every figure through a memory
-rests on the kit's typical-only SRAM views and is an estimate. The misses of the fourth top are
-listed under Open misses.
+rests on the kit's typical-only SRAM views and is an estimate. The fifth top, built since on the
+same RTL with a new clock tree, is the current one; its misses are listed under Open misses, and
+its power is 424.25 mW at TT on the workload against the fourth top's 417.6 mW in the table below.
 
 Outline and layers
 ------------------
@@ -429,57 +430,41 @@ top and the lane of flow commit 10a22dc, and they carry the misses below.
 Open misses
 -----------
 
-signoff/pending lists every miss with its figure. Each comes from the fourth top (RTL commit
-cdda388) as judged in runs/top_signoff.rst, by the sign-off command or, for the last four rows, by
-``scripts/clock_check`` and ``scripts/flat_timing``. The lane has none. No port budget is among
-them.
+signoff/pending lists every miss with its figure. Each comes from the fifth top (RTL commit cdda388,
+flow of commit 91cabe7) as judged in runs/top_signoff.rst, by one whole sign-off run or, for the
+last three rows, by ``scripts/clock_check`` and ``scripts/flat_timing``. The lane has none. No port
+budget is among them.
 
 ========================================  ================================  ==============  ========================================
 Row                                       Figure                            Limit           Where
 ========================================  ================================  ==============  ========================================
-``rfft_top:slack:setup/func/SS``          -159.57 ps, 27 endpoints          0               the drain's chain 3 from ``own_beat[3]``
-                                                                                            (13 endpoints) and 14 clk_cfg registers
-                                                                                            of ``u_regs`` fed from clk_core (the
-                                                                                            sequencer's FIFO levels and the
-                                                                                            configuration reset, down to -11.8 ps),
-                                                                                            met at TT (+119.1 ps) and FF
-``rfft_top:slack:hold/func/SS``           -24.12 ps, 1 endpoint             0               scan input of a bank 3 register from the
-                                                                                            drain's chain 3
-``rfft_top:slack:hold/func/TT``           -36.66 ps, 16 endpoints           0               as at SS
-``rfft_top:slack:hold/func/FF``           -47.55 ps, 248 endpoints          0               scan inputs between the drain and the
-                                                                                            banks (110), the banks' staging
-                                                                                            registers into the drain's chain (104,
-                                                                                            down to -37.9 ps) and the template
-                                                                                            memories' write data (34, down to
-                                                                                            -39.5 ps)
-``rfft_top:slack:hold/shift/SS``          -143.43 ps, 23 endpoints          0               clk_core into clk_cfg registers, which
-                                                                                            the delay chain in front of the clk_cfg
-                                                                                            mux clocks later than clk_core in shift
-                                                                                            mode
-``rfft_top:slack:hold/shift/TT``          -105.86 ps, 41 endpoints          0               as at SS
-``rfft_top:slack:hold/shift/FF``          -86.54 ps, 291 endpoints          0               as at SS
-``rfft_top:clocks:slew/*/TT``             101.83 ps, 30 pins                60 ps           clock pins of the drain's chain
-                                                                                            registers, func and shift
-``rfft_top:electrical:slew/*/*``          SS 497 pins (worst 0.91 ns), TT   320 ps          behind two wire buffers of the ECO in
-                                          146, FF 64                                        the drain (``u_drain/wire11279`` and
-                                                                                            ``wire11280``), func and shift
-``rfft_top:electrical:capacitance/*/*``   14 pins at every corner and       23.04 fF        the same two buffers
-                                          mode, worst 37.1 fF
-``rfft_top:ir:drop/VSS``                  1.0334% (7.23 mV)                 1%              local clock buffer at (241.3, 61.0 um),
-                                                                                            VDD passes (0.984%)
-``clock_insertion``                       clk_core 663.2 ps and clk_cfg     595 and 420 ps  leakage region (up to 663 ps) and drain
-                                          639.4 ps at SS                                    (up to 639 ps), lanes' flip-flops end at
-                                                                                            525 ps, FF met (448.4 and 365.5 ps)
-``clock_skew``                            clk_core 234.9 ps at SS,          100 ps          clk_if (56.8 ps) and clk_cfg (88.5 ps)
-                                          184.4 ps at FF                                    pass
-``flat_timing``                           func setup -159.4 ps at SS, func  0               -37.0 ps of the shift hold inside the
-                                          hold -47.6 ps at FF, shift hold                   lanes on the FIFO pointer synchronizers
-                                          -86.7 ps at FF
-``gate_enables``                          five gate copies not traced       register        ``regional_gate_7``, ``8``, ``10``,
-                                                                            within four     ``11`` and ``14``, whose enable nets the
-                                                                            gates           repairs buffered
+``rfft_top:slack:setup/func/SS``          -83.68 ps, 35 endpoints           0               22 clk_cfg registers of ``u_regs`` fed
+                                                                                            from clk_core registers, 7 in the
+                                                                                            drain and 6 in bank 3
+``rfft_top:slack:hold/func/TT``           -0.23 ps, 1 endpoint              0               ``axil_wdata[7]`` against
+                                                                                            ``clk_cfg_out``
+``rfft_top:slack:hold/func/FF``           -12.03 ps, 32 endpoints           0               scan inputs into the drain and from the
+                                                                                            drain into the banks
+``rfft_top:slack:hold/shift/FF``          -12.03 ps, 34 endpoints           0               as in func mode
+``rfft_top:clocks:slew/*/TT``             96.83 ps, 20 pins                 60 ps           the worst on one clk_cfg leaf of
+                                                                                            ``u_regs``, func and shift
+``rfft_top:electrical:slew/*/*``          SS 540 pins (worst 0.83 ns), TT   320 ps          behind long-wire buffers of the repairs
+                                          183, FF 52                                        in the drain, func and shift
+``rfft_top:electrical:capacitance/*/*``   52 pins at every corner and       23.04 fF        the same buffers
+                                          mode, worst 36.4 fF
+``rfft_top:ir:drop/VDD``, ``VSS``         1.1433% (8.0 mV), 1.0916%         1%              the drain's clock buffers beside the
+                                          (7.6 mV)                                          leakage memory 0 at (241.5, 61.3 um)
+``clock_insertion``                       clk_cfg 473.6 ps at SS            420 ps          AXI4-Lite registers at the west edge;
+                                                                                            clk_core 494.7 ps and clk_if 335.6 ps
+                                                                                            met
+``clock_skew``                            clk_core 116.5 ps at FF, clk_cfg  100 ps          clk_core 99.9 ps at SS and clk_if pass
+                                          119.6 ps at SS
+``flat_timing``                           func setup -83.7 ps at SS, func   0               -31.3 ps of the shift hold inside the
+                                          hold -12.0 ps at FF, shift hold                   lanes on the FIFO pointer synchronizers
+                                          -31.5 ps at FF
 ========================================  ================================  ==============  ========================================
 
-The setup miss means that the block is not timed at 1.0 GHz at SS, and the hold misses stand at
-every corner. The template memories' figures rest on their typical view. DRC and gate-level
-simulation were not run on the fourth top, and no whole sign-off run of it was made.
+The setup miss means that the block is not timed at 1.0 GHz at SS. DRC (on the deck's 429 of 2,145
+windows), LVS and gate-level simulation pass on the fifth top. The other figures of these notes
+(pin positions, port slack, clock arrivals at the ports, power) come from the fourth top unless a
+row names the fifth.
