@@ -138,10 +138,12 @@ Tool behaviour that the scripts work around
   cells that they add.
 - After routing, ``flow/lib/eco_hold.tcl`` reads the routed wires' parasitics (OpenRCX) and repairs
   one corner and mode a session: at the top, slew, load and setup at the slow corner, shift-mode
-  hold at the slow and the fast corner and functional hold at the slow corner, each without a route
-  of its own, then functional hold at the fast corner with a route of the whole top, and last the
-  drive step, which puts a BUFx6f at the end of each balance chain that drives five or more clock
-  pins and routes the top again; in the lane, shift-mode hold at the fast corner. The placed cells
+  hold at the slow and the fast corner, functional hold at the slow corner and the drive step, which
+  puts a BUFx6f at the end of each balance chain that drives five or more clock pins, each without a
+  route of its own, then functional hold at the fast corner with a route of the whole top; in the
+  lane, shift-mode hold at the fast corner. The drive step ran last on the fifth top, with a route
+  of its own (45 minutes), and its stronger cells then moved clock edges after the hold repair. The
+  placed cells
   are locked, so that only new and resized cells move, and every net, clock nets included, is routed
   again from a new global route, since routing only the nets with a new pin stopped on DRT-1231 at a
   pin of a net that the repair had not touched, and clock wires kept through a full global route

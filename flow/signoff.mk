@@ -11,12 +11,20 @@ signoff_step = log=$(SIGNOFF_STEPS)/$(1).log; echo "signoff: $(1)"; \
 # a level is built only while every build before it passed, because each reads the one before
 signoff_build = if grep -q '^build-[^ ]* FAIL' $(SIGNOFF_STATUS); then \
 	echo "signoff: build-$(1) not run"; echo "build-$(1) FAIL - not-run" >> $(SIGNOFF_STATUS); \
-	else $(call signoff_step,build-$(1),$(MAKE) --no-print-directory $(1)); fi
+	else $(call signoff_step,build-$(1),$(MAKE) --no-print-directory $(1) NUM_CORES=$(2)); fi
 
 # the command's exit status passes an open verdict, so its last line decides
-signoff_run = $(call signoff_step,signoff-$(1),signoff run signoff/$(1).toml --out build/signoff/$(1),\
-	tail -n 1 $$log | grep -qx 'SIGNOFF PASS')
+signoff_run = $(call signoff_step,signoff-$(1),signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) \
+	--out build/signoff/$(1),tail -n 1 $$log | grep -qx 'SIGNOFF PASS')
 
+# thread counts are pinned, since a run repeats exactly only at the same count; the lane's signed-off layout
+# was built at six
+SIGNOFF_LANE_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 10
+SIGNOFF_CHECK_CORES ?= 4
+SIGNOFF_FLAGS ?=
+
+# the lane's checks run beside the top's build, and the top's own scripts beside its sign-off run
 .PHONY: signoff check-layout-fail
 signoff: SHELL := /bin/bash
 signoff:
@@ -24,23 +32,27 @@ signoff:
 	@mkdir -p $(SIGNOFF_STEPS)
 	@touch $(SIGNOFF_STATUS)
 
-	@$(call signoff_build,lane-final)
-	@$(call signoff_build,lane-views)
-	@$(call signoff_build,top-final)
+	@$(call signoff_build,lane-final,$(SIGNOFF_LANE_CORES))
+	@$(call signoff_build,lane-views,$(SIGNOFF_LANE_CORES))
 
-	@$(call signoff_run,rfft_lane)
-	@$(call signoff_run,rfft_top)
-
-	@$(call signoff_step,check_layout-rfft_lane,scripts/check_layout rfft_lane)
-	@$(call signoff_step,check_layout-rfft_top,scripts/check_layout rfft_top)
-	@$(call signoff_step,clock_check-rfft_lane,scripts/clock_check --level rfft_lane --spef build/rfft_lane/results/6_final.spef)
-	@$(call signoff_step,clock_check-rfft_top,scripts/clock_check --level rfft_top --spef build/rfft_top/results/6_final.spef)
-	@$(call signoff_step,flat_timing,scripts/flat_timing)
-	@$(call signoff_step,lane_wells,scripts/lane_wells)
-	@$(call signoff_step,scan_shift-rfft_lane,scripts/scan_shift rfft_lane)
-	@$(call signoff_step,scan_shift-rfft_top,scripts/scan_shift rfft_top)
-	@$(call signoff_step,reset_four_state-rfft_lane,scripts/reset_four_state rfft_lane)
-	@$(call signoff_step,reset_four_state-rfft_top,scripts/reset_four_state rfft_top)
+	@( $(call signoff_run,rfft_lane,$(SIGNOFF_CHECK_CORES)); \
+	$(call signoff_step,check_layout-rfft_lane,scripts/check_layout rfft_lane); \
+	$(call signoff_step,clock_check-rfft_lane,scripts/clock_check --level rfft_lane \
+		--spef build/rfft_lane/results/6_final.spef); \
+	$(call signoff_step,scan_shift-rfft_lane,scripts/scan_shift rfft_lane); \
+	$(call signoff_step,reset_four_state-rfft_lane,scripts/reset_four_state rfft_lane) ) & \
+	lane_checks=$$!; \
+	$(call signoff_build,top-final,$(SIGNOFF_TOP_CORES)); \
+	( $(call signoff_run,rfft_top,$(SIGNOFF_TOP_CORES)) ) & \
+	top_signoff=$$!; \
+	$(call signoff_step,check_layout-rfft_top,scripts/check_layout rfft_top); \
+	$(call signoff_step,clock_check-rfft_top,scripts/clock_check --level rfft_top \
+		--spef build/rfft_top/results/6_final.spef); \
+	$(call signoff_step,flat_timing,scripts/flat_timing); \
+	$(call signoff_step,lane_wells,scripts/lane_wells); \
+	$(call signoff_step,scan_shift-rfft_top,scripts/scan_shift rfft_top); \
+	$(call signoff_step,reset_four_state-rfft_top,scripts/reset_four_state rfft_top); \
+	wait $$top_signoff $$lane_checks
 
 	@echo
 	@awk 'BEGIN { printf "%-28s %-6s %-6s %s\n", "step", "result", "exit", "log" } \
