@@ -52,6 +52,9 @@ if {$step eq "design"} {
   # top two wire buffers of this step drove 35 to 37 fF once rerouted (23 fF allowed), and setup fell from +3.0 to
   # -159.6 ps at SS
   set margin [expr {[info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 0}]
+  # a session from load_design has no dont-use list, so the repairs took the HB delay cells for buffers: 667 wire
+  # buffers of the fifth top were HB1xp67, and those driving 34 to 37 fF of routed wire gave edges up to 0.83 ns
+  set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin $margin -cap_margin $margin -verbose
   repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_gate_cloning -verbose
 } elseif {$step eq "drive"} {

@@ -32,13 +32,19 @@ proc repair_hold {percent} {
   }
 }
 
+# slew, load and setup are repaired with the flow's cells only, since a session from load_design has no dont-use
+# list and took HB delay cells as wire buffers; hold repair may use the delay cells
+set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 if {$::env(TIMING_STEP) eq "setup"} {
+  set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -skip_buffer_removal -verbose
+  unset_dont_use $delay_cells
   repair_hold 5
 } elseif {$::env(TIMING_STEP) eq "design"} {
   # slew and load at SS on the nets that the last hold step's delay cells drive: such a cell driving 33 fF of wire
   # took 335 ps into the leakage memory 1 at sign-off
+  set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin 20 -cap_margin 20
 } elseif {$::env(TIMING_STEP) eq "hold"} {
   repair_hold 20
