@@ -150,6 +150,12 @@ Tool behaviour that the scripts work around
   lay outside their new guides and were left open (DRT-0206).
   With placement parasitics the repair had missed both the lane's shift miss and the 805 ps of slew
   into the top's leakage memory 1.
+- A session of the project's own that starts from ``load_design`` has no dont-use list, which the
+  stock stages set themselves. The top's repairs after the tree and after routing therefore took
+  the HB delay cells as buffers: 667 long-wire buffers of the fifth top were HB1xp67, and those on
+  34 to 37 fF of routed wire in the drain gave the 540 slew and 52 load misses of its sign-off run.
+  Slew, load and setup repair now read the flow's dont-use list, and hold repair may still use
+  the delay cells.
 - OpenSTA reads ``link_valid\[0\]`` in a port pattern as no port at all, with a warning only, so a
   port list built in Tcl names bus bits with plain brackets.
 - The antenna checks after detailed routing took about 10 minutes each on the lane's 6,938-pin scan

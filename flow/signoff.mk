@@ -15,7 +15,7 @@ signoff_build = if grep -q '^build-[^ ]* FAIL' $(SIGNOFF_STATUS); then \
 
 # the command's exit status passes an open verdict, so its last line decides
 signoff_run = $(call signoff_step,signoff-$(1),signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_FLAGS) \
-	--out build/signoff/$(1),tail -n 1 $$log | grep -qx 'SIGNOFF PASS')
+	--out build/signoff/$(1),tail -n 1 $$log | grep -q '^SIGNOFF PASS ')
 
 # thread counts are pinned, since a run repeats exactly only at the same count; the lane's signed-off layout
 # was built at six
