@@ -13,8 +13,9 @@ commit cdda388), judged by the sign-off command with every check but DRC, gate-l
 the function group, and by the project's own checks (runs/top_signoff.rst). That top holds the lane
 of lane flow commit 10a22dc, which signs off (runs/lane_signoff.rst). Every figure through a memory
 rests on the kit's typical-only SRAM views and is an estimate. The fifth top, built since on the
-same RTL with a new clock tree, is the current one; its misses are listed under Open misses, and
-its power is 424.25 mW at TT on the workload against the fourth top's 417.6 mW in the table below.
+same RTL with a new clock tree, and the top of release 1.0 (commit f1c63de), built on it from a
+clean checkout, is the current one. Its misses are listed under Open misses, and its power is
+424.46 mW at TT on the workload against the fourth top's 417.6 mW in the table below.
 
 Outline and layers
 ------------------
@@ -424,47 +425,51 @@ The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 
 have a typical view alone (0.70 V, 25 C), which the constraints derate by 10% either way, so every
 arc through a memory at SS or FF is an estimate. The kit has one set of RC rules for every corner,
 so the parasitics are the same at the three corners (131.7 pF of wire capacitance on the fourth top
-at each). The views come from the routed databases of the latest build, at present the fourth
-top and the lane of flow commit 10a22dc, and they carry the misses below.
+at each). The views come from the routed databases of the latest build, at present release 1.0
+(runs/handoff.rst), and they carry the misses below.
 
 Open misses
 -----------
 
-signoff/pending lists every miss with its figure. Each comes from the fifth top (RTL commit cdda388,
-flow of commit 91cabe7) as judged in runs/top_signoff.rst, by one whole sign-off run or, for the
-last three rows, by ``scripts/clock_check`` and ``scripts/flat_timing``. The lane has none. No port
-budget is among them.
+signoff/pending lists every miss with its figure. Each comes from release 1.0 (commit f1c63de,
+runs/release.rst), one ``make signoff`` from a clean checkout, by the sign-off command's run of
+the top or, for the last three rows, by ``scripts/clock_check`` and ``scripts/flat_timing``. The
+lane has none. No port budget is among them.
 
 ========================================  ================================  ==============  ========================================
 Row                                       Figure                            Limit           Where
 ========================================  ================================  ==============  ========================================
-``rfft_top:slack:setup/func/SS``          -83.68 ps, 35 endpoints           0               22 clk_cfg registers of ``u_regs`` fed
-                                                                                            from clk_core registers, 7 in the
-                                                                                            drain and 6 in bank 3
-``rfft_top:slack:hold/func/TT``           -0.23 ps, 1 endpoint              0               ``axil_wdata[7]`` against
-                                                                                            ``clk_cfg_out``
-``rfft_top:slack:hold/func/FF``           -12.03 ps, 32 endpoints           0               scan inputs into the drain and from the
-                                                                                            drain into the banks
-``rfft_top:slack:hold/shift/FF``          -12.03 ps, 34 endpoints           0               as in func mode
-``rfft_top:clocks:slew/*/TT``             96.83 ps, 20 pins                 60 ps           the worst on one clk_cfg leaf of
-                                                                                            ``u_regs``, func and shift
-``rfft_top:electrical:slew/*/*``          SS 540 pins (worst 0.83 ns), TT   320 ps          behind long-wire buffers of the repairs
-                                          183, FF 52                                        in the drain, func and shift
-``rfft_top:electrical:capacitance/*/*``   52 pins at every corner and       23.04 fF        the same buffers
-                                          mode, worst 36.4 fF
-``rfft_top:ir:drop/VDD``, ``VSS``         1.1433% (8.0 mV), 1.0916%         1%              the drain's clock buffers beside the
-                                          (7.6 mV)                                          leakage memory 0 at (241.5, 61.3 um)
-``clock_insertion``                       clk_cfg 473.6 ps at SS            420 ps          AXI4-Lite registers at the west edge;
-                                                                                            clk_core 494.7 ps and clk_if 335.6 ps
+``rfft_top:slack:setup/func/SS``          -147.42 ps, 37 endpoints          0               28 clk_cfg registers of ``u_regs`` fed
+                                                                                            from clk_core registers, 9 on
+                                                                                            clk_core in the drain and a bank
+``rfft_top:slack:hold/func/SS``, ``TT``   -25.06 ps, 2 endpoints; -27.19    0               AXI4-Lite write inputs against
+                                          ps, 22                                            ``clk_cfg_out``
+``rfft_top:slack:hold/func/FF``           -48.81 ps, 245 endpoints          0               bank registers into the drain's data
+                                                                                            chains
+``rfft_top:slack:hold/shift/*``           -78.30 ps at SS (3), -79.20 ps    0               clk_core registers of ``u_regs`` into
+                                          at TT (20), -78.32 ps at FF                       the window-access fields on clk_cfg
+                                          (278)
+``rfft_top:clocks:slew/*/TT``             125.65 ps, 22 pins                60 ps           the worst at the leakage gate's enable
+                                                                                            register, func and shift
+``rfft_top:electrical:slew/*/*``          SS 405 pins (worst 0.70 ns), TT   320 ps          weak drivers of the drain into
+                                          46, FF 8                                          long-wire buffers at the keep-out's
+                                                                                            north edge, func and shift
+``rfft_top:electrical:capacitance/*/*``   1 pin at every corner and mode,   23.04 fF        a hold buffer in the drain
+                                          24.0 fF
+``rfft_top:ir:drop/VDD``, ``VSS``         1.244% (8.7 mV), 1.134%           1%              the drain's clock buffers beside the
+                                          (7.9 mV)                                          leakage memory 0 at (241.5, 61.8 um)
+``clock_insertion``                       clk_cfg 493.2 ps at SS            420 ps          AXI4-Lite registers at the west edge;
+                                                                                            clk_core 544.5 ps and clk_if 335.6 ps
                                                                                             met
-``clock_skew``                            clk_core 116.5 ps at FF, clk_cfg  100 ps          clk_core 99.9 ps at SS and clk_if pass
-                                          119.6 ps at SS
-``flat_timing``                           func setup -83.7 ps at SS, func   0               -31.3 ps of the shift hold inside the
-                                          hold -12.0 ps at FF, shift hold                   lanes on the FIFO pointer synchronizers
-                                          -31.5 ps at FF
+``clock_skew``                            clk_core 151.1 ps at SS and       100 ps          the drain's registers behind
+                                          162.9 ps at FF, clk_cfg 108.3                     ``local_gate_5``; clk_if passes
+                                          ps at SS
+``flat_timing``                           func setup -147.4 ps at SS, func  0               -35.3 ps of the shift hold inside the
+                                          hold -48.8 ps at FF, shift hold                   lanes on the FIFO pointer synchronizers
+                                          -78.3 ps at FF
 ========================================  ================================  ==============  ========================================
 
-The setup miss means that the block is not timed at 1.0 GHz at SS. DRC (on the deck's 429 of 2,145
-windows), LVS and gate-level simulation pass on the fifth top. The other figures of these notes
-(pin positions, port slack, clock arrivals at the ports, power) come from the fourth top unless a
-row names the fifth.
+The setup miss means that the block is not timed at 1.0 GHz at SS, and the hold misses mean that
+the routed top of release 1.0 would fail at FF. DRC (on the deck's 429 of 2,145 windows), LVS and
+gate-level simulation pass on it. The other figures of these notes (pin positions, port slack,
+clock arrivals at the ports, power) come from the fourth top unless a row names another run.

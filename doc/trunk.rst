@@ -141,13 +141,18 @@ top (below) the lane pins come 20 to 25 ps earlier than on the global route.
 Measured on the routed top
 --------------------------
 
-``scripts/clock_check`` on the fifth routed top (runs/top_signoff.rst, flow of commit 91cabe7),
-with extracted parasitics and the 5% late derate, gives the split below at SS, the lanes' own tree
-from the routed lane's check (its minimum of 123.8 ps is a memory's clock pin, its flops lie at 172.8
-to 207.9 ps). The lane pins lie at 234.2 to 241.9 ps (spread 7.7 ps at SS, 6.6 ps at FF), so the
-lanes' flops end at 449.9 ps. The top's registers lie at 356.5 to 494.7 ps, the latest in the drain,
-so clk_core meets its insertion (494.7 ps) and its block skew at SS (99.9 ps) and misses the skew at
-FF (116.5 ps), where the balance, set at SS, no longer holds. clk_cfg ends at 473.6 ps at SS.
+``scripts/clock_check`` on the top of release 1.0 (runs/release.rst, commit f1c63de), with
+extracted parasitics and the 5% late derate, gives the split below, the lanes' own tree from the
+routed lane's check (its minimum of 123.8 ps at SS is a memory's clock pin, its flops lie at 172.8
+to 207.9 ps). The lane pins lie at 232.5 to 244.0 ps at SS (spread 11.5 ps, 9.9 ps at FF), so the
+lanes' flops end at 451.9 ps. clk_core reaches its latest register at 544.5 ps at SS, within the
+595 ps budget, but block skew is 151.1 ps at SS and 162.9 ps at FF against 100 ps. The late end is
+the drain (413.4 to 544.5 ps behind ``u_drain_gate``). The leaves of its ``local_gate_5`` tree
+stand with their registers, but the two buffers above them stand together at x = 240.7 um, at the
+row ends beside the leakage memory 0, up to 68 um from the leaves that they drive, and one of them
+drives leaves spread over 126 um (a leaf stage takes 119 ps at FF from that buffer). clk_cfg ends
+at 493.2 ps at SS (30.0 ps to the divider, 138.6 ps through the divider and the clk_cfg mux,
+324.6 ps from the mux to the AXI4-Lite registers at the west edge) against 420 ps.
 
 Arrivals of clk_core at SS in func mode, in ps:
 
@@ -155,47 +160,89 @@ Arrivals of clk_core at SS in func mode, in ps:
 Point                                    In     Out    Lane pin  Sinks  Min    Mean   Max
 =======================================  =====  =====  ========  =====  =====  =====  =====
 ``clk_core`` port                               0.0
-``u_clocking/u_core_mux/u_mux``          1.8    29.9
+``u_clocking/u_core_mux/u_mux``          1.8    29.7
 lane tree behind ``rfft_lane/clk_core``                          5349   123.8  193.7  207.9
-``g_bank_gate[0]``                       234.2  263.0            478    421.8  428.9  436.4
-``g_bank_gate[1]``                       239.2  272.5            475    425.2  434.9  446.1
-``g_bank_gate[2]``                       230.5  261.9            772    433.2  450.1  461.7
-``g_bank_gate[3]``                       218.8  261.0            708    433.3  445.8  460.3
-``g_bank_gate[4]``                       254.8  282.6            772    423.7  431.9  454.3
-``g_bank_gate[5]``                       238.1  264.9            772    406.0  434.8  441.6
-``g_bank_gate[6]``                       253.2  279.8            770    416.1  440.9  449.2
-``g_bank_gate[7]``                       222.4  251.5            772    371.7  426.9  442.6
-``g_lane_gate[0]``                       201.2  236.5  238.5     5360   362.4  432.2  446.5
-``g_lane_gate[1]``                       201.0  236.3  238.6     5360   362.4  432.3  446.5
-``g_lane_gate[2]``                       203.9  239.7  241.9     5360   365.8  435.7  449.9
-``g_lane_gate[3]``                       202.9  238.7  240.9     5360   364.8  434.6  448.9
-``g_lane_gate[4]``                       200.9  237.1  239.3     5360   363.1  433.0  447.2
-``g_lane_gate[5]``                       200.4  236.4  238.5     5360   362.3  432.1  446.4
-``g_lane_gate[6]``                       197.3  232.7  234.8     5360   358.6  428.4  442.7
-``g_lane_gate[7]``                       196.8  232.2  234.2     5360   358.1  427.9  442.2
-``u_cfg_edge_gate``                      361.3  383.3            36     435.9  437.3  440.6
-``u_drain_gate``                         209.7  248.2            836    421.7  458.3  494.7
-``u_handover_gate``                      279.2  300.9            733    425.0  436.0  455.8
-``u_leak_gate``                          300.5  322.2            157    420.2  434.4  455.6
-``u_win_gate``                           267.7  289.3            215    421.4  437.4  454.9
-``u_regs/u_win_data_gate/u_icg``         357.6  379.3            109    436.5  438.0  440.0
-``regional_gate_6``                      371.5  393.1            19     439.7  439.9  440.2
-``regional_gate_7``                      310.5  332.2            271    431.6  439.2  446.4
-``regional_gate_8``                      318.7  340.4            41     410.5  417.6  420.5
-``regional_gate_9``                      393.5  437.3            3      438.0  439.0  441.1
-``regional_gate_10``                     337.4  359.0            125    437.9  439.5  443.2
-``regional_gate_11``                     188.4  214.8            1921   403.8  423.3  441.3
-``regional_gate_12``                     192.0  219.0            1209   408.9  429.1  456.3
-``regional_gate_13``                     428.7  448.3            1      448.4  448.4  448.4
-``regional_gate_14``                     392.4  414.5            2      415.1  424.8  434.5
-``regional_gate_15``                     329.0  348.5            64     429.0  429.9  431.0
-``regional_gate_16``                     267.8  292.4            297    405.6  436.3  440.3
-``regional_gate_17``                     219.3  248.5            294    356.5  419.6  429.8
+``g_bank_gate[0]``                       236.6  266.6            478    418.7  428.6  439.2
+``g_bank_gate[1]``                       240.9  273.8            475    421.8  435.7  447.0
+``g_bank_gate[2]``                       230.6  263.3            772    421.0  449.8  463.0
+``g_bank_gate[3]``                       223.5  266.3            708    398.4  434.2  453.7
+``g_bank_gate[4]``                       246.6  273.2            772    414.1  422.6  438.9
+``g_bank_gate[5]``                       232.3  259.9            772    401.1  431.1  438.1
+``g_bank_gate[6]``                       248.6  274.6            770    413.8  436.1  444.7
+``g_bank_gate[7]``                       216.5  245.7            772    390.6  421.8  432.9
+``g_lane_gate[0]``                       206.0  241.7  243.7     5360   367.6  437.4  451.7
+``g_lane_gate[1]``                       205.5  241.4  243.2     5360   367.1  436.9  451.2
+``g_lane_gate[2]``                       206.2  241.8  244.0     5360   367.8  437.7  451.9
+``g_lane_gate[3]``                       206.4  241.6  243.9     5360   367.7  437.6  451.8
+``g_lane_gate[4]``                       198.6  234.7  236.9     5360   360.8  430.6  444.9
+``g_lane_gate[5]``                       197.7  233.6  235.7     5360   359.6  429.4  443.7
+``g_lane_gate[6]``                       195.7  231.0  233.1     5360   356.9  426.8  441.0
+``g_lane_gate[7]``                       195.2  230.5  232.5     5360   356.3  426.2  440.5
+``u_cfg_edge_gate``                      364.9  386.8            37     439.2  441.0  444.1
+``u_drain_gate``                         206.5  245.1            836    413.4  465.9  544.5
+``u_handover_gate``                      263.7  285.4            735    423.8  441.5  469.9
+``u_leak_gate``                          302.3  324.2            157    421.2  441.1  451.0
+``u_win_gate``                           272.0  293.6            215    423.4  440.7  458.3
+``u_regs/u_win_data_gate/u_icg``         349.0  370.8            109    427.9  429.2  430.9
+``regional_gate_6``                      377.7  399.3            19     445.6  446.2  446.6
+``regional_gate_7``                      293.2  314.8            271    426.5  438.0  444.9
+``regional_gate_8``                      328.0  349.6            41     421.7  427.6  440.9
+``regional_gate_9``                      351.0  394.5            3      397.8  417.1  426.8
+``regional_gate_10``                     340.3  362.0            123    426.9  430.7  433.6
+``regional_gate_11``                     186.9  213.3            1922   401.4  421.1  442.6
+``regional_gate_12``                     195.2  223.5            1208   417.4  438.8  469.6
+``regional_gate_13``                     402.4  425.1            2      425.5  425.6  425.8
+``regional_gate_14``                     328.8  348.3            64     429.1  429.8  431.0
+``regional_gate_15``                     270.9  294.9            297    407.0  435.8  441.2
+``regional_gate_16``                     194.6  227.5            294    332.6  430.3  447.4
+=======================================  =====  =====  ========  =====  =====  =====  =====
+
+Arrivals of clk_core at FF in func mode, in ps:
+
+=======================================  =====  =====  ========  =====  =====  =====  =====
+Point                                    In     Out    Lane pin  Sinks  Min    Mean   Max
+=======================================  =====  =====  ========  =====  =====  =====  =====
+``clk_core`` port                               0.0
+``u_clocking/u_core_mux/u_mux``          1.0    17.8
+lane tree behind ``rfft_lane/clk_core``                          5349   80.8   129.9  149.0
+``g_bank_gate[0]``                       164.8  181.2            478    281.5  286.4  294.3
+``g_bank_gate[1]``                       168.1  185.9            475    284.8  291.5  298.6
+``g_bank_gate[2]``                       164.2  180.6            772    285.2  303.8  322.0
+``g_bank_gate[3]``                       169.9  193.8            708    285.4  308.8  320.9
+``g_bank_gate[4]``                       171.0  186.2            772    279.4  287.1  295.0
+``g_bank_gate[5]``                       160.2  175.8            772    268.7  287.3  294.0
+``g_bank_gate[6]``                       168.4  183.4            770    275.5  288.8  297.7
+``g_bank_gate[7]``                       152.0  168.3            772    263.0  282.9  290.5
+``g_lane_gate[0]``                       149.8  170.6  172.7     5360   253.6  302.6  321.7
+``g_lane_gate[1]``                       149.4  170.2  172.2     5360   253.0  302.0  321.2
+``g_lane_gate[2]``                       150.1  170.6  172.9     5360   253.7  302.7  321.9
+``g_lane_gate[3]``                       150.2  170.5  172.9     5360   253.7  302.8  321.9
+``g_lane_gate[4]``                       143.4  164.3  166.6     5360   247.4  296.4  315.6
+``g_lane_gate[5]``                       142.6  163.3  165.5     5360   246.4  295.4  314.5
+``g_lane_gate[6]``                       140.9  161.4  163.6     5360   244.4  293.4  312.5
+``g_lane_gate[7]``                       140.5  160.9  163.0     5360   243.8  292.9  312.0
+``u_cfg_edge_gate``                      243.2  256.4            37     292.3  294.1  296.7
+``u_drain_gate``                         153.6  176.1            836    281.6  338.6  415.2
+``u_handover_gate``                      187.5  200.7            735    291.0  301.6  319.7
+``u_leak_gate``                          209.2  222.4            157    285.3  297.3  304.7
+``u_win_gate``                           189.9  203.0            215    291.8  302.3  312.6
+``u_regs/u_win_data_gate/u_icg``         235.4  248.6            109    287.7  288.9  290.8
+``regional_gate_6``                      260.4  273.5            19     304.8  305.3  305.7
+``regional_gate_7``                      201.1  214.2            271    288.7  296.6  302.8
+``regional_gate_8``                      220.9  234.0            41     281.7  284.8  292.3
+``regional_gate_9``                      233.4  256.3            3      259.6  268.6  273.1
+``regional_gate_10``                     229.6  242.7            123    286.6  290.6  293.8
+``regional_gate_11``                     135.2  151.8            1922   274.6  289.4  306.8
+``regional_gate_12``                     143.2  161.2            1208   287.6  301.5  316.7
+``regional_gate_13``                     260.8  274.2            2      274.6  274.8  274.9
+``regional_gate_14``                     225.0  236.8            64     288.7  289.5  290.8
+``regional_gate_15``                     182.6  196.6            297    269.4  287.1  292.1
+``regional_gate_16``                     142.2  161.3            294    235.7  289.4  298.5
 =======================================  =====  =====  ========  =====  =====  =====  =====
 
 Every regional gate's enable comes from a register in at most four gates, repair buffers
-included, with its slack met at SS and FF in func mode (34 gates, worst setup 314.0 ps at SS,
-worst hold 51.6 ps at FF), from the same run.
+included, with its slack met at SS and FF in func mode (33 gates, worst setup 294.9 ps at SS,
+worst hold 97.4 ps at FF), from the same run.
 
 Each copy of a gate (``regional_gate_N``) starts on its original's enable net, and timing repair
 later buffers some of those nets, on the copy's side or the original's. The check therefore traces
@@ -209,40 +256,39 @@ gate's early clock.
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
 Gate                              Copy of                           Enable register                                                                   Gates  Setup SS  Hold SS  Setup FF  Hold FF
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
-``g_bank_gate[0]``                                                  ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            2      494.8     342.5    686.9     197.8
-``g_bank_gate[1]``                                                  ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      485.8     346.2    682.8     199.9
-``g_bank_gate[2]``                                                  ``u_clocking/g_bank_gate[2].u_gate/enable$_SDFF_PN1_``                            1      548.1     295.9    709.7     173.6
-``g_bank_gate[3]``                                                  ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      531.2     300.1    701.3     174.1
-``g_bank_gate[4]``                                                  ``u_clocking/g_bank_gate[4].u_gate/enable$_SDFF_PN1_``                            1      586.9     261.2    748.9     144.8
-``g_bank_gate[5]``                                                  ``u_clocking/g_bank_gate[5].u_gate/enable$_SDFF_PN1_``                            1      549.2     295.5    713.1     169.5
-``g_bank_gate[6]``                                                  ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            4      396.9     402.5    645.9     233.3
-``g_bank_gate[7]``                                                  ``u_clocking/g_bank_gate[7].u_gate/enable$_SDFF_PN1_``                            4      314.0     477.7    608.4     271.0
-``g_lane_gate[0]``                                                  ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            1      575.6     300.0    750.5     166.6
-``g_lane_gate[1]``                                                  ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            1      526.0     339.0    731.8     181.7
-``g_lane_gate[2]``                                                  ``u_clocking/g_lane_gate[2].u_gate/enable$_SDFF_PN1_``                            1      548.6     324.6    730.5     181.6
-``g_lane_gate[3]``                                                  ``u_clocking/g_lane_gate[3].u_gate/enable$_SDFF_PN1_``                            1      520.0     350.4    717.0     193.8
-``g_lane_gate[4]``                                                  ``u_clocking/g_lane_gate[4].u_gate/enable$_SDFF_PN1_``                            1      582.7     288.5    751.6     162.3
-``g_lane_gate[5]``                                                  ``u_clocking/g_lane_gate[5].u_gate/enable$_SDFF_PN1_``                            1      527.2     336.7    725.0     186.1
-``g_lane_gate[6]``                                                  ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      495.0     380.5    721.7     191.4
-``g_lane_gate[7]``                                                  ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            1      519.2     336.8    729.8     182.3
-``u_cfg_edge_gate``                                                 ``u_clocking/cfg_edge_q$_DFF_P_``                                                 1      661.9     194.0    799.8     100.7
-``u_drain_gate``                                                    ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     1      510.0     325.7    686.5     193.7
-``u_handover_gate``                                                 ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      534.3     283.6    736.0     145.3
-``u_leak_gate``                                                     ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      1      601.5     263.9    743.2     150.9
-``u_win_gate``                                                      ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       2      507.2     346.0    691.2     209.9
-``u_regs/u_win_data_gate/u_icg``                                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  3      388.3     347.9    618.3     180.3
-``regional_gate_6``               ``u_regs/u_win_data_gate/u_icg``  ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  3      416.8     348.9    643.5     177.4
-``regional_gate_7``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       1      589.1     240.7    732.1     143.9
-``regional_gate_8``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       3      498.8     331.0    677.5     205.9
-``regional_gate_9``               ``u_leak_gate``                   ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      3      559.4     250.0    731.1     136.0
-``regional_gate_10``              ``u_handover_gate``               ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      532.7     243.2    707.6     127.4
-``regional_gate_11``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     3      349.6     483.1    562.8     304.9
-``regional_gate_12``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     2      429.2     410.5    620.6     254.2
-``regional_gate_13``              ``u_cfg_edge_gate``               ``u_clocking/cfg_edge_q$_DFF_P_``                                                 1      701.2     115.2    818.5     51.6
-``regional_gate_14``              ``g_bank_gate[6]``                ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            4      540.8     268.6    740.9     151.3
-``regional_gate_15``              ``g_bank_gate[3]``                ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      641.0     188.3    767.1     113.2
-``regional_gate_16``              ``g_bank_gate[1]``                ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      505.9     322.8    690.0     191.0
-``regional_gate_17``              ``g_bank_gate[0]``                ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            3      411.1     420.8    628.7     244.7
+``g_bank_gate[0]``                                                  ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            2      500.5     332.7    694.7     191.9
+``g_bank_gate[1]``                                                  ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      480.5     354.2    676.9     205.9
+``g_bank_gate[2]``                                                  ``u_clocking/g_bank_gate[2].u_gate/enable$_SDFF_PN1_``                            1      522.7     320.4    701.1     182.6
+``g_bank_gate[3]``                                                  ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      558.0     277.8    725.4     153.5
+``g_bank_gate[4]``                                                  ``u_clocking/g_bank_gate[4].u_gate/enable$_SDFF_PN1_``                            1      581.3     268.1    743.9     149.3
+``g_bank_gate[5]``                                                  ``u_clocking/g_bank_gate[5].u_gate/enable$_SDFF_PN1_``                            1      561.0     286.2    726.6     163.0
+``g_bank_gate[6]``                                                  ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      499.4     335.4    681.9     198.9
+``g_bank_gate[7]``                                                  ``u_clocking/g_bank_gate[7].u_gate/enable$_SDFF_PN1_``                            3      449.5     382.4    662.1     221.1
+``g_lane_gate[0]``                                                  ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            1      474.7     398.6    709.9     201.7
+``g_lane_gate[1]``                                                  ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            1      550.6     323.8    739.2     176.4
+``g_lane_gate[2]``                                                  ``u_clocking/g_lane_gate[2].u_gate/enable$_SDFF_PN1_``                            1      551.6     321.0    726.8     185.5
+``g_lane_gate[3]``                                                  ``u_clocking/g_lane_gate[3].u_gate/enable$_SDFF_PN1_``                            1      522.1     347.0    715.9     194.2
+``g_lane_gate[4]``                                                  ``u_clocking/g_lane_gate[4].u_gate/enable$_SDFF_PN1_``                            1      576.3     294.4    748.7     165.2
+``g_lane_gate[5]``                                                  ``u_clocking/g_lane_gate[5].u_gate/enable$_SDFF_PN1_``                            1      583.4     293.4    747.4     168.3
+``g_lane_gate[6]``                                                  ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      568.1     308.0    747.2     169.8
+``g_lane_gate[7]``                                                  ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            1      573.1     302.3    749.3     167.8
+``u_cfg_edge_gate``                                                 ``u_clocking/cfg_edge_q$_DFF_P_``                                                 1      595.3     252.2    768.6     126.7
+``u_drain_gate``                                                    ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     2      418.2     398.6    596.7     250.2
+``u_handover_gate``                                                 ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      510.5     338.1    723.0     171.7
+``u_leak_gate``                                                     ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      1      523.9     331.6    701.0     195.4
+``u_win_gate``                                                      ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       2      466.9     376.9    667.9     228.6
+``u_regs/u_win_data_gate/u_icg``                                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  3      525.8     255.8    716.2     138.2
+``regional_gate_6``               ``u_regs/u_win_data_gate/u_icg``  ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  3      567.6     242.2    751.4     124.9
+``regional_gate_7``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       1      590.1     244.0    741.0     135.9
+``regional_gate_8``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       3      448.2     371.4    645.8     230.9
+``regional_gate_9``               ``u_leak_gate``                   ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      3      442.5     361.4    653.9     210.8
+``regional_gate_10``              ``u_handover_gate``               ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      537.2     267.9    716.3     137.7
+``regional_gate_11``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     4      294.9     532.3    526.3     339.6
+``regional_gate_12``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     3      374.6     460.7    588.7     285.9
+``regional_gate_13``              ``g_bank_gate[6]``                ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      657.5     187.0    786.2     108.7
+``regional_gate_14``              ``g_bank_gate[3]``                ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      664.2     170.5    787.6     97.4
+``regional_gate_15``              ``g_bank_gate[1]``                ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      502.7     328.4    685.5     195.0
+``regional_gate_16``              ``g_bank_gate[0]``                ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            3      410.6     425.9    635.3     249.4
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
 
 Measured split of the first structure

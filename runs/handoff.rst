@@ -151,3 +151,30 @@ Not run or not matched
   exercised through the top's timing with the lanes' views.
 - The hand-off constraints source ``/opt/signoff/sdc.tcl`` for their port references, so they
   read only where that file is installed.
+
+Release 1.0
+-----------
+
+``make views NUM_CORES=4`` and ``make views-check NUM_CORES=4`` ran in the clean checkout of the
+release (commit f1c63de, runs/release.rst) on its routed lane and top, after ``make signoff`` had
+written them. Every read-back passed (0 of 15 checks failed). The lane's LEF holds its 167 pins and
+387 shapes, the top's its 833 pins and 1,071 shapes, as in the layouts. The top's GDS has 261 cells
+for 203 masters and 268,787 instances, with the lane merged (352,132 shapes, 172 child cells and
+502,468 instances, as in the lane's own GDS), and the top's netlist links 59,804 leaf cells.
+
+Timed from the lanes' views and its own SPEF, the release top agrees with flat timing at its worst
+paths:
+
+=====================================  ===================  ===================
+Functional mode                        flat                 top with lane views
+=====================================  ===================  ===================
+setup, SS                              -147.4 ps, 37        -147.4 ps, 37
+hold, FF                               -48.8 ps, 247        -48.8 ps, 245
+hold, SS                               not timed            -25.1 ps, 2
+setup, TT / hold, TT                   not timed            +123.2 ps / -27.2 ps, 22
+top to lane register, setup SS         160.2 ps             181.8 ps
+=====================================  ===================  ===================
+
+The two hold endpoints that only flat timing fails lie inside the lanes, as on the earlier tops.
+The timing-model figures above (clock arcs of 626.2 ps and the rest) come from the fourth top's
+views and were not measured again.

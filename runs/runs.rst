@@ -29,6 +29,8 @@ top trials (bdfd83f)   clock tree   n/a       n/a       n/a        0         n/a
 top (786627b), ECO     sign-off     -159.6    -884      -143.4     0         n/a  9,839     top_signoff.rst
 top trials (68d3017)   clock tree   n/a       n/a       n/a        0         n/a  n/a       top_clock_tree.rst
 top (91cabe7), ECO     sign-off     -83.7     -1,022    -12.0      0         0    9,934     top_signoff.rst
+lane (f1c63de), 1.0    sign-off     +49.0     0         +1.1       0         0    6,079     release.rst
+top (f1c63de), 1.0     sign-off     -147.4    -2,063    -79.2      0         0    10,047    release.rst
 =====================  ===========  ========  ========  =========  ========  ===  ========  ===========================
 
 Area is the standard-cell area (macros aside), as placed or as routed. A sign-off row's slack is
@@ -44,4 +46,6 @@ arrivals on global-route parasitics, with its global route's overflow. The fourt
 after its ECO and scan-tree step, judged without DRC; its hold figure is a shift-mode miss
 (-47.6 ps in func mode at FF). The third trials row is the fifth structure (trials 7 to 10), and
 the last row is the fifth top, judged by one whole run whose DRC deck ran on 429 of the die's 2,145
-windows; its hold figure is -12.0 ps at FF in both modes.
+windows; its hold figure is -12.0 ps at FF in both modes. The two release rows come from one
+``make signoff`` in a clean checkout of commit f1c63de; the lane is bit for bit the lane of
+10a22dc, and the top's hold figure is a shift-mode miss (-48.8 ps in func mode at FF).
