@@ -140,8 +140,9 @@ Tool behaviour that the scripts work around
   one corner and mode a session: at the top, slew, load and setup at the slow corner, shift-mode
   hold at the slow and the fast corner, functional hold at the slow corner and the drive step, which
   puts a BUFx6f at the end of each balance chain that drives five or more clock pins, each without a
-  route of its own, then functional hold at the fast corner with a route of the whole top; in the
-  lane, shift-mode hold at the fast corner. The drive step ran last on the fifth top, with a route
+  route of its own, then functional hold at the fast corner with a route of the whole top, and
+  after the scan-tree step the four hold steps once more on the routed top; in the lane,
+  shift-mode hold at the fast corner. The drive step ran last on the fifth top, with a route
   of its own (45 minutes), and its stronger cells then moved clock edges after the hold repair. The
   placed cells
   are locked, so that only new and resized cells move, and every net, clock nets included, is routed
@@ -150,6 +151,11 @@ Tool behaviour that the scripts work around
   lay outside their new guides and were left open (DRT-0206).
   With placement parasitics the repair had missed both the lane's shift miss and the 805 ps of slew
   into the top's leakage memory 1.
+- A step without a route of its own leaves the old wires on the nets it changed, so the next
+  step's extraction puts pins on nets they have left, and OpenSTA warns with STA-1651 on
+  hundreds of nets when it reads that SPEF. The hold repair at FF that precedes the last route saw
+  those parasitics, and release 1.0 kept 245 hold misses at FF. A second round of the hold steps
+  on the routed top left 38 (runs/release.rst).
 - A session of the project's own that starts from ``load_design`` has no dont-use list, which the
   stock stages set themselves. The top's repairs after the tree and after routing therefore took
   the HB delay cells as buffers: 667 long-wire buffers of the fifth top were HB1xp67, and those on

@@ -76,6 +76,9 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_LANE_RESULTS)/6_final
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(ORFS_TOP_ROUTED) do-5_1_grt
 
+# the hold steps run a second round on the routed top: the first round repairs ahead of the last route, reading
+# wires that the steps before it left on the nets they changed (STA-1651), and release 1.0 kept 245 hold misses at
+# FF after that route, where a second round on its routed top left 38
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/eco_hold.tcl flow/rfft_top/trunk_rule.tcl flow/rfft_top/scan_tree_eco.tcl)
 	$(ORFS_TOP_ROUTED) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/trunk_rule.tcl) RUN_LOG_NAME_STEM=5_4_trunk_rule
@@ -91,6 +94,13 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/ec
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_5_eco_hold CORNERS=fast \
 		ECO_STEP=hold ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/scan_tree_eco.tcl) RUN_LOG_NAME_STEM=5_6_scan_tree
+	$(foreach corner,slow fast,$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) \
+		RUN_LOG_NAME_STEM=5_8_eco_shift_$(corner) CORNERS=$(corner) ECO_STEP=hold ECO_REROUTE=0 \
+		ECO_CONSTRAINTS=constraints/rfft_top_shift.sdc ECO_TEST_PINS_FREE=1 &&) true
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_8_eco_hold_slow CORNERS=slow \
+		ECO_STEP=hold ECO_REROUTE=0 ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_8_eco_hold CORNERS=fast \
+		ECO_STEP=hold ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_LANE_RESULTS)/6_final.gds
 	$(ORFS_TOP_ROUTED) do-final do-gds
