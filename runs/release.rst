@@ -135,9 +135,54 @@ synchronizers). ``scripts/check_layout rfft_top``, ``scripts/lane_wells``, ``scr
 rfft_top`` (nine chains flushed, 14,839 shift cycles) and ``scripts/reset_four_state rfft_top``
 pass. ``make signoff`` ended with 4 of 15 steps failed, one of them the lane's passing sign-off.
 
+Second hold round
+-----------------
+
+The hold steps of the ECO repair ahead of the last route, on the extracted wires of a database in
+which the steps before them left the old wires on the nets they changed. Reading those
+parasitics, each step after the first gives STA-1651 (a pin that the SPEF places on a net it is no
+longer on) on hundreds of nets, the bank outputs into the drain among them, and the route that
+follows the repair moves the wires again. The four hold steps were therefore run a second time on
+the routed top of the release, at 10 threads, in a copy of its build folder, followed by the
+final stage:
+
+=========================  =========================  ========
+Step                       Endpoints found            Buffers
+=========================  =========================  ========
+shift hold, SS             9                          9
+shift hold, FF             751                        681
+func hold, SS              4                          4
+func hold, FF, and route   14                         22
+=========================  =========================  ========
+
+The route ended with 0 violations. ``signoff run signoff/rfft_top.toml --only
+slack,clocks,electrical,routing`` on the result:
+
+=========================  ====================================  ====================================
+Check                      release 1.0                           with the second round
+=========================  ====================================  ====================================
+setup, SS                  -147.4 ps, 37 endpoints               -146.6 ps, 31
+hold, func FF              -48.8 ps, 245                         -46.8 ps, 38
+hold, func SS / TT         -25.1 ps, 2 / -27.2 ps, 22            -38.3 ps, 1 / -41.8 ps, 3
+hold, shift FF             -78.3 ps, 278                         -38.0 ps, 196
+hold, shift SS / TT        -78.3 ps, 3 / -79.2 ps, 20            met / met
+slew, SS                   405 pins                              351 pins
+load                       1 pin, 24.0 fF                        1 pin, 24.6 fF
+clock-pin slew, TT         125.7 ps, 22 pins                     104.7 ps, 13 pins
+=========================  ====================================  ====================================
+
+The bank-to-drain misses shrink to -19.2 ps at most. The worst functional hold is now on the
+AXI4-Lite inputs against ``clk_cfg_out`` (``axil_wdata[5]``, -46.8 ps at FF, five of the ten worst
+paths), which the route made worse, and the worst shift hold on ``u_regs/event_held`` into
+``event_taken_q``. The flow after the release
+(commit 9995324) runs this second round as part of the ECO. No clean build of that flow
+was run, and the figures of this section come from the round run by hand on the release's
+database with the same steps and thread count.
+
 What was not run
 ----------------
 
-No ECO was run on the release's routed top, and no step was repeated. DRC ran on the deck's
+Apart from the second hold round above, no step was repeated on the release's routed top, and
+that round was judged without DRC, LVS or the own scripts. DRC ran on the deck's
 sample of 429 of 2,145 windows, as the sign-off command draws it. Figures through the memories
 rest on the kit's single typical SRAM views and are estimates.

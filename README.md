@@ -121,6 +121,11 @@ Every row of signoff/pending, from release 1.0, and:
   of slew and setup repair, and its top was built at a single thread count of 10, so placement
   and routing differ from the fifth top's throughout; the hold repair at FF now sees the final
   clock cells but still runs before the last route.
+- The flow after the release (commit 9995324) adds a second round of the hold steps on the
+  routed top. Run by hand on the release's routed top with the same steps, it took func hold at FF
+  from 245 misses to 38 and shift hold at FF from -78.3 ps to -38.0 ps, with the AXI4-Lite inputs
+  now the worst (-46.8 ps), judged by the sign-off command's slack, clocks, electrical and routing
+  checks only (runs/release.rst). No clean build of that flow has run.
 - The step table of `make signoff` at the release commit marks the lane's sign-off step FAIL
   although the command reads SIGNOFF PASS (its test wanted the verdict line alone); mended in
   commit d4c9cc5.
