@@ -60,7 +60,10 @@ if {$step eq "design"} {
 } elseif {$step eq "drive"} {
   # a balance chain whose last BUFx2 drives a group of registers passed edges up to 138 ps at TT to 553 clock pins
   # of the fifth top (60 ps allowed); such cells become BUFx6f, which also takes back part of the chain's overshoot
+  # a cell with 16 or more loads becomes BUFx12f: BUFx6f on the 22 clock pins of u_clocking's reset and hand-over
+  # registers, two of them 30 um off, still passed 104.7 ps at TT on the release's routed top
   set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set stronger [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set driven 0
   foreach inst [$block getInsts] {
     if {![string match balance_delay_* [$inst getName]] || [[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_L"} {
@@ -72,13 +75,17 @@ if {$step eq "design"} {
         incr loads
       }
     }
-    if {$loads >= 5} {
+    if {$loads >= 16} {
+      $inst swapMaster $stronger
+      $inst setPlacementStatus PLACED
+      incr driven
+    } elseif {$loads >= 5} {
       $inst swapMaster $strong
       $inst setPlacementStatus PLACED
       incr driven
     }
   }
-  puts "eco: $driven balance cells on BUFx6f"
+  puts "eco: $driven balance cells on BUFx6f or BUFx12f"
 } else {
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
     puts "eco: $message"

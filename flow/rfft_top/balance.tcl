@@ -279,13 +279,19 @@ foreach iterm [$cfg_mux getITerms] {
 if {$scan_input eq "" || $divider_input eq ""} {
   utl::error FLW 965 "the clk_cfg mux's clk_scan or divider input was not found"
 }
+# the divider's output is read before the probe clock exists: with test_mode free the probe also clocks the
+# divider through the clk_core mux, and its later arrival there put 8 cells too many into the release's chain
+clock_parasitics
+sta::worst_slack_cmd max
+set core_output [$core_mux findITerm Y]
+set divider_arrival [slow_late_data $divider_input]
+set core_arrival [slow_late_clock $core_output clk_core]
 create_clock -name balance_probe_scan -period 10000 [get_ports clk_scan]
 set_propagated_clock [get_clocks balance_probe_scan]
 clock_parasitics
 sta::worst_slack_cmd max
-set core_output [$core_mux findITerm Y]
-set cfg_gap [expr {[slow_late_data $divider_input] - [slow_late_clock $scan_input balance_probe_scan] - \
-  [slow_late_clock $core_output clk_core] + [slow_late_clock $core_output balance_probe_scan]}]
+set cfg_gap [expr {$divider_arrival - [slow_late_clock $scan_input balance_probe_scan] - $core_arrival + \
+  [slow_late_clock $core_output balance_probe_scan]}]
 delete_clock [get_clocks balance_probe_scan]
 # in operation clk_cfg leads clk_core at the registers; in shift mode the chain takes that lead away as well, since
 # scan hops from clk_cfg to clk_core registers have no multicycle there

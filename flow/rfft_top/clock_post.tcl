@@ -62,6 +62,55 @@ foreach inst [$block getInsts] {
 lassign [[$block findInst u_clocking/u_cfg_mux/u_mux] getLocation] x y
 place_at [$block findInst cfg_root] [expr {[microns $x] + 2.0}] [microns $y]
 
+# clk_cfg_out hangs on the root of the clk_cfg register tree, beside it, rather than on the mux: from the mux the
+# port led the AXI4-Lite registers by about 100 ps at FF, so their inputs missed hold by up to 47 ps after each
+# route, and the long wire from the mux to that root then moves both port and registers alike
+set tap ""
+foreach inst [$block getInsts] {
+  if {[string match {u_axil/reg_write_data*} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 12 && $tap eq ""} {incr depth} {
+      lassign [net_driver $net] kind driver
+      if {$kind ne "pin" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set above [[[$driver getInst] findITerm A] getNet]
+      if {[$above getName] eq "cfg_root_clk_regs"} {
+        set tap $net
+      }
+      set net $above
+    }
+    break
+  }
+}
+if {$tap eq ""} {
+  utl::error FLW 975 "no clk_cfg register tree root above the AXI4-Lite write data registers"
+}
+set net [[$block findBTerm clk_cfg_out] getNet]
+set port_buffer ""
+for {set depth 0} {$depth < 4} {incr depth} {
+  lassign [net_driver $net] kind driver
+  if {$kind ne "pin" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set above [[[$driver getInst] findITerm A] getNet]
+  lassign [net_driver $above] above_kind above_driver
+  if {$above_kind eq "pin" && [regexp {u_cfg_mux/u_mux$|^cfg_mux_buffer_} [[$above_driver getInst] getName]]} {
+    set port_buffer [$driver getInst]
+    break
+  }
+  set net $above
+}
+if {$port_buffer eq ""} {
+  utl::error FLW 976 "the clk_cfg_out buffer on the clk_cfg mux was not found"
+}
+[$port_buffer findITerm A] disconnect
+[$port_buffer findITerm A] connect $tap
+lassign [net_driver $tap] kind tap_driver
+lassign [[$tap_driver getInst] getLocation] x y
+place_at $port_buffer [microns $x] [expr {[microns $y] + 0.54}]
+puts "clock: clk_cfg_out buffer [$port_buffer getName] on [$tap getName] beside [[$tap_driver getInst] getName]"
+
 # the tree builder also moves each gate to the centre of the tree below it, which left the leakage gate 42 um from
 # its tree's root buffer (25 ps of wire at a 92 ps edge): each gate or ungated root on a feeder goes beside the one
 # buffer that it drives

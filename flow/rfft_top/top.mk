@@ -78,7 +78,9 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 
 # the hold steps run a second round on the routed top: the first round repairs ahead of the last route, reading
 # wires that the steps before it left on the nets they changed (STA-1651), and release 1.0 kept 245 hold misses at
-# FF after that route, where a second round on its routed top left 38
+# FF after that route, where a second round on its routed top left 38. A second design step comes first, since
+# the first one read the wires of the first route only, and the weak drivers of the hold and wire buffers added
+# since drove 30 to 34 fF of routed wire (351 slew misses at SS)
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/eco_hold.tcl flow/rfft_top/trunk_rule.tcl flow/rfft_top/scan_tree_eco.tcl)
 	$(ORFS_TOP_ROUTED) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/trunk_rule.tcl) RUN_LOG_NAME_STEM=5_4_trunk_rule
@@ -94,6 +96,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/ec
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_5_eco_hold CORNERS=fast \
 		ECO_STEP=hold ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/scan_tree_eco.tcl) RUN_LOG_NAME_STEM=5_6_scan_tree
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_7_eco_design CORNERS=slow \
+		ECO_STEP=design ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1 ECO_DESIGN_MARGIN=25
 	$(foreach corner,slow fast,$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) \
 		RUN_LOG_NAME_STEM=5_8_eco_shift_$(corner) CORNERS=$(corner) ECO_STEP=hold ECO_REROUTE=0 \
 		ECO_CONSTRAINTS=constraints/rfft_top_shift.sdc ECO_TEST_PINS_FREE=1 &&) true
