@@ -128,7 +128,11 @@ Tool behaviour that the scripts work around
 - In shift mode clk_scan enters the clk_cfg mux past the divider and its delay chain, which put
   clk_cfg's registers some 570 ps earlier against clk_core's than in operation. ``balance.tcl``
   measures the difference with a probe clock on ``clk_scan`` and delays that mux input by a chain of
-  tree buffers.
+  tree buffers. The divider's output is read before the probe clock is created, because with
+  ``test_mode`` free the probe also clocks the divider through the clk_core mux. Read with the probe
+  present, the gap came out 464 ps instead of 228 ps, release 1.0 put 22 cells into the chain, and
+  clk_cfg's registers shifted about 250 ps after clk_core's at SS. The shift-mode hold steps then
+  buffered the clk_core to clk_cfg status paths, which missed setup by up to 147 ps.
 - A memory hung on a register leaf loaded it with its clock pin and up to 300 um of wire, so the
   leaf's edge reached 68 ps (lane) and the memory's own 296 ps (top). Each memory now gets a leaf
   buffer beside it, a sibling of the nearest register leaf at the top and of the buffer two levels
@@ -139,9 +143,10 @@ Tool behaviour that the scripts work around
 - After routing, ``flow/lib/eco_hold.tcl`` reads the routed wires' parasitics (OpenRCX) and repairs
   one corner and mode a session: at the top, slew, load and setup at the slow corner, shift-mode
   hold at the slow and the fast corner, functional hold at the slow corner and the drive step, which
-  puts a BUFx6f at the end of each balance chain that drives five or more clock pins, each without a
-  route of its own, then functional hold at the fast corner with a route of the whole top, and
-  after the scan-tree step the four hold steps once more on the routed top; in the lane,
+  puts a BUFx6f at the end of each balance chain that drives five or more clock pins (BUFx12f from
+  16 pins), each without a route of its own, then functional hold at the fast corner with a route of
+  the whole top, and after the scan-tree step a second slow-corner design step and the four hold
+  steps once more on the routed top; in the lane,
   shift-mode hold at the fast corner. The drive step ran last on the fifth top, with a route
   of its own (45 minutes), and its stronger cells then moved clock edges after the hold repair. The
   placed cells

@@ -112,7 +112,8 @@ clk_cfg_out
 
 The block divides clk_core by two in a flip-flop on the ungated root. clk_cfg therefore has a duty
 cycle of 50% whatever that of clk_core. It is driven on ``clk_cfg_out`` at the west edge through a
-buffer of its own beside the clk_cfg mux and a BUFx16f at the pin. In the constraints
+BUFx16f beside the root buffer of the clk_cfg register tree, which also clocks the block's AXI4-Lite
+registers, and a BUFx16f at the pin. In the constraints
 ``clk_cfg_out`` is a clock generated at that port, and every ``axil_*`` port and ``irq`` is timed
 against its edge at the pin. The chip's AXI4-Lite master and the logic that takes ``irq`` must run
 on ``clk_cfg_out``.

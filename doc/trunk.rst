@@ -54,7 +54,9 @@ lock-up buffers stand beside the lane gates.
 
 clk_cfg starts at the divider register (DFFHQNx3) beside the clock mux, passes an INVx5 and the
 clk_cfg mux, and drives its tree from a BUFx16f beside the mux. The clk_cfg_out port hangs on a
-buffer of its own beside the mux.
+BUFx16f beside the root buffer of the clk_cfg register tree, below the wire from the mux to the
+west half, where the AXI4-Lite registers take their clock. Hung on the mux, the port led those
+registers by about 100 ps at FF, and their inputs missed hold by up to 47 ps after each route.
 
 The top's branches end earlier than the lanes' flip-flops, so a chain of BUFx2 is put in front of
 each early branch, and in front of registers that stay early against others below the same buffer,
