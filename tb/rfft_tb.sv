@@ -634,6 +634,7 @@ module rfft_tb;
     bit     err;
     bit     complete;
     bit     data_ok;
+    int     zeros_wrong;
     int     beats;
     longint first_cycle;
     longint last_cycle;
@@ -686,6 +687,37 @@ module rfft_tb;
     return -1;
   endfunction
 
+  // a lane that sat out a chirp sends the FFT of zeros, so only the template is left, negated,
+  // at bins 0 to 7
+  function automatic logic [15:0] negate16(input logic [15:0] value);
+    return value == 16'h8000 ? 16'h7FFF : 16'(-value);
+  endfunction
+
+  function automatic logic [255:0] zero_beat(input int lane, input int profile, input int beat);
+    logic [255:0] data;
+    logic [31:0] template;
+    int bin;
+
+    data = '0;
+    for (int b = 0; b < 2; b++) begin
+      bin = 2 * beat + b;
+      for (int ch = 0; ch < 4 && bin < 8; ch++) begin
+        template = template_words[lane / 4][32 * profile + 4 * bin + ch][32 * (lane % 4) +: 32];
+        data[32 * (4 * b + ch) +: 32] = {negate16(template[31:16]), negate16(template[15:0])};
+      end
+    end
+    return data;
+  endfunction
+
+  function automatic int zero_mismatch(input int lane, input int profile, input int beats);
+    for (int i = 0; i < beats && i < MAX_BEATS; i++) begin
+      if (frame_data[lane][i] !== zero_beat(lane, profile, i)) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic void close_frame(input int lane, input bit complete);
     frame_t frame;
     int wrong;
@@ -702,6 +734,7 @@ module rfft_tb;
     frame.first_cycle = frame_first[lane];
     frame.last_cycle = last_beat_cycle;
     frame.data_ok = 1'b0;
+    frame.zeros_wrong = frame.err ? zero_mismatch(lane, frame.profile, frame.beats) : 0;
     frame.c = -1;
     checks++;
     if (ignore_frames) begin
@@ -924,6 +957,7 @@ module rfft_tb;
   localparam int EXPECT_ABSENT = 2;
   localparam int EXPECT_NOT_CLEAN = 3;
   localparam int EXPECT_CLEAN_IF_ANY = 4;
+  localparam int EXPECT_ZEROS = 5;
 
   typedef struct {
     int         kind;
@@ -980,6 +1014,15 @@ module rfft_tb;
               fail($sformatf("%s: lane %0d delivered no frame for chirp %0d", e.what, lane, c));
             end else if (!frames[lane][index].err) begin
               fail($sformatf("%s: lane %0d chirp %0d delivered without the error bit", e.what, lane, c));
+            end
+          end else if (e.kind == EXPECT_ZEROS) begin
+            if (index < 0) begin
+              fail($sformatf("%s: lane %0d delivered no frame for chirp %0d", e.what, lane, c));
+            end else if (!frames[lane][index].err) begin
+              fail($sformatf("%s: lane %0d chirp %0d delivered without the error bit", e.what, lane, c));
+            end else if (frames[lane][index].zeros_wrong >= 0) begin
+              fail($sformatf("%s: lane %0d chirp %0d sat out, but beat %0d of its frame is not the FFT of zeros", e.what, lane, c,
+                             frames[lane][index].zeros_wrong));
             end
           end else if (e.kind == EXPECT_ABSENT) begin
             if (index >= 0) begin
@@ -1315,7 +1358,7 @@ module rfft_tb;
     void'(send_chirp(0));
     wait_chirp(3, 8'hFF, 12000, "lost marker");
     wait_idle(8000, "lost marker");
-    expect_frames(EXPECT_FLAGGED, 1, 1, 8'h04, "lost marker");
+    expect_frames(EXPECT_ZEROS, 1, 1, 8'h04, "lost marker");
     expect_frames(EXPECT_CLEAN, 0, 3, 8'hFB, "lost marker, other lanes");
     expect_frames(EXPECT_CLEAN, 3, 3, 8'h04, "lost marker, lane 2 two chirps later");
     expect_events(32'h0000_0004, 32'h0000_00FF, 6'h02, 6'h02, "lost marker");
@@ -1353,12 +1396,12 @@ module rfft_tb;
     reg_write(REG_LANE_MASK, 32'hF0);
     wait_chirp(7, 8'hFF, 12000, "late marker");
     wait_idle(8000, "late marker");
-    expect_frames(EXPECT_FLAGGED, 4, 4, 8'h02, "lane 11 words late at a fresh start");
+    expect_frames(EXPECT_ZEROS, 4, 4, 8'h02, "lane 11 words late at a fresh start");
     expect_frames(EXPECT_CLEAN, 4, 4, 8'hFD, "fresh start, lane 7 words late");
-    expect_frames(EXPECT_FLAGGED, 5, 5, 8'h08, "late marker");
+    expect_frames(EXPECT_ZEROS, 5, 5, 8'h08, "late marker");
     expect_frames(EXPECT_CLEAN, 5, 6, 8'hF7, "late marker, other lanes");
     expect_frames(EXPECT_CLEAN, 6, 6, 8'h08, "late marker, lane 3 rejoined");
-    expect_frames(EXPECT_FLAGGED, 7, 7, 8'h10, "marker without words at a start");
+    expect_frames(EXPECT_ZEROS, 7, 7, 8'h10, "marker without words at a start");
     expect_frames(EXPECT_CLEAN, 7, 7, 8'hEF, "marker without words, other lanes");
     expect_events(32'h0000_001A, 32'hFFFF_FFFF, 6'h02, 6'h3E, "late marker");
     clear_events();
@@ -1809,9 +1852,11 @@ module rfft_tb;
     next_entry = 0;
   endtask
 
-  // window and template words written and read back while idle and while a sequence runs
+  // window and template words written and read back while idle and while a sequence runs, then
+  // full-scale samples and the frames of zeros of a lane that sits out
   task automatic tables();
     int c;
+    int count;
     logic [127:0] value;
     logic [127:0] fresh;
     int address;
@@ -1858,6 +1903,30 @@ module rfft_tb;
     wait_chirp(c + 1, 8'hFF, 12000, "full scale");
     wait_idle(8000, "full scale");
     expect_frames(EXPECT_CLEAN, c, c + 1, 8'hFF, "full-scale samples");
+
+    // lane 0 sits out two chirps: 11 words late at a fresh start, with its marker at the head when
+    // the start comes, and then with a lone marker word ahead of the next chirp's marker, so that
+    // start finds a marker behind the head. Profile 5 is used because its window is flat, so one
+    // stray point would reach every bin, where the window of profile 0 is zero at point 0.
+    clear_events();
+    queue_list('{5, 5, 5});
+    c = send_chirp_lanes(5, 8'hFE, 8'h01);
+    chirps[c].lanes = 8'hFF;
+    count = link_count[5][0][pattern_of(c, 0)];
+    u_link.send_gap(0, skew_window / 2 + 3);
+    u_link.send(0, 5, pattern_of(c, 0), 0, count - skew_window / 2 - 3, 1'b1);
+    void'(send_chirp_lanes(5, 8'hFE, 8'h01));
+    chirps[c + 1].lanes = 8'hFF;
+    u_link.send(0, 5, pattern_of(c + 1, 0), 0, 1, 1'b1);
+    u_link.send(0, 5, pattern_of(c + 1, 0), 0, link_count[5][0][pattern_of(c + 1, 0)], 1'b1);
+    void'(send_chirp(5));
+    wait_chirp(c + 2, 8'hFF, 12000, "lane 0 sat out");
+    wait_idle(8000, "lane 0 sat out");
+    expect_frames(EXPECT_ZEROS, c, c, 8'h01, "lane 0 11 words late at a fresh start");
+    expect_frames(EXPECT_ZEROS, c + 1, c + 1, 8'h01, "lane 0 with a lone marker word at a start");
+    expect_frames(EXPECT_CLEAN, c, c + 2, 8'hFE, "lane 0 sat out, other lanes");
+    expect_frames(EXPECT_CLEAN, c + 2, c + 2, 8'h01, "lane 0 rejoined");
+    expect_events(32'h0000_0001, 32'hFFFF_FFFF, 6'h02, 6'h3E, "lane 0 sat out");
     set_run(1'b0);
   endtask
 
@@ -1940,8 +2009,8 @@ module rfft_tb;
     end
     wait_chirp(c + 1, 8'hFF, 12000, "overflow");
     wait_idle(8000, "overflow");
-    expect_frames(EXPECT_FLAGGED, c - 2, c - 2, 8'hAA, "lane sat out for a marker in the second half");
-    expect_frames(EXPECT_FLAGGED, c, c, 8'h55, "lane sat out for a marker in the second half");
+    expect_frames(EXPECT_ZEROS, c - 2, c - 2, 8'hAA, "lane sat out for a marker in the second half");
+    expect_frames(EXPECT_ZEROS, c, c, 8'h55, "lane sat out for a marker in the second half");
     expect_frames(EXPECT_CLEAN, c - 2, c - 2, 8'h55, "overflow, other lanes");
     expect_frames(EXPECT_CLEAN, c, c, 8'hAA, "overflow, other lanes");
     expect_frames(EXPECT_CLEAN, c - 3, c - 3, 8'hFF, "before the overflows");
