@@ -116,9 +116,13 @@ Lane draw
 ---------
 
 The lane's own sign-off run (release 1.0, runs/release.rst, the same lane as runs/lane_signoff.rst)
-draws its mutants from the lane's RTL alone and catches 27 of 30 over all modules (90%, at least
-85) and 17 of 20 in control logic (85%, at least 70). Its survivors have no test of their own yet
-and stay open:
+draws its mutants from the lane's RTL alone and places them in lane 0 of the top's bench
+(``dut.g_lane[0].u_lane``), so only what lane 0 shows at the top's ports can catch them. Run at
+commit a2cfd14, it caught 27 of 30 over all modules and 17 of 20 in control logic and left six
+survivors::
+
+    all      90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+    control  85 % (at least 70), 17 of 20 caught (1 others proved equivalent, 1 set aside)
 
 =========  ==========================================================================================
 Survivor   Mutation
@@ -128,7 +132,106 @@ Survivor   Mutation
 24         ``write_enable_q`` of ``u_delay4``'s two-port memory stuck at 1 at ``wen_in``
            (rtl/mem/mem_tp_64x64.sv:11)
 27         bit 1 of ``u_resampler.s1_channel`` stuck at 0 (rtl/lane_resampler.sv:117)
-94         the FFT stage's ``rst_n`` stuck at 1 in the clear of ``tap_live`` (rtl/lane_resampler.sv:55)
+94         the synchronized core reset stuck at 1 in the clear of ``tap_live``
+           (rtl/lane_resampler.sv:55, named after the FFT stage port that shares the net)
 102        ``join_chirp`` stuck at 1 in the FIFO pop decision (rtl/lane_control.sv:81)
 104        ``start_ok`` stuck at 1 in the same decision (rtl/lane_control.sv:81)
 =========  ==========================================================================================
+
+Pops at a failed start (102, 104)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both mutants make the lane read its FIFO at a start that it takes no part in. With 102 a lane that
+was not joined but holds its marker and two words at the start pops them, and with 104 a joined
+lane whose start check fails (a marker right behind the head, fewer than two words, or a link
+reset) pops them anyway. The lane still leaves the chirp with its error flag, but the popped point
+enters the taps in place of zeros. The specification states that a lane that sat out a chirp
+delivers the FFT of zeros, which is sat16(0 - template) at bins 0 to 7 and zero elsewhere. The
+bench checked only the error bit of such frames, and its sat-out cases were on lanes 1 to 7 with
+profile 0, whose window is zero at point 0, so a stray first point reached no bin at unit ratio.
+
+The bench now compares every sat-out frame with the FFT of zeros, in the markers and irq runs, and
+the tables run ends with a sequence of three chirps of profile 5, which has a flat window:
+
+* chirp 8: lane 0 comes 11 words late at a fresh start and sits out, with its marker and words
+  at the FIFO head when the start comes,
+* chirp 9: lane 0 holds a lone marker word ahead of the chirp's marker, reports ready and is
+  joined, and the start finds a marker behind the head,
+* chirp 10: lane 0 rejoins clean, and LANE_EVENTS shows the one missed chirp of lane 0.
+
+A probe on the RTL, outside the bench, confirmed the two starts (``join=0 start_ok=1`` at chirp
+8, ``join=1 start_ok=0`` at chirp 9). With the mutants, the tables run fails::
+
+    mutant 102: lane 0 11 words late at a fresh start: lane 0 chirp 8 sat out, but beat 0 of its frame is not the FFT of zeros
+    mutant 104: lane 0 with a lone marker word at a start: lane 0 chirp 9 sat out, but beat 0 of its frame is not the FFT of zeros
+
+The new sequence adds 5 us of simulated time to the tables run, which now ends at 34 us, and no
+run is added.
+
+Extra macro writes (18, 24)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Survivor 18 also writes the word that an even strobe of the stage-2 delay reads. The macro reads
+before it writes, so the read returns the old word, and the word is written again by its own odd
+strobe five strobes later, before its next read a lap on. Survivor 24 writes the stage-4 two-port
+in cycles without a strobe, at the word of the next strobe, which was read four strobes earlier
+and which that strobe writes again. Neither changes a word before it is read while the counters
+run. After a core reset the counters restart, and a word written this way can be read in the
+first lap, but those samples fall in the segments that the reset marks not real.
+
+Each survivor was simulated in all twelve runs with lane 0's ports hashed in every cycle, beside
+the run without a mutant. ``res_data`` differs only in cycles with ``res_valid`` low (reset_core
+for both, reset_all for 24), and every valid sample, every ``sts_*`` and ``res_*`` flag in every
+cycle and the output stream are identical. The interface gives ``res_data`` a meaning only with
+``res_valid``, so neither changes anything at the ports that the specification promises.
+
+Channel bit of the first-point flag (27)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With bit 1 of the stage-1 channel at 0, channel 2 of the first point of a frame also carries the
+first-point flag. The FFT takes the flag only at a stage-1 count that is a multiple of 512, and
+that sample is always channel 0, because every emit gives exactly four samples (``ctl_grp`` comes
+at most once in four cycles) and a core reset clears the count and the resampler pipeline
+together. The mutant is therefore equivalent under the interface's command spacing, which the
+proof from a start of zeros does not know. Lane 0's ports were identical in every cycle of all
+twelve runs.
+
+Lost tap reset (94, open)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant keeps the taps loaded before a core reset live after it, so they are read in place of
+zeros. The specification states that taps never loaded since reset read zero, so at the lane's
+own ports this is a fault: an emit with a nonzero mu within three pops after a core reset shows
+it. The sequencer never issues such an emit. The first emit of a chirp comes after three pops and
+has mu = 0, so y = 2 x0 and the one tap not yet loaded (xm1) has no weight, and every later emit
+has n of at least 1 and comes after at least four pops of its chirp. The bench reaches the lane
+only through the top, so no test in it can catch the mutant, and lane 0's ports were identical in
+every cycle of all twelve runs. It stays open until the lane has a bench of its own that drives
+``ctl_*``.
+
+Figures
+~~~~~~~
+
+Both levels were run with ``--only lock,design,bench,coverage,mutants``, before at commit a2cfd14
+and after at commit 720bf4e, which changes the bench alone (build/signoff/mut-lane-before,
+mut-lane-after, mut-top-before and mut-top-after):
+
+=========================  ===================  ===================  ===================  ===================
+Figure                     Lane before          Lane after           Top before           Top after
+=========================  ===================  ===================  ===================  ===================
+mutants, all               27 of 30, 90%        27 of 30, 90%        28 of 30, 93.3%      28 of 30, 93.3%
+mutants, control           17 of 20, 85%        19 of 20, 95%        19 of 20, 95%        19 of 20, 95%
+lines covered              736 of 742, 99.2%    736 of 742, 99.2%    1,801 of 1,801       1,801 of 1,801
+branches covered           246 of 251, 98.0%    246 of 251, 98.0%    643 of 643           643 of 643
+bench runs passing         12 of 12             12 of 12             12 of 12             12 of 12
+simulation of all runs     36.5 s               31.3 s               29.3 s               33.9 s
+simulated time, all runs   426 us               431 us               426 us               431 us
+=========================  ===================  ===================  ===================  ===================
+
+The simulation figure is the wall time of the twelve runs as the check measures it, against the
+40 s that the design files allow, and it moves by a few seconds with the load of the machine. The
+lane's survivors are now 18, 24, 27 and 94. The top's draw holds none of them, and its own
+survivors (19, 24 and 90, under configuration reset copies above) are the same after the change.
+
+Gate-level simulation was not run in this round, and the mutants' port hashes come from a
+simulation of the mutated lane outside the check.
