@@ -111,3 +111,9 @@ scheme = "qualified"
 from = ["u_fifo.g_entry[*].marker_q"]
 to = ["u_control.sts_head_marker", "u_control.sts_ready", "u_fifo.head_marker", "u_fifo.next_marker"]
 reason = "FIFO marker bits, read on clk_core only below the synchronized write pointer, like the words"
+
+# the lane driven on its own ports, for commands that the top's sequencer never issues
+[[extra_bench]]
+top = "rfft_lane_tb"
+files = ["tb/lane/rfft_lane_tb.sv"]
+plusargs = ["+test=taps +seed=1", "+test=taps +seed=2"]
