@@ -13,9 +13,10 @@ commit cdda388), judged by the sign-off command with every check but DRC, gate-l
 the function group, and by the project's own checks (runs/top_signoff.rst). That top holds the lane
 of lane flow commit 10a22dc, which signs off (runs/lane_signoff.rst). Every figure through a memory
 rests on the kit's typical-only SRAM views and is an estimate. The fifth top, built since on the
-same RTL with a new clock tree, and the top of release 1.0 (commit f1c63de), built on it from a
-clean checkout, is the current one. Its misses are listed under Open misses, and its power is
-424.46 mW at TT on the workload against the fourth top's 417.6 mW in the table below.
+same RTL with a new clock tree, and the tops of release 1.0 (commit f1c63de) and release 1.1
+(commit defc921), built on it from clean checkouts; release 1.1 is the current one. Its misses are
+listed under Open misses, and its power is 424.58 mW at TT on the workload against the fourth
+top's 417.6 mW in the table below.
 
 Outline and layers
 ------------------
@@ -432,45 +433,40 @@ at each). The views come from the routed databases of the latest build, at prese
 Open misses
 -----------
 
-signoff/pending lists every miss with its figure. Each comes from release 1.0 (commit f1c63de,
+signoff/pending lists every miss with its figure. Each comes from release 1.1 (commit defc921,
 runs/release.rst), one ``make signoff`` from a clean checkout, by the sign-off command's run of
 the top or, for the last three rows, by ``scripts/clock_check`` and ``scripts/flat_timing``. The
 lane has none. No port budget is among them.
 
-========================================  ================================  ==============  ========================================
-Row                                       Figure                            Limit           Where
-========================================  ================================  ==============  ========================================
-``rfft_top:slack:setup/func/SS``          -147.42 ps, 37 endpoints          0               28 clk_cfg registers of ``u_regs`` fed
-                                                                                            from clk_core registers, 9 on
-                                                                                            clk_core in the drain and a bank
-``rfft_top:slack:hold/func/SS``, ``TT``   -25.06 ps, 2 endpoints; -27.19    0               AXI4-Lite write inputs against
-                                          ps, 22                                            ``clk_cfg_out``
-``rfft_top:slack:hold/func/FF``           -48.81 ps, 245 endpoints          0               bank registers into the drain's data
-                                                                                            chains
-``rfft_top:slack:hold/shift/*``           -78.30 ps at SS (3), -79.20 ps    0               clk_core registers of ``u_regs`` into
-                                          at TT (20), -78.32 ps at FF                       the window-access fields on clk_cfg
-                                          (278)
-``rfft_top:clocks:slew/*/TT``             125.65 ps, 22 pins                60 ps           the worst at the leakage gate's enable
-                                                                                            register, func and shift
-``rfft_top:electrical:slew/*/*``          SS 405 pins (worst 0.70 ns), TT   320 ps          weak drivers of the drain into
-                                          46, FF 8                                          long-wire buffers at the keep-out's
-                                                                                            north edge, func and shift
-``rfft_top:electrical:capacitance/*/*``   1 pin at every corner and mode,   23.04 fF        a hold buffer in the drain
-                                          24.0 fF
-``rfft_top:ir:drop/VDD``, ``VSS``         1.244% (8.7 mV), 1.134%           1%              the drain's clock buffers beside the
-                                          (7.9 mV)                                          leakage memory 0 at (241.5, 61.8 um)
-``clock_insertion``                       clk_cfg 493.2 ps at SS            420 ps          AXI4-Lite registers at the west edge;
-                                                                                            clk_core 544.5 ps and clk_if 335.6 ps
-                                                                                            met
-``clock_skew``                            clk_core 151.1 ps at SS and       100 ps          the drain's registers behind
-                                          162.9 ps at FF, clk_cfg 108.3                     ``local_gate_5``; clk_if passes
-                                          ps at SS
-``flat_timing``                           func setup -147.4 ps at SS, func  0               -35.3 ps of the shift hold inside the
-                                          hold -48.8 ps at FF, shift hold                   lanes on the FIFO pointer synchronizers
-                                          -78.3 ps at FF
-========================================  ================================  ==============  ========================================
+==========================================  ================================  ==============  ========================================
+Row                                         Figure                            Limit           Where
+==========================================  ================================  ==============  ========================================
+``rfft_top:slack:setup/func/SS``            -37.82 ps, 2 endpoints            0               the drain's ``pass_beat[3]`` select into
+                                                                                              its chain registers
+``rfft_top:slack:hold/*/FF``                -6.88 ps, 12 endpoints, func and  0               scan hops and address registers of the
+                                            shift                                             leakage region
+``rfft_top:clocks:slew/*/TT``               113.27 ps, 24 pins                60 ps           one clk_cfg leaf of ``u_regs``, func
+                                                                                              and shift
+``rfft_top:electrical:slew/*/*``            SS 178 pins (worst 0.61 ns), TT   320 ps          the drain's ``pass_beat`` select tree
+                                            16, FF 5                                          and hold buffers on routed wire
+``rfft_top:electrical:capacitance/*/*``     1 pin at every corner and mode,   23.04 fF        a hold buffer
+                                            23.3 fF
+``rfft_top:ir:drop/VDD``, ``VSS``           1.230% (8.6 mV), 1.132%           1%              the drain's clock buffers beside the
+                                            (7.9 mV)                                          leakage memory 0 at (241.5, 61.8 um)
+``rfft_top:routing:rules/Metal_Spacing/M4`` 1 violation                       0               ``u_window/mem_rdata[69]`` against the
+                                                                                              clk_core keep-out at (339.0, 23.0 um)
+``clock_insertion``                         clk_cfg 476.1 ps at SS            420 ps          clk_cfg register tree beyond its 171 um
+                                                                                              root wire; clk_core 502.4 ps and
+                                                                                              clk_if 335.6 ps met
+``clock_skew``                              clk_core 111.8 ps at SS and       100 ps          the drain's registers behind
+                                            126.6 ps at FF, clk_cfg 126.4                     ``local_gate_5``; clk_if passes
+                                            ps at SS and 104.8 ps at FF
+``flat_timing``                             func setup -37.8 ps at SS, func   0               -39.6 ps of the shift hold inside lane
+                                            hold -6.9 ps at FF, shift hold                    7 on the FIFO pointer synchronizers
+                                            -39.6 ps at FF
+==========================================  ================================  ==============  ========================================
 
 The setup miss means that the block is not timed at 1.0 GHz at SS, and the hold misses mean that
-the routed top of release 1.0 would fail at FF. DRC (on the deck's 429 of 2,145 windows), LVS and
+the routed top of release 1.1 would fail at FF. DRC (on the deck's 429 of 2,145 windows), LVS and
 gate-level simulation pass on it. The other figures of these notes (pin positions, port slack,
 clock arrivals at the ports, power) come from the fourth top unless a row names another run.

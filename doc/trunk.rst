@@ -143,18 +143,19 @@ top (below) the lane pins come 20 to 25 ps earlier than on the global route.
 Measured on the routed top
 --------------------------
 
-``scripts/clock_check`` on the top of release 1.0 (runs/release.rst, commit f1c63de), with
+``scripts/clock_check`` on the top of release 1.1 (runs/release.rst, commit defc921), with
 extracted parasitics and the 5% late derate, gives the split below, the lanes' own tree from the
 routed lane's check (its minimum of 123.8 ps at SS is a memory's clock pin, its flops lie at 172.8
-to 207.9 ps). The lane pins lie at 232.5 to 244.0 ps at SS (spread 11.5 ps, 9.9 ps at FF), so the
-lanes' flops end at 451.9 ps. clk_core reaches its latest register at 544.5 ps at SS, within the
-595 ps budget, but block skew is 151.1 ps at SS and 162.9 ps at FF against 100 ps. The late end is
-the drain (413.4 to 544.5 ps behind ``u_drain_gate``). The leaves of its ``local_gate_5`` tree
-stand with their registers, but the two buffers above them stand together at x = 240.7 um, at the
-row ends beside the leakage memory 0, up to 68 um from the leaves that they drive, and one of them
-drives leaves spread over 126 um (a leaf stage takes 119 ps at FF from that buffer). clk_cfg ends
-at 493.2 ps at SS (30.0 ps to the divider, 138.6 ps through the divider and the clk_cfg mux,
-324.6 ps from the mux to the AXI4-Lite registers at the west edge) against 420 ps.
+to 207.9 ps). The lane pins lie at 230.3 to 241.4 ps at SS (spread 11.1 ps, 8.9 ps at FF), so the
+lanes' flops end at about 449 ps. clk_core reaches its latest register at 502.4 ps at SS, within
+the 595 ps budget, and its registers span 390.6 to 502.4 ps, a block skew of 111.8 ps at SS and
+126.6 ps at FF against 100 ps. The late end is still the drain (415.3 to 502.4 ps behind
+``u_drain_gate``). The leaves of its ``local_gate_5`` tree stand with their registers, but the two
+buffers above them stand together at x = 240.7 um, 35 to 40 um east of their leaves, drawn there by
+three outlying loads of the gate (``g_chain[0].err_q``, a dummy load of the tree builder and
+``g_request[0].id_q[3]``, 110 um away). clk_cfg ends at 476.1 ps at SS (30.2 ps to the divider,
+134.2 ps through the divider and the clk_cfg mux, 311.7 ps from the mux to the latest register)
+against 420 ps, and its registers span 126.4 ps at SS.
 
 Arrivals of clk_core at SS in func mode, in ps:
 
@@ -162,41 +163,41 @@ Arrivals of clk_core at SS in func mode, in ps:
 Point                                    In     Out    Lane pin  Sinks  Min    Mean   Max
 =======================================  =====  =====  ========  =====  =====  =====  =====
 ``clk_core`` port                               0.0
-``u_clocking/u_core_mux/u_mux``          1.8    29.7
+``u_clocking/u_core_mux/u_mux``          1.8    29.9
 lane tree behind ``rfft_lane/clk_core``                          5349   123.8  193.7  207.9
-``g_bank_gate[0]``                       236.6  266.6            478    418.7  428.6  439.2
-``g_bank_gate[1]``                       240.9  273.8            475    421.8  435.7  447.0
-``g_bank_gate[2]``                       230.6  263.3            772    421.0  449.8  463.0
-``g_bank_gate[3]``                       223.5  266.3            708    398.4  434.2  453.7
-``g_bank_gate[4]``                       246.6  273.2            772    414.1  422.6  438.9
-``g_bank_gate[5]``                       232.3  259.9            772    401.1  431.1  438.1
-``g_bank_gate[6]``                       248.6  274.6            770    413.8  436.1  444.7
-``g_bank_gate[7]``                       216.5  245.7            772    390.6  421.8  432.9
-``g_lane_gate[0]``                       206.0  241.7  243.7     5360   367.6  437.4  451.7
-``g_lane_gate[1]``                       205.5  241.4  243.2     5360   367.1  436.9  451.2
-``g_lane_gate[2]``                       206.2  241.8  244.0     5360   367.8  437.7  451.9
-``g_lane_gate[3]``                       206.4  241.6  243.9     5360   367.7  437.6  451.8
-``g_lane_gate[4]``                       198.6  234.7  236.9     5360   360.8  430.6  444.9
-``g_lane_gate[5]``                       197.7  233.6  235.7     5360   359.6  429.4  443.7
-``g_lane_gate[6]``                       195.7  231.0  233.1     5360   356.9  426.8  441.0
-``g_lane_gate[7]``                       195.2  230.5  232.5     5360   356.3  426.2  440.5
-``u_cfg_edge_gate``                      364.9  386.8            37     439.2  441.0  444.1
-``u_drain_gate``                         206.5  245.1            836    413.4  465.9  544.5
-``u_handover_gate``                      263.7  285.4            735    423.8  441.5  469.9
-``u_leak_gate``                          302.3  324.2            157    421.2  441.1  451.0
-``u_win_gate``                           272.0  293.6            215    423.4  440.7  458.3
-``u_regs/u_win_data_gate/u_icg``         349.0  370.8            109    427.9  429.2  430.9
-``regional_gate_6``                      377.7  399.3            19     445.6  446.2  446.6
-``regional_gate_7``                      293.2  314.8            271    426.5  438.0  444.9
-``regional_gate_8``                      328.0  349.6            41     421.7  427.6  440.9
-``regional_gate_9``                      351.0  394.5            3      397.8  417.1  426.8
-``regional_gate_10``                     340.3  362.0            123    426.9  430.7  433.6
-``regional_gate_11``                     186.9  213.3            1922   401.4  421.1  442.6
-``regional_gate_12``                     195.2  223.5            1208   417.4  438.8  469.6
-``regional_gate_13``                     402.4  425.1            2      425.5  425.6  425.8
-``regional_gate_14``                     328.8  348.3            64     429.1  429.8  431.0
-``regional_gate_15``                     270.9  294.9            297    407.0  435.8  441.2
-``regional_gate_16``                     194.6  227.5            294    332.6  430.3  447.4
+``g_bank_gate[0]``                       234.2  263.7            478    420.5  425.3  431.1
+``g_bank_gate[1]``                       236.8  269.5            475    415.8  431.0  440.4
+``g_bank_gate[2]``                       225.1  258.3            772    415.7  442.1  463.6
+``g_bank_gate[3]``                       214.9  256.5            708    429.2  437.2  446.7
+``g_bank_gate[4]``                       252.4  279.3            772    419.5  429.1  449.7
+``g_bank_gate[5]``                       229.8  257.3            772    399.7  428.2  438.9
+``g_bank_gate[6]``                       246.3  273.0            770    412.8  435.2  444.9
+``g_bank_gate[7]``                       214.1  243.1            772    388.1  418.3  424.8
+``g_lane_gate[0]``                       202.6  238.3  240.6     5360   364.4  434.3  448.5
+``g_lane_gate[1]``                       202.2  237.9  240.2     5360   364.0  433.9  448.1
+``g_lane_gate[2]``                       202.9  239.2  241.4     5360   365.2  435.1  449.3
+``g_lane_gate[3]``                       202.6  239.0  240.9     5360   364.7  434.6  448.8
+``g_lane_gate[4]``                       197.3  233.6  236.0     5360   359.8  429.7  443.9
+``g_lane_gate[5]``                       196.3  232.3  234.5     5360   358.3  428.2  442.4
+``g_lane_gate[6]``                       193.2  228.5  230.5     5360   354.4  424.2  438.5
+``g_lane_gate[7]``                       192.8  228.0  230.3     5360   354.2  424.0  438.3
+``u_cfg_edge_gate``                      359.5  381.8            37     434.8  436.4  439.4
+``u_drain_gate``                         203.8  242.8            836    415.3  450.2  502.4
+``u_handover_gate``                      258.2  279.9            735    424.3  439.5  461.4
+``u_leak_gate``                          298.1  319.9            157    419.3  438.8  456.8
+``u_win_gate``                           266.9  288.5            215    417.9  435.5  448.2
+``u_regs/u_win_data_gate/u_icg``         355.2  376.9            109    434.1  435.3  437.4
+``regional_gate_6``                      363.7  385.3            19     431.6  432.0  432.4
+``regional_gate_7``                      290.7  312.3            271    418.0  434.0  441.9
+``regional_gate_8``                      318.6  340.2            41     412.1  417.8  431.4
+``regional_gate_9``                      347.5  391.0            3      394.4  413.7  423.4
+``regional_gate_10``                     344.3  366.0            123    430.9  434.7  438.2
+``regional_gate_11``                     184.6  211.0            1922   392.6  417.2  433.2
+``regional_gate_12``                     191.7  219.6            1208   414.0  432.5  465.5
+``regional_gate_13``                     401.5  424.2            2      424.6  424.8  424.9
+``regional_gate_14``                     329.2  348.7            64     429.7  430.6  431.5
+``regional_gate_15``                     267.3  291.3            297    403.3  432.4  437.9
+``regional_gate_16``                     190.7  223.3            294    326.7  423.8  441.0
 =======================================  =====  =====  ========  =====  =====  =====  =====
 
 Arrivals of clk_core at FF in func mode, in ps:
@@ -205,46 +206,46 @@ Arrivals of clk_core at FF in func mode, in ps:
 Point                                    In     Out    Lane pin  Sinks  Min    Mean   Max
 =======================================  =====  =====  ========  =====  =====  =====  =====
 ``clk_core`` port                               0.0
-``u_clocking/u_core_mux/u_mux``          1.0    17.8
+``u_clocking/u_core_mux/u_mux``          1.0    17.9
 lane tree behind ``rfft_lane/clk_core``                          5349   80.8   129.9  149.0
-``g_bank_gate[0]``                       164.8  181.2            478    281.5  286.4  294.3
-``g_bank_gate[1]``                       168.1  185.9            475    284.8  291.5  298.6
-``g_bank_gate[2]``                       164.2  180.6            772    285.2  303.8  322.0
-``g_bank_gate[3]``                       169.9  193.8            708    285.4  308.8  320.9
-``g_bank_gate[4]``                       171.0  186.2            772    279.4  287.1  295.0
-``g_bank_gate[5]``                       160.2  175.8            772    268.7  287.3  294.0
-``g_bank_gate[6]``                       168.4  183.4            770    275.5  288.8  297.7
-``g_bank_gate[7]``                       152.0  168.3            772    263.0  282.9  290.5
-``g_lane_gate[0]``                       149.8  170.6  172.7     5360   253.6  302.6  321.7
-``g_lane_gate[1]``                       149.4  170.2  172.2     5360   253.0  302.0  321.2
-``g_lane_gate[2]``                       150.1  170.6  172.9     5360   253.7  302.7  321.9
-``g_lane_gate[3]``                       150.2  170.5  172.9     5360   253.7  302.8  321.9
-``g_lane_gate[4]``                       143.4  164.3  166.6     5360   247.4  296.4  315.6
-``g_lane_gate[5]``                       142.6  163.3  165.5     5360   246.4  295.4  314.5
-``g_lane_gate[6]``                       140.9  161.4  163.6     5360   244.4  293.4  312.5
-``g_lane_gate[7]``                       140.5  160.9  163.0     5360   243.8  292.9  312.0
-``u_cfg_edge_gate``                      243.2  256.4            37     292.3  294.1  296.7
-``u_drain_gate``                         153.6  176.1            836    281.6  338.6  415.2
-``u_handover_gate``                      187.5  200.7            735    291.0  301.6  319.7
-``u_leak_gate``                          209.2  222.4            157    285.3  297.3  304.7
-``u_win_gate``                           189.9  203.0            215    291.8  302.3  312.6
-``u_regs/u_win_data_gate/u_icg``         235.4  248.6            109    287.7  288.9  290.8
-``regional_gate_6``                      260.4  273.5            19     304.8  305.3  305.7
-``regional_gate_7``                      201.1  214.2            271    288.7  296.6  302.8
-``regional_gate_8``                      220.9  234.0            41     281.7  284.8  292.3
-``regional_gate_9``                      233.4  256.3            3      259.6  268.6  273.1
-``regional_gate_10``                     229.6  242.7            123    286.6  290.6  293.8
-``regional_gate_11``                     135.2  151.8            1922   274.6  289.4  306.8
-``regional_gate_12``                     143.2  161.2            1208   287.6  301.5  316.7
-``regional_gate_13``                     260.8  274.2            2      274.6  274.8  274.9
-``regional_gate_14``                     225.0  236.8            64     288.7  289.5  290.8
-``regional_gate_15``                     182.6  196.6            297    269.4  287.1  292.1
-``regional_gate_16``                     142.2  161.3            294    235.7  289.4  298.5
+``g_bank_gate[0]``                       162.6  178.7            478    279.3  283.7  289.3
+``g_bank_gate[1]``                       164.5  182.2            475    279.7  287.6  292.3
+``g_bank_gate[2]``                       159.6  176.1            772    280.4  297.4  322.1
+``g_bank_gate[3]``                       161.9  185.2            708    292.8  305.7  317.9
+``g_bank_gate[4]``                       174.8  190.1            772    284.9  290.7  298.6
+``g_bank_gate[5]``                       158.0  173.5            772    267.8  285.0  292.3
+``g_bank_gate[6]``                       166.4  181.7            770    274.1  287.5  297.2
+``g_bank_gate[7]``                       149.9  166.2            772    260.9  280.4  286.4
+``g_lane_gate[0]``                       146.9  167.6  170.0     5360   250.8  299.8  319.0
+``g_lane_gate[1]``                       146.6  167.2  169.6     5360   250.4  299.4  318.6
+``g_lane_gate[2]``                       146.9  167.7  170.0     5360   250.9  299.9  319.0
+``g_lane_gate[3]``                       146.6  167.6  169.6     5360   250.4  299.4  318.5
+``g_lane_gate[4]``                       142.2  163.1  165.5     5360   246.4  295.4  314.5
+``g_lane_gate[5]``                       141.2  161.9  164.2     5360   245.1  294.1  313.2
+``g_lane_gate[6]``                       138.7  159.2  161.3     5360   242.2  291.2  310.3
+``g_lane_gate[7]``                       138.4  158.7  161.1     5360   241.9  290.9  310.1
+``u_cfg_edge_gate``                      238.8  252.1            37     288.5  289.9  292.5
+``u_drain_gate``                         151.3  174.0            836    291.4  323.9  376.7
+``u_handover_gate``                      182.8  196.0            735    289.6  299.1  312.5
+``u_leak_gate``                          205.3  218.5            157    283.7  295.8  319.7
+``u_win_gate``                           185.6  198.7            215    287.0  298.1  307.3
+``u_regs/u_win_data_gate/u_icg``         240.4  253.6            109    292.7  294.0  296.2
+``regional_gate_6``                      248.7  261.8            19     293.0  293.4  293.8
+``regional_gate_7``                      199.2  212.3            271    283.4  293.9  300.6
+``regional_gate_8``                      213.8  226.8            41     274.4  277.3  284.9
+``regional_gate_9``                      230.6  253.5            3      256.8  265.8  270.3
+``regional_gate_10``                     232.5  245.6            123    289.6  293.7  297.4
+``regional_gate_11``                     133.2  149.7            1922   272.0  286.7  302.1
+``regional_gate_12``                     140.0  157.8            1208   283.7  296.8  312.8
+``regional_gate_13``                     259.9  273.3            2      273.7  273.8  274.0
+``regional_gate_14``                     225.3  237.1            64     289.1  290.0  291.0
+``regional_gate_15``                     179.3  193.3            297    265.9  284.0  289.1
+``regional_gate_16``                     138.6  157.8            294    230.9  284.4  293.5
 =======================================  =====  =====  ========  =====  =====  =====  =====
 
 Every regional gate's enable comes from a register in at most four gates, repair buffers
-included, with its slack met at SS and FF in func mode (33 gates, worst setup 294.9 ps at SS,
-worst hold 97.4 ps at FF), from the same run.
+included, with its slack met at SS and FF in func mode (33 gates, worst setup 330.7 ps at SS,
+worst hold 90.0 ps at FF), from the same run.
 
 Each copy of a gate (``regional_gate_N``) starts on its original's enable net, and timing repair
 later buffers some of those nets, on the copy's side or the original's. The check therefore traces
@@ -258,39 +259,39 @@ gate's early clock.
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
 Gate                              Copy of                           Enable register                                                                   Gates  Setup SS  Hold SS  Setup FF  Hold FF
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
-``g_bank_gate[0]``                                                  ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            2      500.5     332.7    694.7     191.9
-``g_bank_gate[1]``                                                  ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      480.5     354.2    676.9     205.9
-``g_bank_gate[2]``                                                  ``u_clocking/g_bank_gate[2].u_gate/enable$_SDFF_PN1_``                            1      522.7     320.4    701.1     182.6
-``g_bank_gate[3]``                                                  ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      558.0     277.8    725.4     153.5
-``g_bank_gate[4]``                                                  ``u_clocking/g_bank_gate[4].u_gate/enable$_SDFF_PN1_``                            1      581.3     268.1    743.9     149.3
-``g_bank_gate[5]``                                                  ``u_clocking/g_bank_gate[5].u_gate/enable$_SDFF_PN1_``                            1      561.0     286.2    726.6     163.0
-``g_bank_gate[6]``                                                  ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      499.4     335.4    681.9     198.9
-``g_bank_gate[7]``                                                  ``u_clocking/g_bank_gate[7].u_gate/enable$_SDFF_PN1_``                            3      449.5     382.4    662.1     221.1
-``g_lane_gate[0]``                                                  ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            1      474.7     398.6    709.9     201.7
-``g_lane_gate[1]``                                                  ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            1      550.6     323.8    739.2     176.4
-``g_lane_gate[2]``                                                  ``u_clocking/g_lane_gate[2].u_gate/enable$_SDFF_PN1_``                            1      551.6     321.0    726.8     185.5
-``g_lane_gate[3]``                                                  ``u_clocking/g_lane_gate[3].u_gate/enable$_SDFF_PN1_``                            1      522.1     347.0    715.9     194.2
-``g_lane_gate[4]``                                                  ``u_clocking/g_lane_gate[4].u_gate/enable$_SDFF_PN1_``                            1      576.3     294.4    748.7     165.2
-``g_lane_gate[5]``                                                  ``u_clocking/g_lane_gate[5].u_gate/enable$_SDFF_PN1_``                            1      583.4     293.4    747.4     168.3
-``g_lane_gate[6]``                                                  ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      568.1     308.0    747.2     169.8
-``g_lane_gate[7]``                                                  ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            1      573.1     302.3    749.3     167.8
-``u_cfg_edge_gate``                                                 ``u_clocking/cfg_edge_q$_DFF_P_``                                                 1      595.3     252.2    768.6     126.7
-``u_drain_gate``                                                    ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     2      418.2     398.6    596.7     250.2
-``u_handover_gate``                                                 ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      510.5     338.1    723.0     171.7
-``u_leak_gate``                                                     ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      1      523.9     331.6    701.0     195.4
-``u_win_gate``                                                      ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       2      466.9     376.9    667.9     228.6
-``u_regs/u_win_data_gate/u_icg``                                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  3      525.8     255.8    716.2     138.2
-``regional_gate_6``               ``u_regs/u_win_data_gate/u_icg``  ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  3      567.6     242.2    751.4     124.9
-``regional_gate_7``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       1      590.1     244.0    741.0     135.9
-``regional_gate_8``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       3      448.2     371.4    645.8     230.9
-``regional_gate_9``               ``u_leak_gate``                   ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      3      442.5     361.4    653.9     210.8
-``regional_gate_10``              ``u_handover_gate``               ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      537.2     267.9    716.3     137.7
-``regional_gate_11``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     4      294.9     532.3    526.3     339.6
-``regional_gate_12``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     3      374.6     460.7    588.7     285.9
-``regional_gate_13``              ``g_bank_gate[6]``                ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      657.5     187.0    786.2     108.7
-``regional_gate_14``              ``g_bank_gate[3]``                ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      664.2     170.5    787.6     97.4
-``regional_gate_15``              ``g_bank_gate[1]``                ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      502.7     328.4    685.5     195.0
-``regional_gate_16``              ``g_bank_gate[0]``                ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            3      410.6     425.9    635.3     249.4
+``g_bank_gate[0]``                                                  ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            2      514.2     324.2    700.6     187.2
+``g_bank_gate[1]``                                                  ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      483.9     351.4    679.6     204.1
+``g_bank_gate[2]``                                                  ``u_clocking/g_bank_gate[2].u_gate/enable$_SDFF_PN1_``                            1      531.2     313.9    710.3     177.2
+``g_bank_gate[3]``                                                  ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      561.3     278.8    728.8     155.6
+``g_bank_gate[4]``                                                  ``u_clocking/g_bank_gate[4].u_gate/enable$_SDFF_PN1_``                            1      589.1     259.8    749.5     143.8
+``g_bank_gate[5]``                                                  ``u_clocking/g_bank_gate[5].u_gate/enable$_SDFF_PN1_``                            1      559.2     288.1    725.8     163.9
+``g_bank_gate[6]``                                                  ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      499.2     336.0    681.9     199.3
+``g_bank_gate[7]``                                                  ``u_clocking/g_bank_gate[7].u_gate/enable$_SDFF_PN1_``                            3      447.5     385.4    660.5     223.1
+``g_lane_gate[0]``                                                  ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            1      566.3     308.4    746.0     169.7
+``g_lane_gate[1]``                                                  ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            1      548.4     326.0    737.8     177.5
+``g_lane_gate[2]``                                                  ``u_clocking/g_lane_gate[2].u_gate/enable$_SDFF_PN1_``                            1      549.1     323.4    725.4     186.3
+``g_lane_gate[3]``                                                  ``u_clocking/g_lane_gate[3].u_gate/enable$_SDFF_PN1_``                            1      525.4     343.8    718.4     191.8
+``g_lane_gate[4]``                                                  ``u_clocking/g_lane_gate[4].u_gate/enable$_SDFF_PN1_``                            1      583.8     287.9    752.7     161.3
+``g_lane_gate[5]``                                                  ``u_clocking/g_lane_gate[5].u_gate/enable$_SDFF_PN1_``                            1      565.9     308.6    738.6     175.9
+``g_lane_gate[6]``                                                  ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      508.8     369.1    726.3     188.3
+``g_lane_gate[7]``                                                  ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            1      572.0     303.5    748.7     168.3
+``u_cfg_edge_gate``                                                 ``u_clocking/cfg_edge_q$_DFF_P_``                                                 1      661.5     196.7    798.2     102.9
+``u_drain_gate``                                                    ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     2      485.7     359.3    664.9     211.8
+``u_handover_gate``                                                 ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      529.4     294.3    730.5     156.2
+``u_leak_gate``                                                     ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      1      598.9     265.9    747.8     153.7
+``u_win_gate``                                                      ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       2      506.1     341.0    704.9     199.0
+``u_regs/u_win_data_gate/u_icg``                                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  3      582.1     213.3    753.3     116.9
+``regional_gate_6``               ``u_regs/u_win_data_gate/u_icg``  ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  3      605.1     219.7    772.8     120.1
+``regional_gate_7``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       1      592.7     242.4    742.6     135.7
+``regional_gate_8``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       3      489.7     334.4    685.5     199.8
+``regional_gate_9``               ``u_leak_gate``                   ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      3      503.1     310.6    686.2     180.1
+``regional_gate_10``              ``u_handover_gate``               ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      569.7     210.9    736.3     111.4
+``regional_gate_11``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     4      330.7     500.9    560.5     312.0
+``regional_gate_12``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     3      408.0     432.3    619.9     261.8
+``regional_gate_13``              ``g_bank_gate[6]``                ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      658.7     185.9    787.3     107.7
+``regional_gate_14``              ``g_bank_gate[3]``                ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      673.0     163.2    796.2     90.0
+``regional_gate_15``              ``g_bank_gate[1]``                ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      506.7     324.9    688.5     192.9
+``regional_gate_16``              ``g_bank_gate[0]``                ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            3      409.3     431.4    623.7     254.7
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
 
 Measured split of the first structure

@@ -1,5 +1,163 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit defc921, with
+``build/`` linked to an empty folder, at the same thread counts as release 1.0 (lane 6, top 10).
+It took 5 h 15 min in all, the top's build 2 h 25 min beside other runs on the machine. The block is not
+signed off. The lane passes again, bit for bit the lane of release 1.0 (the same SHA-1 of
+``6_final.def``), and the top ends SIGNOFF FAIL with 24 checks passed.
+
+Four flow changes separate it from release 1.0, each at a cause that release 1.0's reports showed
+(doc/flow.rst, doc/trunk.rst):
+
+- The shift-mode chain ahead of the clk_cfg mux was sized from the divider's output arrival with
+  the clk_scan probe clock present. With ``test_mode`` free the probe also clocks the divider
+  through the clk_core mux, so the gap read 464 ps, the chain took 22 cells, and clk_cfg's
+  registers shifted about 250 ps after clk_core's at SS. The shift-mode hold steps then put up to
+  six HB4 cells on each clk_core to clk_cfg status path (``lane_start_level`` into ``level_max_q``),
+  which missed setup by 147 ps. Read before the probe exists, the gap is 228 ps and the chain 12
+  cells.
+- clk_cfg_out hung on its own buffer beside the clk_cfg mux and led the AXI4-Lite registers by
+  about 100 ps at FF, behind the 171 um wire from the mux to the register tree's root, whose
+  route changed by 42 ps from one route of the whole top to the next. The port now hangs on that
+  root.
+- The drive step gives a balance cell with 16 or more clock pins a BUFx12f (22 pins behind a BUFx6f
+  still edged at 104.7 ps at TT).
+- A second slow-corner design step runs before the second round of hold steps, on the wires of the
+  first ECO route (306 buffers in 407 nets).
+
+The ECO steps found and inserted:
+
+=========================================  ==========================
+Step                                       Buffers
+=========================================  ==========================
+design, SS (first route's wires)           1,114 in 857 nets
+shift hold, SS / FF                        18 / 930
+func hold, SS / FF with a route            1 / 192
+design, SS (second route's wires)          306 in 407 nets
+shift hold, SS / FF                        2 / 742
+func hold, SS / FF with a route            0 / 1
+=========================================  ==========================
+
+Each route of the whole top ended with one violation, a spacing of ``u_window/mem_rdata[69]`` on
+M4 to the clk_core keep-out at (339.03, 23.00 um), where the window memory's pins below the
+keep-out's north edge climb the 2.16 um channel between keep-out and memory. Release 1.0's routes
+left it clean.
+
+The sign-off run of the top::
+
+    figures: bench_throughput_permille=1000 synth_cells=43748 die_area_um2=2.0995e+05 core_area_um2=2.0786e+05
+    cell_area_um2=10215 wire_length_um=7.9649e+05 power_mw=424.58 period_ns=1 setup_slack_ns=-0.037821
+    hold_slack_ns=-0.006877 timed_endpoints=61371 exceptions=19 excepted_endpoints=3116 max_delays_ns=3 multicycles=1
+    SIGNOFF FAIL rfft_top (not signed off): 24 passed; failed: routing, slack; open: ir, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC (on 429 of the die's 2,145 windows), LVS, equivalence, rtl, gate-level simulation, parasitics,
+crossings and the mutants pass. The slack check fails because four of its pending rows (hold at
+SS and TT in both modes) cover nothing any more, and the routing check on its spacing violation,
+which had no row. Those four rows were removed afterwards, a row was added for the violation, and
+the other rows were brought to this run's figures.
+
+=========================  ====================================  ====================================
+Check                      release 1.0                           release 1.1
+=========================  ====================================  ====================================
+setup, SS                  -147.4 ps, 37 endpoints               -37.8 ps, 2
+hold, func FF              -48.8 ps, 245                         -6.9 ps, 12
+hold, func SS / TT         -25.1 ps, 2 / -27.2 ps, 22            met / met
+hold, shift FF             -78.3 ps, 278                         -6.9 ps, 12
+hold, shift SS / TT        -78.3 ps, 3 / -79.2 ps, 20            met / met
+slew, SS                   405 pins, worst 0.70 ns               178 pins, worst 0.61 ns
+load                       1 pin, 24.0 fF                        1 pin, 23.3 fF
+clock-pin slew, TT         125.7 ps, 22 pins                     113.3 ps, 24 pins
+IR, VDD / VSS              1.24% / 1.13%                         1.23% / 1.13%
+routing                    pass                                  1 spacing violation (above)
+=========================  ====================================  ====================================
+
+The remaining misses, as read from this run's reports:
+
+- Setup: the drain's ``pass_beat[3]`` select into ``g_chain[3].data_q[127]`` (-37.8 ps) and
+  ``data_q[249]``. The select reaches 256 chain registers through wire buffers, and its last nets
+  edge at up to 0.61 ns at SS after the last route, which is also the worst slew of the run.
+- Hold at FF, in both modes: scan hops and address registers of the leakage region
+  (``u_leakage/frame_profile_q``, ``mem_addr``) and one window control register, at most -6.9 ps.
+  The last hold step repaired them to +10 ps, and the route that followed it moved them by up to
+  17 ps.
+- Clock-pin slew: a clk_cfg leaf (``clkbuf_leaf_11_cfg_root_clk_regs``, BUFx24 at 286.2, 77.8 um)
+  drives 24 registers of ``u_regs``, eight of them 23 to 31 um east of it on the lower metal
+  (113.3 ps at TT). The rule that gives registers more than 40 um from their leaf a buffer of their
+  own leaves them on it.
+- IR drop: the two upper buffers of the drain's ``local_gate_5`` tree stand together at x = 240.7
+  um, 35 to 40 um east of their leaves, drawn there by three outlying loads of the gate
+  (``g_chain[0].err_q``, a dummy load, ``g_request[0].id_q[3]`` 110 um away).
+
+Own checks and step table
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ======  =====================================================
+Step                           Result  Notes
+=============================  ======  =====================================================
+build-lane-final               pass    bit for bit the lane of release 1.0
+build-lane-views               pass    one session a corner
+signoff-rfft_lane              pass    SIGNOFF PASS, 28 checks
+check_layout-rfft_lane         pass    53.0% of the rows, SLVT 23.2%
+clock_check-rfft_lane          pass    clk_core 207.9 ps at SS, skew 35.1 ps
+scan_shift-rfft_lane           pass    4 chains
+reset_four_state-rfft_lane     pass
+build-top-final                pass    2 h 25 min beside other runs, from synthesis to GDS
+check_layout-rfft_top          pass    channels 11.664 um, SLVT 17.7% (block 22.4%)
+clock_check-rfft_top           FAIL    block skew, clk_cfg insertion and skew
+signoff-rfft_top               FAIL    SIGNOFF FAIL: slack, routing; open ir, clocks, electrical
+flat_timing                    FAIL    func setup, func hold, shift hold
+lane_wells                     pass
+scan_shift-rfft_top            pass    9 chains, 14,839 shift cycles
+reset_four_state-rfft_top      pass
+=============================  ======  =====================================================
+
+``scripts/clock_check`` on the routed top (doc/trunk.rst gives the split and the gate-enable
+table):
+
+=========================  ==================  ==================  ==========
+Figure                     SS                  FF                  Limit
+=========================  ==================  ==================  ==========
+clk_core insertion         502.4 ps            376.7 ps            595 ps
+clk_core block skew        111.8 ps (missed)   126.6 ps (missed)   100 ps
+clk_cfg insertion          476.1 ps (missed)   337.1 ps            420 ps
+clk_cfg block skew         126.4 ps (missed)   104.8 ps (missed)   100 ps
+clk_if insertion           335.6 ps            232.6 ps            595 ps
+clk_if block skew          57.4 ps             47.1 ps             100 ps
+lane-pin spread            11.1 ps             8.9 ps              25 ps
+gate enables               33 gates, at most 4 deep, worst setup 330.7 ps and hold 90.0 ps
+gated clk_core flops       98.9% (54,817 of 55,449)                90%
+=========================  ==========================================================
+
+Against release 1.0, clk_core's insertion fell by 42 ps at SS (the drain's latest registers from
+544.5 to 502.4 ps) and its block skew by 39 ps, clk_cfg's insertion fell by 17 ps, and clk_cfg's
+skew grew from 108.3 to 126.4 ps. Which of the four flow changes moved the drain's latest
+registers has not been traced.
+
+``scripts/flat_timing`` on both netlists with their parasitics: func setup -37.8 ps at SS (2
+endpoints), func hold -6.9 ps at FF (21, two of them inside the lanes at -0.4 and -0.2 ps), shift
+setup met (+532.0 ps), shift hold -39.6 ps at FF (65). The worst shift paths lie inside lane 7,
+from the FIFO's read pointer into its synchronizer (clk_core into clk_if), and from lane 4 into
+bank 4 (-3.2 ps). ``make signoff`` ended with 3 of 15 steps failed.
+
+An incremental route of only the nets that a hold step changes was tried on release 1.0's routed
+top after its second hold round (``global_route -start_incremental`` before the repair, the
+changed nets' wires destroyed, ``-end_incremental``, ``detailed_route``). The repair found the
+same -46.8 ps at FF as the sign-off run and inserted 133 buffers on 265 nets, but the detailed
+router then read guides for every net (616,391) and routed the whole top again over the kept
+wires, with 1,443,782 violations at 60% of its first iteration. The run was stopped, and the flow
+keeps its route of the whole top.
+
+A preview of the same flow, started from release 1.0's placed top with release 1.0's lane at 8
+threads (build folder of its own), gave the same sign-off figures for slack, clocks, electrical and
+routing to the last digit, and was used to judge the changes before the release finished.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit f1c63de,
 with ``build/`` linked to an empty folder. It built the lane at 6 threads and the top at 10, ran
@@ -28,7 +186,7 @@ reset_four_state-rfft_top      pass
 =============================  ======  =====================================================
 
 Lane
-----
+~~~~
 
 The lane came out of the release build bit for bit as the lane of runs/lane_signoff.rst: its
 ``6_final.def`` and ``6_final.v`` have the same SHA-1 as those built with the lane flow of commit
@@ -46,7 +204,7 @@ counts. The command's verdict is the one that counts. The test now reads the lin
 (commit d4c9cc5, after the release).
 
 Top
----
+~~~
 
 The top is the sixth build of the current clock structure, and the first from a clean checkout. Two
 flow changes separate it from the fifth top (runs/top_signoff.rst): the ECO's drive step runs
@@ -110,7 +268,7 @@ The causes, as read from this run's reports:
   on the fifth top, where the drain's SLVT clock buffers stand together.
 
 Own checks on the top
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/clock_check`` (runs of SS and FF in func mode on the routed top):
 
@@ -136,7 +294,7 @@ rfft_top`` (nine chains flushed, 14,839 shift cycles) and ``scripts/reset_four_s
 pass. ``make signoff`` ended with 4 of 15 steps failed, one of them the lane's passing sign-off.
 
 Second hold round
------------------
+~~~~~~~~~~~~~~~~~
 
 The hold steps of the ECO repair ahead of the last route, on the extracted wires of a database in
 which the steps before them left the old wires on the nets they changed. Reading those
@@ -180,7 +338,7 @@ was run, and the figures of this section come from the round run by hand on the 
 database with the same steps and thread count.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 Apart from the second hold round above, no step was repeated on the release's routed top, and
 that round was judged without DRC, LVS or the own scripts. DRC ran on the deck's

@@ -31,6 +31,8 @@ top trials (68d3017)   clock tree   n/a       n/a       n/a        0         n/a
 top (91cabe7), ECO     sign-off     -83.7     -1,022    -12.0      0         0    9,934     top_signoff.rst
 lane (f1c63de), 1.0    sign-off     +49.0     0         +1.1       0         0    6,079     release.rst
 top (f1c63de), 1.0     sign-off     -147.4    -2,063    -79.2      0         0    10,047    release.rst
+lane (defc921), 1.1    sign-off     +49.0     0         +1.1       0         0    6,079     release.rst
+top (defc921), 1.1     sign-off     -37.8     -40       -6.9       0         0    10,215    release.rst
 =====================  ===========  ========  ========  =========  ========  ===  ========  ===========================
 
 Area is the standard-cell area (macros aside), as placed or as routed. A sign-off row's slack is
@@ -48,4 +50,8 @@ after its ECO and scan-tree step, judged without DRC; its hold figure is a shift
 the last row is the fifth top, judged by one whole run whose DRC deck ran on 429 of the die's 2,145
 windows; its hold figure is -12.0 ps at FF in both modes. The two release rows come from one
 ``make signoff`` in a clean checkout of commit f1c63de; the lane is bit for bit the lane of
-10a22dc, and the top's hold figure is a shift-mode miss (-48.8 ps in func mode at FF).
+10a22dc, and the top's hold figure is a shift-mode miss (-48.8 ps in func mode at FF). The rows of
+release 1.1 come from one ``make signoff`` in a clean checkout of commit defc921; its lane is again
+bit for bit the same, its top's hold figure is the same -6.9 ps in both modes at FF, and its route
+left one spacing violation to the clk_core keep-out, which the kit's deck does not see (DRC 0)
+and the sign-off routing check does.
