@@ -411,7 +411,9 @@ foreach inst [$block getInsts] {
 puts "clock: [llength $tree_nets] nets for the tree builder"
 # no -repair_clock_nets, which buffers every clock net and so the trunk as well; a buffer every 60 um, since an
 # unbuffered branch of the drain's tree drove 62 fF and took 142 ps to its leaf at SS on a global route
-set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none \
+# no dummy loads: balance.tcl sets the branches' delays from measured arrivals, and the tree builder's 1,080 dummy
+# loads (up to CKINVDCx14) only loaded its leaves, one of them at the block's worst drop
+set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none -dont_use_dummy_load \
   -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_size 24 -sink_clustering_max_diameter 35 -balance_levels -distance_between_buffers 60 \
   -clk_nets [join $tree_nets " "]]

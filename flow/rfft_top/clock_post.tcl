@@ -57,6 +57,119 @@ foreach inst [$block getInsts] {
   puts "clock: [$inst getName] moved beside [[$driver getInst] getName]"
 }
 
+# the tree builder's delay buffers go, since balance.tcl sets each branch's delay once the trunk stands
+set delay_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [lindex [split [$inst getName] /] end]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  incr delay_buffers
+}
+puts "clock: $delay_buffers delay buffers of the tree builder removed"
+
+# clk_core tree buffers at the middle of their loads
+# the tree builder puts each buffer at the centre of the box around the sinks below it, so that a few outlying
+# registers drew the upper buffers of the drain's local_gate_5 tree 40 um east of every leaf, across bank 2's
+# memory: 96 ps of wire into one leaf at FF, about 750 hold buffers on the paths from bank 0 into chain stage 0
+# after each route, and the block's worst drop. Leaves first, each buffer moves to the median of its loads and a
+# gate below a regional gate beside the one buffer that it drives; the outlying registers get later instead. The
+# clk_cfg and clk_if trees keep the tree builder's balance, which nothing restores after this step.
+set core_net [[[$block findInst u_clocking/u_core_mux/u_mux] findITerm Y] getNet]
+set ::tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    dict set ::tree_buffers [$inst getName] 0
+  }
+}
+proc clock_source_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    lassign [net_driver $net] kind driver
+    if {$kind ne "pin"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return $net
+    }
+  }
+  return $net
+}
+proc median_of {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  set middle [expr {$count / 2}]
+  if {$count % 2 == 0} {
+    return [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
+  }
+  return [lindex $sorted $middle]
+}
+set ::recentred 0
+set ::gates_moved 0
+proc recentre {inst} {
+  set name [$inst getName]
+  if {[dict get $::tree_buffers $name]} {
+    return
+  }
+  dict set ::tree_buffers $name 1
+  set xs {}
+  set ys {}
+  foreach iterm [load_pins [[$inst findITerm Y] getNet]] {
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[dict exists $::tree_buffers [$load getName]]} {
+      recentre $load
+      lassign [$load getLocation] x y
+    } elseif {[string match ICG* $master] && [lsearch -exact [dict values $::lane_gate_pins] [$load getName]] < 0} {
+      set below [load_pins [[$load findITerm GCLK] getNet]]
+      set root [expr {[llength $below] == 1 ? [[lindex $below 0] getInst] : ""}]
+      if {$root ne "" && [dict exists $::tree_buffers [$root getName]]} {
+        recentre $root
+        lassign [$root getLocation] x y
+        set x [expr {$x - [dbu 2.0]}]
+        $load setLocation $x $y
+        $load setPlacementStatus PLACED
+        incr ::gates_moved
+      } else {
+        lassign [$load getLocation] x y
+      }
+    } else {
+      lassign [$iterm getAvgXY] found x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    return
+  }
+  set x [median_of $xs]
+  set y [median_of $ys]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) > [dbu 5.0]} {
+    place_at $inst [microns $x] [microns $y]
+    incr ::recentred
+  }
+}
+dict for {name done} $::tree_buffers {
+  set inst [$block findInst $name]
+  if {[clock_source_net [[$inst findITerm A] getNet]] eq $core_net} {
+    recentre $inst
+  }
+}
+puts "clock: $::recentred clk_core tree buffers moved to the median of their loads, $::gates_moved gates beside them"
+
 # the tree builder also moves the root buffer of the clk_cfg tree to the tree's centre, which hung 41 fF on the
 # clk_cfg mux (148 ps); it goes back beside the mux and drives the wire itself
 lassign [[$block findInst u_clocking/u_cfg_mux/u_mux] getLocation] x y
@@ -137,24 +250,6 @@ puts "clock: $relocated gates and roots beside their tree's root buffer"
 # memory clock pins join the nearest register leaf of their own gated net
 attach_macro_clock_pins $::held_clock_pins
 
-# the tree builder's delay buffers go, since balance.tcl sets each branch's delay once the trunk stands
-set delay_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [lindex [split [$inst getName] /] end]]} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  odb::dbInst_destroy $inst
-  foreach iterm [$output getITerms] {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
-  incr delay_buffers
-}
-puts "clock: $delay_buffers delay buffers of the tree builder removed"
-
 # each lane gate also clocks the lane's status registers in the top and the lane's lock-up latch, which get
 # buffers of their own beside the gate, so that the lane pins see equal loads and balance.tcl can delay the
 # registers to the lanes' flops without delaying the lane; registers far from those buffers get buffers of their
@@ -202,7 +297,7 @@ dict for {index gate_name} $::lane_gate_pins {
 # registers far from their tree buffer
 # a leaf that reaches registers more than 40 um from its driver broke the clock slew limit (326 ps at TT on the
 # drain's registers beside the banks), so such registers get a buffer of their own beside them
-set far_limit [dbu 40.0]
+set far_limit [dbu 25.0]
 set far_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {

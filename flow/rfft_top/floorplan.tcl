@@ -88,8 +88,11 @@ if {[dict size $bank_memory] != $lane_count || [llength $leakage_memory] != 2 ||
 # south end, toward the drain chain, and their control pins sit at the north end, toward the trunk channel
 set memory_y [snap_up $core_lly 0.048]
 
-# window memory east of the keep-out, pins west toward the sequencer and the clock root over the keep-out
-set window_x [snap_up [expr {$keepout_urx + $macro_halo}] $site_width]
+# window memory east of the keep-out, pins west toward the sequencer and the clock root over the keep-out; the
+# pins below the keep-out's north edge leave through the channel between the two, which at one halo (2.16 um)
+# left an M4 spacing violation against the keep-out's obstruction
+set window_channel 5.4
+set window_x [snap_up [expr {$keepout_urx + $window_channel}] $site_width]
 place_fixed [lindex $window_memory 0] $window_x $memory_y R0
 
 # banks 0 to 3 at the east end of their lane's column (pins west), banks 4 to 7 at the west end (pins east),
