@@ -342,6 +342,10 @@ foreach net [$block getNets] {
   }
 }
 
+# the moved tree buffers and the new clock buffers are legalized before any arrival is read: on a global route of
+# their unlegalized places, some on memories, clk_core's latest register read 579.5 ps, against 506.1 ps once legal
+detailed_placement
+
 # latencies
 # the lanes' flops see the trunk, the gate and the lane's own tree. Its spread behind the lane pin comes from the
 # routed lane's clock check at SS, since the view's clock-tree arcs (86 to 170 ps) missed the flops' 173 to 208 ps.
