@@ -80,8 +80,11 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 # wires that the steps before it left on the nets they changed (STA-1651), and release 1.0 kept 245 hold misses at
 # FF after that route, where a second round on its routed top left 38. A second design step comes first, since
 # the first one read the wires of the first route only, and the weak drivers of the hold and wire buffers added
-# since drove 30 to 34 fF of routed wire (351 slew misses at SS)
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/eco_hold.tcl flow/rfft_top/trunk_rule.tcl flow/rfft_top/scan_tree_eco.tcl)
+# since drove 30 to 34 fF of routed wire (351 slew misses at SS). A last step swaps threshold voltages only, which
+# needs no route: on release 1.1's routed top it took setup from -37.8 to +1.6 ps at SS with 7 swaps and the slew
+# misses from 178 to 125 pins with 34, and left hold at FF as it was
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/eco_hold.tcl flow/lib/eco_swap.tcl \
+		flow/rfft_top/trunk_rule.tcl flow/rfft_top/scan_tree_eco.tcl)
 	$(ORFS_TOP_ROUTED) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/trunk_rule.tcl) RUN_LOG_NAME_STEM=5_4_trunk_rule
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_design CORNERS=slow \
@@ -105,6 +108,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/ec
 		ECO_STEP=hold ECO_REROUTE=0 ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_8_eco_hold CORNERS=fast \
 		ECO_STEP=hold ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) RUN_LOG_NAME_STEM=5_9_eco_swap CORNERS=slow \
+		ECO_CONSTRAINTS=constraints/rfft_top_func.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_LANE_RESULTS)/6_final.gds
 	$(ORFS_TOP_ROUTED) do-final do-gds

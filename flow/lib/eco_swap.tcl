@@ -1,0 +1,133 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# threshold-voltage swaps on the routed block: the three flavours of a cell share one footprint and pin layout, so
+# a swap needs no placement and no route, and the wires that sign-off extracts stay as they are. Each full route of
+# the ECO moved setup, slew and hold away from the repairs made before it (hold by up to 17 ps on release 1.1).
+set base_sdc $::env(RESULTS_DIR)/5_eco_base.sdc
+set channel [open $base_sdc w]
+puts $channel "set ::clock_tree_built 1"
+close $channel
+load_design 5_route.odb [file tail $base_sdc]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_swap.spef
+read_spef $::env(RESULTS_DIR)/5_eco_swap.spef
+
+set eco_sdc $::env(RESULTS_DIR)/5_eco_swap.sdc
+set channel [open $eco_sdc w]
+puts $channel "set ::clock_tree_built 1"
+puts $channel "source $::env(PROJECT_ROOT)/$::env(ECO_CONSTRAINTS)"
+close $channel
+read_sdc $eco_sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# setup: each cell on the worst path of a failing endpoint takes the SLVT flavour, a round at a time; the resizer's
+# own swap move stopped in the global router's callback on this routed block (signal 11)
+proc faster {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match HB* $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+    return 0
+  }
+  set cell [get_lib_cells -quiet */${stem}SL]
+  if {$cell eq ""} {
+    return 0
+  }
+  replace_cell [$inst getName] [get_full_name [lindex $cell 0]]
+  return 1
+}
+set setup_swaps 0
+for {set round 0} {$round < 6} {incr round} {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    # the path's pins run from the endpoint back through the launching register into its clock tree, which
+    # keeps its cells
+    foreach pin [[$path path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        break
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {![[$inst getMaster] isBlock] && [faster $inst]} {
+        incr count
+      }
+      if {[get_property $pin is_register_clock]} {
+        break
+      }
+    }
+  }
+  incr setup_swaps $count
+  puts "eco: setup round $round, $count cells on SLVT, worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+  if {$count == 0} {
+    break
+  }
+}
+
+# edges over their limit: the driver takes the SLVT flavour, except a delay cell, whose delay holds a hold path
+proc slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set fast_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  set drivers {}
+  foreach name [slew_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set count 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [faster $inst]} {
+      incr count
+    }
+  }
+  incr fast_swaps $count
+  if {$count == 0} {
+    break
+  }
+}
+puts "eco: $fast_swaps drivers of edges over their limit on SLVT, [llength [slew_pins]] pins still over"
+
+# a swap that moved a cell or changed its footprint would need a route, so it stops the stage
+set swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    utl::error FLW 980 "the swap stage added $name"
+  }
+  lassign [dict get $before $name] master location
+  if {$location ne [$inst getLocation]} {
+    utl::error FLW 981 "the swap stage moved $name"
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    if {[regsub {_ASAP7_75t_(R|L|SL)$} $master ""] ne [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] ""]} {
+      utl::error FLW 982 "the swap stage changed $name from $master to [[$inst getMaster] getName]"
+    }
+    incr swaps
+  }
+}
+puts "eco: $swaps cells swapped to another threshold voltage"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
