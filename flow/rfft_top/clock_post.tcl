@@ -296,7 +296,9 @@ dict for {index gate_name} $::lane_gate_pins {
 
 # registers far from their tree buffer
 # a leaf that reaches registers more than 40 um from its driver broke the clock slew limit (326 ps at TT on the
-# drain's registers beside the banks), so such registers get a buffer of their own beside them
+# drain's registers beside the banks), so such registers get a buffer of their own beside them. Below a tree
+# buffer that buffer is the tree buffer's sibling, on the same input: in series behind it, such a buffer at the end
+# of its wire took 83 ps at SS and made the drain's pass_beat[3] launch 105 ps after its chain stage captured.
 set far_limit [dbu 25.0]
 set far_buffers 0
 foreach net [$block getNets] {
@@ -323,13 +325,23 @@ foreach net [$block getNets] {
     lassign [load_position $sink] x y
     dict lappend bins [list [expr {int($x / 30.0)}] [expr {int($y / 30.0)}]] $sink
   }
+  set source $net
+  set master BUFx4_ASAP7_75t_SL
+  set tree_driver [$driver getInst]
+  if {[string match clkbuf_* [$tree_driver getName]] && [$tree_driver findITerm A] ne "NULL"} {
+    set above [[$tree_driver findITerm A] getNet]
+    if {$above ne "NULL" && ![$above isDoNotTouch]} {
+      set source $above
+      set master BUFx12f_ASAP7_75t_SL
+    }
+  }
   dict for {bin sinks} $bins {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] clock_far_$far_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_far_$far_buffers]
     lassign [centroid $sinks] x y
     place_at $buffer $x $y
     set output [odb::dbNet_create $block clock_far_${far_buffers}_clk]
     $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $output
     [$buffer findITerm VDD] connect [$block findNet VDD]
     [$buffer findITerm VSS] connect [$block findNet VSS]
@@ -337,7 +349,7 @@ foreach net [$block getNets] {
       $sink disconnect
       $sink connect $output
     }
-    puts "clock: [llength $sinks] registers of [$net getName] on clock_far_$far_buffers"
+    puts "clock: [llength $sinks] registers of [$net getName] on clock_far_$far_buffers, from [$source getName]"
     incr far_buffers
   }
 }
