@@ -94,6 +94,9 @@ set memory_y [snap_up $core_lly 0.048]
 set window_channel 5.4
 set window_x [snap_up [expr {$keepout_urx + $window_channel}] $site_width]
 place_fixed [lindex $window_memory 0] $window_x $memory_y R0
+# the channel holds no rows: a sliver of 20 sites there took tap cells and a buffer whose nets crossed the keep-out,
+# and the wire buffers that repair then put inside the keep-out could not be legalized (DPL-0036)
+cut_rows_around $keepout_urx $keepout_lly $window_x [expr {$keepout_ury + $macro_halo}]
 
 # banks 0 to 3 at the east end of their lane's column (pins west), banks 4 to 7 at the west end (pins east),
 # so that the registers have the west end of the strip and the output fifo the east end

@@ -95,6 +95,43 @@ dict for {pair branch} $branches {
   puts "clock: trunk_tap_$first feeds $count regional gates and roots"
 }
 
+# clk_if trunk
+# the lanes' clk_if pins stand on their north edges, and the tree builder reached them through one buffer for each
+# four lanes, with lane 7's pin 154 um from its buffer: the pins spread by 36 ps at FF, and in shift mode, where a
+# lane times its two clock pins as one clock, lane 7's pointer synchronizers missed hold by 40 ps in flat timing.
+# The pins get an H-tree of the clk_core trunk's shape in the north strip, a leaf for each pair of lanes.
+set if_mux [$block findInst u_clocking/u_if_mux/u_mux]
+set if_root [[$if_mux findITerm Y] getNet]
+set if_pins {}
+foreach lane [find_macros_of rfft_lane] {
+  regexp {g_lane\\?\[(\d+)\\?\]} [$lane getName] -> index
+  set iterm [$lane findITerm clk_if]
+  lassign [$iterm getAvgXY] found x y
+  dict set if_pins $index [list $iterm [microns $x] [microns $y]]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+}
+set if_pair_x {}
+foreach first {0 2 4 6} {
+  lappend if_pair_x [expr {([lindex [dict get $if_pins $first] 1] + [lindex [dict get $if_pins [expr {$first + 1}]] 1]) / 2.0}]
+}
+set if_y [snap_down [expr {[lindex [dict get $if_pins 0] 2] + 2.16 + 0.54}] 0.27]
+lassign [$if_mux getLocation] mux_x mux_y
+set if_rise [trunk_buffer trunk_if_root BUFx24_ASAP7_75t_SL [microns $mux_x] [expr {[microns $mux_y] + 0.27}] $if_root]
+set if_split [trunk_buffer trunk_if_split BUFx24_ASAP7_75t_SL [mean_of $if_pair_x] $if_y $if_rise]
+foreach half {0 1} side {west east} {
+  set half_x [mean_of [lrange $if_pair_x [expr {2 * $half}] [expr {2 * $half + 1}]]]
+  set branch [trunk_buffer trunk_if_$side BUFx16f_ASAP7_75t_SL $half_x $if_y $if_split]
+  foreach pair [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+    set first [expr {2 * $pair}]
+    set leaf [trunk_buffer trunk_if_leaf_$first BUFx12f_ASAP7_75t_SL [lindex $if_pair_x $pair] $if_y $branch]
+    foreach index [list $first [expr {$first + 1}]] {
+      [lindex [dict get $if_pins $index] 0] connect $leaf
+    }
+  }
+}
+
 # the clk_cfg divider on the clock mux's output beside the trunk root, ahead of every other register, because
 # clk_cfg passes its register and the clk_cfg mux before its own tree
 [[$block findInst $::divider_name] findITerm CLK] connect $core_root
