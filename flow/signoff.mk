@@ -18,9 +18,9 @@ signoff_run = $(call signoff_step,signoff-$(1),signoff run signoff/$(1).toml -j 
 	--out build/signoff/$(1),tail -n 1 $$log | grep -q '^SIGNOFF PASS ')
 
 # thread counts are pinned, since a run repeats exactly only at the same count; the lane's signed-off layout
-# was built at six
+# was built at six, and the top at 14 (release 1.2 on), the cores of this machine less one
 SIGNOFF_LANE_CORES ?= 6
-SIGNOFF_TOP_CORES ?= 10
+SIGNOFF_TOP_CORES ?= 14
 SIGNOFF_CHECK_CORES ?= 4
 SIGNOFF_FLAGS ?=
 
