@@ -302,3 +302,113 @@ the fix column are the placed top's, at the clock-tree stage with global-route p
        counts every cell between an enable register and its gate. The keep-out holds a placement
        and routing blockage up to M7.
      - ``scripts/clock_check`` gate enable table, ``scripts/check_floorplan``
+
+Review of the sixth clock structure
+-----------------------------------
+
+The sixth structure (doc/trunk.rst: tree buffers at their loads' median, far registers on sibling
+buffers, the clk_if trunk, the shift-mode chain sized at SS) was reviewed against the requirements
+and the changed plan alone, by working its budgets, corners and shift-mode cases through. The review
+was made while release 1.2 was being built from it, after the tree-stage trials of
+runs/top_clock_tree.rst, not before the build. Findings D1 to D12 follow, with the response and the
+check that measures each; their figures are in runs/release.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Response
+     - Covered by
+   * - D1
+     - One chain for all eight lanes, in steps of 25.6 ps at SS, leaves each lane's clk_core and
+       clk_if pins apart by up to half a step plus the lanes' own pattern of clk_core pins (+4.6 to
+       -6.5 ps about their mean at SS), about 19 ps at SS; at FF the unmatched wire adds about 60%
+       of its delay, about 18 to 20 ps in all.
+     - serious
+     - The clk_if trunk removes the wire-dominated tree that put lane 7 82 ps apart at FF. The
+       residual of step and pattern stays, and no lock-up latch is added inside the lanes (C8).
+     - ``scripts/flat_timing --mode shift`` at SS and FF, hold inside the lanes
+   * - D2
+     - Above the split the two shift paths differ: the clk_core mux stands at the keep-out on the
+       south edge and the clk_if mux in the north strip, and clk_scan reaches both as a repaired
+       signal net, not a planned one.
+     - serious
+     - Left as it is. The chain is sized from the measured arrivals at the lane pins, which include
+       the clk_scan feed; at FF the feed's wire is part of D1's residual.
+     - ``scripts/flat_timing --mode shift`` at SS and FF
+   * - D3
+     - The clk_cfg shift chain centres clk_cfg's registers on clk_core's, but with both trees
+       spreading by about 110 to 130 ps, some scan hops between them stand up to about 120 ps apart,
+       and a chain sized at SS drifts at FF.
+     - serious
+     - The flow's shift-mode hold steps repair those hops at SS and FF, since they are timed paths
+       with no exception.
+     - sign-off slack, hold in shift mode at SS and FF
+   * - D4
+     - clk_cfg insertion (476.1 ps against 420 ps) and skew (126.4 ps against 100 ps) on release
+       1.1 are not addressed; the budget's 180 ps for the clk_cfg tree against a measured 311.7 ps
+       is wrong.
+     - serious
+     - Agreed. The structure removes the dummy loads and puts far registers on siblings, which
+       moved clk_cfg's latest register from 431 to 401 ps on trial 13's global route; the 171 um
+       wire from the clk_cfg mux to the register tree's root stays, and the miss stays listed.
+     - ``scripts/clock_check`` clk_cfg insertion and skew at SS and FF
+   * - D5
+     - The hand-over relation is argued from a lead of clk_cfg that the measured arrivals do not
+       keep: clk_cfg ends up to 52 ps after the hand-over registers at SS.
+     - moderate
+     - The hand-over is timed at the real skew of the two trees in both directions, with the hold
+       multicycle of one resting on the cfg_phase assertion in ``top_regs``.
+     - sign-off slack, setup and hold in func mode at SS, TT and FF; the bench's cfg_phase
+       assertion
+   * - D6
+     - The block skew budget adds to exactly 100 ps, and its sinks are not defined.
+     - moderate
+     - The clock check counts the flip-flops of the top and of the lanes for skew, and flip-flops and
+       memories for insertion; doc/trunk.rst states it.
+     - ``scripts/clock_check`` block skew at SS and FF
+   * - D7
+     - The clk_if trunk's 150 ps budget is low against the clk_core trunk's measured 193 to 203 ps
+       to the lane gates' inputs; with the lane's 220 ps it stays within 595 ps.
+     - minor
+     - The budget is checked against the routed figure.
+     - ``scripts/clock_check`` clk_if insertion and lane-pin arrivals
+   * - D8
+     - The median move lengthens the wires to outlying branches, which the balance can only match by
+       delaying the others, and can leave more than 60 um of clock wire unbuffered.
+     - moderate
+     - Accepted for clk_core, whose late end was the drain's main cluster: on trial 13 the latest
+       register came 18 ps earlier. A buffer with two loads goes to their midpoint, and every gate
+       level is moved before the level above reads its place.
+     - sign-off clock slew at TT, ``scripts/clock_check`` block skew
+   * - D9
+     - A sibling far buffer adds a spur and an input pin to its parent net, and its registers come
+       early.
+     - moderate
+     - The balance puts a chain in front of the sibling's input, which is a tree pin below which
+       every register is early.
+     - ``scripts/clock_check`` block skew, sign-off clock slew
+   * - D10
+     - A sibling taken from the input of a gate, a lane gate's status or lock-up buffer, or a trunk
+       feeder would take another clock or load a lane pin's net.
+     - serious
+     - Siblings are taken only below the tree builder's own buffers (``clkbuf_*``); registers far
+       from any other driver keep a BUFx4 on the driver's net, and the median move touches only
+       ``clkbuf_*`` cells below clk_core.
+     - ``scripts/clock_check`` lane-pin spread and gated share
+   * - D11
+     - Moving the gates below the regional gates lengthens their enable nets, and their enable
+       timing is not reported.
+     - moderate
+     - The gate-enable table covers the regional gates and their copies; the gates below them are
+       timed by sign-off like every register-to-gate path.
+     - sign-off slack (clock-gating checks)
+   * - D12
+     - The balance reads the top on a global route and the lanes from the routed lane, 20 to 25 ps
+       apart at the lane pins.
+     - minor
+     - Left as in the fifth structure (runs/top_clock_tree.rst).
+     - ``scripts/clock_check`` block skew

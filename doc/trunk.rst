@@ -48,8 +48,18 @@ trunk, taps and feeders alone. A feeder stands between each tap and its gate bec
 builder copies the driver of a net that it builds on and places the copy by the loads: a copy of a
 tap 300 um from its branch spread the lane pins by 30 ps. Each feeder stands beside its tap and
 drives its own wire down to its gate, and each gate is moved beside the root buffer of its tree
-once the tree is built. Memories' clock pins get a leaf buffer of their own beside the memory,
-registers more than 40 um from their leaf driver get one as well, and the lanes' status and
+once the tree is built.
+
+The tree builder places each buffer at the centre of the box around the sinks below it, so a few
+outlying registers can draw a whole level away from its leaves: on release 1.1 the two upper buffers
+of the drain's ``local_gate_5`` tree stood 40 um east of every leaf, across bank 2's memory. Once
+the tree is built, every clk_core tree buffer therefore moves to the median of its loads, leaves
+first, and a gate below a regional gate moves beside the one buffer that it drives; the moved cells
+are legalized before any arrival is read. A buffer with two loads goes to their midpoint. The
+clk_cfg tree is left as built. The tree builder adds no dummy loads. Memories' clock pins get a leaf
+buffer of their own beside the memory. Registers more than 25 um from a buffer of the tree builder
+get a BUFx12f beside them, driven from that buffer's own input, so that they keep its latency
+without its wire; registers far from any other driver get a BUFx4 on its net. The lanes' status and
 lock-up buffers stand beside the lane gates.
 
 clk_cfg starts at the divider register (DFFHQNx3) beside the clock mux, passes an INVx5 and the
@@ -83,7 +93,8 @@ margin to the 595 ps limit                     95
 =============================================  =============  ========================
 
 The top's registers are balanced to the lanes' flip-flop mean (about 480 ps), so the block skew is
-the lane-pin spread plus the lane skew, about 90 ps against the 100 ps limit.
+the lane-pin spread plus the lane skew, about 90 ps against the 100 ps limit. The clock check counts
+the flip-flops of the top and of the lanes for skew, and flip-flops and memories for insertion.
 
 clk_cfg counts from the clk_core pin through the divider and is not balanced to clk_core:
 
@@ -104,8 +115,15 @@ clk_core period plus that lead, and its hold check keeps the multicycle of one. 
 into clk_cfg registers (status and the configuration reset) lose the lead from their one clk_core
 period of setup.
 
-clk_if runs its own tree in the north strip to the eight lane clk_if pins (about 200 ps) and the
-lane's clk_if tree (at most 220 ps) adds to it, within 595 ps.
+clk_if reaches the lanes' clk_if pins, which stand on the lanes' north edges, through a trunk of
+the clk_core trunk's shape in the north strip: ``trunk_if_root`` (BUFx24) beside the clk_if mux,
+``trunk_if_split`` (BUFx24) at the middle of the lane row, ``trunk_if_west`` and ``trunk_if_east``
+(BUFx16f) 160 um each way, and ``trunk_if_leaf_K`` (BUFx12f) 80 um further, each driving the pins
+of lanes K and K+1, 40 um each way. The trunk carries the same rule as clk_core's, and no other
+load hangs on clk_if. The trunk is budgeted at 150 ps at SS, and the lane's clk_if tree (at most
+220 ps) adds to it, within 595 ps. Before release 1.2 the tree builder
+reached the pins through one buffer for each four lanes, lane 7's pin 154 um from it, and the pins
+spread by 36 ps at FF.
 
 Shift mode
 ----------
@@ -117,6 +135,11 @@ mux is earlier at the lane pins, sized from the measured difference at SS. The c
 gets a chain as well, sized so that clk_cfg's registers meet clk_core's in shift mode, because scan
 hops between the two clocks have no multicycle there. Both chains are sized from arrivals on a
 global route at SS, with 25.6 ps a cell, the mean that a chain cell took on the fourth routed top.
+A chain sized at SS holds at FF only where the two paths that it matches scale alike with the
+corner, so both lane pins are reached through trunks of buffers and upper-metal wire of the same
+shape. With the clk_if pins on the tree builder's tree, which was wire-dominated, lane 7's clk_if
+pin stood 82 ps after its clk_core pin at FF on release 1.1, where the chain had set the mean of
+the eight lanes' differences to zero at SS.
 
 Measured split at the clock-tree stage
 --------------------------------------

@@ -170,3 +170,54 @@ The trunk's topology of doc/trunk.rst (one trunk, taps, early taps, feeders, gat
 pair, at most one gate below a regional gate) is unchanged; the fifth structure changes cells,
 positions and the balance, and was not put through the design review again. The fifth top was
 routed from trial 10 (commit 68d3017); its figures are in runs/top_signoff.rst.
+
+Sixth structure: tree buffers at their loads, far registers on siblings, a clk_if trunk
+--------------------------------------------------------------------------------------
+
+Release 1.1's routed top showed three faults in the trees below the trunk:
+
+- The tree builder places each buffer at the centre of the box around the sinks below it. Three
+  outlying loads of the drain's ``local_gate_5`` (``g_chain[0].err_q`` at (240, 76),
+  ``g_request[0].id_q[3]`` at (320, 92) and a dummy load) drew its two upper buffers to x = 240.7 um,
+  east of bank 2's memory (221.7 to 238.4 um), while every leaf stood at 195 to 205 um. One of the
+  nets into those leaves crossed the memory on M5 and M6 and took 96 ps at FF to its leaf, so chain
+  stage 0 captured 150 ps after bank 0's stage registers launched, and every shift-mode hold step
+  put three HB4 on each of its 256 inputs (742 to 930 buffers a round).
+- A register more than 40 um from its leaf got a BUFx4 in series at the end of the leaf's wire
+  (``clock_far_6`` took 83 ps at SS), which made ``u_drain/pass_beat[3]`` launch 105 ps after its
+  chain stage captured: the setup miss of -37.8 ps.
+- clk_cfg's leaf 11 drove registers up to 31 um from it on the lower metal: 105 ps of edge at TT.
+
+The tree builder had also added 1,080 dummy loads (inverters and buffers up to CKINVDCx14), one of
+them at the block's worst drop. The trials below were built on one placement of the top with the
+window memory 5.4 um east of the keep-out (``build/top11``) and measured as the flow's balance
+measures, at SS with the sign-off constraints' arrival measure on a global route; trial 11's second
+figure was measured with the same script on the legalized tree.
+
+=====  ==============================================  ===================  ===============  ============
+Trial  Change                                          Top registers after  95% of them      clk_cfg
+                                                       the balance (ps)     (ps)             (ps)
+=====  ==============================================  ===================  ===============  ============
+1.1    release 1.1's tree step (commit defc921)        407.1 to 500.4       459.7            309 to 431
+11     tree buffers at their loads' median, no         411.4 to 579.5;      540.3; 469.8     289 to 369
+       dummy loads, far registers beyond 25 um         506.1 once legal
+12     and a clk_if trunk                              411.2 to 580.8       543.2            288 to 366
+13     as 11, legalized before the balance, far        409.3 to 482.1       453.7            311 to 401
+       registers on a sibling BUFx12f
+=====  ==============================================  ===================  ===============  ============
+
+In trial 11 the balance read the moved buffers at their unlegalized places, some on memories, and
+the global route detoured around them: 579.5 ps there against 506.1 ps once legal. Legalizing first
+(trial 13) and hanging far registers on a sibling of their tree buffer brought the latest register
+to 482.1 ps, 18 ps under release 1.1. The drain's chain stage 0 now ends within 10 ps (467 to 478 ps
+for 256 registers, against 450 to 504 ps on release 1.1), and the outlying registers of its gate
+are the latest. The first hold step after the tree inserted 4,317 buffers on trial 11's top against
+5,301 on release 1.1's. In trial 12 the lanes' clk_core pins stood 130.0 ps before their clk_if
+pins at SS, against 119.1 ps in trial 11, so the shift-mode chain took five cells in both.
+
+Trials 11 and 12 were continued into the hold steps and both stopped in the setup step with
+DPL-0036: the 5.4 um channel between the keep-out and the window memory kept a 20-site sliver of
+rows beside the memory's halo, which took tap cells and a buffer; nets from it crossed the keep-out,
+and the wire buffers that repair put on them inside the keep-out were more than 100 rows from any
+legal site. The channel's rows are now removed (commit a417c5c), and the placement of release 1.2
+has none there.
