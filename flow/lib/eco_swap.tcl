@@ -3,6 +3,34 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # threshold-voltage swaps on the routed block: the three flavours of a cell share one footprint and pin layout, so
 # a swap needs no placement and no route, and the wires that sign-off extracts stay as they are. Each full route of
 # the ECO moved setup, slew and hold away from the repairs made before it (hold by up to 17 ps on release 1.1).
+# The swaps are chosen in one session and applied in a fresh one: extraction reorders every wire of the block
+# and drops the router's patches, and release 1.2's block written from the extracting session read 37,130
+# minimum-area and corner-spacing violations at sign-off.
+set swap_list $::env(RESULTS_DIR)/5_eco_swap.list
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "apply"} {
+  load_design 5_route.odb 5_route.sdc
+  set block [ord::get_db_block]
+  set channel [open $swap_list r]
+  set swaps 0
+  while {[gets $channel line] >= 0} {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      utl::error FLW 983 "the swap list names $name on $master_name, which the block does not hold"
+    }
+    if {[regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] ""] ne [regsub {_ASAP7_75t_(R|L|SL)$} $master_name ""]} {
+      utl::error FLW 982 "the swap list changes $name from [[$inst getMaster] getName] to $master_name"
+    }
+    $inst swapMaster $master
+    incr swaps
+  }
+  close $channel
+  puts "eco: $swaps cells swapped to another threshold voltage"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
 set base_sdc $::env(RESULTS_DIR)/5_eco_base.sdc
 set channel [open $base_sdc w]
 puts $channel "set ::clock_tree_built 1"
@@ -112,6 +140,7 @@ for {set round 0} {$round < 3} {incr round} {
 puts "eco: $fast_swaps drivers of edges over their limit on SLVT, [llength [slew_pins]] pins still over"
 
 # a swap that moved a cell or changed its footprint would need a route, so it stops the stage
+set channel [open $swap_list w]
 set swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -126,8 +155,9 @@ foreach inst [$block getInsts] {
     if {[regsub {_ASAP7_75t_(R|L|SL)$} $master ""] ne [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] ""]} {
       utl::error FLW 982 "the swap stage changed $name from $master to [[$inst getMaster] getName]"
     }
+    puts $channel [list $name [[$inst getMaster] getName]]
     incr swaps
   }
 }
-puts "eco: $swaps cells swapped to another threshold voltage"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+close $channel
+puts "eco: $swaps swaps chosen, written to $swap_list"

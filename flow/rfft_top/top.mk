@@ -110,6 +110,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/ec
 		ECO_STEP=hold ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) RUN_LOG_NAME_STEM=5_9_eco_swap CORNERS=slow \
 		ECO_CONSTRAINTS=constraints/rfft_top_func.sdc
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) RUN_LOG_NAME_STEM=5_9_eco_swap_apply \
+		ECO_STEP=apply
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_LANE_RESULTS)/6_final.gds
 	$(ORFS_TOP_ROUTED) do-final do-gds
