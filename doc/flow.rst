@@ -48,7 +48,9 @@ ECO                ``flow/lib/eco_hold.tcl``: shift-mode       ``trunk_rule.tcl`
                                                                at both corners, functional hold at the
                                                                slow and then the fast corner, and
                                                                the drive step for the balance
-                                                               chains
+                                                               chains; ``flow/lib/eco_swap.tcl``:
+                                                               threshold-voltage swaps for setup
+                                                               and slew at the slow corner
 views              ``abstract.tcl``, one corner a session      reads the routed lane's views
 =================  ==========================================  ====================================
 
@@ -161,6 +163,12 @@ Tool behaviour that the scripts work around
   hundreds of nets when it reads that SPEF. The hold repair at FF that precedes the last route saw
   those parasitics, and release 1.0 kept 245 hold misses at FF. A second round of the hold steps
   on the routed top left 38 (runs/release.rst).
+- Extraction (OpenRCX) reorders every wire of the block and drops the detailed router's patches,
+  so a database written from a session that extracted it fails minimum area, corner spacing and
+  via enclosure almost everywhere: the top of release 1.2 read 37,130 routing violations so. The
+  ECO's repair steps are safe only because the last of them routes the whole top again. The
+  threshold-voltage swap step, which routes nothing, chooses its swaps in an extracting session
+  and applies them to the routed database in a fresh one.
 - A session of the project's own that starts from ``load_design`` has no dont-use list, which the
   stock stages set themselves. The top's repairs after the tree and after routing therefore took
   the HB delay cells as buffers: 667 long-wire buffers of the fifth top were HB1xp67, and those on

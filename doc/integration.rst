@@ -13,10 +13,10 @@ commit cdda388), judged by the sign-off command with every check but DRC, gate-l
 the function group, and by the project's own checks (runs/top_signoff.rst). That top holds the lane
 of lane flow commit 10a22dc, which signs off (runs/lane_signoff.rst). Every figure through a memory
 rests on the kit's typical-only SRAM views and is an estimate. The fifth top, built since on the
-same RTL with a new clock tree, and the tops of release 1.0 (commit f1c63de) and release 1.1
-(commit defc921), built on it from clean checkouts; release 1.1 is the current one. Its misses are
-listed under Open misses, and its power is 424.58 mW at TT on the workload against the fourth
-top's 417.6 mW in the table below.
+same RTL with a new clock tree, and the tops of releases 1.0 (commit f1c63de), 1.1 (commit
+defc921) and 1.2 (commit 4dc8a70), built on it from clean checkouts; release 1.2 is the current
+one. Its misses are listed under Open misses, and its power is 423.47 mW at TT on the workload
+against the fourth top's 417.6 mW in the table below.
 
 Outline and layers
 ------------------
@@ -433,40 +433,31 @@ at each). The views come from the routed databases of the latest build, at prese
 Open misses
 -----------
 
-signoff/pending lists every miss with its figure. Each comes from release 1.1 (commit defc921,
+signoff/pending lists every miss with its figure. Each comes from release 1.2 (commit 4dc8a70,
 runs/release.rst), one ``make signoff`` from a clean checkout, by the sign-off command's run of
-the top or, for the last three rows, by ``scripts/clock_check`` and ``scripts/flat_timing``. The
+the top or, for the last two rows, by ``scripts/clock_check`` and ``scripts/flat_timing``. The
 lane has none. No port budget is among them.
 
 ==========================================  ================================  ==============  ========================================
 Row                                         Figure                            Limit           Where
 ==========================================  ================================  ==============  ========================================
-``rfft_top:slack:setup/func/SS``            -37.82 ps, 2 endpoints            0               the drain's ``pass_beat[3]`` select into
-                                                                                              its chain registers
-``rfft_top:slack:hold/*/FF``                -6.88 ps, 12 endpoints, func and  0               scan hops and address registers of the
-                                            shift                                             leakage region
-``rfft_top:clocks:slew/*/TT``               113.27 ps, 24 pins                60 ps           one clk_cfg leaf of ``u_regs``, func
-                                                                                              and shift
-``rfft_top:electrical:slew/*/*``            SS 178 pins (worst 0.61 ns), TT   320 ps          the drain's ``pass_beat`` select tree
-                                            16, FF 5                                          and hold buffers on routed wire
-``rfft_top:electrical:capacitance/*/*``     1 pin at every corner and mode,   23.04 fF        a hold buffer
-                                            23.3 fF
-``rfft_top:ir:drop/VDD``, ``VSS``           1.230% (8.6 mV), 1.132%           1%              the drain's clock buffers beside the
-                                            (7.9 mV)                                          leakage memory 0 at (241.5, 61.8 um)
-``rfft_top:routing:rules/Metal_Spacing/M4`` 1 violation                       0               ``u_window/mem_rdata[69]`` against the
-                                                                                              clk_core keep-out at (339.0, 23.0 um)
-``clock_insertion``                         clk_cfg 476.1 ps at SS            420 ps          clk_cfg register tree beyond its 171 um
-                                                                                              root wire; clk_core 502.4 ps and
-                                                                                              clk_if 335.6 ps met
-``clock_skew``                              clk_core 111.8 ps at SS and       100 ps          the drain's registers behind
-                                            126.6 ps at FF, clk_cfg 126.4                     ``local_gate_5``; clk_if passes
-                                            ps at SS and 104.8 ps at FF
-``flat_timing``                             func setup -37.8 ps at SS, func   0               -39.6 ps of the shift hold inside lane
-                                            hold -6.9 ps at FF, shift hold                    7 on the FIFO pointer synchronizers
-                                            -39.6 ps at FF
+``rfft_top:slack:hold/*/FF``                -6.50 ps, 51 endpoints, func and  0               scan hops, the worst from bank 2's
+                                            shift                                             stage registers into the drain's chain
+``rfft_top:electrical:slew/*/*``            SS 126 pins (worst 0.59 ns), TT   320 ps          flip-flop outputs, hold and wire
+                                            14, FF 7                                          buffers on routed wire
+``rfft_top:ir:drop/VDD``                    1.377% (9.6 mV)                   1%              the root buffer of bank 0's register
+                                                                                              tree at (59.7, 84.0 um)
+``rfft_top:routing:rules/*``,               37,130 routing violations,        0               every net: the swap step's write after
+``rfft_top:drc:*``, ``rfft_top:lvs:*``      45,449 deck markers, 22 shapes                    extraction dropped the router's patches
+                                            missing from the GDS
+``clock_skew``                              clk_core 153.6 ps at SS and       100 ps          lane 6's status registers in the top
+                                            126.8 ps at FF                                    against the drain's outlying registers;
+                                                                                              clk_cfg and clk_if pass
+``flat_timing``                             func hold -6.5 ps at FF, shift    0               -31.2 ps of the shift hold inside lanes
+                                            hold -31.2 ps at FF                               6 and 7 on the FIFO pointer synchronizers
 ==========================================  ================================  ==============  ========================================
 
-The setup miss means that the block is not timed at 1.0 GHz at SS, and the hold misses mean that
-the routed top of release 1.1 would fail at FF. DRC (on the deck's 429 of 2,145 windows), LVS and
-gate-level simulation pass on it. The other figures of these notes (pin positions, port slack,
+The hold misses mean that the routed top of release 1.2 would fail at FF, and its layout is not
+clean until the swap step runs as fixed after the release. Setup is met at 1.0 GHz at SS, and
+gate-level simulation passes on it. The other figures of these notes (pin positions, port slack,
 clock arrivals at the ports, power) come from the fourth top unless a row names another run.

@@ -144,8 +144,8 @@ the eight lanes' differences to zero at SS.
 Measured split at the clock-tree stage
 --------------------------------------
 
-The top that was routed (runs/top_clock_tree.rst, trial 10) measured at SS after its tree and
-balance step, on global-route parasitics:
+The fifth structure's top (runs/top_clock_tree.rst, trial 10; release 1.2's structure is trial
+13 there) measured at SS after its tree and balance step, on global-route parasitics:
 
 ==========================================  ==================  ======================
 Point                                       Arrival (ps)        Budget (ps)
@@ -166,19 +166,20 @@ top (below) the lane pins come 20 to 25 ps earlier than on the global route.
 Measured on the routed top
 --------------------------
 
-``scripts/clock_check`` on the top of release 1.1 (runs/release.rst, commit defc921), with
-extracted parasitics and the 5% late derate, gives the split below, the lanes' own tree from the
-routed lane's check (its minimum of 123.8 ps at SS is a memory's clock pin, its flops lie at 172.8
-to 207.9 ps). The lane pins lie at 230.3 to 241.4 ps at SS (spread 11.1 ps, 8.9 ps at FF), so the
-lanes' flops end at about 449 ps. clk_core reaches its latest register at 502.4 ps at SS, within
-the 595 ps budget, and its registers span 390.6 to 502.4 ps, a block skew of 111.8 ps at SS and
-126.6 ps at FF against 100 ps. The late end is still the drain (415.3 to 502.4 ps behind
-``u_drain_gate``). The leaves of its ``local_gate_5`` tree stand with their registers, but the two
-buffers above them stand together at x = 240.7 um, 35 to 40 um east of their leaves, drawn there by
-three outlying loads of the gate (``g_chain[0].err_q``, a dummy load of the tree builder and
-``g_request[0].id_q[3]``, 110 um away). clk_cfg ends at 476.1 ps at SS (30.2 ps to the divider,
-134.2 ps through the divider and the clk_cfg mux, 311.7 ps from the mux to the latest register)
-against 420 ps, and its registers span 126.4 ps at SS.
+``scripts/clock_check`` on the top of release 1.2 (runs/release.rst, commit 4dc8a70), with extracted
+parasitics and the 5% late derate, gives the split below, the lanes' own tree from the routed lane's
+check (its minimum of 123.8 ps at SS is a memory's clock pin, its flops lie at 172.8 to 207.9 ps).
+The lane pins lie at 231.4 to 239.9 ps at SS (spread 8.5 ps, 7.5 ps at FF), so the lanes' flops end
+at about 448 ps. clk_core reaches its latest register at 505.1 ps at SS, within the 595 ps budget,
+and its flops span 351.5 to 505.1 ps, a block skew of 153.6 ps at SS and 126.8 ps at FF against 100
+ps. The early end is lane 6's status registers in the top (``g_lane[6].level_q``), which stand 60 to
+170 um from the lane's gate behind far-register buffers of the lane's status buffer with no chain or
+a short one in front of them; the late end is the drain's outlying registers (432.0 to 497.7 ps
+behind ``u_drain_gate``, 505.1 ps behind ``regional_gate_11``), whose tree no longer waits for them.
+clk_cfg ends at 400.6 ps at SS (30.1 ps to the divider, 135.6 ps through the divider and the clk_cfg
+mux, 234.9 ps from the mux to the latest register) within 420 ps, and its registers span 66.8 ps at
+SS and 56.3 ps at FF. clk_if reaches the lanes' flops at 344.7 ps, with a skew of 23.5 ps at SS and
+10.8 ps at FF.
 
 Arrivals of clk_core at SS in func mode, in ps:
 
@@ -186,41 +187,41 @@ Arrivals of clk_core at SS in func mode, in ps:
 Point                                    In     Out    Lane pin  Sinks  Min    Mean   Max
 =======================================  =====  =====  ========  =====  =====  =====  =====
 ``clk_core`` port                               0.0
-``u_clocking/u_core_mux/u_mux``          1.8    29.9
+``u_clocking/u_core_mux/u_mux``          1.9    29.9
 lane tree behind ``rfft_lane/clk_core``                          5349   123.8  193.7  207.9
-``g_bank_gate[0]``                       234.2  263.7            478    420.5  425.3  431.1
-``g_bank_gate[1]``                       236.8  269.5            475    415.8  431.0  440.4
-``g_bank_gate[2]``                       225.1  258.3            772    415.7  442.1  463.6
-``g_bank_gate[3]``                       214.9  256.5            708    429.2  437.2  446.7
-``g_bank_gate[4]``                       252.4  279.3            772    419.5  429.1  449.7
-``g_bank_gate[5]``                       229.8  257.3            772    399.7  428.2  438.9
-``g_bank_gate[6]``                       246.3  273.0            770    412.8  435.2  444.9
-``g_bank_gate[7]``                       214.1  243.1            772    388.1  418.3  424.8
-``g_lane_gate[0]``                       202.6  238.3  240.6     5360   364.4  434.3  448.5
-``g_lane_gate[1]``                       202.2  237.9  240.2     5360   364.0  433.9  448.1
-``g_lane_gate[2]``                       202.9  239.2  241.4     5360   365.2  435.1  449.3
-``g_lane_gate[3]``                       202.6  239.0  240.9     5360   364.7  434.6  448.8
-``g_lane_gate[4]``                       197.3  233.6  236.0     5360   359.8  429.7  443.9
-``g_lane_gate[5]``                       196.3  232.3  234.5     5360   358.3  428.2  442.4
-``g_lane_gate[6]``                       193.2  228.5  230.5     5360   354.4  424.2  438.5
-``g_lane_gate[7]``                       192.8  228.0  230.3     5360   354.2  424.0  438.3
-``u_cfg_edge_gate``                      359.5  381.8            37     434.8  436.4  439.4
-``u_drain_gate``                         203.8  242.8            836    415.3  450.2  502.4
-``u_handover_gate``                      258.2  279.9            735    424.3  439.5  461.4
-``u_leak_gate``                          298.1  319.9            157    419.3  438.8  456.8
-``u_win_gate``                           266.9  288.5            215    417.9  435.5  448.2
-``u_regs/u_win_data_gate/u_icg``         355.2  376.9            109    434.1  435.3  437.4
-``regional_gate_6``                      363.7  385.3            19     431.6  432.0  432.4
-``regional_gate_7``                      290.7  312.3            271    418.0  434.0  441.9
-``regional_gate_8``                      318.6  340.2            41     412.1  417.8  431.4
-``regional_gate_9``                      347.5  391.0            3      394.4  413.7  423.4
-``regional_gate_10``                     344.3  366.0            123    430.9  434.7  438.2
-``regional_gate_11``                     184.6  211.0            1922   392.6  417.2  433.2
-``regional_gate_12``                     191.7  219.6            1208   414.0  432.5  465.5
-``regional_gate_13``                     401.5  424.2            2      424.6  424.8  424.9
-``regional_gate_14``                     329.2  348.7            64     429.7  430.6  431.5
-``regional_gate_15``                     267.3  291.3            297    403.3  432.4  437.9
-``regional_gate_16``                     190.7  223.3            294    326.7  423.8  441.0
+``g_bank_gate[0]``                       235.2  265.5            478    410.1  420.2  432.6
+``g_bank_gate[1]``                       234.5  269.9            480    424.4  438.0  446.1
+``g_bank_gate[2]``                       238.0  273.0            772    424.0  436.4  453.8
+``g_bank_gate[3]``                       291.3  310.7            206    410.8  428.1  441.0
+``g_bank_gate[4]``                       253.9  283.7            772    425.3  430.7  438.9
+``g_bank_gate[5]``                       235.7  263.1            772    414.7  431.5  443.0
+``g_bank_gate[6]``                       245.1  271.3            770    419.3  431.0  440.8
+``g_bank_gate[7]``                       244.0  274.5            772    401.5  423.7  433.4
+``g_lane_gate[0]``                       201.2  236.3  238.7     5360   362.5  432.4  446.6
+``g_lane_gate[1]``                       202.1  237.4  239.9     5360   363.7  433.5  447.8
+``g_lane_gate[2]``                       201.6  237.3  239.4     5360   363.3  433.2  447.4
+``g_lane_gate[3]``                       201.3  236.8  239.8     5360   363.6  433.5  447.7
+``g_lane_gate[4]``                       198.2  234.4  236.6     5360   360.4  430.3  444.5
+``g_lane_gate[5]``                       197.4  233.1  235.2     5360   359.1  428.9  443.2
+``g_lane_gate[6]``                       193.8  229.1  231.6     5360   351.5  425.2  439.5
+``g_lane_gate[7]``                       194.1  229.2  231.4     5360   355.2  425.0  439.3
+``u_cfg_edge_gate``                      318.6  338.1            37     423.0  443.2  454.2
+``u_drain_gate``                         201.4  243.1            922    432.0  481.0  497.7
+``u_handover_gate``                      273.9  295.5            740    420.7  435.7  455.9
+``u_leak_gate``                          278.7  300.4            157    411.3  429.7  438.1
+``u_win_gate``                           299.0  320.7            262    425.0  439.3  443.8
+``u_regs/u_win_data_gate/u_icg``         344.9  366.5            121    429.5  431.7  433.8
+``regional_gate_5``                      392.1  417.3            7      417.7  418.0  418.2
+``regional_gate_6``                      283.7  305.3            216    417.5  425.7  431.1
+``regional_gate_7``                      320.9  340.2            49     417.3  419.1  420.7
+``regional_gate_8``                      349.7  392.6            3      399.1  423.3  445.4
+``regional_gate_9``                      344.8  366.5            118    432.3  435.2  440.6
+``regional_gate_10``                     194.9  232.6            1924   404.4  419.7  438.7
+``regional_gate_11``                     190.8  226.7            1120   410.1  430.2  505.1
+``regional_gate_12``                     369.8  391.4            2      438.3  438.3  438.3
+``regional_gate_13``                     221.7  263.9            566    397.0  439.5  450.7
+``regional_gate_14``                     267.9  292.7            292    408.7  433.5  440.9
+``regional_gate_15``                     259.8  289.5            294    392.8  429.9  444.9
 =======================================  =====  =====  ========  =====  =====  =====  =====
 
 Arrivals of clk_core at FF in func mode, in ps:
@@ -229,46 +230,46 @@ Arrivals of clk_core at FF in func mode, in ps:
 Point                                    In     Out    Lane pin  Sinks  Min    Mean   Max
 =======================================  =====  =====  ========  =====  =====  =====  =====
 ``clk_core`` port                               0.0
-``u_clocking/u_core_mux/u_mux``          1.0    17.9
+``u_clocking/u_core_mux/u_mux``          1.0    17.8
 lane tree behind ``rfft_lane/clk_core``                          5349   80.8   129.9  149.0
-``g_bank_gate[0]``                       162.6  178.7            478    279.3  283.7  289.3
-``g_bank_gate[1]``                       164.5  182.2            475    279.7  287.6  292.3
-``g_bank_gate[2]``                       159.6  176.1            772    280.4  297.4  322.1
-``g_bank_gate[3]``                       161.9  185.2            708    292.8  305.7  317.9
-``g_bank_gate[4]``                       174.8  190.1            772    284.9  290.7  298.6
-``g_bank_gate[5]``                       158.0  173.5            772    267.8  285.0  292.3
-``g_bank_gate[6]``                       166.4  181.7            770    274.1  287.5  297.2
-``g_bank_gate[7]``                       149.9  166.2            772    260.9  280.4  286.4
-``g_lane_gate[0]``                       146.9  167.6  170.0     5360   250.8  299.8  319.0
-``g_lane_gate[1]``                       146.6  167.2  169.6     5360   250.4  299.4  318.6
-``g_lane_gate[2]``                       146.9  167.7  170.0     5360   250.9  299.9  319.0
-``g_lane_gate[3]``                       146.6  167.6  169.6     5360   250.4  299.4  318.5
-``g_lane_gate[4]``                       142.2  163.1  165.5     5360   246.4  295.4  314.5
-``g_lane_gate[5]``                       141.2  161.9  164.2     5360   245.1  294.1  313.2
-``g_lane_gate[6]``                       138.7  159.2  161.3     5360   242.2  291.2  310.3
-``g_lane_gate[7]``                       138.4  158.7  161.1     5360   241.9  290.9  310.1
-``u_cfg_edge_gate``                      238.8  252.1            37     288.5  289.9  292.5
-``u_drain_gate``                         151.3  174.0            836    291.4  323.9  376.7
-``u_handover_gate``                      182.8  196.0            735    289.6  299.1  312.5
-``u_leak_gate``                          205.3  218.5            157    283.7  295.8  319.7
-``u_win_gate``                           185.6  198.7            215    287.0  298.1  307.3
-``u_regs/u_win_data_gate/u_icg``         240.4  253.6            109    292.7  294.0  296.2
-``regional_gate_6``                      248.7  261.8            19     293.0  293.4  293.8
-``regional_gate_7``                      199.2  212.3            271    283.4  293.9  300.6
-``regional_gate_8``                      213.8  226.8            41     274.4  277.3  284.9
-``regional_gate_9``                      230.6  253.5            3      256.8  265.8  270.3
-``regional_gate_10``                     232.5  245.6            123    289.6  293.7  297.4
-``regional_gate_11``                     133.2  149.7            1922   272.0  286.7  302.1
-``regional_gate_12``                     140.0  157.8            1208   283.7  296.8  312.8
-``regional_gate_13``                     259.9  273.3            2      273.7  273.8  274.0
-``regional_gate_14``                     225.3  237.1            64     289.1  290.0  291.0
-``regional_gate_15``                     179.3  193.3            297    265.9  284.0  289.1
-``regional_gate_16``                     138.6  157.8            294    230.9  284.4  293.5
+``g_bank_gate[0]``                       163.4  179.7            478    277.7  282.4  289.9
+``g_bank_gate[1]``                       162.8  181.5            480    283.2  290.5  299.0
+``g_bank_gate[2]``                       165.4  184.4            772    283.1  292.3  301.9
+``g_bank_gate[3]``                       200.0  211.7            206    276.8  287.5  296.0
+``g_bank_gate[4]``                       177.1  193.7            772    286.4  291.6  296.0
+``g_bank_gate[5]``                       162.5  178.1            772    279.3  287.5  295.1
+``g_bank_gate[6]``                       165.4  180.5            770    274.6  283.9  293.5
+``g_bank_gate[7]``                       169.5  186.4            772    275.4  286.7  294.5
+``g_lane_gate[0]``                       145.8  166.0  168.5     5360   249.3  298.4  317.5
+``g_lane_gate[1]``                       146.6  167.1  169.6     5360   250.4  299.4  318.6
+``g_lane_gate[2]``                       146.1  166.7  169.0     5360   249.8  298.9  318.0
+``g_lane_gate[3]``                       145.8  166.1  169.2     5360   250.0  299.1  318.2
+``g_lane_gate[4]``                       143.2  164.2  166.4     5360   247.2  296.2  315.4
+``g_lane_gate[5]``                       142.4  163.1  165.3     5360   246.1  295.2  314.3
+``g_lane_gate[6]``                       139.3  159.6  162.3     5360   243.1  292.1  311.2
+``g_lane_gate[7]``                       139.6  159.9  162.1     5360   243.0  292.0  311.1
+``u_cfg_edge_gate``                      216.5  228.3            37     283.6  293.9  299.7
+``u_drain_gate``                         148.9  169.7            922    304.0  345.0  359.8
+``u_handover_gate``                      190.3  203.4            740    284.4  294.8  313.8
+``u_leak_gate``                          194.1  207.2            157    275.7  288.4  297.3
+``u_win_gate``                           205.8  218.9            262    286.3  297.9  305.9
+``u_regs/u_win_data_gate/u_icg``         233.1  246.2            121    288.8  291.1  293.2
+``regional_gate_5``                      261.4  276.1            7      276.5  276.8  277.0
+``regional_gate_6``                      194.3  207.3            216    283.6  287.1  291.9
+``regional_gate_7``                      215.2  226.9            49     276.0  277.7  279.1
+``regional_gate_8``                      232.6  254.2            3      260.5  271.9  283.0
+``regional_gate_9``                      232.8  245.9            118    290.5  293.4  298.8
+``regional_gate_10``                     143.0  165.0            1924   280.0  291.5  309.0
+``regional_gate_11``                     139.3  159.4            1120   281.3  296.4  370.6
+``regional_gate_12``                     243.9  257.0            2      288.8  288.8  288.8
+``regional_gate_13``                     168.7  192.1            566    286.9  317.0  328.4
+``regional_gate_14``                     179.9  194.1            292    270.1  284.1  291.1
+``regional_gate_15``                     177.8  193.7            294    264.3  286.6  296.4
 =======================================  =====  =====  ========  =====  =====  =====  =====
 
 Every regional gate's enable comes from a register in at most four gates, repair buffers
-included, with its slack met at SS and FF in func mode (33 gates, worst setup 330.7 ps at SS,
-worst hold 90.0 ps at FF), from the same run.
+included, with its slack met at SS and FF in func mode (33 gates, worst setup 339.0 ps at SS,
+worst hold 88.6 ps at FF), from the same run.
 
 Each copy of a gate (``regional_gate_N``) starts on its original's enable net, and timing repair
 later buffers some of those nets, on the copy's side or the original's. The check therefore traces
@@ -282,39 +283,39 @@ gate's early clock.
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
 Gate                              Copy of                           Enable register                                                                   Gates  Setup SS  Hold SS  Setup FF  Hold FF
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
-``g_bank_gate[0]``                                                  ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            2      514.2     324.2    700.6     187.2
-``g_bank_gate[1]``                                                  ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      483.9     351.4    679.6     204.1
-``g_bank_gate[2]``                                                  ``u_clocking/g_bank_gate[2].u_gate/enable$_SDFF_PN1_``                            1      531.2     313.9    710.3     177.2
-``g_bank_gate[3]``                                                  ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      561.3     278.8    728.8     155.6
-``g_bank_gate[4]``                                                  ``u_clocking/g_bank_gate[4].u_gate/enable$_SDFF_PN1_``                            1      589.1     259.8    749.5     143.8
-``g_bank_gate[5]``                                                  ``u_clocking/g_bank_gate[5].u_gate/enable$_SDFF_PN1_``                            1      559.2     288.1    725.8     163.9
-``g_bank_gate[6]``                                                  ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      499.2     336.0    681.9     199.3
-``g_bank_gate[7]``                                                  ``u_clocking/g_bank_gate[7].u_gate/enable$_SDFF_PN1_``                            3      447.5     385.4    660.5     223.1
-``g_lane_gate[0]``                                                  ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            1      566.3     308.4    746.0     169.7
-``g_lane_gate[1]``                                                  ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            1      548.4     326.0    737.8     177.5
-``g_lane_gate[2]``                                                  ``u_clocking/g_lane_gate[2].u_gate/enable$_SDFF_PN1_``                            1      549.1     323.4    725.4     186.3
-``g_lane_gate[3]``                                                  ``u_clocking/g_lane_gate[3].u_gate/enable$_SDFF_PN1_``                            1      525.4     343.8    718.4     191.8
-``g_lane_gate[4]``                                                  ``u_clocking/g_lane_gate[4].u_gate/enable$_SDFF_PN1_``                            1      583.8     287.9    752.7     161.3
-``g_lane_gate[5]``                                                  ``u_clocking/g_lane_gate[5].u_gate/enable$_SDFF_PN1_``                            1      565.9     308.6    738.6     175.9
-``g_lane_gate[6]``                                                  ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      508.8     369.1    726.3     188.3
-``g_lane_gate[7]``                                                  ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            1      572.0     303.5    748.7     168.3
-``u_cfg_edge_gate``                                                 ``u_clocking/cfg_edge_q$_DFF_P_``                                                 1      661.5     196.7    798.2     102.9
-``u_drain_gate``                                                    ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     2      485.7     359.3    664.9     211.8
-``u_handover_gate``                                                 ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      529.4     294.3    730.5     156.2
-``u_leak_gate``                                                     ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      1      598.9     265.9    747.8     153.7
-``u_win_gate``                                                      ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       2      506.1     341.0    704.9     199.0
-``u_regs/u_win_data_gate/u_icg``                                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  3      582.1     213.3    753.3     116.9
-``regional_gate_6``               ``u_regs/u_win_data_gate/u_icg``  ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  3      605.1     219.7    772.8     120.1
-``regional_gate_7``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       1      592.7     242.4    742.6     135.7
-``regional_gate_8``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       3      489.7     334.4    685.5     199.8
-``regional_gate_9``               ``u_leak_gate``                   ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      3      503.1     310.6    686.2     180.1
-``regional_gate_10``              ``u_handover_gate``               ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      569.7     210.9    736.3     111.4
-``regional_gate_11``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     4      330.7     500.9    560.5     312.0
-``regional_gate_12``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     3      408.0     432.3    619.9     261.8
-``regional_gate_13``              ``g_bank_gate[6]``                ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      658.7     185.9    787.3     107.7
-``regional_gate_14``              ``g_bank_gate[3]``                ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      673.0     163.2    796.2     90.0
-``regional_gate_15``              ``g_bank_gate[1]``                ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      506.7     324.9    688.5     192.9
-``regional_gate_16``              ``g_bank_gate[0]``                ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            3      409.3     431.4    623.7     254.7
+``g_bank_gate[0]``                                                  ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            2      491.8     346.1    685.9     200.3
+``g_bank_gate[1]``                                                  ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      503.7     336.4    687.1     198.0
+``g_bank_gate[2]``                                                  ``u_clocking/g_bank_gate[2].u_gate/enable$_SDFF_PN1_``                            1      540.7     304.6    701.1     177.1
+``g_bank_gate[3]``                                                  ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      626.3     216.8    775.4     115.7
+``g_bank_gate[4]``                                                  ``u_clocking/g_bank_gate[4].u_gate/enable$_SDFF_PN1_``                            1      596.0     254.3    755.3     137.4
+``g_bank_gate[5]``                                                  ``u_clocking/g_bank_gate[5].u_gate/enable$_SDFF_PN1_``                            1      546.7     301.6    719.7     165.9
+``g_bank_gate[6]``                                                  ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      478.8     357.0    672.7     207.8
+``g_bank_gate[7]``                                                  ``u_clocking/g_bank_gate[7].u_gate/enable$_SDFF_PN1_``                            3      460.8     367.0    674.5     207.1
+``g_lane_gate[0]``                                                  ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            1      567.2     309.9    747.9     169.1
+``g_lane_gate[1]``                                                  ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            1      588.1     288.5    757.4     159.9
+``g_lane_gate[2]``                                                  ``u_clocking/g_lane_gate[2].u_gate/enable$_SDFF_PN1_``                            1      549.0     325.4    736.2     178.3
+``g_lane_gate[3]``                                                  ``u_clocking/g_lane_gate[3].u_gate/enable$_SDFF_PN1_``                            1      547.9     325.4    729.2     183.5
+``g_lane_gate[4]``                                                  ``u_clocking/g_lane_gate[4].u_gate/enable$_SDFF_PN1_``                            1      567.6     306.1    745.3     169.3
+``g_lane_gate[5]``                                                  ``u_clocking/g_lane_gate[5].u_gate/enable$_SDFF_PN1_``                            1      588.8     284.2    752.8     162.6
+``g_lane_gate[6]``                                                  ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      562.0     313.1    743.7     172.7
+``g_lane_gate[7]``                                                  ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            1      561.2     314.2    742.7     173.7
+``u_cfg_edge_gate``                                                 ``u_clocking/cfg_edge_q$_DFF_P_``                                                 1      534.8     313.5    747.3     157.5
+``u_drain_gate``                                                    ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     2      474.8     370.2    669.1     212.0
+``u_handover_gate``                                                 ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    4      498.6     310.4    714.0     169.3
+``u_leak_gate``                                                     ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      1      576.2     289.4    730.4     163.5
+``u_win_gate``                                                      ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       1      610.4     228.6    765.3     120.7
+``u_regs/u_win_data_gate/u_icg``                                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      594.8     203.7    760.7     105.2
+``regional_gate_5``               ``u_regs/u_win_data_gate/u_icg``  ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      651.5     171.6    797.5     88.6
+``regional_gate_6``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       2      538.8     316.5    724.7     181.6
+``regional_gate_7``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       3      499.0     339.9    684.0     198.2
+``regional_gate_8``               ``u_leak_gate``                   ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      3      497.2     308.9    693.4     173.8
+``regional_gate_9``               ``u_handover_gate``               ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      604.4     172.9    769.7     88.9
+``regional_gate_10``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     4      339.0     492.8    582.8     291.5
+``regional_gate_11``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     3      421.0     421.1    643.5     244.2
+``regional_gate_12``              ``g_bank_gate[6]``                ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      612.7     235.8    766.9     130.9
+``regional_gate_13``              ``g_bank_gate[3]``                ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      545.2     292.9    728.1     150.1
+``regional_gate_14``              ``g_bank_gate[1]``                ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      521.1     313.6    686.5     191.6
+``regional_gate_15``              ``g_bank_gate[0]``                ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            3      464.3     363.0    667.3     211.8
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
 
 Measured split of the first structure

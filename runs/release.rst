@@ -1,6 +1,156 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 4dc8a70, with
+``build/`` linked to an empty folder, the lane at 6 threads and the top at 14. It took 5 h 12 min in
+all, the top's build 2 h 20 min. The block is not signed off. The lane passes again, bit for bit the
+lane of releases 1.0 and 1.1 (the same SHA-1 of ``6_final.def``), and the top ends SIGNOFF FAIL with
+22 checks passed. A preview of the same commit's top, built at 6 threads from release 1.1's
+synthesized database, which is bit for bit this release's (their netlists differ only in the
+source paths of their attributes), wrote a routed database bit for bit the
+release's (the same SHA-1 of ``5_route.odb``): the top's layout did not depend on the thread count.
+
+Six flow changes separate it from release 1.1, each at a cause that release 1.1's reports showed
+(runs/top_clock_tree.rst, trials 11 to 13, and doc/trunk.rst):
+
+- clk_core tree buffers move to the median of their loads once the tree is built, leaves first,
+  with each gate below a regional gate beside the one buffer it drives, and are legalized before
+  the balance reads arrivals. The tree builder had put the upper buffers of the drain's
+  ``local_gate_5`` 40 um east of every leaf, across bank 2's memory.
+- The tree builder adds no dummy loads (1,080 on release 1.1).
+- A register more than 25 um from a tree buffer hangs on a BUFx12f beside it, driven from that
+  buffer's own input, instead of a BUFx4 in series at the end of the buffer's wire (83 ps at SS
+  into ``u_drain/pass_beat[3]``, the setup miss of release 1.1).
+- The lanes' clk_if pins hang on a trunk of the clk_core trunk's shape in the north strip, since
+  the tree builder's tree put lane 7's pin 82 ps after its clk_core pin at FF in shift mode.
+- The window memory stands 5.4 um east of the keep-out and the channel holds no rows, since its pins
+  left an M4 spacing violation in the 2.16 um channel of release 1.1.
+- A last ECO step swaps threshold voltages only: on the cells of failing setup paths and on the
+  drivers of edges over their limit.
+
+The ECO steps found and inserted:
+
+=========================================  ==========================
+Step                                       Buffers
+=========================================  ==========================
+design, SS (first route's wires)           978 in 689 nets
+shift hold, SS / FF                        7 / 1,251
+func hold, SS / FF with a route            0 / 98
+design, SS (second route's wires)          280 in 331 nets
+shift hold, SS / FF                        5 / 290
+func hold, SS / FF with a route            0 / 0
+threshold swaps, SS                        61 drivers of edges over their limit, no setup miss left
+=========================================  ==========================
+
+The sign-off run of the top::
+
+    figures: bench_throughput_permille=1000 synth_cells=43748 die_area_um2=2.0995e+05 core_area_um2=2.0786e+05
+    cell_area_um2=10048 wire_length_um=7.8253e+05 power_mw=423.47 period_ns=1 setup_slack_ns=0.014815
+    hold_slack_ns=-0.006496 timed_endpoints=61369 exceptions=19 excepted_endpoints=3116 max_delays_ns=3 multicycles=1
+    SIGNOFF FAIL rfft_top (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is met (+14.8 ps at SS), and so are load, clock-pin slew at TT and drop on VSS, each of
+which release 1.1 missed. The slack, clocks and electrical checks also fail on nine pending rows
+that cover nothing any more (setup, clock-pin slew, load), which were removed afterwards.
+
+The threshold-voltage swap step broke the layout. It chose its swaps in a session that extracted
+the routed wires and wrote the routed database from that same session, and extraction reorders
+every wire of the block and drops the detailed router's patches. The routing check then read
+37,130 violations (minimum area on M2 to M6 and corner spacing on M2 to M7), the kit's deck 42,266
+missing M2 enclosures of V1 and other markers in the deck's windows, and DRC and LVS found 22
+shapes of the database missing from the GDS. The sign-off command's own routing note says as much
+("no wire has a patch: extract_parasitics drops them"). The same extraction followed by a write,
+with no other command, gave the same damage on release 1.1's routed top, and a check of one
+50 x 40 um window read 52,639 markers there against 26 before. After the release the step chooses
+its swaps in the extracting session and applies them in a fresh one (commit 9cf08e0); on release
+1.1's routed top that step makes the same 41 swaps and the window reads 26 markers. The patches
+are small, so the timing, slew, clock and drop figures below are read as this release's; they have
+not been confirmed on a repaired layout.
+
+=========================  ====================================  ====================================
+Check                      release 1.1                           release 1.2
+=========================  ====================================  ====================================
+setup, SS                  -37.8 ps, 2 endpoints                 +14.8 ps (met)
+hold, func FF              -6.9 ps, 12                           -6.5 ps, 51
+hold, func SS / TT         met / met                             met / met
+hold, shift FF             -6.9 ps, 12                           -6.5 ps, 51
+slew, SS                   178 pins, worst 0.61 ns               126 pins, worst 0.59 ns
+load                       1 pin, 23.3 fF                        met
+clock-pin slew, TT         113.3 ps, 24 pins                     met
+IR, VDD / VSS              1.23% / 1.13%                         1.38% / met
+routing                    1 spacing violation at the keep-out   37,130 violations (swap step)
+DRC, LVS                   pass, pass                            fail, fail (swap step)
+cell area                  10,215 um2                            10,048 um2
+power at the workload      424.58 mW                             423.47 mW
+=========================  ====================================  ====================================
+
+The remaining misses, as read from this run's reports:
+
+- Hold at FF, in both modes: 51 scan-hop endpoints, the worst from bank 2's stage registers into the
+  drain's chain stage 2 (``SI``), at most -6.5 ps, after the last route of the whole top.
+- Slew: 126 pins at SS, the worst the scan input of ``g_bank[2].u_bank/stage_low[109]`` (0.589 ns),
+  driven by flip-flops, hold buffers and wire buffers over routed wire that the swaps could not
+  bring under the limit (61 drivers swapped to SLVT).
+- IR drop on VDD: 1.38% at the root buffer of bank 0's register tree
+  (``clkbuf_0_regional_gate_15_clk_regs``, 59.67, 83.97 um), which drives the tree's sixteen leaf
+  buffers; the one-load buffer above it was moved onto it by the median move.
+- Block skew of clk_core (153.6 ps at SS): lane 6's status registers in the top at 351.5 ps, behind
+  far-register buffers of the lane's status buffer with no chain or a short one in front of them,
+  against the drain's outlying registers at 505.1 ps (doc/trunk.rst).
+- Flat timing in shift mode at FF (-31.2 ps, 99 endpoints): inside lanes 6 and 7, from the FIFO's
+  read pointer on clk_core into its synchronizer on clk_if. With the clk_if trunk the clk_if pins
+  spread by 10.8 ps at FF, but the chain that brings each lane's two pins together is sized at SS,
+  and the east lanes' clk_if pins still stand later against their clk_core pins at FF (finding D1
+  and D2 of doc/design_review.rst).
+
+Own checks and step table
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ======  =====================================================
+Step                           Result  Notes
+=============================  ======  =====================================================
+build-lane-final               pass    bit for bit the lane of releases 1.0 and 1.1
+build-lane-views               pass    one session a corner
+signoff-rfft_lane              pass    SIGNOFF PASS, 28 checks
+check_layout-rfft_lane         pass    53.0% of the rows, SLVT 23.2%
+clock_check-rfft_lane          pass    clk_core 207.9 ps at SS, skew 35.1 ps
+scan_shift-rfft_lane           pass    4 chains
+reset_four_state-rfft_lane     pass
+build-top-final                pass    2 h 20 min at 14 threads, from synthesis to GDS
+check_layout-rfft_top          pass    channels 11.664 um, SLVT 17.8% (block 22.4%)
+clock_check-rfft_top           FAIL    block skew of clk_core
+signoff-rfft_top               FAIL    SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks, electrical
+flat_timing                    FAIL    func hold, shift hold
+lane_wells                     pass
+scan_shift-rfft_top            pass    9 chains, 14,839 shift cycles
+reset_four_state-rfft_top      pass
+=============================  ======  =====================================================
+
+``scripts/clock_check`` on the routed top (doc/trunk.rst gives the split and the gate-enable
+table):
+
+=========================  ==================  ==================  ==========
+Figure                     SS                  FF                  Limit
+=========================  ==================  ==================  ==========
+clk_core insertion         505.1 ps            370.6 ps            595 ps
+clk_core block skew        153.6 ps (missed)   126.8 ps (missed)   100 ps
+clk_cfg insertion          400.6 ps            274.4 ps            420 ps
+clk_cfg block skew         66.8 ps             56.3 ps             100 ps
+clk_if insertion           344.7 ps            229.3 ps            595 ps
+clk_if block skew          23.5 ps             10.8 ps             100 ps
+lane-pin spread            8.5 ps              7.5 ps              25 ps
+gate enables               33 gates, at most 4 deep, worst setup 339.0 ps and hold 88.6 ps
+gated clk_core flops       98.9% (54,817 of 55,449)                90%
+=========================  ==========================================================
+
+Against release 1.1, clk_cfg now meets its insertion (476.1 to 400.6 ps at SS) and its skew (126.4
+to 66.8 ps), clk_if's skew fell from 57.4 to 23.5 ps, and the lane pins agree within 8.5 ps;
+clk_core's block skew grew from 111.8 to 153.6 ps at SS.
+
 Release 1.1
 -----------
 

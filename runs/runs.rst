@@ -33,6 +33,9 @@ lane (f1c63de), 1.0    sign-off     +49.0     0         +1.1       0         0  
 top (f1c63de), 1.0     sign-off     -147.4    -2,063    -79.2      0         0    10,047    release.rst
 lane (defc921), 1.1    sign-off     +49.0     0         +1.1       0         0    6,079     release.rst
 top (defc921), 1.1     sign-off     -37.8     -40       -6.9       0         0    10,215    release.rst
+top trials (6c01728)   clock tree   n/a       n/a       n/a        n/a       n/a  n/a       top_clock_tree.rst
+lane (4dc8a70), 1.2    sign-off     +49.0     0         +1.1       0         0    6,079     release.rst
+top (4dc8a70), 1.2     sign-off     +14.8     0         -6.5       0         45k  10,048    release.rst
 =====================  ===========  ========  ========  =========  ========  ===  ========  ===========================
 
 Area is the standard-cell area (macros aside), as placed or as routed. A sign-off row's slack is
@@ -54,4 +57,9 @@ windows; its hold figure is -12.0 ps at FF in both modes. The two release rows c
 release 1.1 come from one ``make signoff`` in a clean checkout of commit defc921; its lane is again
 bit for bit the same, its top's hold figure is the same -6.9 ps in both modes at FF, and its route
 left one spacing violation to the clk_core keep-out, which the kit's deck does not see (DRC 0)
-and the sign-off routing check does.
+and the sign-off routing check does. The trials row of 6c01728 is the sixth
+structure (trials 11 to 13) on one placement of the top, judged by clock arrivals on a global
+route. The rows of release 1.2 come from one ``make signoff`` in a clean checkout of commit
+4dc8a70; its lane is again bit for bit the same, and its top's DRC count (45,449 markers in the
+deck's windows) and its routing check's 37,130 violations come from the swap step, which wrote the
+routed database from a session that had extracted it.

@@ -11,27 +11,28 @@ tagged by profile, chirp and lane. The block is hardened as eight copies of `rff
 
 ![rfft_top, routed](runs/rfft_top_final.png)
 
-The design is not signed off. Release 1.1 is one `make signoff` from a clean checkout of commit
-defc921 (runs/release.rst). In it the lane signs off, SIGNOFF PASS with 28 checks, bit for bit the
-lane of release 1.0 and of runs/lane_signoff.rst (clock tree 207.9 ps at SS, 53.0% of its rows
-routed). The top, built from synthesis to GDS in the same run, ends SIGNOFF FAIL with 24 checks
-passed. Against release 1.0 its setup miss fell from -147.4 ps on 37 endpoints to -37.8 ps on 2,
-hold from -78.3 ps on 278 endpoints to -6.9 ps on 12, and slew from 405 to 178 pins, while one
-routing spacing violation at the clk_core keep-out appeared. It still misses load on one pin,
-clock-pin slew, IR drop, block skew and clk_cfg insertion and skew. The own scripts pass on the
-lane, and on the top check_layout, lane_wells, scan_shift and reset_four_state pass while
-clock_check and flat_timing fail. The misses
-are in signoff/pending and under Open below.
+The design is not signed off. Release 1.2 is one `make signoff` from a clean checkout of commit
+4dc8a70 (runs/release.rst). In it the lane signs off, SIGNOFF PASS with 28 checks, bit for bit the
+lane of releases 1.0 and 1.1 and of runs/lane_signoff.rst (clock tree 207.9 ps at SS, 53.0% of its
+rows routed). The top, built from synthesis to GDS in the same run, ends SIGNOFF FAIL with 22
+checks passed. Against release 1.1 it now meets setup (+14.8 ps), load, clock-pin slew at TT, drop
+on VSS and the keep-out's spacing, and clk_cfg meets its insertion (400.6 ps) and skew; hold at FF
+misses by 6.5 ps on 51 endpoints, slew on 126 pins, drop on VDD (1.38%) and clk_core's block skew
+(153.6 ps). The release's new last ECO step wrote the routed database from a session that had
+extracted its parasitics, which drops the router's patches, so the routing, DRC and LVS checks fail
+on that alone; the step was fixed after the release (commit 9cf08e0). The own scripts pass on the
+lane, and on the top check_layout, lane_wells, scan_shift and reset_four_state pass while clock_check and flat_timing
+fail. The misses are in signoff/pending and under Open below.
 
-Release 1.1: commit defc921, one `make signoff` from a clean checkout. rfft_lane SIGNOFF PASS,
+Release 1.2: commit 4dc8a70, one `make signoff` from a clean checkout. rfft_lane SIGNOFF PASS,
 rfft_top SIGNOFF FAIL; own scripts pass on the lane, and on the top check_layout, lane_wells,
-scan_shift and reset_four_state pass while clock_check and flat_timing fail (runs/release.rst). Release 1.0 (commit f1c63de) is recorded in
-the same file.
+scan_shift and reset_four_state pass while clock_check and flat_timing fail (runs/release.rst). Releases 1.0
+(commit f1c63de) and 1.1 (commit defc921) are recorded in the same file.
 
 ## Targets and results
 
-Every figure comes from release 1.1: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout
-of commit defc921, with the sign-off command's runs (runs/signoff.csv) and the own scripts
+Every figure comes from release 1.2: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout
+of commit 4dc8a70, with the sign-off command's runs (runs/signoff.csv) and the own scripts
 (runs/release.rst), unless the row names another source. Figures through the memories rest on the
 kit's single typical SRAM views and are estimates.
 
@@ -39,28 +40,28 @@ kit's single typical SRAM views and are estimates.
 | --- | --- | --- | --- |
 | clk_core setup at SS, lane | 1.0 GHz | +49.0 ps, sign-off, both modes | runs/release.rst |
 | hold at FF, lane | no violation | +1.1 ps over both modes (met) | same |
-| clk_core setup at SS, top | 1.0 GHz | -37.8 ps, 2 of 30,355 endpoints, the drain's pass_beat[3] select into its chain registers (missed) | runs/release.rst |
-| hold, top | no violation | -6.9 ps at FF in both modes on 12 endpoints of the leakage region; met at SS and TT (missed) | same |
+| clk_core setup at SS, top | 1.0 GHz | +14.8 ps, both modes | runs/release.rst |
+| hold, top | no violation | -6.5 ps at FF in both modes on 51 scan-hop endpoints, the worst from bank 2 into the drain's chain; met at SS and TT (missed) | same |
 | throughput | at least 990 per mille | 1000 per mille | bench, `+test=workload` |
 | cells per lane | 42,691 synthesized, 44,009 placed (doc/specification.rst) | 42,691 synthesized | signoff size check |
 | cells at the top | 43,748 synthesized, 57,483 placed | 43,748 synthesized | signoff size check |
 | die area | lane at most 13,860 um2, top at most 209,952 um2 | lane 13,606 um2 (67.824 x 200.61 um); top 648.0 x 324.0 um | signoff goals |
 | utilization in lanes | 54% | 53.0% of the rows routed | scripts/check_layout |
 | channels between lanes | at most 12 um | 11.664 um | scripts/check_layout |
-| SLVT share | at most 35% | lane 23.2%, top 17.7%, block 22.4% | scripts/check_layout |
+| SLVT share | at most 35% | lane 23.2%, top 17.8%, block 22.4% | scripts/check_layout |
 | insertion, lane | within 595 ps (budget 220 ps) | clk_core 207.9 ps SS, 149.0 ps FF; clk_if 170.5 ps SS | scripts/clock_check |
 | skew inside a lane | at most 80 ps | clk_core 35.1 ps SS, 42.3 ps FF; clk_if 20.5 ps SS | scripts/clock_check |
-| lane-pin spread | at most 25 ps at SS and FF | 11.1 ps SS, 8.9 ps FF | scripts/clock_check, top |
-| insertion, block | 595 ps clk_core and clk_if, 420 ps clk_cfg | clk_core 502.4 ps SS, 376.7 ps FF; clk_if 335.6 ps SS; clk_cfg 476.1 ps SS (missed), 337.1 ps FF | scripts/clock_check, top |
-| skew across the block | at most 100 ps | clk_core 111.8 ps SS, 126.6 ps FF (missed); clk_if 57.4 ps SS; clk_cfg 126.4 ps SS, 104.8 ps FF (missed) | same |
-| gate enables | from registers, at most four gates | 33 gates, each from registers within four gates (repair buffers counted), slack met at SS and FF | same |
+| lane-pin spread | at most 25 ps at SS and FF | 8.5 ps SS, 7.5 ps FF | scripts/clock_check, top |
+| insertion, block | 595 ps clk_core and clk_if, 420 ps clk_cfg | clk_core 505.1 ps SS, 370.6 ps FF; clk_if 344.7 ps SS; clk_cfg 400.6 ps SS, 274.4 ps FF | scripts/clock_check, top |
+| skew across the block | at most 100 ps | clk_core 153.6 ps SS, 126.8 ps FF (missed); clk_if 23.5 ps SS; clk_cfg 66.8 ps SS, 56.3 ps FF | same |
+| gate enables | from registers, at most four gates | 33 gates, each from registers within four gates (repair buffers counted), slack met at SS and FF (worst setup 339.0 ps, hold 88.6 ps) | same |
 | gated clk_core flops | at least 90% | 98.9% (54,817 of 55,449) | same |
-| clock-pin slew | ASAP7 60 ps at TT | lane met; top 113.3 ps on 24 pins of one clk_cfg leaf (missed) | sign-off |
-| static IR | 1% lane, 1% top | lane passes (0.88%); top 1.23% on VDD and 1.13% on VSS at the drain's clock buffers beside the leakage memory 0 (missed) | sign-off |
-| DRC and LVS | clean | lane passes both; top DRC passes on the deck's 429 of 2,145 windows, LVS passes; routing check: one M4 spacing violation at the keep-out (missed) | sign-off |
-| flat timing | both modes at SS and FF | func setup -37.8 ps, func hold -6.9 ps (21 endpoints), shift setup met, shift hold -39.6 ps (65, -39.6 ps inside lane 7 on the FIFO pointer synchronizers, -3.2 ps from lane 4 into bank 4) (missed) | scripts/flat_timing |
+| clock-pin slew | ASAP7 60 ps at TT | lane met; top met (52.7 ps) | sign-off |
+| static IR | 1% lane, 1% top | lane passes (0.88%); top 1.38% on VDD at the root buffer of bank 0's register tree (missed), VSS met | sign-off |
+| DRC and LVS | clean | lane passes both; top fails DRC, LVS and the routing check (37,130 violations), all from the swap step's dropped patches (missed) | sign-off |
+| flat timing | both modes at SS and FF | func setup met, func hold -6.5 ps (51 endpoints), shift setup met, shift hold -31.2 ps (99, inside lanes 6 and 7 on the FIFO pointer synchronizers) (missed) | scripts/flat_timing |
 | coverage | 90% of lines and branches | 100% and 100% (top configuration); 99.2% and 98.0% in the lane's own run | signoff coverage |
-| mutants | 85% of 30, 70% of 20 | top 93% (28 of 30), 95% (19 of 20), survivors 19, 24 and 90; lane 90% (27 of 30), 85% (17 of 20) at the release commit, 100% of 20 with the bench and lane bench after it (runs/mutants.rst) | signoff mutants |
+| mutants | 85% of 30, 70% of 20 | top 93% (28 of 30), 95% (19 of 20), survivors 19, 24 and 90; lane 90% (27 of 30), 100% (20 of 20) with the bench and the lane bench (runs/mutants.rst) | signoff mutants |
 
 ## Closed
 
@@ -76,61 +77,62 @@ kit's single typical SRAM views and are estimates.
 - The lane: clock tree driven from its pin (207.9 ps at SS), hold repaired with delay cells, routed
   at 53.0% of its rows, and signed off (SIGNOFF PASS, 28 checks).
 - The top's clock structure and its latency budget (doc/trunk.rst), reviewed before its build
-  against the requirements (doc/design_review.rst, C1 to C12). In release 1.1 clk_core reaches its
-  latest register at 502.4 ps at SS, the lane pins agree within 11.1 ps, and every regional gate's
+  against the requirements (doc/design_review.rst, C1 to C12), and its sixth form (tree buffers at
+  their loads' median, far registers on sibling buffers, the clk_if trunk), reviewed during the
+  build of release 1.2 (D1 to D12). In release 1.2 clk_core reaches its latest register at 505.1
+  ps at SS, clk_cfg at 400.6 ps, the lane pins agree within 8.5 ps, and every regional gate's
   enable comes from a register within four gates.
-- The top of release 1.1 built from synthesis to GDS in one run, routed, repaired by its ECO in two
+- The top of release 1.2 built from synthesis to GDS in one run, routed, repaired by its ECO in two
   rounds (slew, load and setup at SS; shift-mode hold at SS and FF; hold at SS; stronger last cells
   on the balance chains; hold at FF with a route of the whole top; then the scan-tree step, a
-  second design step and the four hold steps again) and finished with the lanes merged; its DRC,
-  LVS, equivalence, rtl, structure, crossings, parasitics and gate-level simulation checks pass,
-  and hold at SS and TT is met in both modes.
+  second design step and the four hold steps again) and a last step of threshold-voltage swaps,
+  and finished with the lanes merged; setup, load, clock-pin slew, equivalence, rtl, structure,
+  crossings, parasitics and gate-level simulation pass, and hold at SS and TT is met in both modes.
 - The gate-enable check traces each enable through repair buffers to its register and matches
   each copy of a gate to its original (`make check-clock-copy-fail` shows it reject a copy whose
   enable leads elsewhere).
 - Hand-off views: `make views` writes the lane's and the top's database, GDS, LEF, Liberty at SS,
   TT and FF, netlist, SPEF and SDC into build/views, and `make views-check` reads each back
-  (runs/handoff.rst; 0 of 15 checks failed on release 1.0's databases, not yet rebuilt for release 1.1). Integration notes in
-  doc/integration.rst.
-- Release 1.0 (commit f1c63de) and release 1.1 (commit defc921), each one `make signoff` from a
-  clean checkout (runs/release.rst).
+  (runs/handoff.rst; 0 of 15 checks failed on release 1.0's databases, not rebuilt for releases
+  1.1 and 1.2). Integration notes in doc/integration.rst.
+- Releases 1.0 (commit f1c63de), 1.1 (commit defc921) and 1.2 (commit 4dc8a70), each one `make
+  signoff` from a clean checkout (runs/release.rst).
 - The project's own checks, each seen to fail on its bad input (tests/cases/*_bad):
   `scripts/check_layout`, `clock_check`, `flat_timing`, `scan_shift`, `reset_four_state`,
   `lane_wells`.
 
 ## Open
 
-Every row of signoff/pending, from release 1.1, and:
+Every row of signoff/pending, from release 1.2, and:
 
-- Setup in the drain (-37.8 ps at SS, 2 endpoints): the `pass_beat[3]` select reaches 256 chain
-  registers through wire buffers whose last nets edge at up to 0.61 ns after the last route, the
-  worst of the 178 slew misses at SS. One hold buffer drives 23.3 fF against 23.04 fF.
-- Hold at FF in both modes (-6.9 ps, 12 endpoints of the leakage region and one window control
-  register): the last hold step repairs to +10 ps and the route of the whole top that follows it
-  moves these paths by up to 17 ps. Only the nets that a step changes should be routed again, but
-  an incremental route of a routed top in a fresh session made the detailed router take guides
-  for every net (616,391) and reroute it all, and was stopped (runs/release.rst).
-- One routing spacing violation on M4 between `u_window/mem_rdata[69]` and the clk_core keep-out:
-  the window memory's pins below the keep-out's north edge leave through a 2.16 um channel.
-- Block skew (111.8 ps at SS, 126.6 ps at FF) and the IR hotspot (1.23% on VDD): the two upper
-  buffers of the drain's `local_gate_5` tree stand 35 to 40 um east of their leaves, drawn there by
-  three outlying loads, and the drain's registers end at 502.4 ps.
-- Clock-pin slew (113.3 ps at TT): one clk_cfg leaf drives registers up to 31 um away on the lower
-  metal, inside the 40 um within which a register keeps its leaf.
-- clk_cfg insertion (476.1 ps against 420 ps) and skew (126.4 ps at SS, 104.8 ps at FF); 311.7 ps of
-  the insertion lies between the clk_cfg mux and the latest register, over the 171 um wire to the
-  register tree's root.
-- Flat timing in shift mode at FF (-39.6 ps, 65 endpoints): inside lane 7, from the FIFO's read
-  pointer on clk_core into its synchronizer on clk_if, because lane 7's clk_if pin stands later
-  against its clk_core pin than the lane's shift constraints allow; the chain that brings the two
-  pins together is sized at SS only, from BUFx2 cells that scale differently from the trunk.
+- Routing, DRC and LVS: the swap step of release 1.2 wrote the routed database from the session
+  that had extracted it, and extraction reorders every wire and drops the router's patches (37,130
+  routing violations, 42,266 V1 enclosures on M2 in the deck's windows, 22 shapes missing from the
+  GDS). The step now applies its swaps in a fresh session (commit 9cf08e0); no release has run with
+  it.
+- Hold at FF in both modes (-6.5 ps, 51 scan-hop endpoints, the worst from bank 2's stage registers
+  into the drain's chain): the last hold step repairs ahead of a route of the whole top, which
+  moves hold by up to 17 ps. The threshold swaps after it need no route but cannot slow a hop with
+  no cell on it. Only the nets that a step changes should be routed again, but an incremental
+  route of a routed top in a fresh session made the detailed router take guides for every net
+  (616,391) and reroute it all (runs/release.rst).
+- Slew on 126 pins at SS (worst 0.59 ns into a scan input in bank 2): flip-flop outputs, hold
+  buffers and wire buffers on routed wire after the last route; swapping their drivers to SLVT
+  took 61 of them off the list and left these.
+- Block skew of clk_core (153.6 ps at SS, 126.8 ps at FF): lane 6's status registers in the top
+  stand 60 to 170 um from the lane's gate behind far-register buffers with no chain or a short one
+  in front of them (351.5 ps), against the drain's outlying registers at 505.1 ps.
+- Drop on VDD (1.38%) at the root buffer of bank 0's register tree, which drives its sixteen leaf
+  buffers; the median move put the one-load buffer above it onto it.
+- Flat timing in shift mode at FF (-31.2 ps, 99 endpoints): inside lanes 6 and 7, from the FIFO's
+  read pointer on clk_core into its synchronizer on clk_if. The clk_if trunk brought the clk_if
+  pins within 10.8 ps of each other at FF, but the chain that brings each lane's two pins together
+  is sized at SS, and the two paths differ above the trunks (doc/design_review.rst, D1 and D2).
 - The lane's hold margin of 1.1 ps, under the 4 to 6 ps by which flat timing has read hold inside
-  a block worse than alone; two flat hold endpoints inside the lanes read -0.4 ps and -0.2 ps.
-- The lane's mutant draw at the release commit left six survivors. After it, the bench checks the
-  frames of a lane that sits out and a lane bench of its own drives the lane's ports
-  (tb/lane/rfft_lane_tb.sv), which catch 102, 104 and 94; 18 and 24 change `res_data` only while
-  `res_valid` is low, and 27 is equivalent under the interface's command spacing
-  (runs/mutants.rst). No release has run with them.
+  a block worse than alone; in release 1.2 the worst flat hold inside a lane is +2.8 ps at FF in
+  func mode.
+- The lane's mutant draw leaves 18 and 24, which change `res_data` only while `res_valid` is low,
+  and 27, which is equivalent under the interface's command spacing (runs/mutants.rst).
 - The top's Liberty view has no timing for the AXI4-Lite ports (forwarded clock), and SPEF is one
   file for every corner since the kit's extraction rules hold one model.
 
@@ -153,8 +155,8 @@ Other commands:
 | `make lane-place lane-abstract` | lane from RTL to placement, and its views for the top |
 | `make lane-final lane-views` | lane to GDS, and the routed lane's views one corner a session |
 | `make top-place` | top from RTL to placement with the lanes as abstracts |
-| `make top-final` | top through its trunk, clock tree, balance, hold and setup steps, routing, the ECO (slew, setup and hold on the routed wires) and GDS |
-| `make signoff` | both levels from a clean checkout to GDS (lane at 6 threads, top at 10), the sign-off command and the own checks; the lane's checks run beside the top's build; about 4 hours on an idle machine, 5 h 10 min for release 1.1 beside other runs |
+| `make top-final` | top through its trunk, clock tree, balance, hold and setup steps, routing, the ECO (slew, setup and hold on the routed wires, then threshold-voltage swaps that need no route) and GDS |
+| `make signoff` | both levels from a clean checkout to GDS (lane at 6 threads, top at 14 from release 1.2 on, 10 before), the sign-off command and the own checks; the lane's checks run beside the top's build; 5 h 12 min for release 1.2 beside a preview run |
 | `make views views-check` | the hand-off views of both levels into build/views, and their read-back |
 | `make check-clock-fail check-clock-enable-fail check-clock-copy-fail check-reset-fail check-scan-fail check-flat-fail check-layout-fail check-wells-fail` | each own check on its bad input, which must fail |
 | `make check-floorplan top-check-floorplan` | outline, utilization, pins, macros, chains, layers |
@@ -170,5 +172,5 @@ Other commands:
 - doc/integration.rst: what chip integration provides and may assume.
 - doc/design_review.rst: the review findings and the runs that cover them.
 - doc/flow.rst: the implementation flow by stage and the tool behaviour it works around.
-- doc/trunk.rst: the clk_core trunk, its gate positions and the latency split.
+- doc/trunk.rst: the clk_core and clk_if trunks, the trees below the gates and the latency split.
 - runs/: the run table and a record of each run that decided something.
