@@ -80,7 +80,8 @@ puts "clock: $delay_buffers delay buffers of the tree builder removed"
 # registers drew the upper buffers of the drain's local_gate_5 tree 40 um east of every leaf, across bank 2's
 # memory: 96 ps of wire into one leaf at FF, about 750 hold buffers on the paths from bank 0 into chain stage 0
 # after each route, and the block's worst drop. Leaves first, each buffer moves to the median of its loads and a
-# gate below a regional gate beside the one buffer that it drives; the outlying registers get later instead. The
+# gate below a regional gate beside the one buffer that it drives; the outlying registers get later instead, and a
+# buffer with a single load stays where the tree builder put it. The
 # clk_cfg and clk_if trees keep the tree builder's balance, which nothing restores after this step.
 set core_net [[[$block findInst u_clocking/u_core_mux/u_mux] findITerm Y] getNet]
 set ::tree_buffers {}
@@ -151,7 +152,9 @@ proc recentre {inst} {
     lappend xs $x
     lappend ys $y
   }
-  if {[llength $xs] == 0} {
+  # a buffer in series with one load keeps the tree builder's place: at its load's median it stood on that load,
+  # and release 1.2's two stacked BUFx24 at the root of regional_gate_15's tree read the block's worst drop (1.38%)
+  if {[llength $xs] < 2} {
     return
   }
   set x [median_of $xs]

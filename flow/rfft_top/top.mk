@@ -82,7 +82,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 # the first one read the wires of the first route only, and the weak drivers of the hold and wire buffers added
 # since drove 30 to 34 fF of routed wire (351 slew misses at SS). A last step swaps threshold voltages only, which
 # needs no route: on release 1.1's routed top it took setup from -37.8 to +1.6 ps at SS with 7 swaps and the slew
-# misses from 178 to 125 pins with 34, and left hold at FF as it was
+# misses from 178 to 125 pins with 34, and left hold at FF as it was. On release 1.2 the slew was repaired only
+# ahead of the second round's hold steps, and 126 pins missed it at SS after them; its last route took up to 16.5 ps
+# of hold from 51 scan hops at FF, repaired with a 10 ps margin. The round's fast hold step therefore leaves the
+# route to a third design step and a last hold step at FF with a 20 ps margin, which routes the block again
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/eco_hold.tcl flow/lib/eco_swap.tcl \
 		flow/rfft_top/trunk_rule.tcl flow/rfft_top/scan_tree_eco.tcl)
 	$(ORFS_TOP_ROUTED) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -107,7 +110,11 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/ec
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_8_eco_hold_slow CORNERS=slow \
 		ECO_STEP=hold ECO_REROUTE=0 ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_8_eco_hold CORNERS=fast \
-		ECO_STEP=hold ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1
+		ECO_STEP=hold ECO_REROUTE=0 ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_8_eco_design CORNERS=slow \
+		ECO_STEP=design ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1 ECO_DESIGN_MARGIN=25
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_8_eco_hold_last CORNERS=fast \
+		ECO_STEP=hold ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1 HOLD_SLACK_MARGIN=20
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) RUN_LOG_NAME_STEM=5_9_eco_swap CORNERS=slow \
 		ECO_CONSTRAINTS=constraints/rfft_top_func.sdc
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) RUN_LOG_NAME_STEM=5_9_eco_swap_apply \
