@@ -7,6 +7,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# read pointer synchronizer
+# the top of release 1.2 reached lane 6's clk_if pin 66 ps after its clk_core pin in shift mode at FF, because its
+# clk_scan path to the clk_if root is 285 um of wire, which changes less with the corner than the clk_core side's
+# buffer chain that balances the two at SS, and the pointer's first synchronizer stage missed hold in every lane in
+# flat timing. That stage, which takes the clk_core read pointer, is held with 80 ps for the offset beside the
+# 8 ps. Its scan hops get the same margin.
+set pointer_first_stage [get_pins {u_fifo.u_read_pointer_sync.stage1*/CLK}]
+if {[llength $pointer_first_stage] == 0} {
+  error "no read pointer synchronizer found"
+}
+set_clock_uncertainty -hold 88 $pointer_first_stage
+
 # mode
 # scan shift: chains selected
 set_case_analysis 1 [get_ports scan_en]

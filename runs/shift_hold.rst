@@ -79,3 +79,35 @@ Functional bound on scan_out
 scan_out[0] to [7] leave each lane's chain 3, which ends on clk_if registers behind the lane's
 shift-mode hold buffers, and were bounded to one clk_core period in func mode (-316 ps). They carry
 nothing while scan_en is low, and are now bounded to one clk_if period, like the chain's own clock.
+
+Read pointer synchronizers in flat shift timing
+-----------------------------------------------
+
+Flat timing of release 1.2 in shift mode at FF failed on 99 endpoints. A full list of them (the
+release's netlists and parasitics, ``scripts/flat_timing`` with every failing endpoint written out)
+gave 48 inside the lanes, six in each of the eight lanes, all from ``u_fifo.read_gray`` on the
+clk_core tree into ``u_fifo.u_read_pointer_sync.stage1`` on the clk_if tree (-23.7 to -31.2 ps),
+and the 51 bank-to-drain hops that the top's own hold check also reports. The top brings each lane's
+two clock pins together in shift mode with a chain of BUFx2 in front of the clk_core mux, sized at
+SS. The clk_scan path to the clk_if mux is 285 um of wire with four wire buffers, whose delay
+changes less with the corner than the chain's, so at FF lane 6's clk_if pin stood 66.2 ps after its
+clk_core pin (244.5 and 310.7 ps). Alone, the lane's worst such path had 34.3 ps of slack.
+
+The lane's shift constraints now hold the first synchronizer stage with 80 ps for that offset
+beside the 8 ps of hold uncertainty (``set_clock_uncertainty -hold 88`` on the six clock pins). In
+STA on the routed lane this changes only those six registers' data and scan inputs. Tried on
+release 1.2's routed lane with the lane's routed shift-mode hold step (16 delay cells, one route)
+and its final step:
+
+=====================================  ======================  ======================
+Figure                                 release 1.2 lane        with the margin
+=====================================  ======================  ======================
+flat shift hold at FF, inside lanes    -31.2 ps, 48 endpoints  +0.4 ps (met)
+flat shift hold at FF, all             -31.2 ps, 99            -6.5 ps, 51 (the top's)
+lane hold, sign-off slack check        +1.1 ps                 +0.4 ps
+lane setup, sign-off slack check       +49.0 ps                +47.5 ps
+=====================================  ======================  ======================
+
+The lane's sdc, clocks, constrained, exceptions, crossings, electrical and corners checks pass on
+that lane. The flow's placed-lane shift-mode step reads the same constraints; the whole lane flow
+with them has not been run yet.
