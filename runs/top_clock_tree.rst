@@ -221,3 +221,45 @@ rows beside the memory's halo, which took tap cells and a buffer; nets from it c
 and the wire buffers that repair put on them inside the keep-out were more than 100 rows from any
 legal site. The channel's rows are now removed (commit a417c5c), and the placement of release 1.2
 has none there.
+
+Routed arrivals
+---------------
+
+On release 1.2's routed top clk_core's top registers spanned 329.2 to 472.9 ps at SS (the sign-off
+constraints' mid arrival on the extracted wires; ``scripts/clock_check`` read 351.5 to 505.1 ps with
+the late derate), against 409.3 to 483.9 ps that the balance had read on its global route. Two
+causes stood out:
+
+- A lane's status registers in the top stand beside their readers, up to 165 um from the lane gate,
+  and hung on far-register buffers of the status buffer beside the gate. The balance read lane 6's
+  at 409 ps or later on its global route and gave them no chain; routed they arrived at 329.2 ps.
+  All eight lanes' status registers led the lanes' flops, by 40 to 53 ps.
+- A second gate copied only for a column pair with at least 16 registers, so the drain's stage-3
+  gate stood at x = 386 um with ten request registers at x = 249 um on a leaf of its tree. Those
+  registers were the latest of the block (472.9 ps).
+
+Trial 14 copies a lane gate, on the clock root, for its status registers outside the lane's column
+pair, so that the trunk reaches them as a regional gate, and copies a second gate for every pair
+that holds one of its registers. Trial 15 adds a balance step on the routed wires
+(``flow/rfft_top/balance_routed.tcl``): after a route, every register that still leads the middle
+of the lanes' flops by more than 8 ps gets a chain of its own, one BUFx2 for every 25.6 ps, the
+last cell sized by its loads. Both were built from release 1.2's placement and lane
+(``build/ctsx``) and read after the first detailed route with OpenRCX parasitics; trial 15's figure
+is that route with the step's 283 cells placed and their nets not yet routed.
+
+=====  ========================================  ====================  ======================  ==========
+Trial  Change                                    After the balance,    Top registers, first    Spread
+                                                 global route (ps)     route (ps)              (ps)
+=====  ========================================  ====================  ======================  ==========
+1.2    release 1.2 (commit 4dc8a70)              409.3 to 483.9        327.0 to 481.8          154.8
+14     lane gate copies by pair, every second    406.7 to 475.0        370.9 to 465.6          94.7
+       gate copied by pair
+15     and the balance on routed wires           as 14                 388.5 to 465.6          77.1
+=====  ========================================  ====================  ======================  ==========
+
+Trial 14 added 4 lane gate copies (lanes 0, 4, 6 and 7) and 5 gates on ICGx5 in all, and the
+setup step after the tree found 39 endpoints to repair against 236. Its earliest registers are now
+bank 7's template registers (370.9 ps) and its latest the drain's request registers of chain stage
+2 (465.6 ps), which stand 69 um north of the stage's data registers on a leaf of the same gate. The
+balance step lifts the early end to the lanes' flops; the late end is what the next structure must
+take. Neither trial has been carried through the ECO steps and sign-off yet.

@@ -205,7 +205,55 @@ proc split_gate {gate prefix min_loads} {
   return $gates
 }
 
-# gates below the regional gates first, so that each regional gate is split by where its second gates stand
+# lane status registers outside their lane's column pair
+# a lane's status registers in the top stand beside their readers, up to 165 um from the lane gate, where the one
+# wire from the gate's buffer to their far buffers read up to 80 ps more on the balance's global route than once
+# routed: lane 6's registers then led the lanes' flops by 53 ps at SS on release 1.2. Those outside the lane's
+# column pair get a copy of the lane gate on the clock root instead, which the trunk reaches as a regional gate
+# and which is copied again for each pair that they stand over.
+set status_copies 0
+dict for {index gate_name} $::lane_gate_pins {
+  set gate [$block findInst $gate_name]
+  set own_pair [pair_of [dict get $::lane_pin_x $index]]
+  set far {}
+  foreach iterm [load_pins [[$gate findITerm GCLK] getNet]] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match DLL* [$master getName]]} {
+      continue
+    }
+    lassign [load_position $iterm] x y
+    if {[pair_of $x] != $own_pair} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set name regional_gate_$::clone_count
+  incr ::clone_count
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  [$copy findITerm CLK] connect $core_root
+  foreach pin {ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$copy findITerm VDD] connect [$block findNet VDD]
+  [$copy findITerm VSS] connect [$block findNet VSS]
+  set copy_net [odb::dbNet_create $block ${name}_clk]
+  $copy_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $copy_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lassign [centroid $far] x y
+  place_at $copy $x $y
+  incr status_copies
+}
+puts "clock: $status_copies lane gates copied for their status registers outside the lane's pair"
+
+# gates below the regional gates first, so that each regional gate is split by where its second gates stand; a
+# second gate gets a copy in every pair that holds one of its registers, since joined to a neighbour's gate the
+# drain's stage-3 gate reached its request registers over a 200 um leaf and ended 48 ps after the balance target
 set regional {}
 foreach iterm [load_pins $core_root] {
   set inst [$iterm getInst]
@@ -218,7 +266,7 @@ foreach gate $regional {
   foreach iterm [load_pins [[$gate findITerm GCLK] getNet]] {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      split_gate $inst local_gate 16
+      split_gate $inst local_gate 1
       incr local_count
     }
   }
