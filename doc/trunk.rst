@@ -41,8 +41,7 @@ drain gates, the hand-over gate, some banks) is copied once for each column pair
 its registers, so that every gate stands with its own cluster (``regional_gate_N``). The copies
 share the enable net of the original gate. Below a regional gate at most one more gate follows on
 any path (a bank's stage gates, the drain's stage and output-buffer gates), placed at the centroid
-of its registers and copied by cluster in the same way (``local_gate_N``), for every pair that
-holds even one of its registers. The tree builder then
+of its registers and copied by cluster in the same way (``local_gate_N``). The tree builder then
 builds one tree below each gate and ungated root whose loads are more than a dozen or spread over
 more than 25 um, from the list of those nets, with a buffer at least every 60 um, and leaves the
 trunk, taps and feeders alone. A feeder stands between each tap and its gate because the tree
@@ -75,10 +74,6 @@ each early branch, and in front of registers that stay early against others belo
 until its registers meet the middle of the lanes' flip-flop arrivals (``flow/rfft_top/balance.tcl``).
 The lanes' arrivals behind their pin come from the routed lane's own clock check, and the balance
 reads the top's arrivals on a global route of the placed tree. Nothing is put in front of the lanes.
-The global route misjudges long clock wires (lane 6's status registers by 80 ps on release 1.2), so
-once the first round of repairs has routed the block, the routed wires are read again and every
-register that still leads the middle of the lanes' flops by more than 8 ps gets a chain of its own
-(``flow/rfft_top/balance_routed.tcl``).
 
 Latency budget
 --------------

@@ -262,4 +262,29 @@ setup step after the tree found 39 endpoints to repair against 236. Its earliest
 bank 7's template registers (370.9 ps) and its latest the drain's request registers of chain stage
 2 (465.6 ps), which stand 69 um north of the stage's data registers on a leaf of the same gate. The
 balance step lifts the early end to the lanes' flops; the late end is what the next structure must
-take. Neither trial has been carried through the ECO steps and sign-off yet.
+take.
+
+Trial 15 was carried through both ECO rounds of the flow of commit e253e7b, with the balance step at
+the start of the second round, the swaps and the final step (``build/ctsx``), and checked with the
+sign-off command's slack, clocks, electrical, ir and routing checks and ``scripts/clock_check``:
+
+=============================  ===========================  ===========================
+Check                          release 1.2                  trial 15
+=============================  ===========================  ===========================
+clk_core block skew, SS / FF   153.6 / 126.8 ps             134.7 / 138.1 ps
+clk_core insertion, SS         505.1 ps                     528.1 ps
+earliest clk_core flop, SS     351.5 ps                     393.4 ps
+setup, SS                      +14.8 ps                     -195.7 ps, 287 endpoints
+hold, FF                       -6.5 ps, 51                  -53.5 ps, 201
+routing, clock-pin slew, IR    see runs/release.rst         pass
+=============================  ===========================  ===========================
+
+The early end moved up by 42 ps, but the registers directly behind ``u_drain_gate`` ended 30 ps
+later than on release 1.2 (440.9 to 528.1 ps), with more second-gate copies hanging on that gate's
+tree. The second round's hold and design steps read the balance chains' clock nets with the wires of
+the first round's route, which no longer reached their registers, and the last route put bank 2's
+stage registers 53.5 ps short of hold into the drain's chain at FF; the worst setup path is
+``out_ready`` through a 241 ps HB4xp67 of the last hold step. Neither the second-gate copies for
+every pair nor the routed balance was kept. The lane gate copies, which took the early end from the
+lanes' status registers on their own, stay in the flow (trial 14's structure with second gates
+copied for pairs of 16 registers or more, as before); that combination has not been built to the end.

@@ -57,8 +57,6 @@ if {$step eq "design"} {
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin $margin -cap_margin $margin -verbose
   repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_gate_cloning -verbose
-} elseif {$step eq "balance"} {
-  source $::env(ECO_BALANCE_SCRIPT)
 } elseif {$step eq "drive"} {
   # a balance chain whose last BUFx2 drives a group of registers passed edges up to 138 ps at TT to 553 clock pins
   # of the fifth top (60 ps allowed); such cells become BUFx6f, which also takes back part of the chain's overshoot

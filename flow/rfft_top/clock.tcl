@@ -251,9 +251,7 @@ dict for {index gate_name} $::lane_gate_pins {
 }
 puts "clock: $status_copies lane gates copied for their status registers outside the lane's pair"
 
-# gates below the regional gates first, so that each regional gate is split by where its second gates stand; a
-# second gate gets a copy in every pair that holds one of its registers, since joined to a neighbour's gate the
-# drain's stage-3 gate reached its request registers over a 200 um leaf and ended 48 ps after the balance target
+# gates below the regional gates first, so that each regional gate is split by where its second gates stand
 set regional {}
 foreach iterm [load_pins $core_root] {
   set inst [$iterm getInst]
@@ -266,7 +264,7 @@ foreach gate $regional {
   foreach iterm [load_pins [[$gate findITerm GCLK] getNet]] {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      split_gate $inst local_gate 1
+      split_gate $inst local_gate 16
       incr local_count
     }
   }

@@ -85,11 +85,9 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 # misses from 178 to 125 pins with 34, and left hold at FF as it was. On release 1.2 the slew was repaired only
 # ahead of the second round's hold steps, and 126 pins missed it at SS after them; its last route took up to 16.5 ps
 # of hold from 51 scan hops at FF, repaired with a 10 ps margin. The round's fast hold step therefore leaves the
-# route to a third design step and a last hold step at FF with a 20 ps margin, which routes the block again. The
-# second round starts with a balance on the first round's routed wires, which reach the registers of long clock
-# nets up to 80 ps earlier than the global route of the tree step
+# route to a third design step and a last hold step at FF with a 20 ps margin, which routes the block again
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/eco_hold.tcl flow/lib/eco_swap.tcl \
-		flow/rfft_top/trunk_rule.tcl flow/rfft_top/scan_tree_eco.tcl flow/rfft_top/balance_routed.tcl)
+		flow/rfft_top/trunk_rule.tcl flow/rfft_top/scan_tree_eco.tcl)
 	$(ORFS_TOP_ROUTED) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/trunk_rule.tcl) RUN_LOG_NAME_STEM=5_4_trunk_rule
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_design CORNERS=slow \
@@ -103,9 +101,6 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/ec
 		ECO_STEP=drive ECO_REROUTE=0 ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_5_eco_hold CORNERS=fast \
 		ECO_STEP=hold ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1
-	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_6_balance CORNERS=slow \
-		ECO_STEP=balance ECO_REROUTE=0 ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1 \
-		ECO_BALANCE_SCRIPT=$(abspath flow/rfft_top/balance_routed.tcl)
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/scan_tree_eco.tcl) RUN_LOG_NAME_STEM=5_6_scan_tree
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_7_eco_design CORNERS=slow \
 		ECO_STEP=design ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1 ECO_DESIGN_MARGIN=25
