@@ -167,20 +167,18 @@ top (below) the lane pins come 20 to 25 ps earlier than on the global route.
 Measured on the routed top
 --------------------------
 
-``scripts/clock_check`` on the top of release 1.2 (runs/release.rst, commit 4dc8a70), with extracted
+``scripts/clock_check`` on the top of release 1.3 (runs/release.rst, commit e253e7b), with extracted
 parasitics and the 5% late derate, gives the split below, the lanes' own tree from the routed lane's
 check (its minimum of 123.8 ps at SS is a memory's clock pin, its flops lie at 172.8 to 207.9 ps).
-The lane pins lie at 231.4 to 239.9 ps at SS (spread 8.5 ps, 7.5 ps at FF), so the lanes' flops end
-at about 448 ps. clk_core reaches its latest register at 505.1 ps at SS, within the 595 ps budget,
-and its flops span 351.5 to 505.1 ps, a block skew of 153.6 ps at SS and 126.8 ps at FF against 100
-ps. The early end is lane 6's status registers in the top (``g_lane[6].level_q``), which stand 60 to
-170 um from the lane's gate behind far-register buffers of the lane's status buffer with no chain or
-a short one in front of them; the late end is the drain's outlying registers (432.0 to 497.7 ps
-behind ``u_drain_gate``, 505.1 ps behind ``regional_gate_11``), whose tree no longer waits for them.
-clk_cfg ends at 400.6 ps at SS (30.1 ps to the divider, 135.6 ps through the divider and the clk_cfg
-mux, 234.9 ps from the mux to the latest register) within 420 ps, and its registers span 66.8 ps at
-SS and 56.3 ps at FF. clk_if reaches the lanes' flops at 344.7 ps, with a skew of 23.5 ps at SS and
-10.8 ps at FF.
+The lane pins lie at 234.4 to 239.8 ps at SS (spread 5.4 ps, 4.6 ps at FF), so the lanes' flops end
+at about 448 ps. clk_core reaches its latest register at 493.2 ps at SS, within the 595 ps budget,
+and its flops span 359.9 to 493.2 ps, a block skew of 133.3 ps at SS and 109.1 ps at FF against 100
+ps. The early end is the lanes' status registers in the top, which stand beside their readers up to
+165 um from the lane's gate, behind far-register buffers of the lane's status buffer; the late end
+is the registers directly behind ``u_drain_gate`` (434.7 to 493.2 ps). clk_cfg ends at 409.9 ps at
+SS (30.1 ps to the divider, 133.9 ps through the divider and the clk_cfg mux, 245.9 ps from the mux
+to the latest register) within 420 ps, and its registers span 76.2 ps at SS and 65.1 ps at FF.
+clk_if reaches the lanes' flops at 344.7 ps, with a skew of 23.5 ps at SS and 10.8 ps at FF.
 
 Arrivals of clk_core at SS in func mode, in ps:
 
@@ -188,41 +186,41 @@ Arrivals of clk_core at SS in func mode, in ps:
 Point                                    In     Out    Lane pin  Sinks  Min    Mean   Max
 =======================================  =====  =====  ========  =====  =====  =====  =====
 ``clk_core`` port                               0.0
-``u_clocking/u_core_mux/u_mux``          1.9    29.9
+``u_clocking/u_core_mux/u_mux``          1.9    29.6
 lane tree behind ``rfft_lane/clk_core``                          5349   123.8  193.7  207.9
-``g_bank_gate[0]``                       235.2  265.5            478    410.1  420.2  432.6
-``g_bank_gate[1]``                       234.5  269.9            480    424.4  438.0  446.1
-``g_bank_gate[2]``                       238.0  273.0            772    424.0  436.4  453.8
-``g_bank_gate[3]``                       291.3  310.7            206    410.8  428.1  441.0
-``g_bank_gate[4]``                       253.9  283.7            772    425.3  430.7  438.9
-``g_bank_gate[5]``                       235.7  263.1            772    414.7  431.5  443.0
-``g_bank_gate[6]``                       245.1  271.3            770    419.3  431.0  440.8
-``g_bank_gate[7]``                       244.0  274.5            772    401.5  423.7  433.4
-``g_lane_gate[0]``                       201.2  236.3  238.7     5360   362.5  432.4  446.6
-``g_lane_gate[1]``                       202.1  237.4  239.9     5360   363.7  433.5  447.8
-``g_lane_gate[2]``                       201.6  237.3  239.4     5360   363.3  433.2  447.4
-``g_lane_gate[3]``                       201.3  236.8  239.8     5360   363.6  433.5  447.7
-``g_lane_gate[4]``                       198.2  234.4  236.6     5360   360.4  430.3  444.5
-``g_lane_gate[5]``                       197.4  233.1  235.2     5360   359.1  428.9  443.2
-``g_lane_gate[6]``                       193.8  229.1  231.6     5360   351.5  425.2  439.5
-``g_lane_gate[7]``                       194.1  229.2  231.4     5360   355.2  425.0  439.3
-``u_cfg_edge_gate``                      318.6  338.1            37     423.0  443.2  454.2
-``u_drain_gate``                         201.4  243.1            922    432.0  481.0  497.7
-``u_handover_gate``                      273.9  295.5            740    420.7  435.7  455.9
-``u_leak_gate``                          278.7  300.4            157    411.3  429.7  438.1
-``u_win_gate``                           299.0  320.7            262    425.0  439.3  443.8
-``u_regs/u_win_data_gate/u_icg``         344.9  366.5            121    429.5  431.7  433.8
-``regional_gate_5``                      392.1  417.3            7      417.7  418.0  418.2
-``regional_gate_6``                      283.7  305.3            216    417.5  425.7  431.1
-``regional_gate_7``                      320.9  340.2            49     417.3  419.1  420.7
-``regional_gate_8``                      349.7  392.6            3      399.1  423.3  445.4
-``regional_gate_9``                      344.8  366.5            118    432.3  435.2  440.6
-``regional_gate_10``                     194.9  232.6            1924   404.4  419.7  438.7
-``regional_gate_11``                     190.8  226.7            1120   410.1  430.2  505.1
-``regional_gate_12``                     369.8  391.4            2      438.3  438.3  438.3
-``regional_gate_13``                     221.7  263.9            566    397.0  439.5  450.7
-``regional_gate_14``                     267.9  292.7            292    408.7  433.5  440.9
-``regional_gate_15``                     259.8  289.5            294    392.8  429.9  444.9
+``g_bank_gate[0]``                       236.9  266.0            478    417.5  427.6  436.8
+``g_bank_gate[1]``                       237.6  268.9            480    421.8  432.0  441.1
+``g_bank_gate[2]``                       236.0  267.0            772    418.1  428.1  445.3
+``g_bank_gate[3]``                       299.9  319.3            206    423.8  432.2  447.3
+``g_bank_gate[4]``                       255.0  281.4            772    422.4  428.7  449.5
+``g_bank_gate[5]``                       239.8  265.3            772    424.9  434.9  444.7
+``g_bank_gate[6]``                       248.1  274.2            770    421.8  433.9  444.1
+``g_bank_gate[7]``                       247.8  278.3            772    401.3  427.9  436.8
+``g_lane_gate[0]``                       201.0  236.3  238.6     5360   362.4  432.3  446.5
+``g_lane_gate[1]``                       200.7  236.2  238.4     5360   362.3  432.1  446.4
+``g_lane_gate[2]``                       201.6  237.2  239.4     5360   363.3  433.1  447.4
+``g_lane_gate[3]``                       201.5  237.0  239.8     5360   363.6  433.5  447.7
+``g_lane_gate[4]``                       201.0  237.2  239.4     5360   363.2  433.0  447.3
+``g_lane_gate[5]``                       200.1  235.7  237.8     5360   361.6  431.5  445.7
+``g_lane_gate[6]``                       197.5  233.2  235.4     5360   359.2  429.0  443.3
+``g_lane_gate[7]``                       197.0  232.2  234.4     5360   358.2  428.0  442.3
+``u_cfg_edge_gate``                      316.3  335.9            37     418.4  438.7  443.1
+``u_drain_gate``                         206.6  251.1            922    434.7  470.7  493.2
+``u_handover_gate``                      271.3  290.6            740    416.9  433.2  453.2
+``u_leak_gate``                          278.7  298.0            157    416.9  431.9  475.2
+``u_win_gate``                           300.9  322.6            262    415.3  438.6  444.5
+``u_regs/u_win_data_gate/u_icg``         359.7  381.3            121    444.4  446.7  449.2
+``regional_gate_5``                      411.7  436.9            7      437.3  437.5  437.7
+``regional_gate_6``                      283.5  305.1            216    418.7  426.2  431.8
+``regional_gate_7``                      319.1  338.4            49     415.7  417.5  419.0
+``regional_gate_8``                      395.0  438.4            3      439.9  441.3  443.8
+``regional_gate_9``                      341.8  363.5            118    427.1  430.9  434.6
+``regional_gate_10``                     197.7  227.5            1924   413.6  424.6  438.8
+``regional_gate_11``                     194.7  223.0            1120   408.5  431.6  473.9
+``regional_gate_12``                     371.4  393.0            2      438.7  438.9  439.1
+``regional_gate_13``                     215.0  257.8            566    413.7  440.2  451.7
+``regional_gate_14``                     266.9  289.5            292    406.1  429.8  436.1
+``regional_gate_15``                     259.1  285.8            294    385.6  425.7  436.6
 =======================================  =====  =====  ========  =====  =====  =====  =====
 
 Arrivals of clk_core at FF in func mode, in ps:
@@ -231,41 +229,41 @@ Arrivals of clk_core at FF in func mode, in ps:
 Point                                    In     Out    Lane pin  Sinks  Min    Mean   Max
 =======================================  =====  =====  ========  =====  =====  =====  =====
 ``clk_core`` port                               0.0
-``u_clocking/u_core_mux/u_mux``          1.0    17.8
+``u_clocking/u_core_mux/u_mux``          1.0    17.7
 lane tree behind ``rfft_lane/clk_core``                          5349   80.8   129.9  149.0
-``g_bank_gate[0]``                       163.4  179.7            478    277.7  282.4  289.9
-``g_bank_gate[1]``                       162.8  181.5            480    283.2  290.5  299.0
-``g_bank_gate[2]``                       165.4  184.4            772    283.1  292.3  301.9
-``g_bank_gate[3]``                       200.0  211.7            206    276.8  287.5  296.0
-``g_bank_gate[4]``                       177.1  193.7            772    286.4  291.6  296.0
-``g_bank_gate[5]``                       162.5  178.1            772    279.3  287.5  295.1
-``g_bank_gate[6]``                       165.4  180.5            770    274.6  283.9  293.5
-``g_bank_gate[7]``                       169.5  186.4            772    275.4  286.7  294.5
-``g_lane_gate[0]``                       145.8  166.0  168.5     5360   249.3  298.4  317.5
-``g_lane_gate[1]``                       146.6  167.1  169.6     5360   250.4  299.4  318.6
-``g_lane_gate[2]``                       146.1  166.7  169.0     5360   249.8  298.9  318.0
-``g_lane_gate[3]``                       145.8  166.1  169.2     5360   250.0  299.1  318.2
-``g_lane_gate[4]``                       143.2  164.2  166.4     5360   247.2  296.2  315.4
-``g_lane_gate[5]``                       142.4  163.1  165.3     5360   246.1  295.2  314.3
-``g_lane_gate[6]``                       139.3  159.6  162.3     5360   243.1  292.1  311.2
-``g_lane_gate[7]``                       139.6  159.9  162.1     5360   243.0  292.0  311.1
-``u_cfg_edge_gate``                      216.5  228.3            37     283.6  293.9  299.7
-``u_drain_gate``                         148.9  169.7            922    304.0  345.0  359.8
-``u_handover_gate``                      190.3  203.4            740    284.4  294.8  313.8
-``u_leak_gate``                          194.1  207.2            157    275.7  288.4  297.3
-``u_win_gate``                           205.8  218.9            262    286.3  297.9  305.9
-``u_regs/u_win_data_gate/u_icg``         233.1  246.2            121    288.8  291.1  293.2
-``regional_gate_5``                      261.4  276.1            7      276.5  276.8  277.0
-``regional_gate_6``                      194.3  207.3            216    283.6  287.1  291.9
-``regional_gate_7``                      215.2  226.9            49     276.0  277.7  279.1
-``regional_gate_8``                      232.6  254.2            3      260.5  271.9  283.0
-``regional_gate_9``                      232.8  245.9            118    290.5  293.4  298.8
-``regional_gate_10``                     143.0  165.0            1924   280.0  291.5  309.0
-``regional_gate_11``                     139.3  159.4            1120   281.3  296.4  370.6
-``regional_gate_12``                     243.9  257.0            2      288.8  288.8  288.8
-``regional_gate_13``                     168.7  192.1            566    286.9  317.0  328.4
-``regional_gate_14``                     179.9  194.1            292    270.1  284.1  291.1
-``regional_gate_15``                     177.8  193.7            294    264.3  286.6  296.4
+``g_bank_gate[0]``                       164.6  180.5            478    277.7  285.7  290.5
+``g_bank_gate[1]``                       165.0  182.1            480    281.9  287.8  294.2
+``g_bank_gate[2]``                       163.8  181.0            772    280.7  287.3  298.8
+``g_bank_gate[3]``                       207.0  218.8            206    286.4  292.2  300.4
+``g_bank_gate[4]``                       178.3  193.5            772    288.3  292.0  302.5
+``g_bank_gate[5]``                       166.1  180.8            772    282.2  290.6  296.7
+``g_bank_gate[6]``                       168.3  183.3            770    277.3  286.8  296.8
+``g_bank_gate[7]``                       173.0  190.0            772    274.9  290.2  302.5
+``g_lane_gate[0]``                       145.8  166.3  168.6     5360   249.5  298.5  317.6
+``g_lane_gate[1]``                       145.5  166.0  168.4     5360   249.2  298.3  317.4
+``g_lane_gate[2]``                       146.2  166.8  169.2     5360   250.0  299.0  318.1
+``g_lane_gate[3]``                       146.1  166.6  169.5     5360   250.3  299.3  318.4
+``g_lane_gate[4]``                       145.9  166.8  169.1     5360   249.9  298.9  318.1
+``g_lane_gate[5]``                       145.0  165.6  167.8     5360   248.6  297.6  316.8
+``g_lane_gate[6]``                       142.7  163.3  165.7     5360   246.5  295.5  314.6
+``g_lane_gate[7]``                       142.2  162.5  164.8     5360   245.6  294.7  313.8
+``u_cfg_edge_gate``                      215.4  227.2            37     280.7  291.5  293.5
+``u_drain_gate``                         154.3  178.0            922    308.4  337.7  359.1
+``u_handover_gate``                      189.0  200.7            740    283.0  294.2  314.1
+``u_leak_gate``                          194.6  206.3            157    279.5  294.5  344.1
+``u_win_gate``                           207.6  220.8            262    286.7  298.1  306.6
+``u_regs/u_win_data_gate/u_icg``         245.2  258.3            121    301.0  303.4  306.0
+``regional_gate_5``                      272.6  287.3            7      287.7  288.1  288.3
+``regional_gate_6``                      194.5  207.6            216    284.5  287.7  292.9
+``regional_gate_7``                      214.0  225.7            49     275.0  276.6  278.0
+``regional_gate_8``                      259.5  281.8            3      283.3  284.6  287.0
+``regional_gate_9``                      230.6  243.8            118    286.2  290.1  293.7
+``regional_gate_10``                     145.7  164.4            1924   286.8  296.5  306.5
+``regional_gate_11``                     142.9  160.8            1120   283.3  300.4  349.8
+``regional_gate_12``                     245.8  258.8            2      289.7  289.9  290.0
+``regional_gate_13``                     162.2  185.7            566    288.5  307.9  315.6
+``regional_gate_14``                     178.9  192.2            292    269.3  282.6  288.4
+``regional_gate_15``                     177.4  192.8            294    260.6  284.5  291.8
 =======================================  =====  =====  ========  =====  =====  =====  =====
 
 Every regional gate's enable comes from a register in at most four gates, repair buffers
@@ -284,39 +282,39 @@ gate's early clock.
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
 Gate                              Copy of                           Enable register                                                                   Gates  Setup SS  Hold SS  Setup FF  Hold FF
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
-``g_bank_gate[0]``                                                  ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            2      491.8     346.1    685.9     200.3
-``g_bank_gate[1]``                                                  ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      503.7     336.4    687.1     198.0
-``g_bank_gate[2]``                                                  ``u_clocking/g_bank_gate[2].u_gate/enable$_SDFF_PN1_``                            1      540.7     304.6    701.1     177.1
-``g_bank_gate[3]``                                                  ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      626.3     216.8    775.4     115.7
-``g_bank_gate[4]``                                                  ``u_clocking/g_bank_gate[4].u_gate/enable$_SDFF_PN1_``                            1      596.0     254.3    755.3     137.4
-``g_bank_gate[5]``                                                  ``u_clocking/g_bank_gate[5].u_gate/enable$_SDFF_PN1_``                            1      546.7     301.6    719.7     165.9
-``g_bank_gate[6]``                                                  ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      478.8     357.0    672.7     207.8
-``g_bank_gate[7]``                                                  ``u_clocking/g_bank_gate[7].u_gate/enable$_SDFF_PN1_``                            3      460.8     367.0    674.5     207.1
-``g_lane_gate[0]``                                                  ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            1      567.2     309.9    747.9     169.1
-``g_lane_gate[1]``                                                  ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            1      588.1     288.5    757.4     159.9
-``g_lane_gate[2]``                                                  ``u_clocking/g_lane_gate[2].u_gate/enable$_SDFF_PN1_``                            1      549.0     325.4    736.2     178.3
-``g_lane_gate[3]``                                                  ``u_clocking/g_lane_gate[3].u_gate/enable$_SDFF_PN1_``                            1      547.9     325.4    729.2     183.5
-``g_lane_gate[4]``                                                  ``u_clocking/g_lane_gate[4].u_gate/enable$_SDFF_PN1_``                            1      567.6     306.1    745.3     169.3
-``g_lane_gate[5]``                                                  ``u_clocking/g_lane_gate[5].u_gate/enable$_SDFF_PN1_``                            1      588.8     284.2    752.8     162.6
-``g_lane_gate[6]``                                                  ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      562.0     313.1    743.7     172.7
-``g_lane_gate[7]``                                                  ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            1      561.2     314.2    742.7     173.7
-``u_cfg_edge_gate``                                                 ``u_clocking/cfg_edge_q$_DFF_P_``                                                 1      534.8     313.5    747.3     157.5
-``u_drain_gate``                                                    ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     2      474.8     370.2    669.1     212.0
-``u_handover_gate``                                                 ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    4      498.6     310.4    714.0     169.3
-``u_leak_gate``                                                     ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      1      576.2     289.4    730.4     163.5
-``u_win_gate``                                                      ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       1      610.4     228.6    765.3     120.7
-``u_regs/u_win_data_gate/u_icg``                                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      594.8     203.7    760.7     105.2
-``regional_gate_5``               ``u_regs/u_win_data_gate/u_icg``  ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      651.5     171.6    797.5     88.6
-``regional_gate_6``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       2      538.8     316.5    724.7     181.6
-``regional_gate_7``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       3      499.0     339.9    684.0     198.2
-``regional_gate_8``               ``u_leak_gate``                   ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      3      497.2     308.9    693.4     173.8
-``regional_gate_9``               ``u_handover_gate``               ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      604.4     172.9    769.7     88.9
-``regional_gate_10``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     4      339.0     492.8    582.8     291.5
-``regional_gate_11``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     3      421.0     421.1    643.5     244.2
-``regional_gate_12``              ``g_bank_gate[6]``                ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      612.7     235.8    766.9     130.9
-``regional_gate_13``              ``g_bank_gate[3]``                ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      545.2     292.9    728.1     150.1
-``regional_gate_14``              ``g_bank_gate[1]``                ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      521.1     313.6    686.5     191.6
-``regional_gate_15``              ``g_bank_gate[0]``                ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            3      464.3     363.0    667.3     211.8
+``g_bank_gate[0]``                                                  ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            2      495.3     340.8    686.3     199.7
+``g_bank_gate[1]``                                                  ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      497.5     340.1    680.7     202.5
+``g_bank_gate[2]``                                                  ``u_clocking/g_bank_gate[2].u_gate/enable$_SDFF_PN1_``                            1      530.9     312.8    692.3     185.4
+``g_bank_gate[3]``                                                  ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      645.3     197.1    787.3     103.3
+``g_bank_gate[4]``                                                  ``u_clocking/g_bank_gate[4].u_gate/enable$_SDFF_PN1_``                            2      477.7     336.4    705.5     180.1
+``g_bank_gate[5]``                                                  ``u_clocking/g_bank_gate[5].u_gate/enable$_SDFF_PN1_``                            1      543.3     303.8    717.0     167.0
+``g_bank_gate[6]``                                                  ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            4      365.0     437.5    624.9     252.7
+``g_bank_gate[7]``                                                  ``u_clocking/g_bank_gate[7].u_gate/enable$_SDFF_PN1_``                            4      348.2     442.1    627.6     251.0
+``g_lane_gate[0]``                                                  ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            1      553.6     320.7    740.3     175.2
+``g_lane_gate[1]``                                                  ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            1      569.2     304.9    747.2     168.8
+``g_lane_gate[2]``                                                  ``u_clocking/g_lane_gate[2].u_gate/enable$_SDFF_PN1_``                            1      547.9     324.1    735.0     178.7
+``g_lane_gate[3]``                                                  ``u_clocking/g_lane_gate[3].u_gate/enable$_SDFF_PN1_``                            1      542.8     328.8    724.2     187.2
+``g_lane_gate[4]``                                                  ``u_clocking/g_lane_gate[4].u_gate/enable$_SDFF_PN1_``                            1      582.5     290.1    752.2     162.7
+``g_lane_gate[5]``                                                  ``u_clocking/g_lane_gate[5].u_gate/enable$_SDFF_PN1_``                            1      589.1     284.2    753.5     162.2
+``g_lane_gate[6]``                                                  ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      559.9     315.1    743.2     173.2
+``g_lane_gate[7]``                                                  ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            1      556.7     319.0    742.2     174.5
+``u_cfg_edge_gate``                                                 ``u_clocking/cfg_edge_q$_DFF_P_``                                                 1      661.7     206.4    800.7     111.4
+``u_drain_gate``                                                    ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     2      498.3     344.7    692.4     192.3
+``u_handover_gate``                                                 ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    4      440.7     389.9    666.5     213.8
+``u_leak_gate``                                                     ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      1      599.0     268.5    751.2     150.6
+``u_win_gate``                                                      ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       1      620.7     218.1    770.1     115.0
+``u_regs/u_win_data_gate/u_icg``                                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      624.3     180.7    780.8     89.1
+``regional_gate_5``               ``u_regs/u_win_data_gate/u_icg``  ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      684.7     143.7    816.6     73.3
+``regional_gate_6``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       2      540.2     315.7    720.5     182.8
+``regional_gate_7``               ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       3      490.7     345.9    671.3     205.4
+``regional_gate_8``               ``u_leak_gate``                   ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      3      586.5     221.4    750.3     118.9
+``regional_gate_9``               ``u_handover_gate``               ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      596.7     214.3    766.1     110.6
+``regional_gate_10``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     4      376.3     457.4    612.9     267.0
+``regional_gate_11``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     3      433.9     407.2    651.2     236.1
+``regional_gate_12``              ``g_bank_gate[6]``                ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            4      498.7     312.0    717.3     176.0
+``regional_gate_13``              ``g_bank_gate[3]``                ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      553.6     287.9    730.5     153.1
+``regional_gate_14``              ``g_bank_gate[1]``                ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      516.0     317.4    685.4     195.7
+``regional_gate_15``              ``g_bank_gate[0]``                ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            3      467.7     359.1    667.4     211.6
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
 
 Measured split of the first structure

@@ -178,3 +178,28 @@ top to lane register, setup SS         160.2 ps             181.8 ps
 The two hold endpoints that only flat timing fails lie inside the lanes, as on the earlier tops.
 The timing-model figures above (clock arcs of 626.2 ps and the rest) come from the fourth top's
 views and were not measured again.
+
+Release 1.3
+-----------
+
+``make views`` and ``make views-check`` ran on the databases of release 1.3 (commit e253e7b,
+runs/release.rst) in the release's own build. Every read-back passed (0 of 15 checks failed): every
+pin of both layouts is in its abstract with its direction, layers and position, both GDS files have a cell
+for every master with the database's instance counts and the lanes merged into the top's, the
+top's netlist links 63,222 leaf cells (the lane's 44,154), and the six Liberty files read at their
+corners. Timed from the lanes' views and its own SPEF, the top agrees with flat timing of the same
+build:
+
+=====================================  ===================  ===================
+Functional mode                        flat                 top with lane views
+=====================================  ===================  ===================
+setup, SS                              +32.2 ps             +29.8 ps
+hold, FF                               -24.6 ps, 10         -24.6 ps, 10
+hold, SS                               not timed            +13.5 ps
+setup, FF                              not timed            +190.2 ps
+lane to top register, worst hold FF    8.1 ps               18.8 ps
+=====================================  ===================  ===================
+
+The ten hold misses are the data inputs of leakage memory 0 that sign-off also reports. As on the
+earlier tops, the views read hold out of the lanes about 10 ps better than flat timing, so a
+chip-level hold check on these views must keep that margin at the lanes' outputs.

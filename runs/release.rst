@@ -1,6 +1,136 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is one ``make signoff`` in a clean clone of commit e253e7b, with ``build/`` linked to an
+empty folder, the lane at 6 threads and the top at 14. It ran from 14:15 to 18:19 (4 h 4 min),
+beside preview runs, and the top's build took 1 h 47 min. The block is not signed off. The
+lane passes, SIGNOFF PASS with 29 checks, bit for bit the lane of releases 1.0 to 1.2 (the same SHA-1
+of ``6_final.def``). The top ends SIGNOFF FAIL with 23 checks passed. Its routing, DRC, LVS and IR
+checks fail only on pending rows under which nothing fails any more: the routing check reads no
+violation, the deck no marker and the drop on VDD is 0.99%.
+
+Three flow changes separate it from release 1.2:
+
+- The threshold-voltage swap step chooses its swaps in the session that extracts the routed wires
+  and applies them to the routed database in a fresh one (commit 9cf08e0), since extraction reorders
+  every wire and drops the router's patches.
+- A clk_core tree buffer with a single load keeps the tree builder's place. At its load's median it
+  stood on that load, and two stacked BUFx24 gave release 1.2's worst drop (1.38%).
+- The second round's fast hold step leaves the route to a third design step and a last hold step at
+  FF with a 20 ps margin, which routes the block again.
+
+The ECO steps found and inserted:
+
+=========================================  ==========================
+Step                                       Buffers
+=========================================  ==========================
+design, SS (first route's wires)           956 in 731 nets
+shift hold, SS / FF                        129 / 1,599
+func hold, SS / FF with a route            0 / 103
+design, SS (second route's wires)          268 in 258 nets
+shift hold, SS / FF                        0 / 228
+func hold, SS / FF                         0 / 0
+design, SS                                 0
+func hold, FF, 20 ps margin, with a route  3,505, then RSZ-0060 (the 5% limit)
+threshold swaps, SS                        28 drivers of edges over their limit, no setup miss
+=========================================  ==========================
+
+The sign-off run of the top::
+
+    figures: bench_throughput_permille=1000 synth_cells=43748 die_area_um2=2.0995e+05 core_area_um2=2.0786e+05
+    cell_area_um2=10400 wire_length_um=7.8125e+05 power_mw=423.53 period_ns=1 setup_slack_ns=0.029075
+    hold_slack_ns=-0.024616 timed_endpoints=61369 exceptions=19 excepted_endpoints=3116 max_delays_ns=3 multicycles=1
+    SIGNOFF FAIL rfft_top (not signed off): 23 passed; failed: routing, ir, drc, lvs, slack, electrical, record;
+    not applicable: frozen, antenna, rebuilt, faults
+
+=========================  ====================================  ====================================
+Check                      release 1.2                           release 1.3
+=========================  ====================================  ====================================
+setup, SS                  +14.8 ps (met)                        +29.1 ps (met)
+hold, func FF              -6.5 ps, 51                           -24.6 ps, 10
+hold, func TT              met                                   -6.0 ps, 3
+hold, shift FF / TT        -6.5 ps, 51 / met                     -24.6 ps, 10 / -6.0 ps, 3
+slew, SS                   126 pins, worst 0.59 ns               117 pins, worst 0.59 ns
+load                       met                                   1 pin, 24.8 fF
+clock-pin slew, TT         met                                   met (53.0 ps)
+IR, VDD / VSS              1.38% / met                           0.99% / met
+routing                    37,130 violations (swap step)         none
+DRC, LVS                   fail, fail (swap step)                pass, pass
+cell area                  10,048 um2                            10,400 um2
+power at the workload      423.47 mW                             423.53 mW
+=========================  ====================================  ====================================
+
+The record check failed as well: the run was made without ``SIGNOFF_FLAGS=--record``, and the cell
+area had moved by 3.5% from runs/signoff.csv. The file was renewed afterwards from the same build
+with ``signoff run signoff/rfft_top.toml --only placement --record`` and ``--only slack,power
+--record``.
+
+The remaining misses, as read from this run's reports:
+
+- Hold at FF, in both modes: ten data inputs of leakage memory 0 (``wd_in``) from
+  ``u_regs/lk_acc_wdata_n``, at most -24.6 ps. The last hold step found every endpoint at 10.0 ps
+  or more, spent its limit of 3,505 buffers lifting them towards 20 ps (the scan hops of release
+  1.2 among them, which now pass), and its route then took these memory inputs below zero.
+- Hold at TT, in both modes: three scan hops from ``u_sequencer/level_q`` into bank 4, at most
+  -6.0 ps. The flow repairs hold at SS and FF only.
+- Slew: 117 pins at SS, the worst the data input of ``u_drain/g_chain[2].data_q[84]`` (0.59 ns) and
+  the output of ``hold11808``, a delay cell of the last hold step that also drives the one load
+  miss (24.8 fF against 23.0). Nothing after the last route repairs slew but the swaps.
+- Block skew of clk_core (133.3 ps at SS, 109.1 ps at FF): the lanes' status registers in the top
+  from 359.9 ps against the drain gate's registers at up to 493.2 ps.
+- Flat timing at FF: func hold -24.6 ps on the same ten memory inputs, and shift hold -28.7 ps on
+  58 endpoints, 48 of them inside the lanes (six in each, from the FIFO's read pointer into its
+  synchronizer's first stage) and the same ten.
+
+Own checks and step table
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ======  =====================================================
+Step                           Result  Notes
+=============================  ======  =====================================================
+build-lane-final               pass    bit for bit the lane of releases 1.0 to 1.2
+build-lane-views               pass    one session a corner
+signoff-rfft_lane              pass    SIGNOFF PASS, 29 checks
+check_layout-rfft_lane         pass    53.0% of the rows, SLVT 23.2%
+clock_check-rfft_lane          pass    clk_core 207.9 ps at SS, skew 35.1 ps
+scan_shift-rfft_lane           pass    4 chains
+reset_four_state-rfft_lane     pass
+build-top-final                pass    1 h 47 min at 14 threads, from synthesis to GDS
+check_layout-rfft_top          pass    channels 11.664 um, SLVT 16.7% (block 22.2%)
+clock_check-rfft_top           FAIL    block skew of clk_core
+signoff-rfft_top               FAIL    SIGNOFF FAIL: routing, ir, drc, lvs, slack, electrical, record
+flat_timing                    FAIL    func hold, shift hold
+lane_wells                     pass
+scan_shift-rfft_top            pass    9 chains, 14,839 shift cycles
+reset_four_state-rfft_top      pass
+=============================  ======  =====================================================
+
+``scripts/clock_check`` on the routed top (doc/trunk.rst gives the split and the gate-enable
+table):
+
+=========================  ==================  ==================  ==========
+Figure                     SS                  FF                  Limit
+=========================  ==================  ==================  ==========
+clk_core insertion         493.2 ps            359.1 ps            595 ps
+clk_core block skew        133.3 ps (missed)   109.1 ps (missed)   100 ps
+clk_cfg insertion          409.9 ps            284.7 ps            420 ps
+clk_cfg block skew         76.2 ps             65.1 ps             100 ps
+clk_if insertion           344.7 ps            229.3 ps            595 ps
+clk_if block skew          23.5 ps             10.8 ps             100 ps
+lane-pin spread            5.4 ps              4.6 ps              25 ps
+gate enables, worst        setup 348.2 ps,     setup 612.9 ps,     0 ps
+                           hold 143.7 ps       hold 73.3 ps
+gated clk_core flops       98.9%                                   90%
+=========================  ==================  ==================  ==========
+
+After the release, the lane's shift constraints hold the read pointer's first synchronizer stage
+with 80 ps more (commit 0bb7905, runs/shift_hold.rst), and a lane gate gets a copy for its status
+registers outside the lane's column pair (commit 0cd29a2, runs/top_clock_tree.rst). No release has
+run with either.
+
 Release 1.2
 -----------
 

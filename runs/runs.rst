@@ -36,6 +36,10 @@ top (defc921), 1.1     sign-off     -37.8     -40       -6.9       0         0  
 top trials (6c01728)   clock tree   n/a       n/a       n/a        n/a       n/a  n/a       top_clock_tree.rst
 lane (4dc8a70), 1.2    sign-off     +49.0     0         +1.1       0         0    6,079     release.rst
 top (4dc8a70), 1.2     sign-off     +14.8     0         -6.5       0         45k  10,048    release.rst
+lane (lanex, 0bb7905)  sign-off     +47.5     0         +0.4       0         n/a  n/a       shift_hold.rst
+top trial 15 (ctsx)    sign-off     -195.7    n/a       -53.5      0         n/a  n/a       top_clock_tree.rst
+lane (e253e7b), 1.3    sign-off     +49.0     0         +1.1       0         0    6,079     release.rst
+top (e253e7b), 1.3     sign-off     +29.1     0         -24.6      0         0    10,400    release.rst
 =====================  ===========  ========  ========  =========  ========  ===  ========  ===========================
 
 Area is the standard-cell area (macros aside), as placed or as routed. A sign-off row's slack is
@@ -62,4 +66,10 @@ structure (trials 11 to 13) on one placement of the top, judged by clock arrival
 route. The rows of release 1.2 come from one ``make signoff`` in a clean checkout of commit
 4dc8a70; its lane is again bit for bit the same, and its top's DRC count (45,449 markers in the
 deck's windows) and its routing check's 37,130 violations come from the swap step, which wrote the
-routed database from a session that had extracted it.
+routed database from a session that had extracted it. The lanex row is release 1.2's routed
+lane after a routed shift-mode hold step with the read pointer synchronizer's margin, judged by the
+sign-off slack check alone (hold over both modes), and trial 15 is the top of the copied second
+gates and the routed balance from release 1.2's placement, judged by the slack, clocks,
+electrical, ir and routing checks. The rows of release 1.3 come from one ``make signoff`` in a
+clean checkout of commit e253e7b; its lane is again bit for bit the same, and its top's routing
+check and the kit's deck find nothing.

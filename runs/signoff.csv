@@ -14,17 +14,17 @@ rfft_lane,synth_cells,42691
 rfft_lane,timed_endpoints,28367
 rfft_lane,wire_length_um,146139
 rfft_top,bench_throughput_permille,1000
-rfft_top,cell_area_um2,10048.1
+rfft_top,cell_area_um2,10400
 rfft_top,core_area_um2,207857
 rfft_top,die_area_um2,209952
 rfft_top,excepted_endpoints,3116
 rfft_top,exceptions,19
-rfft_top,hold_slack_ns,-0.006496
+rfft_top,hold_slack_ns,-0.024616
 rfft_top,max_delays_ns,3
 rfft_top,multicycles,1
 rfft_top,period_ns,1
-rfft_top,power_mw,423.467
-rfft_top,setup_slack_ns,0.014815
+rfft_top,power_mw,423.53
+rfft_top,setup_slack_ns,0.029075
 rfft_top,synth_cells,43748
 rfft_top,timed_endpoints,61369
 rfft_top,wire_length_um,782525

@@ -281,10 +281,13 @@ routing, clock-pin slew, IR    see runs/release.rst         pass
 
 The early end moved up by 42 ps, but the registers directly behind ``u_drain_gate`` ended 30 ps
 later than on release 1.2 (440.9 to 528.1 ps), with more second-gate copies hanging on that gate's
-tree. The second round's hold and design steps read the balance chains' clock nets with the wires of
-the first round's route, which no longer reached their registers, and the last route put bank 2's
-stage registers 53.5 ps short of hold into the drain's chain at FF; the worst setup path is
-``out_ready`` through a 241 ps HB4xp67 of the last hold step. Neither the second-gate copies for
+tree. After the last route bank 2's stage registers missed hold into the drain's chain by 53.5 ps
+at FF, and the worst setup path ran from ``out_ready`` through a 241 ps HB4xp67 of the last hold
+step. Release 1.3, built with the same ECO steps but neither change, met setup (+29.1 ps) and
+missed hold by 24.6 ps on ten memory inputs, so the misses come with the two changes. A likely
+cause, not traced further, is that the second round's hold and design steps read the balance
+chains' clock nets with the wires of the first round's route, which no longer reach their
+registers. Neither the second-gate copies for
 every pair nor the routed balance was kept. The lane gate copies, which took the early end from the
 lanes' status registers on their own, stay in the flow (trial 14's structure with second gates
 copied for pairs of 16 registers or more, as before); that combination has not been built to the end.
