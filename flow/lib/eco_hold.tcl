@@ -117,6 +117,51 @@ if {$step eq "design"} {
   set_dont_use $::env(DONT_USE_CELLS)
   repair_design -slew_margin $margin -cap_margin $margin -verbose
   repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_gate_cloning -verbose
+} elseif {$step eq "balance"} {
+  # the tree balanced once more on the routed wires: the clock-tree stage balances on a global route, on which
+  # release 1.4's top registers stood 4 to 54 ps later at SS than once routed (27 ps median, the far pairs most),
+  # while the lane pins moved by a few ps, so that its routed bank 0 and 1 registers ended 50 ps ahead of the lanes'
+  # flops and set the early end of the block skew
+  source $::env(FLOW_LIB)/scan.tcl
+  source /opt/signoff/sdc.tcl
+  foreach inst [$block getInsts] {
+    if {[string match u_clocking/divider_q* [$inst getName]]} {
+      set ::divider_name [$inst getName]
+    }
+  }
+  # a net that a delay chain splits loses its routed parasitics and is timed without a wire
+  proc clock_parasitics {} {}
+  source $::env(PROJECT_ROOT)/flow/rfft_top/balance_procs.tcl
+
+  set figures [open $::env(LANE_CLOCK_FIGURES) r]
+  set lane_internal ""
+  while {[gets $figures line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lrange $fields 0 4] eq {ARRIVAL slow func clk_core clk_core}} {
+      set lane_internal [expr {([lindex $fields 5] + [lindex $fields 6]) / 2.0}]
+    }
+  }
+  close $figures
+  if {$lane_internal eq ""} {
+    utl::error FLW 984 "no slow-corner clk_core arrivals in $::env(LANE_CLOCK_FIGURES)"
+  }
+  sta::worst_slack_cmd max
+  set pin_sum 0.0
+  set lane_pins [get_pins g_lane*/clk_core]
+  foreach pin $lane_pins {
+    set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set pin_sum [expr {$pin_sum + [sta::time_sta_ui [dict get $at clk_core slow]]}]
+  }
+  set target [expr {$pin_sum / [llength $lane_pins] + $lane_internal}]
+  puts [format "eco: lane flops at %.1f ps at SS on the routed wires" $target]
+  latency_summary clk_core
+  balance_round clk_core $target 0.9
+  for {set round 0} {$round < 2} {incr round} {
+    if {[balance_round clk_core $target 1.0] == 0} {
+      break
+    }
+  }
+  latency_summary clk_core
 } elseif {$step eq "drive"} {
   # a balance chain whose last BUFx2 drives a group of registers passed edges up to 138 ps at TT to 553 clock pins
   # of the fifth top (60 ps allowed); such cells become BUFx6f, which also takes back part of the chain's overshoot
@@ -205,15 +250,22 @@ if {[dict size $touched] == 0 && $unrouted == 0} {
 # with new guides for every net moved whole clock branches by -14 to +19 ps at FF (a trunk feeder of the drain
 # came down from M6 and M7 to M3 and M4 for 65 um), and that took 32 to 51 ps of hold from the paths between the
 # banks and the drain; keeping the clock wires themselves left them open after detailed routing (DRT-0206)
-set clock_guides {}
+# with ECO_SIGNAL_GUIDES=1 the signal nets that the step did not touch keep theirs as well, so that the route
+# keeps the wires that the step's slew and hold repairs were made on: each new set of guides took another set of
+# the nets that cross a bank memory around its end (up to 190 um of wire for 35 um between the pins), and on
+# release 1.4 the last route left 150 pins over their slew limit at SS that its design step had not seen
+set kept_guides {}
 set uncovered 0
 set keep_guides [expr {[info exists ::env(ECO_CLOCK_GUIDES)] && $::env(ECO_CLOCK_GUIDES)}]
+set keep_signal [expr {[info exists ::env(ECO_SIGNAL_GUIDES)] && $::env(ECO_SIGNAL_GUIDES)}]
 set destroyed 0
+set reach [expr {2 * [lindex [[$block getGCellGrid] getGridX] 1]}]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  if {$keep_guides && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" \
+  set kind [$net getSigType]
+  if {(($keep_guides && $kind eq "CLOCK") || ($keep_signal && $kind eq "SIGNAL")) && [$net getWire] ne "NULL" \
       && ![dict exists $touched [$net getName]]} {
     set guides {}
     set boxes {}
@@ -227,7 +279,6 @@ foreach net [$block getNets] {
     # a route of its own leaves its clock net's guides elsewhere. A pin may stand up to two global-routing cells
     # off its guides, as the router's guides end at the cell beside a pin (1,398 of the 2,542 clock nets of a
     # preview had a pin just outside them)
-    set reach [expr {2 * [lindex [[$block getGCellGrid] getGridX] 1]}]
     set covered [expr {[llength $guides] > 0}]
     foreach iterm [$net getITerms] {
       set pin [$iterm getBBox]
@@ -247,7 +298,7 @@ foreach net [$block getNets] {
       }
     }
     if {$covered} {
-      dict set clock_guides [$net getName] $guides
+      dict set kept_guides [$net getName] $guides
     } else {
       incr uncovered
     }
@@ -263,21 +314,21 @@ puts "eco: $destroyed nets routed again"
 # unrouted when the session began (123 nets left open on the third routed top)
 global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
 set restored 0
-dict for {name guides} $clock_guides {
+dict for {name guides} $kept_guides {
   set net [$block findNet $name]
   $net clearGuides
   foreach entry $guides {
     lassign $entry layer via_layer x0 y0 x1 y1 term
-    set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect clock_guide_$restored $x0 $y0 $x1 $y1] 0]
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0]
     if {$term} {
       $guide setIsConnectedToTerm 1
     }
     incr restored
   }
 }
-if {$keep_guides} {
-  puts "eco: [dict size $clock_guides] clock nets routed again in their $restored earlier guides, $uncovered with\
-    new guides since theirs missed a pin"
+if {$keep_guides || $keep_signal} {
+  puts "eco: [dict size $kept_guides] [expr {$keep_signal ? "clock and signal" : "clock"}] nets routed again in\
+    their $restored earlier guides, $uncovered with new guides since theirs missed a pin"
 }
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1

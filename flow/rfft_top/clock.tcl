@@ -12,6 +12,12 @@ source $::env(FLOW_LIB)/clock.tcl
 # the platform's 51 ohm/um average
 set_wire_rc -clock -layer M6
 
+# M5 to M7 keep their whole capacity for global routing from here on (the platform takes a quarter off every
+# layer): above the memories M6 is the only horizontal layer, and with the quarter off a global route of release
+# 1.4's routed top took 440 signal nets more than twice their pins' half perimeter around the memories' ends, and
+# 166 without it; such detours of weak drivers' nets made most of its slew misses
+set_global_routing_layer_adjustment M5-M7 0
+
 set block [ord::get_db_block]
 
 # buffers that placement repair put on clock nets would stand at the top of the new trees
@@ -152,9 +158,15 @@ proc place_at {inst x y} {
 }
 
 # a clock gate whose loads stand over several column pairs gets a clone for each further pair, with the same
-# enable and test enable; a pair with fewer than min_loads loads joins its nearest neighbour with a gate
+# enable and test enable; a pair with fewer than min_loads loads joins its nearest neighbour with a gate, unless
+# its loads stand more than join_reach um from that neighbour's. The drain's request registers of stall stage 3
+# (12 of them, 150 um west of the stage's other registers) joined the other pair on release 1.4 and ended its
+# tree 30 ps after every other top register at SS, the late end of its 134 ps of block skew
 set ::clone_count 0
+set ::remote_clones {}
+set join_reach 50.0
 proc split_gate {gate prefix min_loads} {
+  global join_reach
   set block [ord::get_db_block]
   set output [[$gate findITerm GCLK] getNet]
   set groups [loads_by_pair [load_pins $output]]
@@ -166,6 +178,25 @@ proc split_gate {gate prefix min_loads} {
   }
   if {[dict size $kept] == 0} {
     set kept $groups
+  }
+  set large [dict keys $kept]
+  set remote {}
+  dict for {pair loads} $groups {
+    if {[dict exists $kept $pair]} {
+      continue
+    }
+    lassign [centroid $loads] x y
+    set far 1
+    foreach other $large {
+      lassign [centroid [dict get $kept $other]] other_x other_y
+      if {abs($x - $other_x) + abs($y - $other_y) <= $join_reach} {
+        set far 0
+      }
+    }
+    if {$far} {
+      dict set kept $pair $loads
+      lappend remote $pair
+    }
   }
   dict for {pair loads} $groups {
     if {[dict exists $kept $pair]} {
@@ -201,6 +232,9 @@ proc split_gate {gate prefix min_loads} {
     lassign [centroid $loads] x y
     place_at $target $x $y
     lappend gates [list $pair $target]
+    if {$pair in $remote} {
+      lappend ::remote_clones [list $target $pair]
+    }
   }
   return $gates
 }
@@ -270,6 +304,27 @@ foreach gate $regional {
   }
 }
 puts "clock: [llength $regional] regional gates on the clock root, $local_count gates below them"
+
+# a clone for a small remote group stands beside the other gates that its clock net feeds in that pair while the
+# tree is built (clock_post.tcl later moves it beside its own tree's root): built at the group itself, the drain
+# gate's tree took its shared buffer 35 um toward the clone, and the stall-2 branch beside it read 27 ps later at SS
+# on the global route of a preview
+foreach entry $::remote_clones {
+  lassign $entry clone pair
+  set siblings {}
+  foreach iterm [load_pins [[$clone findITerm CLK] getNet]] {
+    set inst [$iterm getInst]
+    if {$inst ne $clone && [string match ICG* [[$inst getMaster] getName]] \
+        && [pair_of [lindex [load_position $iterm] 0]] == $pair} {
+      lappend siblings $iterm
+    }
+  }
+  if {[llength $siblings] > 0} {
+    lassign [centroid $siblings] x y
+    place_at $clone $x $y
+  }
+  puts "clock: [$clone getName] for a remote group, beside [llength $siblings] gates of its pair"
+}
 
 # a regional gate gets a copy in every pair that holds one of its registers: joined to a neighbour's copy, the
 # leakage memories' enable registers hung 120 um from their leaf and ended at 663 ps at SS

@@ -61,7 +61,7 @@ $(TOP_LANE_CLOCK): $(TOP_LANE_RESULTS)/6_final.odb
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_LANE_RESULTS)/6_final_views.done $(TOP_LANE_CLOCK) \
 		$(call stamps,flow/lib/clock.tcl $(addprefix flow/rfft_top/,clock.tcl clock_post.tcl trunk.tcl balance.tcl \
-		hold.tcl flow.sdc) $(TOP_CONSTRAINTS))
+		balance_procs.tcl hold.tcl flow.sdc) $(TOP_CONSTRAINTS))
 	$(ORFS_TOP_ROUTED) do-cts
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/hold.tcl) RUN_LOG_NAME_STEM=4_2_hold \
 		TIMING_STEP=hold CORNERS=fast
@@ -95,11 +95,19 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 # wires of the previous route before one more route; on that placement this took hold at FF from -31.0 to -21.5 ps,
 # TT hold from -11.7 to -1.3 ps and the slew misses from 188 to 111 pins (runs/top_eco_routes.rst). The remaining
 # hold misses sat on data wires that one route had detoured and the next did not, so the last round's hold steps
-# time detoured nets without their wires (ECO_HOLD_DETOUR), and shift-mode hold at FF joins that round
+# time detoured nets without their wires (ECO_HOLD_DETOUR), and shift-mode hold at FF joins that round.
+# The tree is balanced once more on the first route's wires (5_4_eco_balance), because the tree stage balances on a
+# global route that read release 1.4's top registers 27 ps later at SS than once routed (runs/top_block_skew.rst),
+# and the last route keeps the guides of every net that its hold step did not touch (ECO_SIGNAL_GUIDES), so that the
+# wires stay those that the round's design step repaired, with a 20 ps hold margin for the drift that such a route
+# still gives
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/eco_hold.tcl flow/lib/spef_drop.py flow/lib/eco_swap.tcl \
-		flow/rfft_top/trunk_rule.tcl flow/rfft_top/scan_tree_eco.tcl)
+		flow/rfft_top/trunk_rule.tcl flow/rfft_top/scan_tree_eco.tcl \
+		flow/rfft_top/balance_procs.tcl)
 	$(ORFS_TOP_ROUTED) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/trunk_rule.tcl) RUN_LOG_NAME_STEM=5_4_trunk_rule
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_balance CORNERS=slow \
+		ECO_STEP=balance ECO_REROUTE=0 ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=0
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_4_eco_design CORNERS=slow \
 		ECO_STEP=design ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1 ECO_DESIGN_MARGIN=25
 	$(foreach corner,slow fast,$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) \
@@ -136,7 +144,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/ec
 		ECO_STEP=hold ECO_REROUTE=0 ECO_CONSTRAINTS=constraints/rfft_top_shift.sdc ECO_TEST_PINS_FREE=1 ECO_HOLD_DETOUR=1
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_10_eco_hold CORNERS=fast \
 		ECO_STEP=hold ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1 ECO_CLOCK_GUIDES=1 \
-		ECO_HOLD_DETOUR=1
+		ECO_SIGNAL_GUIDES=1 ECO_HOLD_DETOUR=1 HOLD_SLACK_MARGIN=20
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) RUN_LOG_NAME_STEM=5_9_eco_swap CORNERS=slow \
 		ECO_CONSTRAINTS=constraints/rfft_top_func.sdc
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) RUN_LOG_NAME_STEM=5_9_eco_swap_apply \
