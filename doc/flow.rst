@@ -42,14 +42,17 @@ routing            stock global and detailed routing,          stock, without th
                    antenna repair at global routing only       global routing
 ECO                ``flow/lib/eco_hold.tcl``: shift-mode       ``trunk_rule.tcl`` sets the trunk's
                    hold at the fast corner                     rule to double spacing, then
-                                                               ``flow/lib/eco_hold.tcl``: slew, load
+                                                               ``flow/lib/eco_hold.tcl``: the tree's
+                                                               balance on the routed wires, slew, load
                                                                and setup at the slow corner (25%
                                                                and 25 ps of margin), shift-mode hold
                                                                at both corners, functional hold at the
                                                                slow and then the fast corner, and
                                                                the drive step for the balance
                                                                chains, hold at TT, a last round
-                                                               with the clock nets' guides kept;
+                                                               with the clock nets' guides kept and a
+                                                               last route that keeps every untouched
+                                                               net's guides;
                                                                ``flow/lib/eco_swap.tcl``:
                                                                threshold-voltage swaps for setup
                                                                and slew at the slow corner
@@ -169,7 +172,14 @@ Tool behaviour that the scripts work around
   memory each time, so a hold step on one route's wires credited detours that the next route took
   away (a drain input read +23.7 ps on one route and -21.5 ps on the next); the last round's hold
   steps time every signal net routed more than twice its pins' half perimeter and 10 um longer
-  without its wires (``ECO_HOLD_DETOUR``, ``flow/lib/spef_drop.py``).
+  without its wires (``ECO_HOLD_DETOUR``, ``flow/lib/spef_drop.py``). The last route keeps the
+  guides of every signal net as well (``ECO_SIGNAL_GUIDES``), so that its wires are those that the
+  round's design step repaired; on a preview it left one slew miss where release 1.4 had 150, and
+  its hold step takes a 20 ps margin for the clock drift that remains (runs/top_block_skew.rst).
+- The platform takes a quarter off every layer's capacity for global routing. Over a memory M6 is
+  the only horizontal layer, and a route detoured 440 of the top's signal nets around the
+  memories' ends; from the clock-tree stage on, the top keeps the whole capacity of M5 to M7
+  (``clock.tcl``), which left 166.
   With placement parasitics the repair had missed both the lane's shift miss and the 805 ps of slew
   into the top's leakage memory 1.
 - A step without a route of its own leaves the old wires on the nets it changed, so the next

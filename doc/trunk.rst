@@ -41,7 +41,9 @@ drain gates, the hand-over gate, some banks) is copied once for each column pair
 its registers, so that every gate stands with its own cluster (``regional_gate_N``). The copies
 share the enable net of the original gate. Below a regional gate at most one more gate follows on
 any path (a bank's stage gates, the drain's stage and output-buffer gates), placed at the centroid
-of its registers and copied by cluster in the same way (``local_gate_N``). The tree builder then
+of its registers and copied in the same way (``local_gate_N``) for each pair that holds at least 16
+of its registers, or fewer that stand more than 50 um from the gate's other groups. Such a remote
+group's copy stands beside the other gates of its pair on the same net while the tree is built. The tree builder then
 builds one tree below each gate and ungated root whose loads are more than a dozen or spread over
 more than 25 um, from the list of those nets, with a buffer at least every 60 um, and leaves the
 trunk, taps and feeders alone. A feeder stands between each tap and its gate because the tree
@@ -73,7 +75,10 @@ The top's branches end earlier than the lanes' flip-flops, so a chain of BUFx2 i
 each early branch, and in front of registers that stay early against others below the same buffer,
 until its registers meet the middle of the lanes' flip-flop arrivals (``flow/rfft_top/balance.tcl``).
 The lanes' arrivals behind their pin come from the routed lane's own clock check, and the balance
-reads the top's arrivals on a global route of the placed tree. Nothing is put in front of the lanes.
+reads the top's arrivals on a global route of the placed tree. That route reads the top's branches
+about 27 ps slower at SS than the extracted wires do, the far column pairs most, so the same
+balance runs once more on the first detailed route (``5_4_eco_balance``), before any repair of the
+ECO, with the lane pins' routed arrivals. Nothing is put in front of the lanes.
 
 Latency budget
 --------------
