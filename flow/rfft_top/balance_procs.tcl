@@ -79,7 +79,7 @@ proc delay_chain {iterms masters} {
 
 # one round: the delay that each tree pin can take is the least earliness of the registers below it, less what
 # its ancestors take; a first round plans only part of it, so that no branch ends late
-proc balance_round {clock target share} {
+proc balance_round {clock target share {rounding 0.0}} {
   global balance_cell balance_step balance_tolerance
   set earliness {}
   set parent {}
@@ -127,7 +127,7 @@ proc balance_round {clock target share} {
     set masters {}
     set delay 0.0
     if {$room > $balance_tolerance} {
-      set count [expr {int($share * $room / $balance_step)}]
+      set count [expr {int($share * $room / $balance_step + $rounding)}]
       set masters [lrepeat $count $balance_cell]
       set delay [expr {$balance_step * $count}]
     }
@@ -150,7 +150,7 @@ proc balance_round {clock target share} {
     if {$room <= $balance_tolerance} {
       continue
     }
-    set count [expr {int($share * $room / $balance_step)}]
+    set count [expr {int($share * $room / $balance_step + $rounding)}]
     if {$count > 0} {
       dict lappend groups [list [[$iterm getNet] getName] $count] $iterm
     }

@@ -158,8 +158,8 @@ proc place_at {inst x y} {
 }
 
 # a clock gate whose loads stand over several column pairs gets a clone for each further pair, with the same
-# enable and test enable; a pair with fewer than min_loads loads joins its nearest neighbour with a gate, unless
-# its loads stand more than join_reach um from that neighbour's. The drain's request registers of stall stage 3
+# enable and test enable; a pair with fewer than min_loads loads joins the nearest pair by index that has a gate,
+# unless its loads stand more than join_reach um from every such pair's loads. The drain's request registers of stall stage 3
 # (12 of them, 150 um west of the stage's other registers) joined the other pair on release 1.4 and ended its
 # tree 30 ps after every other top register at SS, the late end of its 134 ps of block skew
 set ::clone_count 0

@@ -344,7 +344,31 @@ foreach net [$block getNets] {
     place_at $buffer $x $y
     set output [odb::dbNet_create $block clock_far_${far_buffers}_clk]
     $output setSigType CLOCK
-    [$buffer findITerm A] connect $source
+    # a far buffer more than 150 um from its source's driver gets a repeater half way: the clk_cfg tree's
+    # copy beside the clk_cfg mux reached the 36 west registers' buffer over 345 um of M6 and M7, whose edge
+    # arrived at 0.364 ns at SS (0.32 ns allowed) on a preview
+    lassign [net_driver $source] source_kind source_driver
+    if {$source_kind eq "pin"} {
+      lassign [load_position $source_driver] source_x source_y
+      if {abs($x - $source_x) + abs($y - $source_y) > 150.0} {
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] \
+          clock_far_${far_buffers}_repeater]
+        place_at $repeater [expr {($x + $source_x) / 2.0}] [expr {($y + $source_y) / 2.0}]
+        set middle [odb::dbNet_create $block clock_far_${far_buffers}_repeater_clk]
+        $middle setSigType CLOCK
+        [$repeater findITerm A] connect $source
+        [$repeater findITerm Y] connect $middle
+        [$repeater findITerm VDD] connect [$block findNet VDD]
+        [$repeater findITerm VSS] connect [$block findNet VSS]
+        [$buffer findITerm A] connect $middle
+        puts "clock: clock_far_$far_buffers [format %.0f [expr {abs($x - $source_x) + abs($y - $source_y)}]] um\
+          from [[$source_driver getInst] getName], with a repeater half way"
+      } else {
+        [$buffer findITerm A] connect $source
+      }
+    } else {
+      [$buffer findITerm A] connect $source
+    }
     [$buffer findITerm Y] connect $output
     [$buffer findITerm VDD] connect [$block findNet VDD]
     [$buffer findITerm VSS] connect [$block findNet VSS]
