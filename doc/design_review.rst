@@ -412,3 +412,106 @@ check that measures each; their figures are in runs/release.rst.
      - minor
      - Left as in the fifth structure (runs/top_clock_tree.rst).
      - ``scripts/clock_check`` block skew
+
+Review of the seventh clock structure
+-------------------------------------
+
+The seventh structure (commit d46ee12: copies of a second gate for remote groups, the balance once
+more on the first route's wires, M5 to M7 whole for global routing, the last route on kept guides)
+was reviewed against the requirements and the changed plan alone, by working its budgets, gate
+rules, hand-over, shift-mode and corner cases through. The review was made after the preview of
+runs/top_block_skew.rst had been built, not before it, and read that preview's logs and netlist.
+Findings E1 to E12 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Response
+     - Covered by
+   * - E1
+     - The latency tables of this document predate the change: the clk_cfg budget claims 55 ps of
+       margin where release 1.4 measured 129.1 ps through the divider and mux and 224.5 ps of tree,
+       and the preview 390.5 ps in all (29.5 ps under 420 ps); the clk_core table names a lane mean
+       of about 480 ps where the balance aims at the middle of the lanes' flops.
+     - moderate
+     - Open: the tables are rewritten from the next release's clock check.
+     - ``scripts/clock_check`` insertion, latency split
+   * - E2
+     - The balance counts whole cells rounded down, so a branch 8 to 22 ps early takes none: the
+       preview's 5% point stayed 20 ps under its target.
+     - moderate
+     - The routed balance's later rounds take the nearest whole number of cells (commit
+       6f3297d); the tree stage keeps rounding down.
+     - 5_4_eco_balance log, ``scripts/clock_check`` block skew
+   * - E3
+     - A small group within 50 um of some kept group joins the nearest pair by index, which with
+       kept groups on both sides can be the far one.
+     - moderate
+     - Open: no such group on the top's placement (the tree stage logs one remote copy); joining by
+       distance is not built.
+     - tree stage log, ``scripts/clock_check`` block skew
+   * - E4
+     - A remote copy could put a second gate behind another second gate or leave a leaf over two
+       clusters.
+     - serious
+     - Confirmed absent on the preview: ``local_gate_6`` hangs on the drain gate's tree and drives
+       its own tree root.
+     - netlist of the preview
+   * - E5
+     - The gate-enable table covers the regional gates and their copies, not the 59 second gates
+       and their copies, whose enables (a stage's ``move`` register, 150 um from the remote copy)
+       are timed by sign-off only.
+     - moderate
+     - Open, as in D11.
+     - sign-off slack (clock-gating checks)
+   * - E6
+     - With the top's registers later, clk_cfg no longer leads clk_core everywhere (preview:
+       clk_cfg 311 to 390.5 ps, clk_core from about 389 ps), so clk_core to clk_cfg hold paths lose
+       the lead. The hand-over's multicycle still rests on the cfg_phase gate and assertion, and the
+       two request flops on ungated clk_core on their hold-checked AND with cfg_phase.
+     - moderate
+     - Hold on those paths is timed by sign-off at FF (met on the preview, +18.0 ps).
+     - sign-off slack, bench cfg_phase assertion
+   * - E7
+     - The shift-mode chains are sized at the tree stage and not again after the routed balance
+       (about one 25.6 ps cell of error); the balance added one BUFx2 in front of lane 3's lock-up
+       buffer only; the last shift-mode hold step keeps a 10 ps margin.
+     - moderate
+     - Shift-mode hold is met on the preview (+12.3 ps at FF); the release's scan-shift simulation
+       and shift hold decide.
+     - sign-off slack (shift), ``scripts/scan_shift``, ``scripts/flat_timing``
+   * - E8
+     - A 20 ps margin on the last route is under the 21.4 ps drift of the trial that set it.
+     - moderate
+     - The margin is 25 ps (commit 6f3297d).
+     - sign-off slack, hold at FF
+   * - E9
+     - The balance step has no route of its own, so the first round's design and hold steps time
+       the split clock nets on their old wires (over 1,000 STA-1651 warnings) and the new chains
+       without wires until the first round's route.
+     - moderate
+     - Accepted: that route comes before any hold step whose result is kept, and the preview met
+       hold; a route straight after the balance is not built.
+     - hold-cell counts of the ECO logs, sign-off slack
+   * - E10
+     - The balance reads SS only, so lane-pin spread and block skew at FF rest on one preview.
+     - minor
+     - ``tree_input`` stops at trunk cells and lane gates, so the lanes' pins take no chain; the
+       preview gave 9.5 and 7.3 ps of spread and 73.8 ps of skew at FF.
+     - ``scripts/clock_check`` at SS and FF
+   * - E11
+     - The clk_cfg root's copy drives 345 um of wire to ``clock_far_1`` (0.364 ns at SS).
+     - serious
+     - The far-register step puts a BUFx12f half way on any such wire over 150 um (commit
+       6f3297d).
+     - sign-off slew
+   * - E12
+     - IR, DRC, LVS and equivalence did not run on the preview, after 250 cells were added to a
+       routed top.
+     - moderate
+     - Open until the next release.
+     - ``make signoff``

@@ -131,3 +131,20 @@ round, and lost setup (-195.7 ps) and hold (-53.5 ps) there, likely because that
 the new chains' clock nets with the first round's wires. Here the balance runs on the first route,
 before any repair of the first round, whose route then routes the chains; and the second gates are
 copied for a remote group only, not for every pair.
+
+Second preview
+--------------
+
+Preview skw2 repeats skw from the same placement and lane with commit 6f3297d: a BUFx12f half way
+on the far-register buffer's clock wire of more than 150 um, the routed balance's later rounds to
+the nearest whole cell, and a 25 ps margin on the last route. Its tree stage logged::
+
+    clock: clock_far_1 346 um from clone_1_cfg_root, with a repeater half way
+
+and on its first route, with OpenRCX parasitics, ``clock_far_1/A`` reads 0.071 ns at SS and the
+repeater's input 0.139 ns (0.364 ns without the repeater). The routed balance::
+
+    clock: clk_core slow-corner mid latency of 12688 registers, 375.3 to 445.2 ps, 5% at 381.5, 95% at 415.7
+    clock: clk_core slow-corner mid latency of 12688 registers, 385.6 to 445.0 ps, 5% at 401.3, 95% at 426.1
+
+took 707 cells against skw's 250.
