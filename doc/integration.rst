@@ -14,9 +14,9 @@ the function group, and by the project's own checks (runs/top_signoff.rst). That
 of lane flow commit 10a22dc, which signs off (runs/lane_signoff.rst). Every figure through a memory
 rests on the kit's typical-only SRAM views and is an estimate. The fifth top, built since on the
 same RTL with a new clock tree, and the tops of releases 1.0 (commit f1c63de), 1.1 (commit
-defc921), 1.2 (commit 4dc8a70), 1.3 (commit e253e7b) and 1.4 (commit e7dfff9), built on it from
-clean checkouts; release 1.4 is the current one. Its misses are listed under Open misses, and its
-power is 423.88 mW at TT
+defc921), 1.2 (commit 4dc8a70), 1.3 (commit e253e7b), 1.4 (commit e7dfff9) and 1.5 (commit
+aae349a), built on it from clean checkouts; release 1.5 is the current one. Its misses are listed
+under Open misses, and its power is 423.89 mW at TT
 on the workload against the fourth top's 417.6 mW in the table below.
 
 Outline and layers
@@ -428,33 +428,34 @@ The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 
 have a typical view alone (0.70 V, 25 C), which the constraints derate by 10% either way, so every
 arc through a memory at SS or FF is an estimate. The kit has one set of RC rules for every corner,
 so the parasitics are the same at the three corners (131.7 pF of wire capacitance on the fourth top
-at each). The views come from the routed databases of the latest build, at present release 1.4
+at each). The views come from the routed databases of the latest build, at present release 1.5
 (runs/handoff.rst), and they carry the misses below.
 
 Open misses
 -----------
 
-signoff/pending lists every miss with its figure. Each comes from release 1.4 (commit e7dfff9,
+signoff/pending lists every miss with its figure. Each comes from release 1.5 (commit aae349a,
 runs/release.rst), one ``make signoff`` from a clean checkout, by the sign-off command's run of
-the top or, for the last two rows, by ``scripts/clock_check`` and ``scripts/flat_timing``. The
-lane has none. No port budget is among them.
+the top or, for the last row, by ``scripts/clock_check``. The lane has none. No port budget is
+among them.
 
 ==========================================  ================================  ==============  ========================================
 Row                                         Figure                            Limit           Where
 ==========================================  ================================  ==============  ========================================
-``rfft_top:slack:hold/*/FF``                -11.2 ps, 4 endpoints, func and   0               scan hops from the sequencer into bank 4
-                                            shift
-``rfft_top:electrical:slew/*/*``            SS 150 pins (worst 0.554 ns), TT  320 ps          wires of the last route that detour
-                                            25, FF 16                                         over the bank memories
-``clock_skew``                              clk_core 134.3 ps at SS and       100 ps          the drain's request registers, about
-                                            139.2 ps at FF                                    140 um from their stage gate, against
+``rfft_top:electrical:slew/*/*``            SS 62 pins (worst 0.648 ns), TT   320 ps          wires of the last route that detour
+                                            5, FF 1                                           around the bank memories; at FF the
+                                                                                              clk_cfg root's 345 um wire
+``rfft_top:electrical:capacitance/*/*``     1 pin, 26.4 fF                    23.04 fF        a delay cell of the last hold step
+``rfft_top:clocks:slew/*/TT``               60.256 ps on 5 pins               60 ps           the AXI4-Lite registers' clock leaf
+``clock_skew``                              clk_core 128.3 ps at SS and       100 ps          the drain's request registers, about
+                                            134.8 ps at FF                                    140 um from their stage gate, against
                                                                                               the bank 0 and 1 registers; clk_cfg and
                                                                                               clk_if pass
-``flat_timing``                             func and shift hold -11.2 ps at   0               the same four scan hops; nothing inside
-                                            FF                                                the lanes
 ==========================================  ================================  ==============  ========================================
 
-The hold misses mean that the routed top of release 1.4 would fail at FF. Its layout is
-clean (routing, DRC and LVS), the drop is within 1%, setup is met at 1.0 GHz at SS, hold at SS and
-TT, and gate-level simulation passes on it. The other figures of these notes (pin positions, port slack,
-clock arrivals at the ports, power) come from the fourth top unless a row names another run.
+The routed top of release 1.5 meets setup at 1.0 GHz at SS and hold at SS, TT and FF in both
+modes, flat timing passes, its layout is clean (routing, DRC and LVS), the drop is within 1%, and
+gate-level simulation passes on it. The slew and clock-slew misses mean that a few edges are slower
+than the library's limit allows; the commits after it (d46ee12, 6f3297d) address them and the block
+skew on a preview (runs/top_block_skew.rst). The other figures of these notes (pin positions, port
+slack, clock arrivals at the ports, power) come from the fourth top unless a row names another run.

@@ -172,19 +172,21 @@ top (below) the lane pins come 20 to 25 ps earlier than on the global route.
 Measured on the routed top
 --------------------------
 
-``scripts/clock_check`` on the top of release 1.4 (runs/release.rst, commit e7dfff9), with extracted
+``scripts/clock_check`` on the top of release 1.5 (runs/release.rst, commit aae349a), with extracted
 parasitics and the 5% late derate, gives the split below, the lanes' own tree from the routed lane's
 check (its minimum of 123.8 ps at SS is a memory's clock pin, its flops end at 208.1 ps). The lane
-pins lie at 230.7 to 241.2 ps at SS (spread 10.4 ps, 9.3 ps at FF), so the lanes' flops end at
-about 449 ps. clk_core reaches its latest register at 519.0 ps at SS, within the 595 ps budget, and
-its registers span 384.7 to 519.0 ps, a block skew of 134.3 ps at SS and 139.2 ps at FF against 100
-ps. The late end is the drain's request registers ``u_drain/g_request[3]`` behind the stall-3
-stage gate, below the drain gate's copy ``regional_gate_15``: they stand about 140 um from that
-stage gate. The early end is the bank 0 and 1 registers behind the bank gates' copies
-(``regional_gate_18`` and ``regional_gate_19``). clk_cfg ends at 383.6 ps at SS (30.0 ps to the
-divider, 129.1 ps through the divider and the clk_cfg mux, 224.5 ps from the mux to the latest
-register) within 420 ps, and its registers span 66.1 ps at SS and 67.6 ps at FF. clk_if reaches
-the lanes' flops at 344.5 ps, with a skew of 24.5 ps at SS and 10.5 ps at FF.
+pins lie at 236.7 to 242.4 ps at SS (spread 5.7 ps, 5.1 ps at FF), so the lanes' flops end at
+about 451 ps. clk_core reaches its latest register at 512.4 ps at SS, within the 595 ps budget, and
+its registers span 384.1 to 512.4 ps, a block skew of 128.3 ps at SS and 134.8 ps at FF against 100
+ps. The late end is the drain's request registers of stall stage 3, behind the stall-3 stage gate
+below the drain gate's copy ``regional_gate_15``, about 140 um from that stage gate. The early end
+is the bank 0 and 1 registers behind the bank gates' copies (``regional_gate_19`` and
+``regional_gate_18``). clk_cfg ends at 399.6 ps at SS (30.2 ps to the divider, 130.0 ps through the
+divider and the clk_cfg mux, 239.4 ps from the mux to the latest register) within 420 ps, and its
+registers span 72.0 ps at SS and 72.8 ps at FF. clk_if reaches the lanes' flops at 344.5 ps, with a
+skew of 24.5 ps at SS and 10.5 ps at FF. Release 1.5 predates the seventh structure (commits
+d46ee12 and 6f3297d), whose preview from release 1.4's placement gave a block skew of 67.2 ps at SS
+and 73.8 ps at FF (runs/top_block_skew.rst).
 
 Arrivals of clk_core at SS in func mode, in ps:
 
@@ -192,45 +194,45 @@ Arrivals of clk_core at SS in func mode, in ps:
 Point                                    In     Out    Lane pin  Sinks  Min    Mean   Max
 =======================================  =====  =====  ========  =====  =====  =====  =====
 ``clk_core`` port                               0.0
-``u_clocking/u_core_mux/u_mux``          1.9    29.8
+``u_clocking/u_core_mux/u_mux``          1.9    30.0
 lane tree behind ``rfft_lane/clk_core``                          5349   123.8  193.7  208.1
-``g_bank_gate[0]``                       237.7  266.5            478    422.6  434.3  441.7
-``g_bank_gate[1]``                       235.5  267.0            478    421.8  431.1  441.0
-``g_bank_gate[2]``                       235.5  263.4            772    422.5  440.1  455.2
-``g_bank_gate[3]``                       294.4  313.8            206    415.7  420.2  443.2
-``g_bank_gate[4]``                       263.1  291.7            772    433.4  440.2  447.9
-``g_bank_gate[5]``                       233.8  260.6            772    415.5  429.6  437.7
-``g_bank_gate[6]``                       244.5  270.9            770    418.7  430.8  440.7
-``g_bank_gate[7]``                       242.9  272.9            772    397.2  422.4  430.3
-``g_lane_gate[0]``                       202.5  237.5  239.7     5350   363.4  433.3  447.8
-``g_lane_gate[1]``                       202.3  237.8  240.1     5356   363.8  433.7  448.2
-``g_lane_gate[2]``                       203.4  239.0  241.2     5360   364.9  434.8  449.3
-``g_lane_gate[3]``                       202.9  238.6  240.8     5360   364.6  434.5  449.0
-``g_lane_gate[4]``                       198.1  234.1  236.3     5360   360.0  429.9  444.4
-``g_lane_gate[5]``                       198.2  234.1  236.2     5360   360.0  429.9  444.4
-``g_lane_gate[6]``                       194.5  229.9  232.1     5352   355.9  425.8  440.2
-``g_lane_gate[7]``                       193.9  228.5  230.7     5350   354.5  424.4  438.9
-``u_cfg_edge_gate``                      320.9  340.3            37     424.5  444.4  448.9
-``u_drain_gate``                         202.7  247.7            921    427.7  461.4  480.6
-``u_handover_gate``                      275.8  297.4            741    411.6  427.7  453.8
-``u_leak_gate``                          283.5  303.0            157    418.3  429.0  459.6
-``u_win_gate``                           299.2  320.9            264    410.0  429.5  444.4
-``regional_gate_0``                      326.0  345.3            10     420.9  424.1  444.6
-``regional_gate_1``                      383.1  402.6            4      429.5  429.6  429.8
-``regional_gate_2``                      344.7  366.2            8      418.0  422.3  424.8
-``regional_gate_3``                      324.5  346.1            10     418.5  426.3  428.3
-``u_regs/u_win_data_gate/u_icg``         332.2  353.9            122    427.6  433.8  436.1
-``regional_gate_9``                      406.2  430.4            6      430.7  431.0  431.1
-``regional_gate_10``                     288.7  310.4            214    426.2  433.6  441.5
-``regional_gate_11``                     320.1  341.7            49     411.4  417.3  420.3
-``regional_gate_12``                     395.0  438.7            3      440.1  441.5  444.2
-``regional_gate_13``                     327.3  349.1            117    413.2  419.6  422.7
-``regional_gate_14``                     193.6  223.7            1924   410.6  421.8  439.8
-``regional_gate_15``                     198.0  228.9            1121   424.2  441.7  519.0
-``regional_gate_16``                     348.9  370.5            2      416.2  416.5  416.7
-``regional_gate_17``                     220.8  264.6            566    417.5  446.0  456.8
-``regional_gate_18``                     266.8  292.6            294    389.4  431.3  441.0
-``regional_gate_19``                     259.2  285.9            294    385.4  421.2  436.0
+``g_bank_gate[0]``                       235.7  264.6            478    420.1  432.5  441.3
+``g_bank_gate[1]``                       235.8  267.5            478    422.4  432.2  441.4
+``g_bank_gate[2]``                       235.7  262.4            772    421.9  436.6  450.8
+``g_bank_gate[3]``                       299.4  318.8            206    421.1  424.8  446.6
+``g_bank_gate[4]``                       259.7  287.0            772    428.5  434.5  443.3
+``g_bank_gate[5]``                       240.9  267.6            772    423.4  436.9  443.6
+``g_bank_gate[6]``                       252.1  278.5            770    426.4  438.5  448.6
+``g_bank_gate[7]``                       250.1  280.0            772    404.1  429.6  437.3
+``g_lane_gate[0]``                       200.1  235.1  237.3     5350   361.0  431.0  445.4
+``g_lane_gate[1]``                       199.9  235.3  237.5     5356   361.3  431.2  445.7
+``g_lane_gate[2]``                       202.7  238.5  240.7     5360   364.5  434.4  448.9
+``g_lane_gate[3]``                       202.1  237.9  240.0     5360   363.7  433.7  448.1
+``g_lane_gate[4]``                       204.2  240.2  242.4     5360   366.2  436.1  450.6
+``g_lane_gate[5]``                       202.9  238.6  240.6     5360   364.4  434.3  448.8
+``g_lane_gate[6]``                       200.5  235.8  238.0     5352   361.8  431.7  446.2
+``g_lane_gate[7]``                       199.8  234.6  236.7     5350   360.5  430.4  444.9
+``u_cfg_edge_gate``                      319.3  338.6            37     422.4  442.0  446.6
+``u_drain_gate``                         204.6  248.7            921    429.4  462.5  480.7
+``u_handover_gate``                      274.5  296.1            741    414.9  427.8  467.6
+``u_leak_gate``                          283.5  302.9            157    417.3  431.5  479.2
+``u_win_gate``                           304.1  325.8            264    416.7  435.1  451.8
+``regional_gate_0``                      325.6  344.9            10     420.7  424.0  444.8
+``regional_gate_1``                      381.8  401.3            4      428.1  428.3  428.5
+``regional_gate_2``                      352.7  374.3            8      426.7  430.8  433.5
+``regional_gate_3``                      329.8  351.4            10     422.7  430.5  432.3
+``u_regs/u_win_data_gate/u_icg``         339.8  361.5            122    436.0  442.1  444.7
+``regional_gate_9``                      417.6  441.9            6      442.2  442.5  442.7
+``regional_gate_10``                     287.5  309.2            214    425.0  433.0  440.1
+``regional_gate_11``                     318.2  339.8            49     409.4  415.3  418.4
+``regional_gate_12``                     397.5  441.1            3      442.5  443.9  446.5
+``regional_gate_13``                     324.9  346.7            117    410.2  417.0  419.9
+``regional_gate_14``                     199.7  229.6            1924   416.8  426.8  444.4
+``regional_gate_15``                     205.3  235.8            1121   431.5  445.8  512.4
+``regional_gate_16``                     356.7  378.3            2      424.0  424.4  424.7
+``regional_gate_17``                     227.6  274.0            566    424.5  456.8  465.5
+``regional_gate_18``                     266.8  292.7            294    389.4  431.4  441.1
+``regional_gate_19``                     259.4  286.1            294    385.8  421.5  436.3
 =======================================  =====  =====  ========  =====  =====  =====  =====
 
 Arrivals of clk_core at FF in func mode, in ps:
@@ -239,50 +241,50 @@ Arrivals of clk_core at FF in func mode, in ps:
 Point                                    In     Out    Lane pin  Sinks  Min    Mean   Max
 =======================================  =====  =====  ========  =====  =====  =====  =====
 ``clk_core`` port                               0.0
-``u_clocking/u_core_mux/u_mux``          1.0    17.8
+``u_clocking/u_core_mux/u_mux``          1.0    17.9
 lane tree behind ``rfft_lane/clk_core``                          5349   80.9   130.0  149.2
-``g_bank_gate[0]``                       165.8  181.7            478    280.7  291.3  299.2
-``g_bank_gate[1]``                       164.0  181.1            478    281.5  287.5  295.4
-``g_bank_gate[2]``                       164.0  179.7            772    283.4  297.0  310.7
-``g_bank_gate[3]``                       202.5  214.2            206    280.6  283.9  296.5
-``g_bank_gate[4]``                       184.8  200.9            772    296.0  300.3  305.5
-``g_bank_gate[5]``                       160.9  176.2            772    277.2  285.7  290.2
-``g_bank_gate[6]``                       164.8  180.0            770    273.6  283.6  293.2
-``g_bank_gate[7]``                       168.5  185.3            772    271.2  285.5  292.3
-``g_lane_gate[0]``                       147.2  167.5  169.8     5350   250.6  299.7  319.0
-``g_lane_gate[1]``                       147.0  167.5  170.0     5356   250.8  299.9  319.2
-``g_lane_gate[2]``                       147.8  168.4  170.8     5360   251.6  300.7  320.0
-``g_lane_gate[3]``                       147.4  168.0  170.4     5360   250.0  300.3  319.6
-``g_lane_gate[4]``                       143.3  164.1  166.5     5360   247.3  296.4  315.7
-``g_lane_gate[5]``                       143.4  164.2  166.4     5360   247.3  296.4  315.7
-``g_lane_gate[6]``                       139.7  160.2  162.6     5352   243.4  292.5  311.8
-``g_lane_gate[7]``                       139.2  159.2  161.5     5350   242.4  291.5  310.7
-``u_cfg_edge_gate``                      219.0  230.8            37     285.7  295.8  299.3
-``u_drain_gate``                         150.6  174.0            921    294.0  327.4  346.6
-``u_handover_gate``                      192.6  205.7            741    280.2  291.7  309.4
-``u_leak_gate``                          198.4  210.2            157    280.7  291.9  329.1
-``u_win_gate``                           205.9  219.0            264    281.5  292.7  303.2
-``regional_gate_0``                      218.7  230.4            10     277.9  280.0  291.8
-``regional_gate_1``                      250.5  262.2            4      277.0  277.1  277.3
-``regional_gate_2``                      227.5  240.6            8      277.1  279.2  281.3
-``regional_gate_3``                      216.5  229.6            10     275.0  280.4  282.0
-``u_regs/u_win_data_gate/u_icg``         227.5  240.6            122    289.4  291.9  293.8
-``regional_gate_9``                      273.0  287.2            6      287.6  287.8  288.0
-``regional_gate_10``                     198.6  211.7            214    289.3  294.3  304.1
-``regional_gate_11``                     215.3  228.4            49     274.1  276.8  279.0
-``regional_gate_12``                     258.9  281.3            3      282.8  284.1  286.6
-``regional_gate_13``                     223.6  236.7            117    282.4  285.5  288.6
-``regional_gate_14``                     142.1  160.9            1924   283.2  294.1  315.9
-``regional_gate_15``                     146.6  166.0            1121   291.0  309.4  389.2
-``regional_gate_16``                     232.1  245.2            2      276.1  276.3  276.5
-``regional_gate_17``                     168.5  192.7            566    292.1  313.7  320.0
-``regional_gate_18``                     179.5  194.4            294    262.1  284.2  291.2
-``regional_gate_19``                     177.8  193.2            294    261.3  282.5  291.6
+``g_bank_gate[0]``                       164.2  180.1            478    278.7  289.7  298.9
+``g_bank_gate[1]``                       164.1  181.1            478    282.0  288.0  295.2
+``g_bank_gate[2]``                       164.0  179.2            772    285.2  294.8  307.7
+``g_bank_gate[3]``                       207.4  219.1            206    285.3  288.4  300.2
+``g_bank_gate[4]``                       182.7  198.3            772    292.3  297.1  302.1
+``g_bank_gate[5]``                       167.5  182.8            772    284.7  292.5  297.0
+``g_bank_gate[6]``                       171.8  186.9            770    280.7  290.5  300.3
+``g_bank_gate[7]``                       175.3  192.0            772    277.7  292.2  298.3
+``g_lane_gate[0]``                       145.0  165.3  167.6     5350   248.4  297.6  316.8
+``g_lane_gate[1]``                       144.8  165.3  167.7     5356   248.5  297.6  316.9
+``g_lane_gate[2]``                       147.0  167.7  170.0     5360   250.9  300.0  319.3
+``g_lane_gate[3]``                       146.4  167.2  169.3     5360   249.1  299.3  318.6
+``g_lane_gate[4]``                       149.1  170.0  172.3     5360   253.2  302.2  321.5
+``g_lane_gate[5]``                       147.9  168.5  170.7     5360   251.5  300.6  319.9
+``g_lane_gate[6]``                       145.4  165.9  168.2     5352   249.1  298.2  317.5
+``g_lane_gate[7]``                       144.9  164.9  167.2     5350   248.1  297.2  316.4
+``u_cfg_edge_gate``                      217.5  229.3            37     284.0  293.8  297.4
+``u_drain_gate``                         152.6  175.8            921    296.0  329.3  347.5
+``u_handover_gate``                      191.4  204.5            741    282.0  291.6  327.5
+``u_leak_gate``                          197.9  209.6            157    280.1  294.4  347.6
+``u_win_gate``                           210.6  223.7            264    288.0  298.1  310.2
+``regional_gate_0``                      217.8  229.5            10     277.1  279.4  291.3
+``regional_gate_1``                      249.2  260.9            4      275.6  275.8  276.0
+``regional_gate_2``                      234.0  247.1            8      284.1  286.0  288.2
+``regional_gate_3``                      221.8  234.9            10     279.5  284.9  286.3
+``u_regs/u_win_data_gate/u_icg``         234.5  247.6            122    296.9  299.4  301.5
+``regional_gate_9``                      282.8  297.1            6      297.5  297.7  298.0
+``regional_gate_10``                     197.4  210.5            214    288.1  293.6  302.7
+``regional_gate_11``                     213.4  226.4            49     272.2  274.9  277.2
+``regional_gate_12``                     262.0  284.4            3      285.8  287.2  289.7
+``regional_gate_13``                     222.6  235.7            117    280.9  284.3  287.2
+``regional_gate_14``                     147.8  166.5            1924   289.5  299.0  319.9
+``regional_gate_15``                     153.4  172.6            1121   296.2  313.7  383.9
+``regional_gate_16``                     239.3  252.4            2      283.3  283.6  283.9
+``regional_gate_17``                     174.8  200.1            566    298.0  322.6  332.1
+``regional_gate_18``                     179.5  194.4            294    262.1  284.1  291.2
+``regional_gate_19``                     177.9  193.3            294    261.4  282.7  291.7
 =======================================  =====  =====  ========  =====  =====  =====  =====
 
 Every regional gate's enable comes from a register in at most four gates, repair buffers
-included, with its slack met at SS and FF in func mode (37 gates, worst setup 363.8 ps at SS,
-worst hold 83.8 ps at FF), from the same run.
+included, with its slack met at SS and FF in func mode (37 gates, worst setup 330.5 ps at SS,
+worst hold 72.9 ps at FF), from the same run.
 
 Each copy of a gate (``regional_gate_N``) starts on its original's enable net, and timing repair
 later buffers some of those nets, on the copy's side or the original's. The check therefore traces
@@ -296,43 +298,43 @@ gate's early clock.
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
 Gate                              Copy of                           Enable register                                                                   Gates  Setup SS  Hold SS  Setup FF  Hold FF
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
-``g_bank_gate[0]``                                                  ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            2      476.0     355.4    673.2     209.3
-``g_bank_gate[1]``                                                  ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      487.8     346.7    675.0     206.6
-``g_bank_gate[2]``                                                  ``u_clocking/g_bank_gate[2].u_gate/enable$_SDFF_PN1_``                            1      514.0     325.3    677.0     194.6
-``g_bank_gate[3]``                                                  ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      634.4     206.3    777.4     112.0
-``g_bank_gate[4]``                                                  ``u_clocking/g_bank_gate[4].u_gate/enable$_SDFF_PN1_``                            1      600.6     247.4    762.7     131.0
-``g_bank_gate[5]``                                                  ``u_clocking/g_bank_gate[5].u_gate/enable$_SDFF_PN1_``                            1      542.1     304.6    715.9     169.6
-``g_bank_gate[6]``                                                  ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      476.7     357.8    672.3     207.7
-``g_bank_gate[7]``                                                  ``u_clocking/g_bank_gate[7].u_gate/enable$_SDFF_PN1_``                            3      451.1     374.7    667.5     212.7
-``g_lane_gate[0]``                                                  ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            1      512.0     361.8    723.2     191.7
-``g_lane_gate[1]``                                                  ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            1      535.8     339.6    734.0     181.9
-``g_lane_gate[2]``                                                  ``u_clocking/g_lane_gate[2].u_gate/enable$_SDFF_PN1_``                            1      554.9     314.9    736.9     175.9
-``g_lane_gate[3]``                                                  ``u_clocking/g_lane_gate[3].u_gate/enable$_SDFF_PN1_``                            1      542.8     326.3    726.8     184.0
-``g_lane_gate[4]``                                                  ``u_clocking/g_lane_gate[4].u_gate/enable$_SDFF_PN1_``                            1      549.2     321.0    736.2     176.6
-``g_lane_gate[5]``                                                  ``u_clocking/g_lane_gate[5].u_gate/enable$_SDFF_PN1_``                            1      575.9     293.2    745.4     167.6
-``g_lane_gate[6]``                                                  ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      526.7     349.3    729.7     186.4
-``g_lane_gate[7]``                                                  ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            1      519.6     355.8    727.5     188.3
-``u_cfg_edge_gate``                                                 ``u_clocking/cfg_edge_q$_DFF_P_``                                                 1      577.0     281.2    763.4     143.2
-``u_drain_gate``                                                    ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     2      478.1     365.0    664.4     211.3
-``u_handover_gate``                                                 ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    4      457.0     345.1    675.1     191.0
-``u_leak_gate``                                                     ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      1      580.1     282.5    726.2     162.6
-``u_win_gate``                                                      ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       1      614.9     222.3    765.2     119.6
-``regional_gate_0``               ``g_lane_gate[0]``                ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            3      490.5     346.0    694.9     190.9
-``regional_gate_1``               ``g_lane_gate[1]``                ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            2      612.1     228.5    765.6     124.1
-``regional_gate_2``               ``g_lane_gate[6]``                ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      643.7     208.8    792.5     107.6
-``regional_gate_3``               ``g_lane_gate[7]``                ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            2      544.3     301.2    728.8     162.3
-``u_regs/u_win_data_gate/u_icg``                                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      593.1     225.5    758.3     117.2
-``regional_gate_9``               ``u_regs/u_win_data_gate/u_icg``  ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      674.1     167.2    810.8     83.8
-``regional_gate_10``              ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       2      551.6     304.0    731.9     174.2
-``regional_gate_11``              ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       3      509.7     324.3    696.0     191.5
-``regional_gate_12``              ``u_leak_gate``                   ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      3      564.1     238.7    735.3     129.8
-``regional_gate_13``              ``u_handover_gate``               ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      594.8     183.5    764.5     96.1
-``regional_gate_14``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     4      363.8     469.3    601.1     277.0
-``regional_gate_15``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     3      421.3     410.6    642.2     240.2
-``regional_gate_16``              ``g_bank_gate[6]``                ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      595.7     253.4    759.6     139.5
-``regional_gate_17``              ``g_bank_gate[3]``                ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      551.4     285.2    729.0     148.3
-``regional_gate_18``              ``g_bank_gate[1]``                ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      496.4     331.5    663.7     206.8
-``regional_gate_19``              ``g_bank_gate[0]``                ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            3      445.7     376.8    652.0     223.5
+``g_bank_gate[0]``                                                  ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            2      475.9     355.9    673.3     210.3
+``g_bank_gate[1]``                                                  ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      482.6     351.4    671.5     210.0
+``g_bank_gate[2]``                                                  ``u_clocking/g_bank_gate[2].u_gate/enable$_SDFF_PN1_``                            1      522.9     318.3    694.3     188.3
+``g_bank_gate[3]``                                                  ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      639.9     200.7    783.4     106.0
+``g_bank_gate[4]``                                                  ``u_clocking/g_bank_gate[4].u_gate/enable$_SDFF_PN1_``                            1      584.4     262.1    749.6     141.5
+``g_bank_gate[5]``                                                  ``u_clocking/g_bank_gate[5].u_gate/enable$_SDFF_PN1_``                            1      526.3     316.7    702.4     175.8
+``g_bank_gate[6]``                                                  ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      471.0     361.4    668.2     209.8
+``g_bank_gate[7]``                                                  ``u_clocking/g_bank_gate[7].u_gate/enable$_SDFF_PN1_``                            3      452.8     372.2    667.9     210.9
+``g_lane_gate[0]``                                                  ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            1      514.8     359.6    724.5     190.8
+``g_lane_gate[1]``                                                  ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            1      541.2     335.1    736.1     180.6
+``g_lane_gate[2]``                                                  ``u_clocking/g_lane_gate[2].u_gate/enable$_SDFF_PN1_``                            1      552.5     317.4    734.8     178.0
+``g_lane_gate[3]``                                                  ``u_clocking/g_lane_gate[3].u_gate/enable$_SDFF_PN1_``                            1      540.6     328.5    725.1     185.7
+``g_lane_gate[4]``                                                  ``u_clocking/g_lane_gate[4].u_gate/enable$_SDFF_PN1_``                            1      554.1     316.4    738.4     174.5
+``g_lane_gate[5]``                                                  ``u_clocking/g_lane_gate[5].u_gate/enable$_SDFF_PN1_``                            1      576.3     293.3    745.3     168.4
+``g_lane_gate[6]``                                                  ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      529.1     347.0    731.5     184.8
+``g_lane_gate[7]``                                                  ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            1      511.5     363.0    723.8     191.5
+``u_cfg_edge_gate``                                                 ``u_clocking/cfg_edge_q$_DFF_P_``                                                 1      643.5     221.4    791.1     118.5
+``u_drain_gate``                                                    ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     2      489.8     354.6    680.0     201.5
+``u_handover_gate``                                                 ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    4      455.8     343.0    677.4     189.9
+``u_leak_gate``                                                     ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      1      580.1     283.7    731.2     161.2
+``u_win_gate``                                                      ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       1      610.2     225.7    764.0     119.1
+``regional_gate_0``               ``g_lane_gate[0]``                ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            3      498.8     338.3    699.4     185.9
+``regional_gate_1``               ``g_lane_gate[1]``                ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            2      614.3     226.4    760.2     124.9
+``regional_gate_2``               ``g_lane_gate[6]``                ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      645.0     207.1    790.9     107.2
+``regional_gate_3``               ``g_lane_gate[7]``                ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            2      534.3     310.8    725.7     166.0
+``u_regs/u_win_data_gate/u_icg``                                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      589.6     217.9    759.5     109.5
+``regional_gate_9``               ``u_regs/u_win_data_gate/u_icg``  ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      673.7     155.5    814.2     72.9
+``regional_gate_10``              ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       2      536.0     316.8    721.9     182.7
+``regional_gate_11``              ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       3      494.5     336.1    686.8     200.0
+``regional_gate_12``              ``u_leak_gate``                   ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      3      552.8     247.0    732.4     133.5
+``regional_gate_13``              ``u_handover_gate``               ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      586.7     187.9    759.4     99.8
+``regional_gate_14``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     4      330.5     498.0    570.6     299.6
+``regional_gate_15``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     3      414.6     416.4    637.5     242.9
+``regional_gate_16``              ``g_bank_gate[6]``                ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      590.7     257.7    756.5     142.0
+``regional_gate_17``              ``g_bank_gate[3]``                ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      553.6     279.6    732.6     139.4
+``regional_gate_18``              ``g_bank_gate[1]``                ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      498.4     330.7    671.2     205.1
+``regional_gate_19``              ``g_bank_gate[0]``                ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            3      447.8     375.1    653.7     222.8
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
 
 Measured split of the first structure

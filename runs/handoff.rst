@@ -179,6 +179,33 @@ The two hold endpoints that only flat timing fails lie inside the lanes, as on t
 The timing-model figures above (clock arcs of 626.2 ps and the rest) come from the fourth top's
 views and were not measured again.
 
+Release 1.5
+-----------
+
+``make views`` and ``make views-check`` ran on the databases of release 1.5 (commit aae349a,
+runs/release.rst) in the release's own build, beside the end of its sign-off run. Every read-back
+passed (0 of 15 checks failed): every pin of both layouts is in its abstract with its direction,
+layers and position, both GDS files have a cell for every master with the database's instance
+counts and the lanes merged into the top's, the top's netlist links 63,576 leaf cells (the lane's
+44,174), and the six Liberty files read at their corners. Timed from the lanes' views and its own
+SPEF, the top gives the sign-off figures:
+
+=====================================  ===================  ===================
+Functional mode                        flat                 top with lane views
+=====================================  ===================  ===================
+setup, SS                              +37.8 ps             +12.1 ps
+hold, FF                               +0.8 ps (in a lane)  +7.6 ps
+hold, SS                               not timed            +22.0 ps
+setup, FF                              not timed            +169.0 ps
+lane to top register, worst hold FF    not read             18.1 ps
+=====================================  ===================  ===================
+
+The worst setup path of the view-based timing and of sign-off (+12.0 ps) starts at the ``out_ready``
+port, whose budget counts from the mean clock arrival of the top's registers in sign-off and of
+every register, the lanes' included, in flat timing (``scripts/flat_timing_func.sdc``), so the flat
+figure differs there. Flat hold at FF is a lane's own FIFO hop, at the lane's
++0.8 ps.
+
 Release 1.4
 -----------
 

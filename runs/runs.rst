@@ -43,6 +43,9 @@ top (e253e7b), 1.3     sign-off     +29.1     0         -24.6      0         0  
 lane (e7dfff9), 1.4    sign-off     +50.3     0         +0.8       0         0    6,081     release.rst
 top (e7dfff9), 1.4     sign-off     +16.7     0         -11.2      0         0    10,415    release.rst
 top ECO trials         sign-off     n/a       n/a       -4.8       0         n/a  n/a       top_eco_routes.rst
+lane (aae349a), 1.5    sign-off     +50.3     0         +0.8       0         0    6,081     release.rst
+top (aae349a), 1.5     sign-off     +12.0     0         +7.6       0         0    10,441    release.rst
+top preview skw        sign-off     +39.5     0         +18.0      0         n/a  n/a       top_block_skew.rst
 =====================  ===========  ========  ========  =========  ========  ===  ========  ===========================
 
 Area is the standard-cell area (macros aside), as placed or as routed. A sign-off row's slack is
@@ -79,4 +82,7 @@ check and the kit's deck find nothing. The rows of release 1.4 come from one ``m
 in a clean checkout of commit e7dfff9; its lane carries the shift constraints of 0bb7905 and is a
 new build. The ECO trials are last rounds run on one finished preview top of release 1.3's
 placement and judged by the slack, electrical and routing checks; the hold figure is the best
-trial's, the one whose last route keeps the clock nets' guides.
+trial's, the one whose last route keeps the clock nets' guides. The rows of release 1.5 come from one ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+checkout of commit aae349a; its lane's final DEF and netlist are release 1.4's, byte for byte. The skw row is the flow of commit
+d46ee12 from release 1.4's placement and lane, judged by the slack, electrical, routing and clocks
+checks and ``scripts/clock_check``.

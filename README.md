@@ -11,30 +11,34 @@ tagged by profile, chirp and lane. The block is hardened as eight copies of `rff
 
 ![rfft_top, routed](runs/rfft_top_final.png)
 
-The design is not signed off. Release 1.4 is one `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit e7dfff9 (runs/release.rst). In it the lane signs off, SIGNOFF PASS with 28 checks
-(the record check is not applicable in a recording run), with the shift constraints of commit
-0bb7905 (clock tree 208.1 ps at SS, 53.0% of its rows routed). The top, built from synthesis to GDS
-in the same run, ends SIGNOFF FAIL with 27 checks passed: only the slack and electrical checks
-fail. Its routing, DRC, LVS, IR (0.87% on VDD, 0.92% on VSS), clock-pin slew (59.7 ps at TT),
-load, setup (+16.7 ps) and hold at SS and TT are met; hold misses by 11.2 ps at FF on four scan hops
-into bank 4, slew on 150 pins at SS, and clk_core's block skew (134.3 ps at SS, 139.2 ps at FF) in
-the own clock check. Flat timing no longer misses inside the lanes. The misses are in
-signoff/pending and under Open below.
+The design is not signed off. Release 1.5 is one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit aae349a (runs/release.rst). In it the lane signs off, SIGNOFF PASS with 28 checks
+(the record check is not applicable in a recording run), with the same final layout as release 1.4
+(clock tree 208.1 ps at SS, 53.0% of its rows routed). The top, built from synthesis to GDS in the
+same run, ends SIGNOFF FAIL with 26 checks passed, failing the slack, clocks and electrical checks.
+Setup (+12.0 ps) and hold in both modes at SS, TT and FF (+7.6 ps at FF) are met; the slack check
+fails only on its two pending rows for hold at FF, under which nothing fails any more. Its routing,
+DRC, LVS and IR (0.88% on VDD, 0.93% on VSS) pass, and flat timing passes in both modes. It misses
+slew on 62 pins at SS, the load limit on one delay cell, the clock-pin slew limit at TT on 5 pins
+(60.256 ps against 60) and clk_core's block skew (128.3 ps at SS, 134.8 ps at FF) in the own clock
+check. The misses are in signoff/pending and under Open below.
 
-Release 1.4: commit e7dfff9, one `make signoff` from a clean checkout. rfft_lane SIGNOFF PASS,
-rfft_top SIGNOFF FAIL; own scripts pass on the lane, and on the top check_layout, lane_wells,
-scan_shift and reset_four_state pass while clock_check and flat_timing fail (runs/release.rst).
-Releases 1.0 (commit f1c63de), 1.1 (commit defc921), 1.2 (commit 4dc8a70) and 1.3 (commit
-e253e7b) are recorded in the same file. Two flow changes have landed since and are in no release
-yet (commits fd71c22 and 905297e): the last ECO routes keep the clock nets' guides, a hold step at
-TT comes before each, and a last round repairs slew, load and hold on the previous route's wires,
-timing detoured nets without their wires (runs/top_eco_routes.rst).
+Release 1.5: commit aae349a, one `make signoff` from a clean checkout. rfft_lane SIGNOFF PASS,
+rfft_top SIGNOFF FAIL; own scripts pass on the lane, and on the top check_layout, flat_timing,
+lane_wells, scan_shift and reset_four_state pass while clock_check fails (runs/release.rst).
+Releases 1.0 (commit f1c63de) to 1.4 (commit e7dfff9) are recorded in the same file. Two flow
+changes have landed since and are in no release yet (commits d46ee12 and 6f3297d): a remote group
+of a second gate's registers gets its own copy of the gate, global routing keeps the whole capacity
+of M5 to M7, the tree is balanced once more on the first route's wires, the last route keeps every
+untouched net's guides with a 25 ps hold margin, and a far-register buffer more than 150 um from
+its source gets a repeater. A preview of d46ee12 from release 1.4's placement met block skew (67.2
+ps at SS, 73.8 ps at FF), setup (+39.5 ps) and hold (+18.0 ps at FF), and left one slew miss, which
+6f3297d addresses (runs/top_block_skew.rst); no release has run with them.
 
 ## Targets and results
 
-Every figure comes from release 1.4: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
-commit e7dfff9, with the sign-off command's runs (runs/signoff.csv) and the own scripts
+Every figure comes from release 1.5: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
+commit aae349a, with the sign-off command's runs (runs/signoff.csv) and the own scripts
 (runs/release.rst), unless the row names another source. Figures through the memories rest on the
 kit's single typical SRAM views and are estimates.
 
@@ -42,8 +46,8 @@ kit's single typical SRAM views and are estimates.
 | --- | --- | --- | --- |
 | clk_core setup at SS, lane | 1.0 GHz | +50.3 ps, sign-off, both modes | runs/release.rst |
 | hold at FF, lane | no violation | +0.8 ps over both modes (met) | same |
-| clk_core setup at SS, top | 1.0 GHz | +16.7 ps, both modes | runs/release.rst |
-| hold, top | no violation | -11.2 ps at FF in both modes on four scan hops into bank 4; met at SS (+0.7 ps) and TT (+0.8 ps) (missed) | same |
+| clk_core setup at SS, top | 1.0 GHz | +12.0 ps, both modes | runs/release.rst |
+| hold, top | no violation | +7.6 ps at FF in both modes, +16.5 ps at TT, +22.0 ps at SS (met) | same |
 | throughput | at least 990 per mille | 1000 per mille | bench, `+test=workload` |
 | cells per lane | 42,691 synthesized, 44,009 placed (doc/specification.rst) | 42,691 synthesized | signoff size check |
 | cells at the top | 43,748 synthesized, 57,483 placed | 43,748 synthesized | signoff size check |
@@ -53,15 +57,16 @@ kit's single typical SRAM views and are estimates.
 | SLVT share | at most 35% | lane 23.2%, top 17.1%, block 22.3% | scripts/check_layout |
 | insertion, lane | within 595 ps (budget 220 ps) | clk_core 208.1 ps SS, 149.2 ps FF; clk_if 170.4 ps SS | scripts/clock_check |
 | skew inside a lane | at most 80 ps | clk_core 35.3 ps SS, 42.7 ps FF; clk_if 21.5 ps SS | scripts/clock_check |
-| lane-pin spread | at most 25 ps at SS and FF | 10.4 ps SS, 9.3 ps FF | scripts/clock_check, top |
-| insertion, block | 595 ps clk_core and clk_if, 420 ps clk_cfg | clk_core 519.0 ps SS, 389.2 ps FF; clk_if 344.5 ps SS; clk_cfg 383.6 ps SS, 274.2 ps FF | scripts/clock_check, top |
-| skew across the block | at most 100 ps | clk_core 134.3 ps SS, 139.2 ps FF (missed); clk_if 24.5 ps SS; clk_cfg 66.1 ps SS, 67.6 ps FF | same |
-| gate enables | from registers, at most four gates | 37 gates, each from registers within four gates (repair buffers counted), slack met at SS and FF (worst setup 363.8 ps, hold 83.8 ps) | same |
+| lane-pin spread | at most 25 ps at SS and FF | 5.7 ps SS, 5.1 ps FF | scripts/clock_check, top |
+| insertion, block | 595 ps clk_core and clk_if, 420 ps clk_cfg | clk_core 512.4 ps SS, 383.9 ps FF; clk_if 344.5 ps SS; clk_cfg 399.6 ps SS, 288.2 ps FF | scripts/clock_check, top |
+| skew across the block | at most 100 ps | clk_core 128.3 ps SS, 134.8 ps FF (missed; 67.2 and 73.8 ps on the preview of d46ee12, runs/top_block_skew.rst); clk_if 24.5 ps SS; clk_cfg 72.0 ps SS, 72.8 ps FF | same |
+| gate enables | from registers, at most four gates | 37 gates, each from registers within four gates (repair buffers counted), slack met at SS and FF (worst setup 330.5 ps, hold 72.9 ps) | same |
 | gated clk_core flops | at least 90% | 98.9% (54,817 of 55,449) | same |
-| clock-pin slew | ASAP7 60 ps at TT | lane met; top met (59.7 ps) | sign-off |
-| static IR | 1% lane, 1% top | lane 0.88%; top 0.87% on VDD, 0.92% on VSS | sign-off |
+| clock-pin slew | ASAP7 60 ps at TT | lane met; top 60.256 ps on 5 of 13,829 pins (missed) | sign-off |
+| slew and load | the sign-off limits (0.32 ns, 23.04 fF) | lane met; top slew on 62 pins at SS, 5 at TT, 1 at FF, load on 1 pin (26.4 fF) (missed; 1 slew pin on the preview of d46ee12) | sign-off |
+| static IR | 1% lane, 1% top | lane 0.88%; top 0.88% on VDD, 0.93% on VSS | sign-off |
 | DRC and LVS | clean | both pass at both levels, and the top's routing check finds no violation | sign-off |
-| flat timing | both modes at SS and FF | func and shift setup met; func and shift hold -11.2 ps at FF on the sign-off's four scan hops into bank 4 (missed); nothing fails inside the lanes | scripts/flat_timing |
+| flat timing | both modes at SS and FF | met: func setup +37.8 ps at SS, func and shift hold +0.8 ps at FF (inside a lane) | scripts/flat_timing |
 | coverage | 90% of lines and branches | 100% and 100% (top configuration); 99.2% and 98.0% in the lane's own run | signoff coverage |
 | mutants | 85% of 30, 70% of 20 | top 93% (28 of 30), 95% (19 of 20), survivors 19, 24 and 90; lane 90% (27 of 30), 100% (20 of 20) with the bench and the lane bench (runs/mutants.rst) | signoff mutants |
 
@@ -77,69 +82,73 @@ kit's single typical SRAM views and are estimates.
 - The self-checking bench: twelve runs, 100% line and branch coverage.
 - Constraints for both levels in `func` and `shift`.
 - The lane: clock tree driven from its pin (208.1 ps at SS), hold repaired with delay cells, routed
-  at 53.0% of its rows, and signed off (SIGNOFF PASS, 28 checks in release 1.4, 29 in release 1.3
+  at 53.0% of its rows, and signed off (SIGNOFF PASS, 28 checks in releases 1.4 and 1.5, 29 in release 1.3
   where the record check was compared).
 - The top's clock structure and its latency budget (doc/trunk.rst), reviewed before its build
   against the requirements (doc/design_review.rst, C1 to C12), and its sixth form (tree buffers at
   their loads' median, far registers on sibling buffers, the clk_if trunk), reviewed during the
-  build of release 1.2 (D1 to D12). In release 1.4 clk_core reaches its latest register at 519.0
-  ps at SS, clk_cfg at 383.6 ps, the lane pins agree within 10.4 ps, and every regional gate's
-  enable comes from a register within four gates.
-- The top of release 1.4 built from synthesis to GDS in one run, routed, repaired by its ECO in two
-  rounds (slew, load and setup at SS; shift-mode hold at SS and FF; hold at SS; stronger last cells
-  on the balance chains; hold at FF with a route of the whole top; then the scan-tree step, a
-  second design step, the four hold steps, a third design step and a last hold step at FF with a
+  build of release 1.2 (D1 to D12). In release 1.5 clk_core reaches its latest register at 512.4
+  ps at SS, clk_cfg at 399.6 ps, the lane pins agree within 5.7 ps, and every regional gate's
+  enable comes from a register within four gates. Its seventh form (commits d46ee12 and 6f3297d)
+  was reviewed after its first preview (E1 to E12).
+- The top of release 1.5 built from synthesis to GDS in one run, routed, repaired by its ECO in
+  three rounds (slew, load and setup at SS; shift-mode hold at SS and FF; hold at SS; stronger last
+  cells on the balance chains; hold at FF with a route of the whole top; then the scan-tree step, a
+  second design step, the four hold steps, a third design step, hold at TT and a last hold step at
+  FF with a route on the clock nets' guides; then a last round of design, TT hold and FF hold in
+  both modes on the previous route's wires, timing detoured nets without their wires, with one more
   route) and a last step of threshold-voltage swaps applied in a fresh session, and finished with
-  the lanes merged; its routing, DRC, LVS, drop, setup, load, clock-pin slew, equivalence, rtl,
-  structure, crossings, parasitics, mutant and gate-level checks pass, and hold at SS and TT is met
-  in both modes.
+  the lanes merged; its routing, DRC, LVS, drop, setup, hold, equivalence, rtl, structure,
+  crossings, parasitics, mutant and gate-level checks pass, and hold is met at SS, TT and FF in both
+  modes.
 - The gate-enable check traces each enable through repair buffers to its register and matches
   each copy of a gate to its original (`make check-clock-copy-fail` shows it reject a copy whose
   enable leads elsewhere).
 - Hand-off views: `make views` writes the lane's and the top's database, GDS, LEF, Liberty at SS,
   TT and FF, netlist, SPEF and SDC into build/views, and `make views-check` reads each back
-  (runs/handoff.rst; 0 of 15 checks failed on release 1.4's databases, as on release 1.3's).
+  (runs/handoff.rst; 0 of 15 checks failed on release 1.5's databases, as on releases 1.3 and
+  1.4).
   Integration notes in doc/integration.rst.
 - Releases 1.0 (commit f1c63de), 1.1 (commit defc921), 1.2 (commit 4dc8a70), 1.3 (commit
-  e253e7b) and 1.4 (commit e7dfff9), each one `make signoff` from a clean checkout
-  (runs/release.rst).
-- Flat shift-mode timing inside the lanes: the lane's constraints hold the read pointer
-  synchronizer's first stage with the top's pin offset (commit 0bb7905), and in release 1.4 flat
-  timing finds no miss inside a lane in either mode.
+  e253e7b), 1.4 (commit e7dfff9) and 1.5 (commit aae349a), each one `make signoff` from a clean
+  checkout (runs/release.rst).
+- Flat timing: the lane's constraints hold the read pointer synchronizer's first stage with the
+  top's pin offset (commit 0bb7905), and in release 1.5 flat timing is met in both modes at SS and
+  FF, inside the lanes and at the top.
+- Hold at the top: met at SS, TT and FF in both modes in release 1.5 (+7.6 ps at FF), after the last
+  routes kept the clock nets' guides and the last round timed detoured nets without their wires
+  (commits fd71c22 and 905297e, runs/top_eco_routes.rst).
 - The project's own checks, each seen to fail on its bad input (tests/cases/*_bad):
   `scripts/check_layout`, `clock_check`, `flat_timing`, `scan_shift`, `reset_four_state`,
   `lane_wells`.
 
 ## Open
 
-Every row of signoff/pending, from release 1.4, and:
+Every row of signoff/pending, from release 1.5, and:
 
-- Hold at FF in both modes (-11.2 ps, four scan hops from the sequencer into bank 4): the last hold
-  step lifted every endpoint to 20 ps and routed the whole top, and that route took at least 31 ps
-  from these hops. On a preview of release 1.3's placement, every ECO route gave the clock nets new
-  guides and moved whole clock branches by up to 19 ps at FF (a trunk feeder of the drain came down
-  from M6 and M7 to M3 and M4); routed again in their earlier guides, they moved by -11.0 to +4.6 ps
-  and hold at FF came to -4.8 ps (runs/top_eco_routes.rst). The flow now keeps the clock guides
-  for its last two routes, with a last round after the last hold step; on that placement it took
-  hold at FF from -31.0 to -21.5 ps and the slew misses from 188 to 111 pins, and no release has
-  run with it. Its worst remaining hop read +23.7 ps on the wires of one route, where its data
-  wire detoured around bank 2's memory (37.6 ps), and -21.5 ps on the last route's, where it did
-  not (1.9 ps): a hold step on routed wires is optimistic on nets that the next route may shorten.
-  The last round's hold steps now time such detoured nets without their wires; one more such round
-  on that preview's final top met functional hold at FF and TT and left shift-mode hold at -8.1 ps
-  on three endpoints, which the round now also repairs. No run has yet taken the whole flow so.
-- Slew on 150 pins at SS (25 at TT, 16 at FF; worst 0.554 ns): nets of the last route that start
-  just west of a bank memory and end east of it climb M5 for tens of um to free M6 tracks over the
-  memories, where the banks' buses to the drain run; each route detours another set, so a repair
-  on one route's wires leaves new misses on the next (runs/top_eco_routes.rst).
-- Block skew of clk_core (134.3 ps at SS, 139.2 ps at FF): the drain's request registers
-  `u_drain/g_request[3]` stand about 140 um from their stall-3 stage gate and end latest (485.7
-  ps at SS, mid), the bank 0 and 1 registers behind the bank gates' copies earliest (375.0 ps). The
-  lane gate copies of commit 0cd29a2 took the lanes' status registers off the early end; a copy of
-  a second gate for its far registers is the next structure to try (runs/top_clock_tree.rst).
-- Flat timing at FF: func and shift hold -11.2 ps on the same four hops.
+- Slew on 62 pins at SS (5 at TT, 1 at FF; worst 0.648 ns) and the load limit on one delay cell
+  of the last hold step (26.4 fF): nets of the last route that start just west of a bank memory
+  and end east of it detour around the memory's end, and each route detours another set, so a
+  repair on one route's wires leaves new misses on the next. Over a memory M6 is the only
+  horizontal layer, and the platform's routing adjustment took a quarter of it; commit d46ee12
+  keeps M5 to M7 whole (440 detoured nets became 166 on a global route of release 1.4's top) and
+  routes the last time on the previous route's guides, which left one slew miss on a preview, the
+  clk_cfg root's 345 um wire to `clock_far_1` that commit 6f3297d gives a repeater
+  (runs/top_block_skew.rst).
+- Clock-pin slew at TT: 60.256 ps on 5 of 13,829 pins (`u_axil/reg_read_word[7]/CLK` the worst),
+  against 60 ps; 59.8 ps on the preview of d46ee12.
+- Block skew of clk_core (128.3 ps at SS, 134.8 ps at FF): the drain's request registers of stall
+  stage 3 stand about 140 um from their stage gate and end latest (512.4 ps at SS), the bank 0
+  and 1 registers behind the bank gates' copies earliest (384.1 ps). The tree stage balanced on a
+  global route that read the top's branches 27 ps slower than once routed. Commit d46ee12 gives
+  such a remote group its own copy of the gate and balances again on the first route; its preview
+  gave 67.2 ps at SS and 73.8 ps at FF (runs/top_block_skew.rst).
+- The review findings on the seventh clock form left open (doc/design_review.rst E1, E3, E5, E9,
+  E12): the latency tables of doc/trunk.rst predate it, a small group may join a pair by index
+  rather than distance, the second gates' enables are timed by sign-off only, the first ECO round
+  times the balance chains before their route, and IR, DRC, LVS and equivalence have not run on it.
 - The lane's hold margin of 0.8 ps, under the 4 to 6 ps by which flat timing has read hold inside
-  a block worse than alone; in release 1.4 flat timing finds no miss inside the lanes.
+  a block worse than alone; in release 1.5 flat timing finds no miss inside the lanes.
 - The lane's mutant draw leaves 18 and 24, which change `res_data` only while `res_valid` is low,
   and 27, which is equivalent under the interface's command spacing (runs/mutants.rst).
 - The top's Liberty view has no timing for the AXI4-Lite ports (forwarded clock), and SPEF is one
@@ -165,12 +174,12 @@ Other commands:
 | `make lane-final lane-views` | lane to GDS, and the routed lane's views one corner a session |
 | `make top-place` | top from RTL to placement with the lanes as abstracts |
 | `make top-final` | top through its trunk, clock tree, balance, hold and setup steps, routing, the ECO (slew, setup and hold on the routed wires, then threshold-voltage swaps that need no route) and GDS |
-| `make signoff` | both levels from a clean checkout to GDS (lane at 6 threads, top at 14 from release 1.2 on, 10 before), the sign-off command and the own checks; the lane's checks run beside the top's build; 4 h 4 min for release 1.3 and 3 h 54 min for release 1.4, beside preview runs. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | both levels from a clean checkout to GDS (lane at 6 threads, top at 14 from release 1.2 on, 10 before), the sign-off command and the own checks; the lane's checks run beside the top's build; 4 h 4 min for release 1.3, 3 h 54 min for release 1.4 and 4 h 21 min for release 1.5, beside preview runs. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make views views-check` | the hand-off views of both levels into build/views, and their read-back |
 | `make check-clock-fail check-clock-enable-fail check-clock-copy-fail check-reset-fail check-scan-fail check-flat-fail check-layout-fail check-wells-fail` | each own check on its bad input, which must fail |
 | `make check-floorplan top-check-floorplan` | outline, utilization, pins, macros, chains, layers |
 | `make lane-early top-early` | early sign-off of each level |
-| `bash .ci/run` | everything CI runs (about 13 minutes from a clean clone with an empty HOME; at commit 905297e: 17 passed, 0 failed, in 11 minutes) |
+| `bash .ci/run` | everything CI runs (about 13 minutes from a clean clone with an empty HOME; at commit b782f78: 17 passed, 0 failed, in 13 minutes) |
 
 `build/` holds every generated file and is not committed.
 
