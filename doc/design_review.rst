@@ -487,7 +487,9 @@ Findings E1 to E12 follow.
    * - E8
      - A 20 ps margin on the last route is under the 21.4 ps drift of the trial that set it.
      - moderate
-     - The margin is 25 ps (commit 6f3297d).
+     - Kept at 20 ps: at 25 ps (commit 6f3297d) the last hold step of a preview reached its
+       buffer limit with 3,688 cells at +17.6 ps, since the round before it stops at 20 ps; the
+       first preview at 20 ps met hold at FF (+18.0 ps).
      - sign-off slack, hold at FF
    * - E9
      - The balance step has no route of its own, so the first round's design and hold steps time

@@ -175,7 +175,7 @@ Tool behaviour that the scripts work around
   without its wires (``ECO_HOLD_DETOUR``, ``flow/lib/spef_drop.py``). The last route keeps the
   guides of every signal net as well (``ECO_SIGNAL_GUIDES``), so that its wires are those that the
   round's design step repaired; on a preview it left one slew miss where release 1.4 had 150, and
-  its hold step takes a 25 ps margin for the clock drift that remains (runs/top_block_skew.rst).
+  its hold step takes a 20 ps margin for the clock drift that remains (runs/top_block_skew.rst).
 - The platform takes a quarter off every layer's capacity for global routing. Over a memory M6 is
   the only horizontal layer, and a route detoured 440 of the top's signal nets around the
   memories' ends; from the clock-tree stage on, the top keeps the whole capacity of M5 to M7

@@ -148,3 +148,12 @@ repeater's input 0.139 ns (0.364 ns without the repeater). The routed balance::
     clock: clk_core slow-corner mid latency of 12688 registers, 385.6 to 445.0 ps, 5% at 401.3, 95% at 426.1
 
 took 707 cells against skw's 250.
+
+The last hold step of skw2, at 25 ps, stopped on its buffer limit::
+
+    [ERROR RSZ-0060] Max buffer count reached.
+    eco: 7375 nets touched by the hold step, 3688 cells added
+
+with the worst endpoint at +17.6 ps, against 187 cells at 20 ps on skw, because the round before it
+leaves every endpoint at 20 ps; its detailed route kept one violation for several iterations. The
+last route's margin is therefore back at 20 ps.

@@ -99,8 +99,9 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 # The tree is balanced once more on the first route's wires (5_4_eco_balance), because the tree stage balances on a
 # global route that read release 1.4's top registers 27 ps later at SS than once routed (runs/top_block_skew.rst),
 # and the last route keeps the guides of every net that its hold step did not touch (ECO_SIGNAL_GUIDES), so that the
-# wires stay those that the round's design step repaired, with a 25 ps hold margin for the drift that such a route
-# still gives (21.4 ps on one scan hop of a trial)
+# wires stay those that the round's design step repaired, with a 20 ps hold margin for the drift that such a route
+# still gives (21.4 ps on one scan hop of a trial with a 10 ps margin); at 25 ps, above the 20 ps of the round
+# before, the step reached its buffer limit with 3,688 cells on a preview and its route kept a violation longer
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/eco_hold.tcl flow/lib/spef_drop.py flow/lib/eco_swap.tcl \
 		flow/rfft_top/trunk_rule.tcl flow/rfft_top/scan_tree_eco.tcl \
 		flow/rfft_top/balance_procs.tcl)
@@ -144,7 +145,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/ec
 		ECO_STEP=hold ECO_REROUTE=0 ECO_CONSTRAINTS=constraints/rfft_top_shift.sdc ECO_TEST_PINS_FREE=1 ECO_HOLD_DETOUR=1
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_10_eco_hold CORNERS=fast \
 		ECO_STEP=hold ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1 ECO_CLOCK_GUIDES=1 \
-		ECO_SIGNAL_GUIDES=1 ECO_HOLD_DETOUR=1 HOLD_SLACK_MARGIN=25
+		ECO_SIGNAL_GUIDES=1 ECO_HOLD_DETOUR=1 HOLD_SLACK_MARGIN=20
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) RUN_LOG_NAME_STEM=5_9_eco_swap CORNERS=slow \
 		ECO_CONSTRAINTS=constraints/rfft_top_func.sdc
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) RUN_LOG_NAME_STEM=5_9_eco_swap_apply \

@@ -30,7 +30,7 @@ Releases 1.0 (commit f1c63de) to 1.4 (commit e7dfff9) are recorded in the same f
 changes have landed since and are in no release yet (commits d46ee12 and 6f3297d): a remote group
 of a second gate's registers gets its own copy of the gate, global routing keeps the whole capacity
 of M5 to M7, the tree is balanced once more on the first route's wires, the last route keeps every
-untouched net's guides with a 25 ps hold margin, and a far-register buffer more than 150 um from
+untouched net's guides with a 20 ps hold margin, and a far-register buffer more than 150 um from
 its source gets a repeater. A preview of d46ee12 from release 1.4's placement met block skew (67.2
 ps at SS, 73.8 ps at FF), setup (+39.5 ps) and hold (+18.0 ps at FF), and left one slew miss, which
 6f3297d addresses (runs/top_block_skew.rst); no release has run with them.
