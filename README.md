@@ -26,8 +26,8 @@ check. The misses are in signoff/pending and under Open below.
 Release 1.5: commit aae349a, one `make signoff` from a clean checkout. rfft_lane SIGNOFF PASS,
 rfft_top SIGNOFF FAIL; own scripts pass on the lane, and on the top check_layout, flat_timing,
 lane_wells, scan_shift and reset_four_state pass while clock_check fails (runs/release.rst).
-Releases 1.0 (commit f1c63de) to 1.4 (commit e7dfff9) are recorded in the same file. Two flow
-changes have landed since and are in no release yet (commits d46ee12 and 6f3297d): a remote group
+Releases 1.0 (commit f1c63de) to 1.4 (commit e7dfff9) are recorded in the same file. Flow
+changes have landed since and are in no release yet (commits d46ee12, 6f3297d and 5904ebe): a remote group
 of a second gate's registers gets its own copy of the gate, global routing keeps the whole capacity
 of M5 to M7, the tree is balanced once more on the first route's wires, the last route keeps every
 untouched net's guides with a 20 ps hold margin, and a far-register buffer more than 150 um from
