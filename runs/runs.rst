@@ -46,6 +46,7 @@ top ECO trials         sign-off     n/a       n/a       -4.8       0         n/a
 lane (aae349a), 1.5    sign-off     +50.3     0         +0.8       0         0    6,081     release.rst
 top (aae349a), 1.5     sign-off     +12.0     0         +7.6       0         0    10,441    release.rst
 top preview skw        sign-off     +39.5     0         +18.0      0         n/a  n/a       top_block_skew.rst
+top preview skw2       sign-off     +52.5     0         +11.0      0         n/a  n/a       top_block_skew.rst
 =====================  ===========  ========  ========  =========  ========  ===  ========  ===========================
 
 Area is the standard-cell area (macros aside), as placed or as routed. A sign-off row's slack is
@@ -83,6 +84,6 @@ in a clean checkout of commit e7dfff9; its lane carries the shift constraints of
 new build. The ECO trials are last rounds run on one finished preview top of release 1.3's
 placement and judged by the slack, electrical and routing checks; the hold figure is the best
 trial's, the one whose last route keeps the clock nets' guides. The rows of release 1.5 come from one ``make signoff SIGNOFF_FLAGS=--record`` in a clean
-checkout of commit aae349a; its lane's final DEF and netlist are release 1.4's, byte for byte. The skw row is the flow of commit
-d46ee12 from release 1.4's placement and lane, judged by the slack, electrical, routing and clocks
+checkout of commit aae349a; its lane's final DEF and netlist are release 1.4's, byte for byte. The skw and skw2 rows are the flows of
+commits d46ee12 and 6f3297d from release 1.4's placement and lane, judged by the slack, electrical, routing and clocks
 checks and ``scripts/clock_check``.

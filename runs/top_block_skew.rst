@@ -157,3 +157,20 @@ The last hold step of skw2, at 25 ps, stopped on its buffer limit::
 with the worst endpoint at +17.6 ps, against 187 cells at 20 ps on skw, because the round before it
 leaves every endpoint at 20 ps; its detailed route kept one violation for several iterations. The
 last route's margin is therefore back at 20 ps.
+
+skw2 was judged as skw (sign-off slack, electrical, routing and clocks checks):
+
+=============================  ===========================  ===========================
+Check                          skw (d46ee12)                skw2 (6f3297d, 25 ps)
+=============================  ===========================  ===========================
+setup, SS                      +39.5 ps                     +52.5 ps
+hold, FF func / shift          +18.0 / +12.3 ps             +11.0 / +8.9 ps
+slew, SS / TT / FF             1 / 1 / 1 pin                7 / 0 / 0 pins, worst 0.429 ns
+load                           met                          met
+routing, clocks                pass                         pass
+clock-pin slew, TT             59.8 ps                      53.5 ps
+=============================  ===========================  ===========================
+
+The repeater took ``clock_far_1`` off the list at every corner. The seven pins over at SS are
+scan inputs of bank 3 and the outputs of delay cells from the 3,688 of the last hold step, on nets
+that got new guides; with the margin back at 20 ps that step adds about 200 cells, as on skw.
