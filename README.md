@@ -33,7 +33,8 @@ of M5 to M7, the tree is balanced once more on the first route's wires, the last
 untouched net's guides with a 20 ps hold margin, and a far-register buffer more than 150 um from
 its source gets a repeater. A preview of d46ee12 from release 1.4's placement met block skew (67.2
 ps at SS, 73.8 ps at FF), setup (+39.5 ps) and hold (+18.0 ps at FF), and left one slew miss, which
-6f3297d addresses (runs/top_block_skew.rst); no release has run with them.
+the repeater of 6f3297d removed on a second preview (runs/top_block_skew.rst); no release has run
+with them.
 
 ## Targets and results
 
@@ -133,8 +134,8 @@ Every row of signoff/pending, from release 1.5, and:
   horizontal layer, and the platform's routing adjustment took a quarter of it; commit d46ee12
   keeps M5 to M7 whole (440 detoured nets became 166 on a global route of release 1.4's top) and
   routes the last time on the previous route's guides, which left one slew miss on a preview, the
-  clk_cfg root's 345 um wire to `clock_far_1` that commit 6f3297d gives a repeater
-  (runs/top_block_skew.rst).
+  clk_cfg root's 345 um wire to `clock_far_1`, which the repeater of commit 6f3297d removed on a
+  second preview (runs/top_block_skew.rst).
 - Clock-pin slew at TT: 60.256 ps on 5 of 13,829 pins (`u_axil/reg_read_word[7]/CLK` the worst),
   against 60 ps; 59.8 ps on the preview of d46ee12.
 - Block skew of clk_core (128.3 ps at SS, 134.8 ps at FF): the drain's request registers of stall
