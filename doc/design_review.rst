@@ -444,8 +444,9 @@ Findings E1 to E12 follow.
      - The balance counts whole cells rounded down, so a branch 8 to 22 ps early takes none: the
        preview's 5% point stayed 20 ps under its target.
      - moderate
-     - The routed balance's later rounds take the nearest whole number of cells (commit
-       6f3297d); the tree stage keeps rounding down.
+     - Kept as it is: rounded to the nearest whole cell (commit 6f3297d), the second preview's
+       routed balance took 707 cells and its block skew came to 106.6 ps at SS, with the drain
+       gate's registers at 499.1 ps, so rounding down stays.
      - 5_4_eco_balance log, ``scripts/clock_check`` block skew
    * - E3
      - A small group within 50 um of some kept group joins the nearest pair by index, which with

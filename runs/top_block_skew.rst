@@ -174,3 +174,9 @@ clock-pin slew, TT             59.8 ps                      53.5 ps
 The repeater took ``clock_far_1`` off the list at every corner. The seven pins over at SS are
 scan inputs of bank 3 and the outputs of delay cells from the 3,688 of the last hold step, on nets
 that got new guides; with the margin back at 20 ps that step adds about 200 cells, as on skw.
+
+``scripts/clock_check`` on skw2 missed the block skew at SS: 106.6 ps (93.4 ps at FF), with
+clk_core's latest register at 504.1 ps. The routed balance's nearest rounding had put 707 cells
+in, and the drain gate's registers ended at up to 499.1 ps (456.2 ps on skw, rounded down), bank
+1's copy ``regional_gate_18`` at 478.0 ps. The routed balance rounds down again. clk_cfg (385.4
+ps) and the lane-pin spread (9.6 and 7.6 ps) pass.

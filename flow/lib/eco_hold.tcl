@@ -155,11 +155,11 @@ if {$step eq "design"} {
   set target [expr {$pin_sum / [llength $lane_pins] + $lane_internal}]
   puts [format "eco: lane flops at %.1f ps at SS on the routed wires" $target]
   latency_summary clk_core
-  # the later rounds take the nearest whole number of cells, since a branch 8 to 22 ps early took none on a
-  # preview, and 5% of its registers stayed 20 ps ahead of the target
+  # whole cells are rounded down: rounded to the nearest, a preview's balance took 707 cells and pushed the
+  # drain gate's registers to 499.1 ps at SS (456.2 ps rounded down), a block skew of 106.6 ps
   balance_round clk_core $target 0.9
   for {set round 0} {$round < 2} {incr round} {
-    if {[balance_round clk_core $target 1.0 0.5] == 0} {
+    if {[balance_round clk_core $target 1.0] == 0} {
       break
     }
   }
