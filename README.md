@@ -27,14 +27,15 @@ Release 1.5: commit aae349a, one `make signoff` from a clean checkout. rfft_lane
 rfft_top SIGNOFF FAIL; own scripts pass on the lane, and on the top check_layout, flat_timing,
 lane_wells, scan_shift and reset_four_state pass while clock_check fails (runs/release.rst).
 Releases 1.0 (commit f1c63de) to 1.4 (commit e7dfff9) are recorded in the same file. Flow
-changes have landed since and are in no release yet (commits d46ee12, 6f3297d and 5904ebe): a remote group
+changes have landed since and are in no release yet (commits d46ee12, 6f3297d, 5904ebe and
+76b2ec6, the last two taking back 6f3297d's 25 ps margin and nearest rounding): a remote group
 of a second gate's registers gets its own copy of the gate, global routing keeps the whole capacity
 of M5 to M7, the tree is balanced once more on the first route's wires, the last route keeps every
 untouched net's guides with a 20 ps hold margin, and a far-register buffer more than 150 um from
 its source gets a repeater. A preview of d46ee12 from release 1.4's placement met block skew (67.2
 ps at SS, 73.8 ps at FF), setup (+39.5 ps) and hold (+18.0 ps at FF), and left one slew miss, which
 the repeater of 6f3297d removed on a second preview (runs/top_block_skew.rst); no release has run
-with them.
+with them, and no preview with exactly the committed set.
 
 ## Targets and results
 
