@@ -168,7 +168,7 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan-fail
 
 # the project's own checks on a bad input each, which must fail
-.PHONY: check-clock-fail check-clock-enable-fail check-clock-copy-fail check-reset-fail check-scan-fail check-flat-fail check-wells-fail
+.PHONY: check-clock-fail check-clock-enable-fail check-clock-copy-fail check-clock-second-fail check-reset-fail check-scan-fail check-flat-fail check-wells-fail
 check-clock-fail:
 	scripts/clock_check --level rfft_lane --netlist tests/cases/clock_check_bad/rfft_lane.v \
 		--spef tests/cases/clock_check_bad/rfft_lane.spef --corners slow --modes func \
@@ -197,6 +197,17 @@ check-clock-copy-fail:
 	grep -q '^FAIL slow func gate enable regional_gate_8: .* to register u_window/win_acc_ack' $(CLOCK_COPY_FAIL).log
 	grep -q '^FAIL slow func gate enable regional_gate_10: .* to port axil_wvalid' $(CLOCK_COPY_FAIL).log
 	@echo "clock_check rejects the copies whose enables reach another register and a port, as it must"
+
+# the routed top with the enable of a gate below a regional gate rewired to a port
+CLOCK_SECOND_FAIL = build/clock_check_bad_second
+check-clock-second-fail:
+	scripts/clock_check --level rfft_top --spef build/rfft_top/results/6_final.spef --corners slow --modes func \
+		--after tests/cases/clock_check_bad_second/rewired_second.tcl \
+		--result $(CLOCK_SECOND_FAIL)/clock_check.txt > $(CLOCK_SECOND_FAIL).log 2>&1; \
+		status=$$?; grep '^FAIL .*gate enable' $(CLOCK_SECOND_FAIL).log; test $$status -ne 0
+	grep -qF 'FAIL slow func second gate enable u_drain/g_stall[0].u_stage_gate/u_icg: enable comes from port axil_wvalid' \
+		$(CLOCK_SECOND_FAIL).log
+	@echo "clock_check rejects the second gate whose enable comes from a port, as it must"
 
 check-reset-fail:
 	scripts/reset_four_state rfft_top $$(cat tests/cases/reset_four_state_bad/plusargs.txt) > build/reset_bad.log 2>&1; \

@@ -452,8 +452,10 @@ Findings E1 to E12 follow.
      - A small group within 50 um of some kept group joins the nearest pair by index, which with
        kept groups on both sides can be the far one.
      - moderate
-     - Open: no such group on the top's placement (the tree stage logs one remote copy); joining by
-       distance is not built.
+     - A small group now joins the kept group whose loads stand nearest, centre to centre, and the
+       tree stage logs each such join with the pair that the index rule would have chosen. On
+       release 1.5's placement the tree stage (run to its split, 4 threads) logs no join at all:
+       every group there is large or remote.
      - tree stage log, ``scripts/clock_check`` block skew
    * - E4
      - A remote copy could put a second gate behind another second gate or leave a leaf over two
@@ -467,8 +469,10 @@ Findings E1 to E12 follow.
        and their copies, whose enables (a stage's ``move`` register, 150 um from the remote copy)
        are timed by sign-off only.
      - moderate
-     - Open, as in D11.
-     - sign-off slack (clock-gating checks)
+     - ``scripts/clock_check`` traces every gate below the regional ones to its registers and
+       fails on any other source or a negative slack at SS or FF (runs/top_gate_enables.rst: 273
+       gates pass on release 1.5's routed top; ``make check-clock-second-fail`` shows the reject).
+     - ``scripts/clock_check`` second gate enables
    * - E6
      - With the top's registers later, clk_cfg no longer leads clk_core everywhere (preview:
        clk_cfg 311 to 390.5 ps, clk_core from about 389 ps), so clk_core to clk_cfg hold paths lose

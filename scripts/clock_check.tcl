@@ -462,6 +462,13 @@ proc enable_cone {net} {
     return $cones($key)
   }
   set cones($key) [list 0 {} [list $key]]
+  # a net held at a constant in this mode (test_mode through the reset synchronizers' bypass, in func mode) starts
+  # nothing
+  set value [net_constant $net]
+  if {$value ne ""} {
+    set cones($key) [list 0 [list [list constant "$key at $value"]] {}]
+    return $cones($key)
+  }
   set depth 0
   set sources {}
   set chain {}
@@ -503,6 +510,21 @@ proc enable_cone {net} {
   }
   set cones($key) [list $depth [lsort -unique $sources] $chain]
   return $cones($key)
+}
+
+# the constant that case analysis sets on a net in this mode, or nothing
+proc net_constant {net} {
+  set pins [get_pins -quiet -of_objects $net]
+  foreach port [get_ports -quiet -of_objects $net] {
+    lappend pins [sta::get_port_pin $port]
+  }
+  foreach pin $pins {
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value eq "0" || $value eq "1"} {
+      return $value
+    }
+  }
+  return ""
 }
 
 proc pin_slack {pin kind} {
@@ -653,9 +675,12 @@ if {$level eq "rfft_top" && $mode eq "func"} {
       lassign $source kind source_name
       if {$kind eq "register"} {
         lappend from $source_name
-      } else {
+      } elseif {$kind ne "constant"} {
         lappend others "$kind $source_name"
       }
+    }
+    if {[llength $from] == 0 && [llength $others] == 0} {
+      lappend others "constants only ([join [lmap source $sources {lindex $source 1}] {, }])"
     }
     set setup [pin_slack $enable_pin max]
     set hold [pin_slack $enable_pin min]
@@ -694,6 +719,67 @@ if {$level eq "rfft_top" && $mode eq "func"} {
   if {[dict size $regional] > 0 && $enable_failures == 0} {
     puts [format "PASS %s %s gate enables: %d gates from registers, decode at most %d gates (limit %d), worst setup\
       %.1f ps, worst hold %.1f ps" $corner $mode [dict size $regional] $deepest $decode_depth_limit $worst_setup $worst_hold]
+  }
+
+  # the gates below the regional ones (a bank's slot and stage gates, the drain's stall and buffer gates, the
+  # register file's field gates, and the flow's copies of them): each enable from registers, with setup and hold
+  # met; their decode depth is listed, the specification's limit of four gates binds the regional gates only
+  set second_failures 0
+  set second_count 0
+  foreach gate $gate_cells {
+    set name [get_full_name $gate]
+    if {[dict exists $regional $name]} {
+      continue
+    }
+    incr second_count
+    set enable_pin [cell_pin $gate ENA]
+    set enable_net [get_nets -quiet -of_objects $enable_pin]
+    if {$enable_net eq ""} {
+      set cone [list 0 [list [list open [get_full_name $enable_pin]]] {}]
+    } else {
+      set cone [enable_cone $enable_net]
+    }
+    lassign $cone depth sources chain
+    set from {}
+    set others {}
+    foreach source $sources {
+      lassign $source kind source_name
+      if {$kind eq "register"} {
+        lappend from $source_name
+      } elseif {$kind ne "constant"} {
+        lappend others "$kind $source_name"
+      }
+    }
+    if {[llength $from] == 0 && [llength $others] == 0} {
+      lappend others "constants only ([join [lmap source $sources {lindex $source 1}] {, }])"
+    }
+    set setup [pin_slack $enable_pin max]
+    set hold [pin_slack $enable_pin min]
+    set group [regsub -all {\[[0-9]+\]} [regsub {/u_icg$} $name {}] {[*]}]
+    set group [regsub {^local_gate_[0-9]+$} $group {local_gate_*}]
+    puts [format "SECOND %s %s %s %s %d %s %s %d" $corner $mode $group $name $depth \
+      [expr {$setup eq "" ? "-" : [format %.1f $setup]}] [expr {$hold eq "" ? "-" : [format %.1f $hold]}] \
+      [llength $from]]
+    set problems {}
+    if {[llength $others] > 0} {
+      lappend problems "enable comes from [join $others {, }]"
+    }
+    foreach kind {setup hold} {
+      set value [set $kind]
+      if {$value eq ""} {
+        lappend problems "no $kind check at [get_full_name $enable_pin]"
+      } elseif {$value < 0} {
+        lappend problems [format "%s slack %.1f ps" $kind $value]
+      }
+    }
+    foreach problem $problems {
+      fail "second gate enable $name" $problem
+      incr second_failures
+    }
+  }
+  if {$second_count > 0 && $second_failures == 0} {
+    puts [format "PASS %s %s second gate enables: %d gates below the regional ones, each from registers with setup\
+      and hold met" $corner $mode $second_count]
   }
 
   # latency split of clk_core: port, clock mux, each gate's tap and output, and the sinks below it

@@ -158,7 +158,7 @@ proc place_at {inst x y} {
 }
 
 # a clock gate whose loads stand over several column pairs gets a clone for each further pair, with the same
-# enable and test enable; a pair with fewer than min_loads loads joins the nearest pair by index that has a gate,
+# enable and test enable; a pair with fewer than min_loads loads joins the pair with a gate whose loads stand nearest,
 # unless its loads stand more than join_reach um from every such pair's loads. The drain's request registers of stall stage 3
 # (12 of them, 150 um west of the stage's other registers) joined the other pair on release 1.4 and ended its
 # tree 30 ps after every other top register at SS, the late end of its 134 ps of block skew
@@ -198,12 +198,32 @@ proc split_gate {gate prefix min_loads} {
       lappend remote $pair
     }
   }
+  # a small group joins the kept group whose loads stand nearest to its own, centre to centre, as the kept groups
+  # stood before any joined them
+  set kept_centres {}
+  dict for {pair loads} $kept {
+    dict set kept_centres $pair [centroid $loads]
+  }
   dict for {pair loads} $groups {
     if {[dict exists $kept $pair]} {
       continue
     }
-    set nearest [lindex [lsort -integer -command [list apply {{pair a b} {
-      expr {abs($a - $pair) - abs($b - $pair)}}} $pair] [dict keys $kept]] 0]
+    lassign [centroid $loads] x y
+    set nearest ""
+    set nearest_distance Inf
+    dict for {other centre} $kept_centres {
+      lassign $centre other_x other_y
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $distance
+      }
+    }
+    set by_index [lindex [lsort -integer -command [list apply {{pair a b} {
+      expr {abs($a - $pair) - abs($b - $pair)}}} $pair] [dict keys $kept_centres]] 0]
+    puts [format "clock: %s: %d loads over pair %d join pair %d, %.1f um centre to centre%s" [$gate getName] \
+      [llength $loads] $pair $nearest $nearest_distance \
+      [expr {$by_index == $nearest ? "" : ", where the nearest pair by index would be $by_index"}]]
     dict lappend kept $nearest {*}$loads
   }
   set gates {}
