@@ -105,7 +105,11 @@ kit's single typical SRAM views and are estimates.
   modes.
 - The gate-enable check traces each enable through repair buffers to its register and matches
   each copy of a gate to its original (`make check-clock-copy-fail` shows it reject a copy whose
-  enable leads elsewhere).
+  enable leads elsewhere). Since commit 99d3e17 it also traces the 273 gates below the regional
+  ones (bank, drain and register-file gates and their copies) to their registers, with their
+  setup and hold at SS and FF, and skips nets that case analysis holds constant (test_mode through
+  the reset synchronizers' bypass); `make check-clock-second-fail` shows it reject such a gate
+  rewired to a port. On release 1.5's routed top all 273 pass (runs/top_gate_enables.rst).
 - Hand-off views: `make views` writes the lane's and the top's database, GDS, LEF, Liberty at SS,
   TT and FF, netlist, SPEF and SDC into build/views, and `make views-check` reads each back
   (runs/handoff.rst; 0 of 15 checks failed on release 1.5's databases, as on releases 1.3 and
@@ -145,10 +149,9 @@ Every row of signoff/pending, from release 1.5, and:
   global route that read the top's branches 27 ps slower than once routed. Commit d46ee12 gives
   such a remote group its own copy of the gate and balances again on the first route; its preview
   gave 67.2 ps at SS and 73.8 ps at FF (runs/top_block_skew.rst).
-- The review findings on the seventh clock form left open (doc/design_review.rst E1, E3, E5, E9,
-  E12): the latency tables of doc/trunk.rst predate it, a small group may join a pair by index
-  rather than distance, the second gates' enables are timed by sign-off only, the first ECO round
-  times the balance chains before their route, and IR, DRC, LVS and equivalence have not run on it.
+- The review findings on the seventh clock form left open (doc/design_review.rst E1, E9, E12): the
+  latency tables of doc/trunk.rst predate it, the first ECO round times the balance chains before
+  their route, and IR, DRC, LVS and equivalence have not run on it.
 - The lane's hold margin of 0.8 ps, under the 4 to 6 ps by which flat timing has read hold inside
   a block worse than alone; in release 1.5 flat timing finds no miss inside the lanes.
 - The lane's mutant draw leaves 18 and 24, which change `res_data` only while `res_valid` is low,
@@ -178,7 +181,7 @@ Other commands:
 | `make top-final` | top through its trunk, clock tree, balance, hold and setup steps, routing, the ECO (slew, setup and hold on the routed wires, then threshold-voltage swaps that need no route) and GDS |
 | `make signoff` | both levels from a clean checkout to GDS (lane at 6 threads, top at 14 from release 1.2 on, 10 before), the sign-off command and the own checks; the lane's checks run beside the top's build; 4 h 4 min for release 1.3, 3 h 54 min for release 1.4 and 4 h 21 min for release 1.5, beside preview runs. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make views views-check` | the hand-off views of both levels into build/views, and their read-back |
-| `make check-clock-fail check-clock-enable-fail check-clock-copy-fail check-reset-fail check-scan-fail check-flat-fail check-layout-fail check-wells-fail` | each own check on its bad input, which must fail |
+| `make check-clock-fail check-clock-enable-fail check-clock-copy-fail check-clock-second-fail check-reset-fail check-scan-fail check-flat-fail check-layout-fail check-wells-fail` | each own check on its bad input, which must fail |
 | `make check-floorplan top-check-floorplan` | outline, utilization, pins, macros, chains, layers |
 | `make lane-early top-early` | early sign-off of each level |
 | `bash .ci/run` | everything CI runs (about 13 minutes from a clean clone with an empty HOME; at commit b782f78: 17 passed, 0 failed, in 13 minutes) |
