@@ -520,5 +520,6 @@ Findings E1 to E12 follow.
      - IR, DRC, LVS and equivalence did not run on the preview, after 250 cells were added to a
        routed top.
      - moderate
-     - Open until the next release.
+     - Release 1.6 (commit ee1611e) ran them on the seventh structure: IR (0.91% on VDD, 0.96% on
+       VSS), DRC, LVS, routing and equivalence pass (runs/release.rst).
      - ``make signoff``

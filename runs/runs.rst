@@ -47,6 +47,8 @@ lane (aae349a), 1.5    sign-off     +50.3     0         +0.8       0         0  
 top (aae349a), 1.5     sign-off     +12.0     0         +7.6       0         0    10,441    release.rst
 top preview skw        sign-off     +39.5     0         +18.0      0         n/a  n/a       top_block_skew.rst
 top preview skw2       sign-off     +52.5     0         +11.0      0         n/a  n/a       top_block_skew.rst
+lane (ee1611e), 1.6    sign-off     +50.3     0         +0.8       0         0    6,081     release.rst
+top (ee1611e), 1.6     sign-off     +39.3     0         +12.0      0         0    10,370    release.rst
 =====================  ===========  ========  ========  =========  ========  ===  ========  ===========================
 
 Area is the standard-cell area (macros aside), as placed or as routed. A sign-off row's slack is
@@ -86,4 +88,5 @@ placement and judged by the slack, electrical and routing checks; the hold figur
 trial's, the one whose last route keeps the clock nets' guides. The rows of release 1.5 come from one ``make signoff SIGNOFF_FLAGS=--record`` in a clean
 checkout of commit aae349a; its lane's final DEF and netlist are release 1.4's, byte for byte. The skw and skw2 rows are the flows of
 commits d46ee12 and 6f3297d from release 1.4's placement and lane, judged by the slack, electrical, routing and clocks
-checks and ``scripts/clock_check``.
+checks and ``scripts/clock_check``. The rows of release 1.6 come from one ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean checkout of commit ee1611e (hold: the worst of both modes at FF); its lane's final DEF and netlist are release 1.5's.

@@ -11,36 +11,31 @@ tagged by profile, chirp and lane. The block is hardened as eight copies of `rff
 
 ![rfft_top, routed](runs/rfft_top_final.png)
 
-The design is not signed off. Release 1.5 is one `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit aae349a (runs/release.rst). In it the lane signs off, SIGNOFF PASS with 28 checks
-(the record check is not applicable in a recording run), with the same final layout as release 1.4
-(clock tree 208.1 ps at SS, 53.0% of its rows routed). The top, built from synthesis to GDS in the
-same run, ends SIGNOFF FAIL with 26 checks passed, failing the slack, clocks and electrical checks.
-Setup (+12.0 ps) and hold in both modes at SS, TT and FF (+7.6 ps at FF) are met; the slack check
-fails only on its two pending rows for hold at FF, under which nothing fails any more. Its routing,
-DRC, LVS and IR (0.88% on VDD, 0.93% on VSS) pass, and flat timing passes in both modes. It misses
-slew on 62 pins at SS, the load limit on one delay cell, the clock-pin slew limit at TT on 5 pins
-(60.256 ps against 60) and clk_core's block skew (128.3 ps at SS, 134.8 ps at FF) in the own clock
-check. The misses are in signoff/pending and under Open below.
+The design is not signed off. Release 1.6 is one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit ee1611e (runs/release.rst), the first with the seventh clock structure. In it
+the lane signs off, SIGNOFF PASS with 28 checks (the record check is not applicable in a recording
+run), with the same final layout as releases 1.4 and 1.5. The top, built from synthesis to GDS in
+the same run, ends SIGNOFF FAIL with 27 checks passed: setup (+39.3 ps), hold in both modes at SS,
+TT and FF (+12.0 ps at FF), load, clock-pin slew (53.3 ps at TT), routing, DRC, LVS, IR and
+equivalence pass, and every own script passes, the clock check among them (clk_core block skew
+84.9 ps at SS and 83.2 ps at FF, insertion 475.6 ps). It misses slew on 6 pins at SS (worst 0.3765
+ns against 0.32 ns), on three scan-in nets driven by delay cells of the shift-mode hold steps,
+which the last route took three times their length; the clocks and electrical checks also fail on
+pending rows of release 1.5 under which nothing fails any more, which signoff/pending no longer
+holds. The miss is in signoff/pending and under Open below.
 
-Release 1.5: commit aae349a, one `make signoff` from a clean checkout. rfft_lane SIGNOFF PASS,
-rfft_top SIGNOFF FAIL; own scripts pass on the lane, and on the top check_layout, flat_timing,
-lane_wells, scan_shift and reset_four_state pass while clock_check fails (runs/release.rst).
-Releases 1.0 (commit f1c63de) to 1.4 (commit e7dfff9) are recorded in the same file. Flow
-changes have landed since and are in no release yet (commits d46ee12, 6f3297d, 5904ebe and
-76b2ec6, the last two taking back 6f3297d's 25 ps margin and nearest rounding): a remote group
-of a second gate's registers gets its own copy of the gate, global routing keeps the whole capacity
-of M5 to M7, the tree is balanced once more on the first route's wires, the last route keeps every
-untouched net's guides with a 20 ps hold margin, and a far-register buffer more than 150 um from
-its source gets a repeater. A preview of d46ee12 from release 1.4's placement met block skew (67.2
-ps at SS, 73.8 ps at FF), setup (+39.5 ps) and hold (+18.0 ps at FF), and left one slew miss, which
-the repeater of 6f3297d removed on a second preview (runs/top_block_skew.rst); no release has run
-with them, and no preview with exactly the committed set.
+Release 1.6: commit ee1611e, one `make signoff` from a clean checkout. rfft_lane SIGNOFF PASS,
+rfft_top SIGNOFF FAIL (slew on 6 pins at SS); own scripts pass at both levels: check_layout,
+clock_check, flat_timing, lane_wells, scan_shift and reset_four_state (runs/release.rst). Releases
+1.0 (commit f1c63de) to 1.5 (commit aae349a) are recorded in the same file. Since the release,
+commit 99d3e17 extends the clock check to the 273 gates below the regional gates and makes a small
+clock group join the nearest kept group by distance; neither has run in a release. The hand-off
+views were last built from release 1.5's databases.
 
 ## Targets and results
 
-Every figure comes from release 1.5: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
-commit aae349a, with the sign-off command's runs (runs/signoff.csv) and the own scripts
+Every figure comes from release 1.6: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
+commit ee1611e, with the sign-off command's runs (runs/signoff.csv) and the own scripts
 (runs/release.rst), unless the row names another source. Figures through the memories rest on the
 kit's single typical SRAM views and are estimates.
 
@@ -48,8 +43,8 @@ kit's single typical SRAM views and are estimates.
 | --- | --- | --- | --- |
 | clk_core setup at SS, lane | 1.0 GHz | +50.3 ps, sign-off, both modes | runs/release.rst |
 | hold at FF, lane | no violation | +0.8 ps over both modes (met) | same |
-| clk_core setup at SS, top | 1.0 GHz | +12.0 ps, both modes | runs/release.rst |
-| hold, top | no violation | +7.6 ps at FF in both modes, +16.5 ps at TT, +22.0 ps at SS (met) | same |
+| clk_core setup at SS, top | 1.0 GHz | +39.3 ps, both modes | runs/release.rst |
+| hold, top | no violation | +12.0 ps at FF (shift; +12.5 ps func), +18.4 ps at TT, +21.5 ps at SS (met) | same |
 | throughput | at least 990 per mille | 1000 per mille | bench, `+test=workload` |
 | cells per lane | 42,691 synthesized, 44,009 placed (doc/specification.rst) | 42,691 synthesized | signoff size check |
 | cells at the top | 43,748 synthesized, 57,483 placed | 43,748 synthesized | signoff size check |
@@ -59,16 +54,16 @@ kit's single typical SRAM views and are estimates.
 | SLVT share | at most 35% | lane 23.2%, top 17.1%, block 22.3% | scripts/check_layout |
 | insertion, lane | within 595 ps (budget 220 ps) | clk_core 208.1 ps SS, 149.2 ps FF; clk_if 170.4 ps SS | scripts/clock_check |
 | skew inside a lane | at most 80 ps | clk_core 35.3 ps SS, 42.7 ps FF; clk_if 21.5 ps SS | scripts/clock_check |
-| lane-pin spread | at most 25 ps at SS and FF | 5.7 ps SS, 5.1 ps FF | scripts/clock_check, top |
-| insertion, block | 595 ps clk_core and clk_if, 420 ps clk_cfg | clk_core 512.4 ps SS, 383.9 ps FF; clk_if 344.5 ps SS; clk_cfg 399.6 ps SS, 288.2 ps FF | scripts/clock_check, top |
-| skew across the block | at most 100 ps | clk_core 128.3 ps SS, 134.8 ps FF (missed; 67.2 and 73.8 ps on the preview of d46ee12, runs/top_block_skew.rst); clk_if 24.5 ps SS; clk_cfg 72.0 ps SS, 72.8 ps FF | same |
-| gate enables | from registers, at most four gates | 37 gates, each from registers within four gates (repair buffers counted), slack met at SS and FF (worst setup 330.5 ps, hold 72.9 ps) | same |
+| lane-pin spread | at most 25 ps at SS and FF | 10.5 ps SS, 8.2 ps FF | scripts/clock_check, top |
+| insertion, block | 595 ps clk_core and clk_if, 420 ps clk_cfg | clk_core 475.6 ps SS, 333.6 ps FF; clk_if 344.5 ps SS; clk_cfg 382.9 ps SS, 259.0 ps FF | scripts/clock_check, top |
+| skew across the block | at most 100 ps | clk_core 84.9 ps SS, 83.2 ps FF; clk_if 24.5 ps SS; clk_cfg 63.9 ps SS, 51.5 ps FF | same |
+| gate enables | from registers, at most four gates | 37 gates, each from registers within four gates (repair buffers counted), slack met at SS and FF (worst setup 363.3 ps, hold 80.0 ps) | same |
 | gated clk_core flops | at least 90% | 98.9% (54,817 of 55,449) | same |
-| clock-pin slew | ASAP7 60 ps at TT | lane met; top 60.256 ps on 5 of 13,829 pins (missed) | sign-off |
-| slew and load | the sign-off limits (0.32 ns, 23.04 fF) | lane met; top slew on 62 pins at SS, 5 at TT, 1 at FF, load on 1 pin (26.4 fF) (missed; 1 slew pin on the preview of d46ee12) | sign-off |
-| static IR | 1% lane, 1% top | lane 0.88%; top 0.88% on VDD, 0.93% on VSS | sign-off |
+| clock-pin slew | ASAP7 60 ps at TT | lane met; top 53.3 ps (met) | sign-off |
+| slew and load | the sign-off limits (0.32 ns, 23.04 fF) | lane met; top load met, slew on 6 pins at SS (worst 0.3765 ns; missed), met at TT and FF | sign-off |
+| static IR | 1% lane, 1% top | lane 0.88%; top 0.91% on VDD, 0.96% on VSS | sign-off |
 | DRC and LVS | clean | both pass at both levels, and the top's routing check finds no violation | sign-off |
-| flat timing | both modes at SS and FF | met: func setup +37.8 ps at SS, func and shift hold +0.8 ps at FF (inside a lane) | scripts/flat_timing |
+| flat timing | both modes at SS and FF | met: func setup +61.2 ps at SS, func and shift hold +0.8 ps at FF (inside a lane) | scripts/flat_timing |
 | coverage | 90% of lines and branches | 100% and 100% (top configuration); 99.2% and 98.0% in the lane's own run | signoff coverage |
 | mutants | 85% of 30, 70% of 20 | top 93% (28 of 30), 95% (19 of 20), survivors 19, 24 and 90; lane 90% (27 of 30), 100% (20 of 20) with the bench and the lane bench (runs/mutants.rst) | signoff mutants |
 
@@ -89,11 +84,11 @@ kit's single typical SRAM views and are estimates.
 - The top's clock structure and its latency budget (doc/trunk.rst), reviewed before its build
   against the requirements (doc/design_review.rst, C1 to C12), and its sixth form (tree buffers at
   their loads' median, far registers on sibling buffers, the clk_if trunk), reviewed during the
-  build of release 1.2 (D1 to D12). In release 1.5 clk_core reaches its latest register at 512.4
-  ps at SS, clk_cfg at 399.6 ps, the lane pins agree within 5.7 ps, and every regional gate's
+  build of release 1.2 (D1 to D12). In release 1.6 clk_core reaches its latest register at 475.6
+  ps at SS, clk_cfg at 382.9 ps, the lane pins agree within 10.5 ps, and every regional gate's
   enable comes from a register within four gates. Its seventh form (commits d46ee12 and 6f3297d)
   was reviewed after its first preview (E1 to E12).
-- The top of release 1.5 built from synthesis to GDS in one run, routed, repaired by its ECO in
+- The top of release 1.6 built from synthesis to GDS in one run, routed, repaired by its ECO in
   three rounds (slew, load and setup at SS; shift-mode hold at SS and FF; hold at SS; stronger last
   cells on the balance chains; hold at FF with a route of the whole top; then the scan-tree step, a
   second design step, the four hold steps, a third design step, hold at TT and a last hold step at
@@ -116,44 +111,35 @@ kit's single typical SRAM views and are estimates.
   1.4).
   Integration notes in doc/integration.rst.
 - Releases 1.0 (commit f1c63de), 1.1 (commit defc921), 1.2 (commit 4dc8a70), 1.3 (commit
-  e253e7b), 1.4 (commit e7dfff9) and 1.5 (commit aae349a), each one `make signoff` from a clean
-  checkout (runs/release.rst).
+  e253e7b), 1.4 (commit e7dfff9), 1.5 (commit aae349a) and 1.6 (commit ee1611e), each one
+  `make signoff` from a clean checkout (runs/release.rst).
 - Flat timing: the lane's constraints hold the read pointer synchronizer's first stage with the
-  top's pin offset (commit 0bb7905), and in release 1.5 flat timing is met in both modes at SS and
+  top's pin offset (commit 0bb7905), and in release 1.6 flat timing is met in both modes at SS and
   FF, inside the lanes and at the top.
-- Hold at the top: met at SS, TT and FF in both modes in release 1.5 (+7.6 ps at FF), after the last
+- Hold at the top: met at SS, TT and FF in both modes in release 1.6 (+12.0 ps at FF), after the last
   routes kept the clock nets' guides and the last round timed detoured nets without their wires
   (commits fd71c22 and 905297e, runs/top_eco_routes.rst).
 - The project's own checks, each seen to fail on its bad input (tests/cases/*_bad):
   `scripts/check_layout`, `clock_check`, `flat_timing`, `scan_shift`, `reset_four_state`,
   `lane_wells`.
+- The seventh clock structure in release 1.6: clk_core block skew 84.9 ps at SS and 83.2 ps at FF,
+  insertion 475.6 ps, lane-pin spread 10.5 and 8.2 ps, clock-pin slew 53.3 ps at TT, load met
+  (runs/release.rst).
 
 ## Open
 
-Every row of signoff/pending, from release 1.5, and:
+Every row of signoff/pending, from release 1.6, and:
 
-- Slew on 62 pins at SS (5 at TT, 1 at FF; worst 0.648 ns) and the load limit on one delay cell
-  of the last hold step (26.4 fF): nets of the last route that start just west of a bank memory
-  and end east of it detour around the memory's end, and each route detours another set, so a
-  repair on one route's wires leaves new misses on the next. Over a memory M6 is the only
-  horizontal layer, and the platform's routing adjustment took a quarter of it; commit d46ee12
-  keeps M5 to M7 whole (440 detoured nets became 166 on a global route of release 1.4's top) and
-  routes the last time on the previous route's guides, which left one slew miss on a preview, the
-  clk_cfg root's 345 um wire to `clock_far_1`, which the repeater of commit 6f3297d removed on a
-  second preview (runs/top_block_skew.rst).
-- Clock-pin slew at TT: 60.256 ps on 5 of 13,829 pins (`u_axil/reg_read_word[7]/CLK` the worst),
-  against 60 ps; 59.8 ps on the preview of d46ee12.
-- Block skew of clk_core (128.3 ps at SS, 134.8 ps at FF): the drain's request registers of stall
-  stage 3 stand about 140 um from their stage gate and end latest (512.4 ps at SS), the bank 0
-  and 1 registers behind the bank gates' copies earliest (384.1 ps). The tree stage balanced on a
-  global route that read the top's branches 27 ps slower than once routed. Commit d46ee12 gives
-  such a remote group its own copy of the gate and balances again on the first route; its preview
-  gave 67.2 ps at SS and 73.8 ps at FF (runs/top_block_skew.rst).
-- The review findings on the seventh clock form left open (doc/design_review.rst E1, E9, E12): the
-  latency tables of doc/trunk.rst predate it, the first ECO round times the balance chains before
-  their route, and IR, DRC, LVS and equivalence have not run on it.
+- Slew on 6 pins at SS (worst 0.3765 ns against 0.32 ns; met at TT and FF): three scan-in hops of
+  bank 3's slot 2, each driven by an HB4xp67 delay cell of the shift-mode hold steps placed beside
+  the hop's source (`hold16264`, `hold16247`, `hold16248`), whose 24 um nets the last route took
+  over 76 to 81 um. The threshold-voltage swap step leaves delay cells alone; a swap of such a cell
+  where its hold paths keep their margin at FF is not built.
+- The review findings on the seventh clock form left open (doc/design_review.rst E1, E9): the
+  latency tables of doc/trunk.rst still give release 1.5's figures and predate the structure, and
+  the first ECO round times the balance chains before their route.
 - The lane's hold margin of 0.8 ps, under the 4 to 6 ps by which flat timing has read hold inside
-  a block worse than alone; in release 1.5 flat timing finds no miss inside the lanes.
+  a block worse than alone; in release 1.6 flat timing finds no miss inside the lanes.
 - The lane's mutant draw leaves 18 and 24, which change `res_data` only while `res_valid` is low,
   and 27, which is equivalent under the interface's command spacing (runs/mutants.rst).
 - The top's Liberty view has no timing for the AXI4-Lite ports (forwarded clock), and SPEF is one
@@ -179,12 +165,12 @@ Other commands:
 | `make lane-final lane-views` | lane to GDS, and the routed lane's views one corner a session |
 | `make top-place` | top from RTL to placement with the lanes as abstracts |
 | `make top-final` | top through its trunk, clock tree, balance, hold and setup steps, routing, the ECO (slew, setup and hold on the routed wires, then threshold-voltage swaps that need no route) and GDS |
-| `make signoff` | both levels from a clean checkout to GDS (lane at 6 threads, top at 14 from release 1.2 on, 10 before), the sign-off command and the own checks; the lane's checks run beside the top's build; 4 h 4 min for release 1.3, 3 h 54 min for release 1.4 and 4 h 21 min for release 1.5, beside preview runs. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | both levels from a clean checkout to GDS (lane at 6 threads, top at 14 from release 1.2 on, 10 before), the sign-off command and the own checks; the lane's checks run beside the top's build; 4 h 4 min for release 1.3, 3 h 54 min for release 1.4 and 4 h 21 min for release 1.5 and 3 h 51 min for release 1.6, beside preview runs. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make views views-check` | the hand-off views of both levels into build/views, and their read-back |
 | `make check-clock-fail check-clock-enable-fail check-clock-copy-fail check-clock-second-fail check-reset-fail check-scan-fail check-flat-fail check-layout-fail check-wells-fail` | each own check on its bad input, which must fail |
 | `make check-floorplan top-check-floorplan` | outline, utilization, pins, macros, chains, layers |
 | `make lane-early top-early` | early sign-off of each level |
-| `bash .ci/run` | everything CI runs (about 13 minutes from a clean clone with an empty HOME; at commit b782f78: 17 passed, 0 failed, in 13 minutes) |
+| `bash .ci/run` | everything CI runs (about 13 minutes from a clean clone with an empty HOME; at commit 915c225: 17 passed, 0 failed, in 15 minutes) |
 
 `build/` holds every generated file and is not committed.
 
