@@ -55,7 +55,10 @@ ECO                ``flow/lib/eco_hold.tcl``: shift-mode       ``trunk_rule.tcl`
                                                                net's guides;
                                                                ``flow/lib/eco_swap.tcl``:
                                                                threshold-voltage swaps for setup
-                                                               and slew at the slow corner
+                                                               and slew at the slow corner, and a
+                                                               hold check at the fast corner in
+                                                               both modes that undoes a delay
+                                                               cell's swap below 20 ps of slack
 views              ``abstract.tcl``, one corner a session      reads the routed lane's views
 =================  ==========================================  ====================================
 

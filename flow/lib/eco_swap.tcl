@@ -31,6 +31,69 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "apply"} {
   exit
 }
 
+# hold at the fast corner for the delay cells that the slow session put on SLVT: a swap stays only where every
+# hold path through the cell keeps the margin in this session's mode, and the others go back to their flavour
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "hold"} {
+  load_design 5_route.odb 5_eco_base.sdc
+  read_spef $::env(RESULTS_DIR)/5_eco_swap.spef
+  set mode_sdc $::env(RESULTS_DIR)/$::env(RUN_LOG_NAME_STEM).sdc
+  set channel [open $mode_sdc w]
+  puts $channel "set ::clock_tree_built 1"
+  puts $channel "set ::test_pins_free 1"
+  puts $channel "source $::env(PROJECT_ROOT)/$::env(ECO_CONSTRAINTS)"
+  close $channel
+  read_sdc $mode_sdc
+  set_propagated_clock [all_clocks]
+
+  set block [ord::get_db_block]
+  set channel [open $swap_list r]
+  set swaps {}
+  set delay_cells {}
+  while {[gets $channel line] >= 0} {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 984 "the swap list names $name, which the block does not hold"
+    }
+    if {[string match HB* $master_name]} {
+      dict set delay_cells $name [[$inst getMaster] getName]
+    }
+    dict set swaps $name $master_name
+    replace_cell $name [get_full_name [lindex [get_lib_cells */$master_name] 0]]
+  }
+  close $channel
+
+  set margin $::env(HOLD_SLACK_MARGIN)
+  dict for {name master_name} $delay_cells {
+    set slack ""
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+      foreach end [find_timing_paths -through $pin -path_delay min -group_path_count 1] {
+        set value [get_property $end slack]
+        if {$slack eq "" || $value < $slack} {
+          set slack $value
+        }
+      }
+    }
+    if {$slack eq ""} {
+      puts "eco: $name keeps SLVT, no hold path through it in this mode"
+    } elseif {$slack < $margin} {
+      replace_cell $name [get_full_name [lindex [get_lib_cells */$master_name] 0]]
+      dict unset swaps $name
+      puts "eco: $name back to $master_name, hold slack [format %.1f $slack] ps on SLVT"
+    } else {
+      puts "eco: $name keeps SLVT, hold slack [format %.1f $slack] ps"
+    }
+  }
+
+  set channel [open $swap_list w]
+  dict for {name master_name} $swaps {
+    puts $channel [list $name $master_name]
+  }
+  close $channel
+  puts "eco: [dict size $swaps] swaps kept, [dict size $delay_cells] of them on delay cells before this check"
+  exit
+}
+
 set base_sdc $::env(RESULTS_DIR)/5_eco_base.sdc
 set channel [open $base_sdc w]
 puts $channel "set ::clock_tree_built 1"
@@ -57,9 +120,9 @@ foreach inst [$block getInsts] {
 
 # setup: each cell on the worst path of a failing endpoint takes the SLVT flavour, a round at a time; the resizer's
 # own swap move stopped in the global router's callback on this routed block (signal 11)
-proc faster {inst} {
+proc faster {inst {delay_cells 0}} {
   set master [[$inst getMaster] getName]
-  if {[string match HB* $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+  if {(!$delay_cells && [string match HB* $master]) || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
     return 0
   }
   set cell [get_lib_cells -quiet */${stem}SL]
@@ -96,7 +159,9 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
-# edges over their limit: the driver takes the SLVT flavour, except a delay cell, whose delay holds a hold path
+# edges over their limit: the driver takes the SLVT flavour. A delay cell does too, and the fast-corner sessions
+# after this one undo that where its hold paths lose their margin (release 1.6 left three HB4 cells at the source
+# end of 76 um scan-in wires at 0.377 ns, with 106 ps of hold slack at FF)
 proc slew_pins {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -128,7 +193,7 @@ for {set round 0} {$round < 3} {incr round} {
   set count 0
   foreach name [dict keys $drivers] {
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && [faster $inst]} {
+    if {$inst ne "NULL" && [faster $inst 1]} {
       incr count
     }
   }

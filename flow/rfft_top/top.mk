@@ -148,6 +148,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/ec
 		ECO_SIGNAL_GUIDES=1 ECO_HOLD_DETOUR=1 HOLD_SLACK_MARGIN=20
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) RUN_LOG_NAME_STEM=5_9_eco_swap CORNERS=slow \
 		ECO_CONSTRAINTS=constraints/rfft_top_func.sdc
+	$(foreach mode,func shift,$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) \
+		RUN_LOG_NAME_STEM=5_9_eco_swap_hold_$(mode) CORNERS=fast ECO_STEP=hold \
+		ECO_CONSTRAINTS=constraints/rfft_top_$(mode).sdc HOLD_SLACK_MARGIN=20 &&) true
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) RUN_LOG_NAME_STEM=5_9_eco_swap_apply \
 		ECO_STEP=apply
 
