@@ -139,3 +139,51 @@ access registers) were not repaired in that round, so the committed last round a
 shift-mode hold step at FF with the same rule; the slew misses come back with every route, and the
 one route violation is the router's, beside the clk_core keep-out, as on release 1.1. The committed
 flow has not run as a whole with this rule.
+
+Delay cells over their slew limit
+---------------------------------
+
+Release 1.6 missed only slew at SS, on six pins of three nets. Each is driven by an HB4xp67 delay
+cell (hold16264, hold16247, hold16248) that a shift-mode hold step placed beside its source,
+``u_clocking/cfg_reset_q[4]`` and its neighbours at x = 309 um, and each feeds the scan input of a
+sample register in bank 3, slot 2. The nets span 24 um and were routed over 76 to 81 um, so the
+weak delay cell gave 0.354 to 0.377 ns where 0.32 ns is the limit. The swap step already moved
+such drivers to SLVT, but skipped delay cells, because their delay is what a hold path needs.
+
+The same paths at FF, from the sign-off parasitics of release 1.6 (shift mode, clk_scan, 66 ps of
+clock skew between the ``u_clocking`` registers and bank 3):
+
+==============  ====================  ====================  ====================
+Flavour         SI slew at SS (ns)    hold slack at FF      hold slack at SS
+==============  ====================  ====================  ====================
+RVT (as built)  0.354 to 0.377        105.7 to 143.1 ps     264 to 350 ps
+LVT             0.295 to 0.308        90.0 to 128.1 ps      213 to 300 ps
+SLVT            0.255 to 0.268        80.2 to 118.8 ps      184 to 272 ps
+==============  ====================  ====================  ====================
+
+``flow/lib/eco_swap.tcl`` now gives a delay cell that drives an edge over its limit the SLVT
+flavour too, and two fast-corner sessions (func and shift mode, ``ECO_STEP=hold``) follow the
+slow one: each applies the swap list, times every hold path through each swapped delay cell and
+puts the cell back on its own flavour where the worst slack is under 20 ps (the last hold step's
+margin). With a margin of 100 ps in place of 20, the func session put hold16264 back (77.2 ps),
+which shows the undo path working.
+
+Run swp: release 1.6's routed top (``5_route.odb`` after its swaps) through the changed swap step,
+its two hold sessions, the apply step and the final stage, then ``signoff run --only
+slack,electrical,routing,clocks``.
+
+==============================  ======================  ======================
+Figure                          release 1.6             swp
+==============================  ======================  ======================
+swaps                           0 delay cells           3 delay cells to SLVT, all
+                                                        kept (77.2 / 116.0 / 116.4 ps
+                                                        at FF, func and shift alike)
+slew, SS                        6 pins, 0.3765 ns       met
+hold, FF (func / shift)         +12.5 / +12.0 ps        +12.5 / +12.0 ps
+setup, SS                       +39.3 ps                +39.3 ps
+slack, electrical, routing,     FAIL (electrical)       4 of 4 passed
+clocks
+==============================  ======================  ======================
+
+DRC, LVS, equivalence and the project's own checks were not run on swp; release 1.7 runs them on
+the whole flow with this step.
