@@ -438,7 +438,9 @@ Findings E1 to E12 follow.
        and the preview 390.5 ps in all (29.5 ps under 420 ps); the clk_core table names a lane mean
        of about 480 ps where the balance aims at the middle of the lanes' flops.
      - moderate
-     - Open: the tables are rewritten from the next release's clock check.
+     - Closed: doc/trunk.rst now gives the budget beside release 1.6's measured split (clk_cfg 30.2,
+       130.0 and 222.7 ps, 382.9 ps in all; clk_core target 410.9 ps, the middle of the lanes'
+       flip-flops), and its arrival and gate-enable tables are the clock check's of that run.
      - ``scripts/clock_check`` insertion, latency split
    * - E2
      - The balance counts whole cells rounded down, so a branch 8 to 22 ps early takes none: the

@@ -84,38 +84,44 @@ Latency budget
 --------------
 
 All figures are arrivals at SS with the 5% late derate, from the clk_core pin, as
-``scripts/clock_check`` measures them on the routed layout.
+``scripts/clock_check`` measures them on the routed layout. The measured column is release 1.6
+(commit ee1611e, runs/release.rst).
 
-=============================================  =============  ========================
-Segment                                        Budget (ps)    Arrival after it (ps)
-=============================================  =============  ========================
-clk_core pin to the clock mux output           60             60
-mux to trunk leaf output (four buffers)        160            220
-trunk leaf to lane pin (lane gate and wire)    60             280 (spread 25)
-lane pin to lane flip-flops (lane tree)        220            500 (lane skew 65)
-trunk leaf to regional gate output (top)       110            330
-regional gate to top registers (tree, chain)   120 to 180     450 to 510 (balanced)
-margin to the 595 ps limit                     95
-=============================================  =============  ========================
+=============================================  ===========  ==================  ==================
+Segment                                        Budget (ps)  Arrival after it    Measured (ps)
+=============================================  ===========  ==================  ==================
+clk_core pin to the clock mux output           40           40                  30.0
+mux to the lane gates' inputs (trunk)          190          230                 193.9 to 203.0
+lane gate and wire to the lane pin             50           280 (spread 25)     230.5 to 241.0
+lane pin to the lane's sinks (lane tree)       220          500                 354.2 to 449.1
+mux to a regional gate's output (tap, feeder)  180 to 410   220 to 450          215.9 to 438.0
+regional gate to the top registers             to target    target, about 410   381.3 to 475.6
+margin to the 595 ps limit                     95                               119.4
+=============================================  ===========  ==================  ==================
 
-The top's registers are balanced to the lanes' flip-flop mean (about 480 ps), so the block skew is
-the lane-pin spread plus the lane skew, about 90 ps against the 100 ps limit. The clock check counts
-the flip-flops of the top and of the lanes for skew, and flip-flops and memories for insertion.
+The lane's own tree puts its flip-flops 123.8 to 208.1 ps behind the pin (the earliest sink is a
+memory), so the lanes' flip-flops spread by the lane-pin spread plus about 85 ps. The top's
+registers are balanced to the middle of that spread, the mean lane pin plus the middle of the
+lane's own flip-flop arrivals (410.9 ps on release 1.6), so that the top's registers fall inside
+the lanes' spread and the block skew stays near the lanes' own, 84.9 ps against 100 ps. A regional
+gate may end anywhere before the target, since the tree and the balance chain below it take up the
+rest, and the copies of a gate that serve only a few far registers end latest. The clock check
+counts the flip-flops of the top and of the lanes for skew, and flip-flops and memories for
+insertion.
 
 clk_cfg counts from the clk_core pin through the divider and is not balanced to clk_core:
 
-=============================================  =============  ========================
-Segment                                        Budget (ps)    Arrival after it (ps)
-=============================================  =============  ========================
-clk_core pin to ``trunk_root`` output          95             95
-divider clock to output                        50             145
-clk_cfg mux                                    40             185
-clk_cfg tree to the west-end registers         180            365
-margin to the 420 ps limit                     55
-=============================================  =============  ========================
+=============================================  ===========  ==================  ==================
+Segment                                        Budget (ps)  Arrival after it    Measured (ps)
+=============================================  ===========  ==================  ==================
+clk_core pin to the divider's clock pin        40           40                  30.2
+divider, inverter and clk_cfg mux              140          180                 130.0
+clk_cfg mux to the latest clk_cfg register     240          420                 222.7
+margin to the 420 ps limit                     0                                37.1
+=============================================  ===========  ==================  ==================
 
-clk_cfg therefore reaches its registers about 90 to 150 ps before clk_core reaches the hand-over
-registers. A hand-over register loads only on the clk_core edge in the middle of a clk_cfg period
+clk_cfg therefore reaches its registers (319.0 to 382.9 ps) about 30 to 130 ps before clk_core
+reaches the hand-over registers (411.6 to 451.5 ps). A hand-over register loads only on the clk_core edge in the middle of a clk_cfg period
 (cfg_phase, checked by an assertion in ``top_regs``), so its setup path from clk_cfg spans one
 clk_core period plus that lead, and its hold check keeps the multicycle of one. Paths from clk_core
 into clk_cfg registers (status and the configuration reset) lose the lead from their one clk_core
@@ -172,21 +178,19 @@ top (below) the lane pins come 20 to 25 ps earlier than on the global route.
 Measured on the routed top
 --------------------------
 
-``scripts/clock_check`` on the top of release 1.5 (runs/release.rst, commit aae349a), with extracted
+``scripts/clock_check`` on the top of release 1.6 (runs/release.rst, commit ee1611e), with extracted
 parasitics and the 5% late derate, gives the split below, the lanes' own tree from the routed lane's
 check (its minimum of 123.8 ps at SS is a memory's clock pin, its flops end at 208.1 ps). The lane
-pins lie at 236.7 to 242.4 ps at SS (spread 5.7 ps, 5.1 ps at FF), so the lanes' flops end at
-about 451 ps. clk_core reaches its latest register at 512.4 ps at SS, within the 595 ps budget, and
-its registers span 384.1 to 512.4 ps, a block skew of 128.3 ps at SS and 134.8 ps at FF against 100
-ps. The late end is the drain's request registers of stall stage 3, behind the stall-3 stage gate
-below the drain gate's copy ``regional_gate_15``, about 140 um from that stage gate. The early end
-is the bank 0 and 1 registers behind the bank gates' copies (``regional_gate_19`` and
-``regional_gate_18``). clk_cfg ends at 399.6 ps at SS (30.2 ps to the divider, 130.0 ps through the
-divider and the clk_cfg mux, 239.4 ps from the mux to the latest register) within 420 ps, and its
-registers span 72.0 ps at SS and 72.8 ps at FF. clk_if reaches the lanes' flops at 344.5 ps, with a
-skew of 24.5 ps at SS and 10.5 ps at FF. Release 1.5 predates the seventh structure (commits
-d46ee12 and 6f3297d), whose preview from release 1.4's placement gave a block skew of 67.2 ps at SS
-and 73.8 ps at FF (runs/top_block_skew.rst).
+pins lie at 230.5 to 241.0 ps at SS (spread 10.5 ps, 8.2 ps at FF). clk_core reaches its latest
+register at 475.6 ps at SS (333.6 ps at FF), within the 595 ps budget, and the block skew over the
+lanes' and the top's flip-flops is 84.9 ps at SS and 83.2 ps at FF against 100 ps. The top's
+registers span 381.3 to 475.6 ps at SS. The late end is the drain, whose gate ``u_drain_gate`` is
+fed first from the split and whose stage gates stand with their registers; the early end is the
+bank 0 registers behind the bank gate's copy ``regional_gate_20``. clk_cfg ends at 382.9 ps at SS
+(30.2 ps to the divider, 130.0 ps through the divider and the clk_cfg mux, 222.7 ps from the mux to
+the latest register) within 420 ps, and its registers span 63.9 ps at SS and 51.5 ps at FF. clk_if
+reaches the lanes' flops at 344.5 ps, with a skew of 24.5 ps at SS and 10.5 ps at FF. At least
+98.9% of clk_core's flip-flops (54,817 of 55,449) stand behind a gate.
 
 Arrivals of clk_core at SS in func mode, in ps:
 
@@ -196,43 +200,43 @@ Point                                    In     Out    Lane pin  Sinks  Min    M
 ``clk_core`` port                               0.0
 ``u_clocking/u_core_mux/u_mux``          1.9    30.0
 lane tree behind ``rfft_lane/clk_core``                          5349   123.8  193.7  208.1
-``g_bank_gate[0]``                       235.7  264.6            478    420.1  432.5  441.3
-``g_bank_gate[1]``                       235.8  267.5            478    422.4  432.2  441.4
-``g_bank_gate[2]``                       235.7  262.4            772    421.9  436.6  450.8
-``g_bank_gate[3]``                       299.4  318.8            206    421.1  424.8  446.6
-``g_bank_gate[4]``                       259.7  287.0            772    428.5  434.5  443.3
-``g_bank_gate[5]``                       240.9  267.6            772    423.4  436.9  443.6
-``g_bank_gate[6]``                       252.1  278.5            770    426.4  438.5  448.6
-``g_bank_gate[7]``                       250.1  280.0            772    404.1  429.6  437.3
-``g_lane_gate[0]``                       200.1  235.1  237.3     5350   361.0  431.0  445.4
-``g_lane_gate[1]``                       199.9  235.3  237.5     5356   361.3  431.2  445.7
-``g_lane_gate[2]``                       202.7  238.5  240.7     5360   364.5  434.4  448.9
-``g_lane_gate[3]``                       202.1  237.9  240.0     5360   363.7  433.7  448.1
-``g_lane_gate[4]``                       204.2  240.2  242.4     5360   366.2  436.1  450.6
-``g_lane_gate[5]``                       202.9  238.6  240.6     5360   364.4  434.3  448.8
-``g_lane_gate[6]``                       200.5  235.8  238.0     5352   361.8  431.7  446.2
-``g_lane_gate[7]``                       199.8  234.6  236.7     5350   360.5  430.4  444.9
-``u_cfg_edge_gate``                      319.3  338.6            37     422.4  442.0  446.6
-``u_drain_gate``                         204.6  248.7            921    429.4  462.5  480.7
-``u_handover_gate``                      274.5  296.1            741    414.9  427.8  467.6
-``u_leak_gate``                          283.5  302.9            157    417.3  431.5  479.2
-``u_win_gate``                           304.1  325.8            264    416.7  435.1  451.8
-``regional_gate_0``                      325.6  344.9            10     420.7  424.0  444.8
-``regional_gate_1``                      381.8  401.3            4      428.1  428.3  428.5
-``regional_gate_2``                      352.7  374.3            8      426.7  430.8  433.5
-``regional_gate_3``                      329.8  351.4            10     422.7  430.5  432.3
-``u_regs/u_win_data_gate/u_icg``         339.8  361.5            122    436.0  442.1  444.7
-``regional_gate_9``                      417.6  441.9            6      442.2  442.5  442.7
-``regional_gate_10``                     287.5  309.2            214    425.0  433.0  440.1
-``regional_gate_11``                     318.2  339.8            49     409.4  415.3  418.4
-``regional_gate_12``                     397.5  441.1            3      442.5  443.9  446.5
-``regional_gate_13``                     324.9  346.7            117    410.2  417.0  419.9
-``regional_gate_14``                     199.7  229.6            1924   416.8  426.8  444.4
-``regional_gate_15``                     205.3  235.8            1121   431.5  445.8  512.4
-``regional_gate_16``                     356.7  378.3            2      424.0  424.4  424.7
-``regional_gate_17``                     227.6  274.0            566    424.5  456.8  465.5
-``regional_gate_18``                     266.8  292.7            294    389.4  431.4  441.1
-``regional_gate_19``                     259.4  286.1            294    385.8  421.5  436.3
+``g_bank_gate[0]``                       237.4  268.1            478    422.7  433.3  446.1
+``g_bank_gate[1]``                       234.8  266.5            478    422.3  431.9  439.3
+``g_bank_gate[2]``                       235.1  260.2            772    410.7  431.7  438.6
+``g_bank_gate[3]``                       292.1  311.5            206    418.6  436.7  445.8
+``g_bank_gate[4]``                       253.4  279.5            772    419.0  424.1  432.8
+``g_bank_gate[5]``                       234.0  260.8            772    422.4  431.5  441.1
+``g_bank_gate[6]``                       246.2  272.5            770    409.9  429.8  438.1
+``g_bank_gate[7]``                       241.8  271.7            772    397.2  437.0  452.0
+``g_lane_gate[0]``                       200.6  235.5  237.7     5350   361.5  431.4  445.8
+``g_lane_gate[1]``                       200.5  236.1  238.4     5356   362.1  432.0  446.5
+``g_lane_gate[2]``                       203.0  238.8  241.0     5360   364.7  434.6  449.1
+``g_lane_gate[3]``                       202.5  238.5  240.4     5360   364.2  434.1  448.6
+``g_lane_gate[4]``                       197.2  233.1  235.2     5360   359.0  428.8  443.3
+``g_lane_gate[5]``                       197.1  232.7  234.8     5360   358.5  428.5  442.9
+``g_lane_gate[6]``                       194.0  228.9  231.1     5352   354.9  424.8  439.3
+``g_lane_gate[7]``                       193.9  228.2  230.5     5350   354.2  424.1  438.6
+``u_cfg_edge_gate``                      316.6  336.0            37     434.1  441.1  443.0
+``u_drain_gate``                         203.6  244.6            933    410.9  428.6  475.6
+``u_handover_gate``                      274.3  293.7            741    417.8  429.9  451.5
+``u_leak_gate``                          307.2  329.1            157    420.7  433.7  444.9
+``u_win_gate``                           302.2  323.9            264    418.9  434.9  444.9
+``regional_gate_0``                      325.0  344.4            10     420.6  424.1  446.3
+``regional_gate_1``                      383.0  402.4            4      429.4  429.5  429.7
+``regional_gate_2``                      344.5  366.1            8      417.4  421.8  424.3
+``regional_gate_3``                      322.6  344.2            10     421.2  425.5  434.7
+``u_regs/u_win_data_gate/u_icg``         329.3  351.0            122    425.0  430.7  432.8
+``regional_gate_10``                     414.2  438.0            6      438.3  438.5  438.6
+``regional_gate_11``                     288.9  310.6            214    422.7  431.5  443.1
+``regional_gate_12``                     318.0  339.6            49     412.0  427.1  437.9
+``regional_gate_13``                     385.8  428.4            3      430.3  431.9  434.9
+``regional_gate_14``                     316.1  337.9            117    411.6  438.9  442.2
+``regional_gate_15``                     188.3  216.5            1924   406.2  433.1  444.7
+``regional_gate_16``                     189.8  215.9            1109   414.5  435.9  447.3
+``regional_gate_17``                     353.3  374.9            2      420.5  420.8  421.1
+``regional_gate_18``                     219.0  260.6            566    408.5  436.4  448.7
+``regional_gate_19``                     266.4  292.7            294    389.4  431.4  441.6
+``regional_gate_20``                     254.7  281.4            294    381.3  433.7  449.8
 =======================================  =====  =====  ========  =====  =====  =====  =====
 
 Arrivals of clk_core at FF in func mode, in ps:
@@ -243,48 +247,48 @@ Point                                    In     Out    Lane pin  Sinks  Min    M
 ``clk_core`` port                               0.0
 ``u_clocking/u_core_mux/u_mux``          1.0    17.9
 lane tree behind ``rfft_lane/clk_core``                          5349   80.9   130.0  149.2
-``g_bank_gate[0]``                       164.2  180.1            478    278.7  289.7  298.9
-``g_bank_gate[1]``                       164.1  181.1            478    282.0  288.0  295.2
-``g_bank_gate[2]``                       164.0  179.2            772    285.2  294.8  307.7
-``g_bank_gate[3]``                       207.4  219.1            206    285.3  288.4  300.2
-``g_bank_gate[4]``                       182.7  198.3            772    292.3  297.1  302.1
-``g_bank_gate[5]``                       167.5  182.8            772    284.7  292.5  297.0
-``g_bank_gate[6]``                       171.8  186.9            770    280.7  290.5  300.3
-``g_bank_gate[7]``                       175.3  192.0            772    277.7  292.2  298.3
-``g_lane_gate[0]``                       145.0  165.3  167.6     5350   248.4  297.6  316.8
-``g_lane_gate[1]``                       144.8  165.3  167.7     5356   248.5  297.6  316.9
-``g_lane_gate[2]``                       147.0  167.7  170.0     5360   250.9  300.0  319.3
-``g_lane_gate[3]``                       146.4  167.2  169.3     5360   249.1  299.3  318.6
-``g_lane_gate[4]``                       149.1  170.0  172.3     5360   253.2  302.2  321.5
-``g_lane_gate[5]``                       147.9  168.5  170.7     5360   251.5  300.6  319.9
-``g_lane_gate[6]``                       145.4  165.9  168.2     5352   249.1  298.2  317.5
-``g_lane_gate[7]``                       144.9  164.9  167.2     5350   248.1  297.2  316.4
-``u_cfg_edge_gate``                      217.5  229.3            37     284.0  293.8  297.4
-``u_drain_gate``                         152.6  175.8            921    296.0  329.3  347.5
-``u_handover_gate``                      191.4  204.5            741    282.0  291.6  327.5
-``u_leak_gate``                          197.9  209.6            157    280.1  294.4  347.6
-``u_win_gate``                           210.6  223.7            264    288.0  298.1  310.2
-``regional_gate_0``                      217.8  229.5            10     277.1  279.4  291.3
-``regional_gate_1``                      249.2  260.9            4      275.6  275.8  276.0
-``regional_gate_2``                      234.0  247.1            8      284.1  286.0  288.2
-``regional_gate_3``                      221.8  234.9            10     279.5  284.9  286.3
-``u_regs/u_win_data_gate/u_icg``         234.5  247.6            122    296.9  299.4  301.5
-``regional_gate_9``                      282.8  297.1            6      297.5  297.7  298.0
-``regional_gate_10``                     197.4  210.5            214    288.1  293.6  302.7
-``regional_gate_11``                     213.4  226.4            49     272.2  274.9  277.2
-``regional_gate_12``                     262.0  284.4            3      285.8  287.2  289.7
-``regional_gate_13``                     222.6  235.7            117    280.9  284.3  287.2
-``regional_gate_14``                     147.8  166.5            1924   289.5  299.0  319.9
-``regional_gate_15``                     153.4  172.6            1121   296.2  313.7  383.9
-``regional_gate_16``                     239.3  252.4            2      283.3  283.6  283.9
-``regional_gate_17``                     174.8  200.1            566    298.0  322.6  332.1
-``regional_gate_18``                     179.5  194.4            294    262.1  284.1  291.2
-``regional_gate_19``                     177.9  193.3            294    261.4  282.7  291.7
+``g_bank_gate[0]``                       165.1  181.6            478    279.7  289.3  302.0
+``g_bank_gate[1]``                       163.0  180.1            478    280.5  287.5  292.3
+``g_bank_gate[2]``                       163.2  177.6            772    278.2  289.5  298.2
+``g_bank_gate[3]``                       200.3  212.1            206    282.7  292.4  297.4
+``g_bank_gate[4]``                       176.5  191.5            772    283.8  288.4  295.0
+``g_bank_gate[5]``                       161.3  176.6            772    279.6  287.1  291.2
+``g_bank_gate[6]``                       166.3  181.4            770    272.0  283.4  288.3
+``g_bank_gate[7]``                       167.8  184.6            772    271.6  292.8  303.7
+``g_lane_gate[0]``                       144.8  165.1  167.3     5350   248.2  297.3  316.6
+``g_lane_gate[1]``                       144.7  165.3  167.7     5356   248.6  297.6  316.9
+``g_lane_gate[2]``                       146.9  167.6  169.9     5360   250.7  299.8  319.1
+``g_lane_gate[3]``                       146.3  167.2  169.3     5360   250.1  299.2  318.5
+``g_lane_gate[4]``                       142.3  163.0  165.2     5360   246.1  295.1  314.5
+``g_lane_gate[5]``                       142.1  162.8  165.0     5360   245.8  294.9  314.2
+``g_lane_gate[6]``                       139.6  159.7  162.1     5352   243.0  292.1  311.4
+``g_lane_gate[7]``                       139.5  159.3  161.7     5350   242.5  291.6  310.9
+``u_cfg_edge_gate``                      215.2  226.9            37     286.6  292.7  294.7
+``u_drain_gate``                         151.1  174.2            933    277.7  299.6  333.6
+``u_handover_gate``                      190.8  202.6            741    283.6  292.4  304.0
+``u_leak_gate``                          211.4  224.6            157    282.8  292.8  315.4
+``u_win_gate``                           207.9  221.0            264    287.0  296.2  305.3
+``regional_gate_0``                      217.1  228.8            10     276.7  279.2  292.1
+``regional_gate_1``                      249.1  260.9            4      275.6  275.8  276.0
+``regional_gate_2``                      227.0  240.1            8      276.2  278.5  280.5
+``regional_gate_3``                      215.2  228.3            10     277.7  279.6  283.6
+``u_regs/u_win_data_gate/u_icg``         225.1  238.2            122    286.6  288.9  290.7
+``regional_gate_10``                     273.7  287.7            6      288.0  288.3  288.4
+``regional_gate_11``                     198.0  211.1            214    285.8  292.2  305.1
+``regional_gate_12``                     212.7  225.7            49     273.2  281.7  287.1
+``regional_gate_13``                     251.9  273.5            3      275.4  276.9  279.7
+``regional_gate_14``                     214.8  228.0            117    275.6  290.9  293.5
+``regional_gate_15``                     136.8  154.3            1924   281.4  296.6  319.1
+``regional_gate_16``                     138.2  154.8            1109   285.0  299.1  311.6
+``regional_gate_17``                     235.4  248.5            2      279.3  279.6  279.9
+``regional_gate_18``                     166.3  190.0            566    287.3  306.0  313.4
+``regional_gate_19``                     178.7  193.8            294    261.4  283.6  291.1
+``regional_gate_20``                     173.9  189.2            294    257.2  288.2  297.7
 =======================================  =====  =====  ========  =====  =====  =====  =====
 
 Every regional gate's enable comes from a register in at most four gates, repair buffers
-included, with its slack met at SS and FF in func mode (37 gates, worst setup 330.5 ps at SS,
-worst hold 72.9 ps at FF), from the same run.
+included, with its slack met at SS and FF in func mode (37 gates, worst setup 363.3 ps at SS,
+worst hold 80.0 ps at FF), from the same run.
 
 Each copy of a gate (``regional_gate_N``) starts on its original's enable net, and timing repair
 later buffers some of those nets, on the copy's side or the original's. The check therefore traces
@@ -298,43 +302,43 @@ gate's early clock.
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
 Gate                              Copy of                           Enable register                                                                   Gates  Setup SS  Hold SS  Setup FF  Hold FF
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
-``g_bank_gate[0]``                                                  ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            2      475.9     355.9    673.3     210.3
-``g_bank_gate[1]``                                                  ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      482.6     351.4    671.5     210.0
-``g_bank_gate[2]``                                                  ``u_clocking/g_bank_gate[2].u_gate/enable$_SDFF_PN1_``                            1      522.9     318.3    694.3     188.3
-``g_bank_gate[3]``                                                  ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      639.9     200.7    783.4     106.0
-``g_bank_gate[4]``                                                  ``u_clocking/g_bank_gate[4].u_gate/enable$_SDFF_PN1_``                            1      584.4     262.1    749.6     141.5
-``g_bank_gate[5]``                                                  ``u_clocking/g_bank_gate[5].u_gate/enable$_SDFF_PN1_``                            1      526.3     316.7    702.4     175.8
-``g_bank_gate[6]``                                                  ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      471.0     361.4    668.2     209.8
-``g_bank_gate[7]``                                                  ``u_clocking/g_bank_gate[7].u_gate/enable$_SDFF_PN1_``                            3      452.8     372.2    667.9     210.9
-``g_lane_gate[0]``                                                  ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            1      514.8     359.6    724.5     190.8
-``g_lane_gate[1]``                                                  ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            1      541.2     335.1    736.1     180.6
-``g_lane_gate[2]``                                                  ``u_clocking/g_lane_gate[2].u_gate/enable$_SDFF_PN1_``                            1      552.5     317.4    734.8     178.0
-``g_lane_gate[3]``                                                  ``u_clocking/g_lane_gate[3].u_gate/enable$_SDFF_PN1_``                            1      540.6     328.5    725.1     185.7
-``g_lane_gate[4]``                                                  ``u_clocking/g_lane_gate[4].u_gate/enable$_SDFF_PN1_``                            1      554.1     316.4    738.4     174.5
-``g_lane_gate[5]``                                                  ``u_clocking/g_lane_gate[5].u_gate/enable$_SDFF_PN1_``                            1      576.3     293.3    745.3     168.4
-``g_lane_gate[6]``                                                  ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      529.1     347.0    731.5     184.8
-``g_lane_gate[7]``                                                  ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            1      511.5     363.0    723.8     191.5
-``u_cfg_edge_gate``                                                 ``u_clocking/cfg_edge_q$_DFF_P_``                                                 1      643.5     221.4    791.1     118.5
-``u_drain_gate``                                                    ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     2      489.8     354.6    680.0     201.5
-``u_handover_gate``                                                 ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    4      455.8     343.0    677.4     189.9
-``u_leak_gate``                                                     ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      1      580.1     283.7    731.2     161.2
-``u_win_gate``                                                      ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       1      610.2     225.7    764.0     119.1
-``regional_gate_0``               ``g_lane_gate[0]``                ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            3      498.8     338.3    699.4     185.9
-``regional_gate_1``               ``g_lane_gate[1]``                ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            2      614.3     226.4    760.2     124.9
-``regional_gate_2``               ``g_lane_gate[6]``                ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      645.0     207.1    790.9     107.2
-``regional_gate_3``               ``g_lane_gate[7]``                ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            2      534.3     310.8    725.7     166.0
-``u_regs/u_win_data_gate/u_icg``                                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      589.6     217.9    759.5     109.5
-``regional_gate_9``               ``u_regs/u_win_data_gate/u_icg``  ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      673.7     155.5    814.2     72.9
-``regional_gate_10``              ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       2      536.0     316.8    721.9     182.7
-``regional_gate_11``              ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       3      494.5     336.1    686.8     200.0
-``regional_gate_12``              ``u_leak_gate``                   ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      3      552.8     247.0    732.4     133.5
-``regional_gate_13``              ``u_handover_gate``               ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      586.7     187.9    759.4     99.8
-``regional_gate_14``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     4      330.5     498.0    570.6     299.6
-``regional_gate_15``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     3      414.6     416.4    637.5     242.9
-``regional_gate_16``              ``g_bank_gate[6]``                ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      590.7     257.7    756.5     142.0
-``regional_gate_17``              ``g_bank_gate[3]``                ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      553.6     279.6    732.6     139.4
-``regional_gate_18``              ``g_bank_gate[1]``                ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            3      498.4     330.7    671.2     205.1
-``regional_gate_19``              ``g_bank_gate[0]``                ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            3      447.8     375.1    653.7     222.8
+``g_bank_gate[0]``                                                  ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            2      483.1     351.4    676.5     204.0
+``g_bank_gate[1]``                                                  ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            4      363.3     430.7    627.4     248.7
+``g_bank_gate[2]``                                                  ``u_clocking/g_bank_gate[2].u_gate/enable$_SDFF_PN1_``                            1      525.2     316.9    704.6     180.5
+``g_bank_gate[3]``                                                  ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      618.0     219.6    769.0     119.2
+``g_bank_gate[4]``                                                  ``u_clocking/g_bank_gate[4].u_gate/enable$_SDFF_PN1_``                            1      589.9     258.0    754.4     139.6
+``g_bank_gate[5]``                                                  ``u_clocking/g_bank_gate[5].u_gate/enable$_SDFF_PN1_``                            1      558.3     289.8    728.5     162.4
+``g_bank_gate[6]``                                                  ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      479.3     354.7    677.9     204.6
+``g_bank_gate[7]``                                                  ``u_clocking/g_bank_gate[7].u_gate/enable$_SDFF_PN1_``                            3      462.6     365.0    672.9     207.5
+``g_lane_gate[0]``                                                  ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            1      509.5     363.9    723.1     192.3
+``g_lane_gate[1]``                                                  ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            1      541.2     334.8    736.7     179.9
+``g_lane_gate[2]``                                                  ``u_clocking/g_lane_gate[2].u_gate/enable$_SDFF_PN1_``                            1      560.5     309.8    740.0     173.1
+``g_lane_gate[3]``                                                  ``u_clocking/g_lane_gate[3].u_gate/enable$_SDFF_PN1_``                            1      547.9     321.5    729.2     181.7
+``g_lane_gate[4]``                                                  ``u_clocking/g_lane_gate[4].u_gate/enable$_SDFF_PN1_``                            1      567.2     306.3    744.6     170.0
+``g_lane_gate[5]``                                                  ``u_clocking/g_lane_gate[5].u_gate/enable$_SDFF_PN1_``                            1      578.7     291.5    746.8     167.0
+``g_lane_gate[6]``                                                  ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      519.6     355.3    727.4     188.5
+``g_lane_gate[7]``                                                  ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            1      514.9     359.8    724.6     191.1
+``u_cfg_edge_gate``                                                 ``u_clocking/cfg_edge_q$_DFF_P_``                                                 1      646.1     219.4    792.8     117.0
+``u_drain_gate``                                                    ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     2      482.4     357.5    684.1     201.8
+``u_handover_gate``                                                 ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    4      469.7     335.0    678.6     187.3
+``u_leak_gate``                                                     ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      1      644.9     222.2    785.2     123.4
+``u_win_gate``                                                      ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       1      625.6     212.6    773.4     113.0
+``regional_gate_0``               ``g_lane_gate[0]``                ``u_clocking/g_lane_gate[0].u_gate/enable$_SDFF_PN1_``                            3      487.1     352.0    696.7     191.6
+``regional_gate_1``               ``g_lane_gate[1]``                ``u_clocking/g_lane_gate[1].u_gate/enable$_SDFF_PN1_``                            2      620.5     221.0    771.0     120.2
+``regional_gate_2``               ``g_lane_gate[6]``                ``u_clocking/g_lane_gate[6].u_gate/enable$_SDFF_PN1_``                            1      627.9     222.6    777.4     116.4
+``regional_gate_3``               ``g_lane_gate[7]``                ``u_clocking/g_lane_gate[7].u_gate/enable$_SDFF_PN1_``                            2      549.5     296.6    738.6     157.8
+``u_regs/u_win_data_gate/u_icg``                                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      594.3     226.2    758.8     117.2
+``regional_gate_10``              ``u_regs/u_win_data_gate/u_icg``  ``u_clocking/u_win_gate/enable$_SDFF_PN1_``, ``u_window/win_acc_ack$_SDFF_PN0_``  2      684.5     156.5    813.9     80.0
+``regional_gate_11``              ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       2      555.0     302.8    728.6     174.6
+``regional_gate_12``              ``u_win_gate``                    ``u_clocking/u_win_gate/enable$_SDFF_PN1_``                                       3      508.6     327.6    689.8     195.4
+``regional_gate_13``              ``u_leak_gate``                   ``u_clocking/u_leak_gate/enable$_SDFF_PN1_``                                      3      593.8     214.5    751.5     120.6
+``regional_gate_14``              ``u_handover_gate``               ``u_clocking/divider_copy_q$_DFF_P_``, ``u_clocking/handover_block_q$_DFF_P_``    3      586.1     194.6    754.9     105.1
+``regional_gate_15``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     4      386.2     450.6    623.6     261.5
+``regional_gate_16``              ``u_drain_gate``                  ``u_clocking/u_drain_gate/enable$_SDFF_PN1_``                                     3      440.2     400.5    660.8     228.5
+``regional_gate_17``              ``g_bank_gate[6]``                ``u_clocking/g_bank_gate[6].u_gate/enable$_SDFF_PN1_``                            3      597.6     250.1    761.5     136.7
+``regional_gate_18``              ``g_bank_gate[3]``                ``u_clocking/g_bank_gate[3].u_gate/enable$_SDFF_PN1_``                            1      536.5     297.9    721.7     156.0
+``regional_gate_19``              ``g_bank_gate[1]``                ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            4      387.9     402.5    638.4     236.1
+``regional_gate_20``              ``g_bank_gate[0]``                ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            3      449.1     375.4    656.0     220.8
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
 
 Measured split of the first structure
