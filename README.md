@@ -29,7 +29,10 @@ rfft_top SIGNOFF FAIL (slew on 6 pins at SS); own scripts pass at both levels: c
 clock_check, flat_timing, lane_wells, scan_shift and reset_four_state (runs/release.rst). Releases
 1.0 (commit f1c63de) to 1.5 (commit aae349a) are recorded in the same file. Since the release,
 commit 99d3e17 extends the clock check to the 273 gates below the regional gates and makes a small
-clock group join the nearest kept group by distance; neither has run in a release. The hand-off
+clock group join the nearest kept group by distance, and commit 803d2f5 lets the swap step put a
+delay cell over its slew limit on SLVT where its hold paths keep 20 ps at FF in both modes; on
+release 1.6's routed top that step cleared the six slew pins, with slack, electrical, routing and
+clocks passing (run swp, runs/top_eco_routes.rst). None of them has run in a release. The hand-off
 views were last built from release 1.5's databases.
 
 ## Targets and results
@@ -133,11 +136,10 @@ Every row of signoff/pending, from release 1.6, and:
 - Slew on 6 pins at SS (worst 0.3765 ns against 0.32 ns; met at TT and FF): three scan-in hops of
   bank 3's slot 2, each driven by an HB4xp67 delay cell of the shift-mode hold steps placed beside
   the hop's source (`hold16264`, `hold16247`, `hold16248`), whose 24 um nets the last route took
-  over 76 to 81 um. The threshold-voltage swap step leaves delay cells alone; a swap of such a cell
-  where its hold paths keep their margin at FF is not built.
-- The review findings on the seventh clock form left open (doc/design_review.rst E1, E9): the
-  latency tables of doc/trunk.rst still give release 1.5's figures and predate the structure, and
-  the first ECO round times the balance chains before their route.
+  over 76 to 81 um. The swap step of commit 803d2f5 clears them on that layout (run swp); no
+  release has run it yet.
+- The review finding E9 on the seventh clock form (doc/design_review.rst): the first ECO round
+  times the balance chains before their route.
 - The lane's hold margin of 0.8 ps, under the 4 to 6 ps by which flat timing has read hold inside
   a block worse than alone; in release 1.6 flat timing finds no miss inside the lanes.
 - The lane's mutant draw leaves 18 and 24, which change `res_data` only while `res_valid` is low,
