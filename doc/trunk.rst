@@ -84,8 +84,8 @@ Latency budget
 --------------
 
 All figures are arrivals at SS with the 5% late derate, from the clk_core pin, as
-``scripts/clock_check`` measures them on the routed layout. The measured column is release 1.6
-(commit ee1611e, runs/release.rst).
+``scripts/clock_check`` measures them on the routed layout. The measured column is release 1.7
+(commit 7465cb3, runs/release.rst), whose clock figures equal release 1.6's to the tenth of a ps.
 
 =============================================  ===========  ==================  ==================
 Segment                                        Budget (ps)  Arrival after it    Measured (ps)
@@ -102,7 +102,7 @@ margin to the 595 ps limit                     95                               
 The lane's own tree puts its flip-flops 123.8 to 208.1 ps behind the pin (the earliest sink is a
 memory), so the lanes' flip-flops spread by the lane-pin spread plus about 85 ps. The top's
 registers are balanced to the middle of that spread, the mean lane pin plus the middle of the
-lane's own flip-flop arrivals (410.9 ps on release 1.6), so that the top's registers fall inside
+lane's own flip-flop arrivals (410.9 ps on release 1.7), so that the top's registers fall inside
 the lanes' spread and the block skew stays near the lanes' own, 84.9 ps against 100 ps. A regional
 gate may end anywhere before the target, since the tree and the balance chain below it take up the
 rest, and the copies of a gate that serve only a few far registers end latest. The clock check
@@ -178,7 +178,7 @@ top (below) the lane pins come 20 to 25 ps earlier than on the global route.
 Measured on the routed top
 --------------------------
 
-``scripts/clock_check`` on the top of release 1.6 (runs/release.rst, commit ee1611e), with extracted
+``scripts/clock_check`` on the top of release 1.7 (runs/release.rst, commit 7465cb3), with extracted
 parasitics and the 5% late derate, gives the split below, the lanes' own tree from the routed lane's
 check (its minimum of 123.8 ps at SS is a memory's clock pin, its flops end at 208.1 ps). The lane
 pins lie at 230.5 to 241.0 ps at SS (spread 10.5 ps, 8.2 ps at FF). clk_core reaches its latest

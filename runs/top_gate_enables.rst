@@ -42,6 +42,32 @@ Gates                                                     Count  Enable register
 ``local_gate_*``                                          5      1                 6           373.4     323.5    603.8     177.8
 ========================================================  =====  ================  ==========  ========  =======  ========  =======
 
+Release 1.7 (commit 7465cb3, runs/release.rst) is the first release whose clock check ran this
+trace: 274 gates (one more ``local_gate_*`` copy than on release 1.5), every one from registers,
+with setup and hold met at SS and FF. Worst of each group, in ps, from that run's report:
+
+========================================================  =====  ================  ==========  ========  =======  ========  =======
+Gates                                                     Count  Enable registers  Gates deep  Setup SS  Hold SS  Setup FF  Hold FF
+========================================================  =====  ================  ==========  ========  =======  ========  =======
+``g_bank[*].u_bank/g_slot[*].u_slot_gate``                32     1                 3           583.1     150.4    758.3     77.6
+``g_bank[*].u_bank/u_stage_high_gate``                    8      1                 1           535.7     187.7    752.2     88.1
+``g_bank[*].u_bank/u_stage_low_gate``                     8      1                 2           579.8     217.6    775.8     113.3
+``u_drain/g_buffer[*].u_buffer_gate``                     3      1                 3           576.3     253.9    763.7     132.2
+``u_drain/g_stall[*].u_stage_gate``                       8      1                 6           395.2     266.0    617.5     145.0
+``u_regs/g_access_data[*].g_byte[*].u_lk/u_clock_gate``   16     22                19          472.0     244.6    661.5     124.1
+``u_regs/g_access_data[*].g_byte[*].u_win/u_clock_gate``  16     22                21          510.9     203.8    703.4     100.9
+``u_regs/g_prof[*].u_len256/u_clock_gate``                8      19                20          402.6     289.3    622.4     141.3
+``u_regs/g_prof[*].u_npts_high/u_clock_gate``             8      19                20          403.5     263.1    623.5     115.9
+``u_regs/g_prof[*].u_npts_low/u_clock_gate``              8      19                20          400.7     192.7    622.1     88.4
+``u_regs/g_prof[*].u_ratio_high/u_clock_gate``            8      19                20          487.3     267.7    654.9     141.8
+``u_regs/g_prof[*].u_ratio_low/u_clock_gate``             8      19                20          489.5     266.2    656.4     164.0
+``u_regs/g_prof[*].u_scale/u_clock_gate``                 8      19                20          396.8     238.6    620.9     114.2
+``u_regs/g_seq[*].u_last/u_clock_gate``                   64     19                21          423.7     231.3    632.0     113.6
+``u_regs/g_seq[*].u_profile/u_clock_gate``                64     19                21          426.0     225.4    634.0     132.2
+``u_regs/u_lk_data_gate``                                 1      2                 3           566.2     224.4    748.4     135.0
+``local_gate_*``                                          6      1                 6           402.0     237.5    635.8     123.1
+========================================================  =====  ================  ==========  ========  =======  ========  =======
+
 The register file's field gates decode the AXI4-Lite write address and strobes in up to 20 cells
 (buffers counted), on clk_cfg, with at least 392 ps of setup slack at SS.
 

@@ -11,34 +11,24 @@ tagged by profile, chirp and lane. The block is hardened as eight copies of `rff
 
 ![rfft_top, routed](runs/rfft_top_final.png)
 
-The design is not signed off. Release 1.6 is one `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit ee1611e (runs/release.rst), the first with the seventh clock structure. In it
-the lane signs off, SIGNOFF PASS with 28 checks (the record check is not applicable in a recording
-run), with the same final layout as releases 1.4 and 1.5. The top, built from synthesis to GDS in
-the same run, ends SIGNOFF FAIL with 27 checks passed: setup (+39.3 ps), hold in both modes at SS,
-TT and FF (+12.0 ps at FF), load, clock-pin slew (53.3 ps at TT), routing, DRC, LVS, IR and
-equivalence pass, and every own script passes, the clock check among them (clk_core block skew
-84.9 ps at SS and 83.2 ps at FF, insertion 475.6 ps). It misses slew on 6 pins at SS (worst 0.3765
-ns against 0.32 ns), on three scan-in nets driven by delay cells of the shift-mode hold steps,
-which the last route took three times their length; the clocks and electrical checks also fail on
-pending rows of release 1.5 under which nothing fails any more, which signoff/pending no longer
-holds. The miss is in signoff/pending and under Open below.
+The block is signed off at both levels. Release 1.7 is one `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit 7465cb3 (runs/release.rst): rfft_lane ends SIGNOFF PASS with 28
+checks and rfft_top SIGNOFF PASS with 29 (the record check is not applicable in a recording run,
+and frozen, antenna, rebuilt and faults have nothing to judge), and every own script passes at both
+levels: check_layout, clock_check, flat_timing, lane_wells, scan_shift and reset_four_state. The
+top's setup slack is +39.3 ps at SS and its hold slack +12.0 ps at FF, the clk_core block skew 84.9
+ps at SS and 83.2 ps at FF, and insertion 475.6 ps. Against release 1.6, whose top missed slew on
+six scan-in pins at SS, the swap step now moves a delay cell over its slew limit to SLVT where its
+hold paths keep 20 ps at FF in both modes (commit 803d2f5). signoff/pending is empty.
 
-Release 1.6: commit ee1611e, one `make signoff` from a clean checkout. rfft_lane SIGNOFF PASS,
-rfft_top SIGNOFF FAIL (slew on 6 pins at SS); own scripts pass at both levels: check_layout,
-clock_check, flat_timing, lane_wells, scan_shift and reset_four_state (runs/release.rst). Releases
-1.0 (commit f1c63de) to 1.5 (commit aae349a) are recorded in the same file. Since the release,
-commit 99d3e17 extends the clock check to the 273 gates below the regional gates and makes a small
-clock group join the nearest kept group by distance, and commit 803d2f5 lets the swap step put a
-delay cell over its slew limit on SLVT where its hold paths keep 20 ps at FF in both modes; on
-release 1.6's routed top that step cleared the six slew pins, with slack, electrical, routing and
-clocks passing (run swp, runs/top_eco_routes.rst). None of them has run in a release. The hand-off
-views were last built from release 1.5's databases.
+Release 1.7: commit 7465cb3, one `make signoff` from a clean checkout. rfft_lane SIGNOFF PASS,
+rfft_top SIGNOFF PASS, own scripts pass at both levels (runs/release.rst). Releases 1.0 (commit
+f1c63de) to 1.6 (commit ee1611e) are recorded in the same file. The hand-off views were last built and read back from release 1.5's databases.
 
 ## Targets and results
 
-Every figure comes from release 1.6: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
-commit ee1611e, with the sign-off command's runs (runs/signoff.csv) and the own scripts
+Every figure comes from release 1.7: `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
+commit 7465cb3, with the sign-off command's runs (runs/signoff.csv) and the own scripts
 (runs/release.rst), unless the row names another source. Figures through the memories rest on the
 kit's single typical SRAM views and are estimates.
 
@@ -60,10 +50,10 @@ kit's single typical SRAM views and are estimates.
 | lane-pin spread | at most 25 ps at SS and FF | 10.5 ps SS, 8.2 ps FF | scripts/clock_check, top |
 | insertion, block | 595 ps clk_core and clk_if, 420 ps clk_cfg | clk_core 475.6 ps SS, 333.6 ps FF; clk_if 344.5 ps SS; clk_cfg 382.9 ps SS, 259.0 ps FF | scripts/clock_check, top |
 | skew across the block | at most 100 ps | clk_core 84.9 ps SS, 83.2 ps FF; clk_if 24.5 ps SS; clk_cfg 63.9 ps SS, 51.5 ps FF | same |
-| gate enables | from registers, at most four gates | 37 gates, each from registers within four gates (repair buffers counted), slack met at SS and FF (worst setup 363.3 ps, hold 80.0 ps) | same |
+| gate enables | from registers, at most four gates | 37 regional gates, each from registers within four gates (repair buffers counted), slack met at SS and FF (worst setup 363.3 ps, hold 80.0 ps); the 274 gates below them from registers with slack met | same |
 | gated clk_core flops | at least 90% | 98.9% (54,817 of 55,449) | same |
 | clock-pin slew | ASAP7 60 ps at TT | lane met; top 53.3 ps (met) | sign-off |
-| slew and load | the sign-off limits (0.32 ns, 23.04 fF) | lane met; top load met, slew on 6 pins at SS (worst 0.3765 ns; missed), met at TT and FF | sign-off |
+| slew and load | the sign-off limits (0.32 ns, 23.04 fF) | met at both levels, every corner | sign-off |
 | static IR | 1% lane, 1% top | lane 0.88%; top 0.91% on VDD, 0.96% on VSS | sign-off |
 | DRC and LVS | clean | both pass at both levels, and the top's routing check finds no violation | sign-off |
 | flat timing | both modes at SS and FF | met: func setup +61.2 ps at SS, func and shift hold +0.8 ps at FF (inside a lane) | scripts/flat_timing |
@@ -87,20 +77,20 @@ kit's single typical SRAM views and are estimates.
 - The top's clock structure and its latency budget (doc/trunk.rst), reviewed before its build
   against the requirements (doc/design_review.rst, C1 to C12), and its sixth form (tree buffers at
   their loads' median, far registers on sibling buffers, the clk_if trunk), reviewed during the
-  build of release 1.2 (D1 to D12). In release 1.6 clk_core reaches its latest register at 475.6
+  build of release 1.2 (D1 to D12). In release 1.7 clk_core reaches its latest register at 475.6
   ps at SS, clk_cfg at 382.9 ps, the lane pins agree within 10.5 ps, and every regional gate's
   enable comes from a register within four gates. Its seventh form (commits d46ee12 and 6f3297d)
   was reviewed after its first preview (E1 to E12).
-- The top of release 1.6 built from synthesis to GDS in one run, routed, repaired by its ECO in
+- The top of release 1.7 built from synthesis to GDS in one run, routed, repaired by its ECO in
   three rounds (slew, load and setup at SS; shift-mode hold at SS and FF; hold at SS; stronger last
   cells on the balance chains; hold at FF with a route of the whole top; then the scan-tree step, a
   second design step, the four hold steps, a third design step, hold at TT and a last hold step at
   FF with a route on the clock nets' guides; then a last round of design, TT hold and FF hold in
   both modes on the previous route's wires, timing detoured nets without their wires, with one more
   route) and a last step of threshold-voltage swaps applied in a fresh session, and finished with
-  the lanes merged; its routing, DRC, LVS, drop, setup, hold, equivalence, rtl, structure,
-  crossings, parasitics, mutant and gate-level checks pass, and hold is met at SS, TT and FF in both
-  modes.
+  the lanes merged; every sign-off check passes (SIGNOFF PASS), slew and load among them, since
+  the swap step also moves a delay cell over its slew limit to SLVT where its hold paths keep 20 ps
+  at FF in func and shift mode (commit 803d2f5; three cells in release 1.7, runs/top_eco_routes.rst).
 - The gate-enable check traces each enable through repair buffers to its register and matches
   each copy of a gate to its original (`make check-clock-copy-fail` shows it reject a copy whose
   enable leads elsewhere). Since commit 99d3e17 it also traces the 273 gates below the regional
@@ -114,34 +104,29 @@ kit's single typical SRAM views and are estimates.
   1.4).
   Integration notes in doc/integration.rst.
 - Releases 1.0 (commit f1c63de), 1.1 (commit defc921), 1.2 (commit 4dc8a70), 1.3 (commit
-  e253e7b), 1.4 (commit e7dfff9), 1.5 (commit aae349a) and 1.6 (commit ee1611e), each one
+  e253e7b), 1.4 (commit e7dfff9), 1.5 (commit aae349a), 1.6 (commit ee1611e) and 1.7 (commit 7465cb3), each one
   `make signoff` from a clean checkout (runs/release.rst).
 - Flat timing: the lane's constraints hold the read pointer synchronizer's first stage with the
-  top's pin offset (commit 0bb7905), and in release 1.6 flat timing is met in both modes at SS and
+  top's pin offset (commit 0bb7905), and in release 1.7 flat timing is met in both modes at SS and
   FF, inside the lanes and at the top.
-- Hold at the top: met at SS, TT and FF in both modes in release 1.6 (+12.0 ps at FF), after the last
+- Hold at the top: met at SS, TT and FF in both modes in release 1.7 (+12.0 ps at FF), after the last
   routes kept the clock nets' guides and the last round timed detoured nets without their wires
   (commits fd71c22 and 905297e, runs/top_eco_routes.rst).
 - The project's own checks, each seen to fail on its bad input (tests/cases/*_bad):
   `scripts/check_layout`, `clock_check`, `flat_timing`, `scan_shift`, `reset_four_state`,
   `lane_wells`.
-- The seventh clock structure in release 1.6: clk_core block skew 84.9 ps at SS and 83.2 ps at FF,
+- The seventh clock structure in release 1.7: clk_core block skew 84.9 ps at SS and 83.2 ps at FF,
   insertion 475.6 ps, lane-pin spread 10.5 and 8.2 ps, clock-pin slew 53.3 ps at TT, load met
   (runs/release.rst).
 
 ## Open
 
-Every row of signoff/pending, from release 1.6, and:
+No sign-off item is open (signoff/pending is empty). What remains open:
 
-- Slew on 6 pins at SS (worst 0.3765 ns against 0.32 ns; met at TT and FF): three scan-in hops of
-  bank 3's slot 2, each driven by an HB4xp67 delay cell of the shift-mode hold steps placed beside
-  the hop's source (`hold16264`, `hold16247`, `hold16248`), whose 24 um nets the last route took
-  over 76 to 81 um. The swap step of commit 803d2f5 clears them on that layout (run swp); no
-  release has run it yet.
-- The review finding E9 on the seventh clock form (doc/design_review.rst): the first ECO round
-  times the balance chains before their route.
+- The review finding E9 on the seventh clock form (doc/design_review.rst), accepted: the first ECO
+  round times the balance chains before their route.
 - The lane's hold margin of 0.8 ps, under the 4 to 6 ps by which flat timing has read hold inside
-  a block worse than alone; in release 1.6 flat timing finds no miss inside the lanes.
+  a block worse than alone; in release 1.7 flat timing finds no miss inside the lanes.
 - The lane's mutant draw leaves 18 and 24, which change `res_data` only while `res_valid` is low,
   and 27, which is equivalent under the interface's command spacing (runs/mutants.rst).
 - The top's Liberty view has no timing for the AXI4-Lite ports (forwarded clock), and SPEF is one
@@ -167,7 +152,7 @@ Other commands:
 | `make lane-final lane-views` | lane to GDS, and the routed lane's views one corner a session |
 | `make top-place` | top from RTL to placement with the lanes as abstracts |
 | `make top-final` | top through its trunk, clock tree, balance, hold and setup steps, routing, the ECO (slew, setup and hold on the routed wires, then threshold-voltage swaps that need no route) and GDS |
-| `make signoff` | both levels from a clean checkout to GDS (lane at 6 threads, top at 14 from release 1.2 on, 10 before), the sign-off command and the own checks; the lane's checks run beside the top's build; 4 h 4 min for release 1.3, 3 h 54 min for release 1.4 and 4 h 21 min for release 1.5 and 3 h 51 min for release 1.6, beside preview runs. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | both levels from a clean checkout to GDS (lane at 6 threads, top at 14 from release 1.2 on, 10 before), the sign-off command and the own checks; the lane's checks run beside the top's build; 4 h 4 min for release 1.3, 3 h 54 min for release 1.4 and 4 h 21 min for release 1.5 and 3 h 51 min for release 1.6 and 3 h 52 min for release 1.7, beside preview runs. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make views views-check` | the hand-off views of both levels into build/views, and their read-back |
 | `make check-clock-fail check-clock-enable-fail check-clock-copy-fail check-clock-second-fail check-reset-fail check-scan-fail check-flat-fail check-layout-fail check-wells-fail` | each own check on its bad input, which must fail |
 | `make check-floorplan top-check-floorplan` | outline, utilization, pins, macros, chains, layers |
