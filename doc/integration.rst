@@ -8,16 +8,15 @@ chip must provide at the block's boundary and what it may assume. The ports and 
 defined in the interface document, and the derivations are in the specification, which these notes
 cite by section title.
 
-The block is not signed off. A figure without a run of its own comes from the fourth routed top (RTL
-commit cdda388), judged by the sign-off command with every check but DRC, gate-level simulation and
-the function group, and by the project's own checks (runs/top_signoff.rst). That top holds the lane
-of lane flow commit 10a22dc, which signs off (runs/lane_signoff.rst). Every figure through a memory
-rests on the kit's typical-only SRAM views and is an estimate. The fifth top, built since on the
-same RTL with a new clock tree, and the tops of releases 1.0 (commit f1c63de), 1.1 (commit
-defc921), 1.2 (commit 4dc8a70), 1.3 (commit e253e7b), 1.4 (commit e7dfff9) and 1.5 (commit
-aae349a), built on it from clean checkouts; release 1.5 is the current one. Its misses are listed
-under Open misses, and its power is 423.89 mW at TT
-on the workload against the fourth top's 417.6 mW in the table below.
+The block is signed off: release 1.7 (commit 7465cb3, runs/release.rst), one ``make signoff`` from
+a clean checkout, ends SIGNOFF PASS at both levels with every own check passing. A figure without a
+run of its own comes from the fourth routed top (RTL commit cdda388), judged by the sign-off command
+with every check but DRC, gate-level simulation and the function group, and by the project's own
+checks (runs/top_signoff.rst); that top holds the lane of lane flow commit 10a22dc, and the
+releases since 1.4 hold a lane rebuilt with the shift constraints of commit 0bb7905. Every figure through a memory rests on the kit's typical-only SRAM
+views and is an estimate. The releases 1.0 (commit f1c63de) to 1.7 were built on the same RTL from
+clean checkouts, and release 1.7's power is 424.21 mW at TT on the workload against the fourth
+top's 417.6 mW in the table below.
 
 Outline and layers
 ------------------
@@ -428,34 +427,15 @@ The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 
 have a typical view alone (0.70 V, 25 C), which the constraints derate by 10% either way, so every
 arc through a memory at SS or FF is an estimate. The kit has one set of RC rules for every corner,
 so the parasitics are the same at the three corners (131.7 pF of wire capacitance on the fourth top
-at each). The views come from the routed databases of the latest build, at present release 1.5
-(runs/handoff.rst), and they carry the misses below.
+at each). The views come from the routed databases of the latest build (runs/handoff.rst).
 
-Open misses
------------
+Sign-off status
+---------------
 
-signoff/pending lists every miss with its figure. Each comes from release 1.5 (commit aae349a,
-runs/release.rst), one ``make signoff`` from a clean checkout, by the sign-off command's run of
-the top or, for the last row, by ``scripts/clock_check``. The lane has none. No port budget is
-among them.
-
-==========================================  ================================  ==============  ========================================
-Row                                         Figure                            Limit           Where
-==========================================  ================================  ==============  ========================================
-``rfft_top:electrical:slew/*/*``            SS 62 pins (worst 0.648 ns), TT   320 ps          wires of the last route that detour
-                                            5, FF 1                                           around the bank memories; at FF the
-                                                                                              clk_cfg root's 345 um wire
-``rfft_top:electrical:capacitance/*/*``     1 pin, 26.4 fF                    23.04 fF        a delay cell of the last hold step
-``rfft_top:clocks:slew/*/TT``               60.256 ps on 5 pins               60 ps           the AXI4-Lite registers' clock leaf
-``clock_skew``                              clk_core 128.3 ps at SS and       100 ps          the drain's request registers, about
-                                            134.8 ps at FF                                    140 um from their stage gate, against
-                                                                                              the bank 0 and 1 registers; clk_cfg and
-                                                                                              clk_if pass
-==========================================  ================================  ==============  ========================================
-
-The routed top of release 1.5 meets setup at 1.0 GHz at SS and hold at SS, TT and FF in both
-modes, flat timing passes, its layout is clean (routing, DRC and LVS), the drop is within 1%, and
-gate-level simulation passes on it. The slew and clock-slew misses mean that a few edges are slower
-than the library's limit allows; the commits after it (d46ee12, 6f3297d) address them and the block
-skew on a preview (runs/top_block_skew.rst). The other figures of these notes (pin positions, port
+signoff/pending is empty: release 1.7 (commit 7465cb3) misses no sign-off limit at either level.
+Its routed top meets setup at 1.0 GHz at SS (+39.3 ps) and hold at SS, TT and FF in both modes
+(+12.0 ps at FF), slew and load at every corner, and clock-pin slew at TT (53.3 ps); flat timing
+passes, its layout is clean (routing, DRC and LVS), the drop is 0.96% at worst, and gate-level
+simulation passes on it. ``scripts/clock_check`` gives a clk_core block skew of 84.9 ps at SS and
+83.2 ps at FF, insertion 475.6 ps, and lane pins within 10.5 ps. The other figures of these notes (pin positions, port
 slack, clock arrivals at the ports, power) come from the fourth top unless a row names another run.
