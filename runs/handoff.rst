@@ -179,6 +179,31 @@ The two hold endpoints that only flat timing fails lie inside the lanes, as on t
 The timing-model figures above (clock arcs of 626.2 ps and the rest) come from the fourth top's
 views and were not measured again.
 
+Release 1.7
+-----------
+
+``make views`` and ``make views-check`` ran on the databases of release 1.7 (commit 7465cb3,
+runs/release.rst) in the release's own build, after its sign-off run, in which both levels end
+SIGNOFF PASS. Every read-back passed (0 of 15 checks failed): every pin of both layouts is in its
+abstract with its direction, layers and position, both GDS files have a cell for every master with
+the database's instance counts and the lanes merged into the top's, the top's netlist links 62,761
+leaf cells (the lane's 44,174), and the six Liberty files read at their corners. Timed from the
+lanes' views and its own SPEF, the top gives the sign-off figures:
+
+=====================================  ===================  ===================
+Functional mode                        flat                 top with lane views
+=====================================  ===================  ===================
+setup, SS                              +61.2 ps             +37.5 ps
+hold, FF                               +0.8 ps (in a lane)  +12.5 ps
+hold, SS                               not timed            +21.5 ps
+setup, FF                              not timed            +211.6 ps
+lane to top register, worst hold FF    not read             18.4 ps
+=====================================  ===================  ===================
+
+The worst setup path of the view-based timing starts at the ``out_ready`` port, as in release 1.5,
+and sign-off reads +39.3 ps on the same top; flat hold at FF is a lane's own FIFO hop, at the lane's
++0.8 ps.
+
 Release 1.5
 -----------
 

@@ -23,7 +23,8 @@ hold paths keep 20 ps at FF in both modes (commit 803d2f5). signoff/pending is e
 
 Release 1.7: commit 7465cb3, one `make signoff` from a clean checkout. rfft_lane SIGNOFF PASS,
 rfft_top SIGNOFF PASS, own scripts pass at both levels (runs/release.rst). Releases 1.0 (commit
-f1c63de) to 1.6 (commit ee1611e) are recorded in the same file. The hand-off views were last built and read back from release 1.5's databases.
+f1c63de) to 1.6 (commit ee1611e) are recorded in the same file. The hand-off views were built from release 1.7's databases and read
+back, 0 of 15 checks failing (runs/handoff.rst).
 
 ## Targets and results
 
@@ -100,8 +101,8 @@ kit's single typical SRAM views and are estimates.
   rewired to a port. On release 1.5's routed top all 273 pass (runs/top_gate_enables.rst).
 - Hand-off views: `make views` writes the lane's and the top's database, GDS, LEF, Liberty at SS,
   TT and FF, netlist, SPEF and SDC into build/views, and `make views-check` reads each back
-  (runs/handoff.rst; 0 of 15 checks failed on release 1.5's databases, as on releases 1.3 and
-  1.4).
+  (runs/handoff.rst; 0 of 15 checks failed on release 1.7's databases, as on releases 1.3 to
+  1.5).
   Integration notes in doc/integration.rst.
 - Releases 1.0 (commit f1c63de), 1.1 (commit defc921), 1.2 (commit 4dc8a70), 1.3 (commit
   e253e7b), 1.4 (commit e7dfff9), 1.5 (commit aae349a), 1.6 (commit ee1611e) and 1.7 (commit 7465cb3), each one
