@@ -153,6 +153,10 @@ shape. With the clk_if pins on the tree builder's tree, which was wire-dominated
 pin stood 82 ps after its clk_core pin at FF on release 1.1, where the chain had set the mean of
 the eight lanes' differences to zero at SS.
 
+On release 1.7 clk_scan reaches the lane pins at 458.1 to 468.6 ps at SS (spread 10.5 ps, 8.2 ps
+at FF), and its latest register at 703.3 ps at SS and 455.8 ps at FF; shift mode has no insertion
+limit, and its hold is met in sign-off (+12.0 ps at FF).
+
 Measured split at the clock-tree stage
 --------------------------------------
 
@@ -340,6 +344,61 @@ Gate                              Copy of                           Enable regis
 ``regional_gate_19``              ``g_bank_gate[1]``                ``u_clocking/g_bank_gate[1].u_gate/enable$_SDFF_PN1_``                            4      387.9     402.5    638.4     236.1
 ``regional_gate_20``              ``g_bank_gate[0]``                ``u_clocking/g_bank_gate[0].u_gate/enable$_SDFF_PN1_``                            3      449.1     375.4    656.0     220.8
 ================================  ================================  ================================================================================  =====  ========  =======  ========  =======
+
+Gate positions
+--------------
+
+Every gate that the trunk feeds on release 1.7's routed top (commit 7465cb3), with its place (lower
+left corner), the cell that drives its clock pin, and the trunk cell behind that driver with the
+number of balance cells between them. The table is written by ``make top-gate-positions``
+(``flow/rfft_top/gate_positions.tcl``) from the routed database. The lane gates hang on the
+leaves, three gates hang on their feeders directly, and every other gate is behind a balance chain
+of BUFx2 in front of its feeder, which holds back a branch that would end early. The table has one
+gate more than the enable table, ``u_regs/u_lk_data_gate``, which the clock check counts among
+the gates below the regional ones and whose enable is traced there (runs/top_gate_enables.rst).
+
+================================  ======  ======  ======================================  ==================  ======
+Gate                              x (um)  y (um)  Clock driver                            Trunk cell          Cells
+================================  ======  ======  ======================================  ==================  ======
+``g_bank_gate[0]``                211.03  60.21   balance_delay_1 (BUFx2)                 ``trunk_feed_16``   2
+``g_bank_gate[1]``                205.47  63.99   balance_delay_6 (BUFx2)                 ``trunk_feed_15``   2
+``g_bank_gate[2]``                216.92  63.99   balance_delay_12 (BUFx2)                ``trunk_feed_14``   2
+``g_bank_gate[3]``                333.61  100.17  balance_delay_15 (BUFx2)                ``trunk_feed_28``   3
+``g_bank_gate[4]``                382.32  63.72   balance_delay_17 (BUFx2)                ``trunk_feed_27``   2
+``g_bank_gate[5]``                428.11  63.72   balance_delay_19 (BUFx2)                ``trunk_feed_26``   2
+``g_bank_gate[6]``                507.60  64.26   balance_delay_22 (BUFx2)                ``trunk_feed_32``   3
+``g_bank_gate[7]``                564.62  65.34   balance_delay_29 (BUFx2)                ``trunk_feed_31``   2
+``g_lane_gate[0]``                44.55   111.24  trunk_leaf_0 (BUFx12f)                  ``trunk_leaf_0``    0
+``g_lane_gate[1]``                123.88  111.24  trunk_leaf_0 (BUFx12f)                  ``trunk_leaf_0``    0
+``g_lane_gate[2]``                203.53  111.24  trunk_leaf_2 (BUFx12f)                  ``trunk_leaf_2``    0
+``g_lane_gate[3]``                282.85  111.24  trunk_leaf_2 (BUFx12f)                  ``trunk_leaf_2``    0
+``g_lane_gate[4]``                362.50  111.24  trunk_leaf_4 (BUFx12f)                  ``trunk_leaf_4``    0
+``g_lane_gate[5]``                441.99  111.24  trunk_leaf_4 (BUFx12f)                  ``trunk_leaf_4``    0
+``g_lane_gate[6]``                521.48  111.24  trunk_leaf_6 (BUFx12f)                  ``trunk_leaf_6``    0
+``g_lane_gate[7]``                600.97  111.24  trunk_leaf_6 (BUFx12f)                  ``trunk_leaf_6``    0
+``regional_gate_0``               255.31  106.92  balance_delay_34 (BUFx2)                ``trunk_feed_5``    5
+``regional_gate_1``               262.71  109.89  balance_delay_52 (BUFx2)                ``trunk_feed_4``    8
+``regional_gate_2``               430.11  106.92  balance_delay_112 (BUFx2)               ``trunk_feed_19``   6
+``regional_gate_3``               439.45  107.73  balance_delay_123 (BUFx2)               ``trunk_feed_18``   5
+``regional_gate_10``              322.65  38.34   balance_delay_179 (BUFx2)               ``trunk_feed_6``    8
+``regional_gate_11``              261.31  108.00  balance_delay_182 (BUFx2)               ``trunk_feed_8``    3
+``regional_gate_12``              129.82  110.16  balance_delay_190 (BUFx2)               ``trunk_feed_0``    5
+``regional_gate_13``              456.73  81.00   balance_delay_155 (BUFx2)               ``trunk_feed_22``   8
+``regional_gate_14``              336.20  58.59   balance_delay_165 (BUFx2)               ``trunk_feed_23``   4
+``regional_gate_15``              564.62  62.64   trunk_feed_30 (BUFx16f)                 ``trunk_feed_30``   0
+``regional_gate_16``              401.44  65.88   trunk_feed_24 (BUFx16f)                 ``trunk_feed_24``   0
+``regional_gate_17``              465.48  89.10   balance_delay_27 (BUFx2)                ``trunk_feed_25``   6
+``regional_gate_18``              309.10  65.61   trunk_feed_13 (BUFx16f)                 ``trunk_feed_13``   0
+``regional_gate_19``              138.78  77.76   balance_delay_10 (BUFx2)                ``trunk_feed_1``    4
+``regional_gate_20``              88.67   75.33   balance_delay_4 (BUFx2)                 ``trunk_feed_2``    3
+``u_cfg_edge_gate``               304.94  90.18   balance_delay_161 (BUFx2)               ``trunk_feed_12``   4
+``u_drain_gate``                  261.36  55.08   trunk_feed_11 (BUFx16f)                 ``trunk_feed_11``   0
+``u_handover_gate``               265.30  65.07   balance_delay_157 (BUFx2)               ``trunk_feed_10``   2
+``u_leak_gate``                   274.37  45.09   balance_delay_149 (BUFx2)               ``trunk_feed_9``    3
+``u_regs/u_lk_data_gate``         272.86  45.09   balance_delay_169 (BUFx2)               ``trunk_feed_7``    5
+``u_regs/u_win_data_gate``        330.10  42.93   balance_delay_173 (BUFx2)               ``trunk_feed_20``   4
+``u_win_gate``                    340.96  73.98   balance_delay_185 (BUFx2)               ``trunk_feed_21``   3
+================================  ======  ======  ======================================  ==================  ======
 
 Measured split of the first structure
 -------------------------------------

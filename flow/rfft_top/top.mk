@@ -9,7 +9,7 @@ TOP_LANE_VIEWS = build/rfft_lane/results/rfft_lane.lef $(TOP_BUILD)/lane_views/r
 	$(TOP_BUILD)/lane_views/rfft_lane_fast.lib
 ORFS_TOP = $(call orfs,$(TOP_CONFIG),$(TOP_BUILD)) TOP_RTL='$(abspath $(TOP_RTL))'
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-timing top-picture top-early top-settings top-clean top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-timing top-picture top-early top-settings top-clean top-check-floorplan top-gate-positions
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb top-report top-timing top-picture
@@ -201,3 +201,8 @@ top-check-floorplan:
 # the chip's feed points on the top's M7 straps, the IR sources of the sign-off configuration
 top-feeds: $(TOP_RESULTS)/2_floorplan.odb
 	ODB=$(TOP_RESULTS)/2_floorplan.odb OUTPUT=signoff/rfft_top.feeds.toml $(call openroad,scripts/feed_points.tcl)
+
+# place, clock driver and trunk cell of every gate on the trunk, for doc/trunk.rst
+top-gate-positions: $(TOP_RESULTS)/6_final.odb
+	ODB=$(TOP_RESULTS)/6_final.odb OUT=$(TOP_BUILD)/reports/gate_positions.rst \
+		$(call openroad,flow/rfft_top/gate_positions.tcl)
