@@ -29,9 +29,9 @@ $(1): $(call stamps,$(2))
 	cp $(2) $$@
 endef
 
-VIEW_FILES_LANE = $(addprefix $(VIEW_LANE)/rfft_lane,.odb .gds .lef .v .spef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
+VIEW_FILES_LANE = $(addprefix $(VIEW_LANE)/rfft_lane,.odb .gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
 	_func.sdc _shift.sdc)
-VIEW_FILES_TOP = $(addprefix $(VIEW_TOP)/rfft_top,.odb .gds .lef .v .spef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
+VIEW_FILES_TOP = $(addprefix $(VIEW_TOP)/rfft_top,.odb .gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
 	_func.sdc _shift.sdc)
 
 .PHONY: views views-check
@@ -56,13 +56,20 @@ $(VIEWS_BUILD)/%.v: $(VIEWS_BUILD)/%.odb $(call stamps,flow/views/netlist.tcl)
 	mv $@.part $@
 
 # parasitics
-# the layout is flat, so a slash belongs to the name: the divider becomes a bar, as the netlist's escaped names need
-$(VIEWS_BUILD)/%.spef: $(VIEWS_BUILD)/%.odb $(call stamps,flow/views/extract.tcl)
+# the layout is flat, so a slash belongs to the name: the divider becomes a bar, as the netlist's escaped names need.
+# The kit's rules hold one RC model, so the file of each corner is a copy of the one extraction.
+$(VIEW_WORK)/%.spef: $(VIEWS_BUILD)/%.odb $(call stamps,flow/views/extract.tcl)
 	@$(call view_run,$(notdir $*)_extract,VIEW_ODB=$< VIEW_SPEF=$(VIEW_WORK)/$(notdir $*)_rcx.spef \
 		RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(call openroad,flow/views/extract.tcl))
+	mkdir -p $(dir $@)
 	sed '1,/^\*DIVIDER/ s|^\*DIVIDER /$$|*DIVIDER \||' $(VIEW_WORK)/$(notdir $*)_rcx.spef > $@.part
 	grep -q '^\*DIVIDER |$$' $@.part
 	mv $@.part $@
+define view_corner_spef
+$(VIEWS_BUILD)/$(1)/$(1)_$(2).spef: $(VIEW_WORK)/$(1)/$(1).spef
+	cp $$< $$@
+endef
+$(foreach level,rfft_lane rfft_top,$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_spef,$(level),$(corner)))))
 
 # the top's abstract for the chip
 $(VIEW_TOP)/rfft_top.lef: $(VIEW_TOP)/rfft_top.odb $(call stamps,flow/views/abstract.tcl)
@@ -70,10 +77,10 @@ $(VIEW_TOP)/rfft_top.lef: $(VIEW_TOP)/rfft_top.odb $(call stamps,flow/views/abst
 	mv $@.part $@
 
 # the top's timing model, one session a corner, on the lanes' views of that corner
-$(VIEW_TOP)/rfft_top_%.lib: $(VIEW_TOP)/rfft_top.odb $(VIEW_TOP)/rfft_top.spef $(VIEW_LANE)/rfft_lane_%.lib \
-		$(call stamps,flow/views/liberty.tcl constraints/rfft_top_func.sdc)
+$(VIEW_TOP)/rfft_top_%.lib: $(VIEW_TOP)/rfft_top.odb $(VIEW_TOP)/rfft_top_%.spef $(VIEW_LANE)/rfft_lane_%.lib \
+		$(call stamps,flow/views/liberty.tcl flow/views/register_arcs.tcl constraints/rfft_top_func.sdc)
 	@$(call view_run,rfft_top_liberty_$*,cells="$(call view_cells,$*)" && test -n "$$cells" && \
-		VIEW_ODB=$< VIEW_SPEF=$(VIEW_TOP)/rfft_top.spef VIEW_WORK=$(VIEW_WORK) VIEW_LIB=$@.part \
+		VIEW_ODB=$< VIEW_SPEF=$(VIEW_TOP)/rfft_top_$*.spef VIEW_WORK=$(VIEW_WORK) VIEW_LIB=$@.part \
 		VIEW_LIBERTY="$$cells $(VIEW_TOP_MEMORIES) $(VIEW_LANE)/rfft_lane_$*.lib" \
 		VIEW_CONSTRAINTS=constraints/rfft_top_func.sdc $(call openroad,flow/views/liberty.tcl))
 	mv $@.part $@
@@ -118,9 +125,12 @@ views-check: $(VIEW_FILES_LANE) $(VIEW_FILES_TOP)
 		$(call view_sta,flow/views/check_netlist.tcl))
 
 	@$(foreach corner,$(VIEW_CORNERS),$(call view_check,timing_$(corner),cells="$(call view_cells,$(corner))" && \
-		test -n "$$cells" && CHECK_CORNER=$(corner) CHECK_NETLIST=$(VIEW_TOP)/rfft_top.v CHECK_SPEF=$(VIEW_TOP)/rfft_top.spef \
+		test -n "$$cells" && CHECK_CORNER=$(corner) CHECK_NETLIST=$(VIEW_TOP)/rfft_top.v CHECK_SPEF=$(VIEW_TOP)/rfft_top_$(corner).spef \
 		CHECK_LIBERTY="$$cells $(VIEW_TOP_MEMORIES) $(VIEW_LANE)/rfft_lane_$(corner).lib" \
 		CHECK_SDC=constraints/rfft_top_func.sdc CHECK_REPORTS=$(VIEW_CHECK) $(call view_sta,flow/views/check_timing.tcl));)
+	@$(foreach corner,$(VIEW_CORNERS),$(call view_check,register_$(corner),cells="$(call view_cells,$(corner))" && \
+		test -n "$$cells" && CHECK_CORNER=$(corner) CHECK_LIBERTY="$$cells" CHECK_MODEL=$(VIEW_TOP)/rfft_top_$(corner).lib \
+		CHECK_REPORTS=$(VIEW_CHECK) $(call view_sta,flow/views/check_register.tcl));)
 	@echo "flat timing of the same top ($(VIEWS_FLAT)):"
 	@grep -hE '^(PASS|FAIL) func (slow|fast) (setup|hold):' $(VIEWS_FLAT)/func_slow.txt $(VIEWS_FLAT)/func_fast.txt \
 		|| echo "  no flat report in $(VIEWS_FLAT)"

@@ -131,9 +131,30 @@ foreach {side check} {max setup min hold} {
     > $::env(CHECK_REPORTS)/timing_${corner}_$check.paths
 }
 
+# output ports against the kit's 320 ps transition limit, at the constraints' load
+set over {}
+foreach port [get_ports -filter "direction == output" *] {
+  set slew [get_property $port slew_max]
+  if {$slew > 320.0} {
+    lappend over [list $slew [get_full_name $port]]
+  }
+}
+set over [lsort -real -decreasing -index 0 $over]
+set worst [lindex [lsort -real -decreasing [lmap port [get_ports -filter "direction == output" *] \
+  {get_property $port slew_max}]] 0]
+puts [format "  %s outputs: worst slew %.1f ps, %d over 320 ps" $corner $worst [llength $over]]
+if {[llength $over]} {
+  lappend failures [format "%d outputs over the 320 ps slew limit, worst %s at %.1f ps" [llength $over] \
+    [lindex $over 0 1] [lindex $over 0 0]]
+}
+
 foreach failure $failures {
   puts "FAIL timing $corner: $failure"
 }
 if {![llength $failures]} {
   puts "PASS timing $corner: the top's netlist timed from the lanes' Liberty and its own SPEF"
 }
+
+# register-interface slacks, for the read-back of the top's own Liberty view
+source [file join [file dirname [info script]] register_slack.tcl]
+write_register_slacks $::env(CHECK_REPORTS)/register_$corner.netlist

@@ -25,3 +25,4 @@ read_spef $::env(VIEW_SPEF)
 
 # one corner a session, so that the fast view keeps its own clock-to-output
 write_timing_model $::env(VIEW_LIB)
+source [file join [file dirname [info script]] register_arcs.tcl]
