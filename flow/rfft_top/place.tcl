@@ -7,6 +7,48 @@ if {[info level] > 0} {
 source $::env(FLOW_LIB)/floorplan.tcl
 source $::env(FLOW_LIB)/scan.tcl
 
+# output port buffers
+# placement by wire length leaves a port's buffer anywhere on the line to its driver, and the AXI4-Lite read
+# data and scan-out buffers sat 100 to 230 um from their ports, with up to 0.61 ns of slew at the port at SS. A
+# buffer more than 50 um from its port goes beside it, and the resizer then buffers the wire ahead of it.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getName] in $clock_ports || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set port_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set port_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  lassign [$buffer getLocation] x y
+  if {abs($x - $port_x) + abs($y - $port_y) <= [dbu 50]} {
+    continue
+  }
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {min(max($port_x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($port_y, [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation $x $y
+  incr moved
+}
+utl::info FLW 973 "$moved output port buffers placed at their ports"
+detailed_placement
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+
 # global placement is by wire length (config.mk), so setup is repaired here, on legal cells, and the repaired
 # cells are legalized again
 estimate_parasitics -placement
