@@ -419,15 +419,41 @@ GDS             lane                                top with the lanes merged
 LEF             abstract                            abstract
 Liberty         timing view of the lane             interface timing model              SS, TT, FF
 netlist         with the four lane chains           with the nine chains
-SPEF            extracted wires                     extracted wires                     SS, TT, FF
+SPEF            extracted wires, a file a corner    extracted wires, a file a corner    SS, TT, FF
 SDC             ``func`` and ``shift``              ``func`` and ``shift``
 ==============  ==================================  ==================================  ===============
 
 The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The memories
 have a typical view alone (0.70 V, 25 C), which the constraints derate by 10% either way, so every
 arc through a memory at SS or FF is an estimate. The kit has one set of RC rules for every corner,
-so the parasitics are the same at the three corners (131.7 pF of wire capacitance on the fourth top
-at each). The views come from the routed databases of the latest build (runs/handoff.rst).
+so the three SPEF files of a level are copies of one extraction (131.7 pF of wire capacitance on
+the fourth top). The views come from the routed databases of the latest build (runs/handoff.rst).
+
+The top's Liberty view relates every port to the ``clk_core`` pin, the register interface too.
+Its AXI4-Lite inputs carry setup and hold against a ``clk_core`` rising edge, its AXI4-Lite outputs
+and ``irq`` a clock-to-output arc from it, and ``clk_cfg_out`` a ``rising_edge`` arc from it that
+gives the forwarded clock's latency. The register interface runs on every second ``clk_core``
+edge, which a Liberty arc cannot state, so a chip that times it through the view defines
+``clk_cfg_out`` on the block's pin and adds the multicycle::
+
+    create_generated_clock -name clk_cfg_out -source [get_ports clk_core] -divide_by 2 \
+        [get_pins u_range/clk_cfg_out]
+    set_multicycle_path -setup -end 2 -from [get_clocks clk_cfg_out] -to [get_clocks clk_core]
+    set_multicycle_path -hold -end 1 -from [get_clocks clk_cfg_out] -to [get_clocks clk_core]
+    set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to [get_clocks clk_cfg_out]
+    set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_clocks clk_cfg_out]
+
+(``u_range`` stands for the block's instance.) Timed so, setup through the view agrees with the
+block's netlist within 6.4 ps where it is optimistic and is otherwise pessimistic, and hold through
+it reads up to 19.5 ps optimistic at FF and 39.3 ps at SS (runs/handoff.rst, Register interface).
+A hold check of the register interface on the views must keep that margin, or use the netlist and
+SPEF.
+
+The output ports leave the block with the slew of their last wire. On release 1.7 the AXI4-Lite
+read-data outputs reach 612.3 ps at SS and 560.9 ps at FF at a 5 fF load, over the kit's 320 ps,
+because their buffers stood beside the register interface, 234 um from the west edge
+(runs/top_port_buffers.rst). The placement step puts them beside their ports from commit 0903665
+on, which release 1.8 is the first to build.
 
 Sign-off status
 ---------------

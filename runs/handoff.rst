@@ -28,9 +28,11 @@ a second corner ends without extraction, and the session then crashed on exit::
     [INFO RCX-0134] Can't execute write_spef command. There's no extraction data.
     Signal 11 received
 
-Each level therefore gets one SPEF (``rfft_lane.spef``, ``rfft_top.spef``) that serves SS, TT and
+Each level therefore got one SPEF (``rfft_lane.spef``, ``rfft_top.spef``) that serves SS, TT and
 FF, as in sign-off, which also extracts ASAP7 with one rule set. No scaled corner was made up,
-because the kit gives no factors for one.
+because the kit gives no factors for one. Since commit 324e6ea the views name a file for each
+corner (``rfft_top_slow.spef``, ``_typical``, ``_fast``), each a copy of the one extraction, and the
+top's Liberty view of a corner and its read-back use that corner's file.
 
 Timing models
 -------------
@@ -52,12 +54,12 @@ min clock tree path                    40.5 ps               35.3 ps
 Each corner keeps its own delays. The max clock tree path is 626.2, 498.2 and 424.9 ps at SS, TT
 and FF at the top, and 169.8, 143.4 and 131.6 ps in the lane's views.
 
-The top's views carry no arcs for the AXI4-Lite ports and ``irq``. The constraints time them
-against the forwarded clock ``clk_cfg_out``, a generated clock on an output port, and
-``write_timing_model`` writes only a clock arc of ``clk_cfg_out`` on itself. ``scan_en`` and
-``test_mode`` are constants in functional mode, and the ``scan_in`` paths are bounded only by
-``set_max_delay``, so these have no arcs either. Chip integration must time the register interface
-from ``rfft_top.v`` and ``rfft_top.spef``. No shift-mode view was written.
+Up to commit 324e6ea the top's views carried no arcs for the AXI4-Lite ports and ``irq``. The
+constraints time them against the forwarded clock ``clk_cfg_out``, a generated clock on an output
+port, and ``write_timing_model`` wrote only a clock arc of ``clk_cfg_out`` on itself. The arcs that
+replace it are described under "Register interface" below. ``scan_en`` and ``test_mode`` are
+constants in functional mode, and the ``scan_in`` paths are bounded only by ``set_max_delay``, so
+these have no arcs. No shift-mode view was written.
 
 Read-back
 ---------
@@ -142,9 +144,9 @@ AXI4-Lite input).
 Not run or not matched
 ----------------------
 
-- SPEF per corner: not possible with the kit's rules (above). One nominal SPEF was written.
-- The top's Liberty has no arcs for the AXI4-Lite ports and ``irq``, and no view was written for
-  shift mode.
+- SPEF per corner: not possible with the kit's rules (above). The three files of a level are
+  copies of one nominal extraction.
+- No Liberty view was written for shift mode.
 - The GDS check compares cells and instance counts only. DRC and LVS of these files were not run
   here, since they belong to sign-off.
 - The Liberty check reads each file and counts its pins and arcs. The arcs themselves were only
@@ -178,6 +180,63 @@ top to lane register, setup SS         160.2 ps             181.8 ps
 The two hold endpoints that only flat timing fails lie inside the lanes, as on the earlier tops.
 The timing-model figures above (clock arcs of 626.2 ps and the rest) come from the fourth top's
 views and were not measured again.
+
+Register interface
+------------------
+
+OpenSTA's ``write_timing_model`` writes no arc for a port that is timed against a generated clock,
+so since commit 324e6ea the top's Liberty step (flow/views/register_arcs.tcl, in the same session
+and corner as the model) adds them. With the forwarded clock taken out and the register ports timed
+against ``clk_core``, every arc counts from the ``clk_core`` pin through the divider and the clk_cfg
+tree, without derates or uncertainty, as the model's own arcs do:
+
+- each AXI4-Lite input in use gets ``setup_rising`` and ``hold_rising`` to ``clk_core`` (69 inputs;
+  the two low address bits and the ``prot`` bits are unread),
+- each output that a register drives, ``irq`` among them, gets a ``rising_edge`` arc from
+  ``clk_core`` with delay and transition over 1.44 to 92.16 fF, from the latest paths (38 outputs;
+  the ``bresp`` and ``rresp`` bits are constant),
+- ``clk_cfg_out`` gets a ``rising_edge`` arc from ``clk_core`` in place of the one on itself
+  (348.7 ps rise and 366.9 ps fall at 1.44 fF at SS).
+
+The reduced parasitics of a port net keep the load that they were first built with, and a second
+``set_load`` changed nothing on the long read-data nets, so the step reads the SPEF again for each
+load. An output's own pin capacitance is written as zero, since its wire to the port is already in
+its table. A second timing group with the earliest paths was tried for the hold side and dropped,
+because OpenSTA used one of the two groups for both early and late analysis.
+
+``make views-check`` reads each corner's model back in a chip-side wrapper: a clock on
+``clk_core``, ``clk_cfg_out`` generated at the model's pin by division by two, the constraints'
+800 ps budgets, driving cell and load at the register ports, and a multicycle of two
+``clk_core`` periods (hold one) between ``clk_cfg_out`` and ``clk_core``, since the register
+interface runs on every second ``clk_core`` edge. Each port's worst setup and hold slack is
+compared with the netlist's, timed with the lanes' views and the SPEF under the sign-off
+constraints, both without derates and uncertainty. On release 1.7's databases (commit 7465cb3,
+build ``build/views17``, flow of commit 324e6ea)::
+
+    slow setup: model minus netlist from -57.5 ps (axil_wdata[16]) to 6.4 ps (axil_awready), 107 ports
+    slow hold: model minus netlist from 7.6 ps (axil_awaddr[2]) to 39.3 ps (axil_wdata[16]), 107 ports
+    PASS register slow: 214 slacks at the register interface timed through the model, setup no more than 10.0 ps above the netlist's
+    typical setup: model minus netlist from -37.5 ps (axil_wdata[16]) to 4.8 ps (axil_awready), 107 ports
+    typical hold: model minus netlist from 5.7 ps (axil_awaddr[2]) to 26.6 ps (axil_wdata[16]), 107 ports
+    fast setup: model minus netlist from -27.3 ps (axil_wdata[16]) to 4.3 ps (axil_wready), 107 ports
+    fast hold: model minus netlist from 4.9 ps (axil_awaddr[2]) to 19.5 ps (axil_wdata[16]), 107 ports
+
+Setup through the model is mostly pessimistic, by the reconvergence credit of the clock path
+that the forwarded clock shares with the register trees, which the chip cannot take across a
+model, and at most 6.4 ps optimistic at the outputs; the check fails above 10 ps. Hold through the
+model is optimistic at every port, by up to 39.3 ps at SS and 19.5 ps at FF: the output arcs hold
+the latest paths, and the wrapper's ``clk_cfg_out`` keeps its late latency for the early analysis.
+The check reports hold and does not judge it. A chip-level hold check of the register interface on
+these views must therefore keep 20 ps of margin at FF (40 ps at SS), or use the netlist and SPEF.
+The largest differences, at ``axil_wdata[16]`` and ``[17]``, were not traced cell by cell.
+
+The same run reads every output port's slew at the constraints' load. The read-data outputs of
+release 1.7 are far over the kit's 320 ps (612.3 ps at SS, 19 ports; 560.9 ps at FF, 12 ports),
+so the three timing checks fail and views-check ends with 3 of 18 checks failed. The cause and the
+fix in the placement step are in runs/top_port_buffers.rst. Everything else read back as before:
+833 and 167 pins equal to the layouts, both GDS files complete with the lanes merged, 62,761 and
+44,174 leaf cells linked, the six Liberty files read (1,286 timing groups in each of the top's,
+1,111 before), and the top timed from the lanes' views at +37.5 ps setup (SS) and +12.5 ps hold (FF).
 
 Release 1.7
 -----------

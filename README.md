@@ -100,9 +100,12 @@ kit's single typical SRAM views and are estimates.
   the reset synchronizers' bypass); `make check-clock-second-fail` shows it reject such a gate
   rewired to a port. On release 1.5's routed top all 273 pass (runs/top_gate_enables.rst).
 - Hand-off views: `make views` writes the lane's and the top's database, GDS, LEF, Liberty at SS,
-  TT and FF, netlist, SPEF and SDC into build/views, and `make views-check` reads each back
-  (runs/handoff.rst; 0 of 15 checks failed on release 1.7's databases, as on releases 1.3 to
-  1.5).
+  TT and FF, netlist, SPEF of each corner and SDC into build/views, and `make views-check` reads
+  each back (runs/handoff.rst). Since commit 324e6ea the top's Liberty carries arcs for the
+  AXI4-Lite ports, `irq` and `clk_cfg_out` from the `clk_core` pin, and the read-back times the
+  register interface through the model against the netlist at each corner and reads every output
+  port's slew. On release 1.7's databases 3 of its 18 checks fail, the port slew at SS, TT and FF;
+  with the flow of release 1.7, 0 of 15 failed.
   Integration notes in doc/integration.rst.
 - Releases 1.0 (commit f1c63de), 1.1 (commit defc921), 1.2 (commit 4dc8a70), 1.3 (commit
   e253e7b), 1.4 (commit e7dfff9), 1.5 (commit aae349a), 1.6 (commit ee1611e) and 1.7 (commit 7465cb3), each one
@@ -130,8 +133,15 @@ No sign-off item is open (signoff/pending is empty). What remains open:
   a block worse than alone; in release 1.7 flat timing finds no miss inside the lanes.
 - The lane's mutant draw leaves 18 and 24, which change `res_data` only while `res_valid` is low,
   and 27, which is equivalent under the interface's command spacing (runs/mutants.rst).
-- The top's Liberty view has no timing for the AXI4-Lite ports (forwarded clock), and SPEF is one
-  file for every corner since the kit's extraction rules hold one model.
+- Output port slew: on release 1.7 the AXI4-Lite read-data outputs leave the top with up to 612.3 ps
+  at SS (19 ports over the kit's 320 ps; 560.9 ps on 12 at FF), which sign-off does not check at
+  ports. Their buffers stood 234 um from the west edge (runs/top_port_buffers.rst). The placement
+  step of commit 0903665 puts them beside their ports (placed preview: no output over 320 ps);
+  release 1.8 is the first build with it.
+- Hold through the top's Liberty view at the register interface reads up to 19.5 ps optimistic at
+  FF (39.3 ps at SS) against the netlist, since the view's output arcs hold the latest paths
+  (runs/handoff.rst, Register interface). The three SPEF files of a level are copies of one
+  extraction, since the kit's rules hold one RC model.
 
 ## Use
 
