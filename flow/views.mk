@@ -43,8 +43,21 @@ $(eval $(call view_copy,$(VIEW_LANE)/rfft_lane.odb,$(VIEWS_LANE_RESULTS)/6_final
 $(eval $(call view_copy,$(VIEW_LANE)/rfft_lane.gds,$(VIEWS_LANE_RESULTS)/6_final.gds))
 $(eval $(call view_copy,$(VIEW_TOP)/rfft_top.odb,$(VIEWS_TOP_RESULTS)/6_final.odb))
 $(eval $(call view_copy,$(VIEW_TOP)/rfft_top.gds,$(VIEWS_TOP_RESULTS)/6_final.gds))
-$(foreach mode,func shift,$(eval $(call view_copy,$(VIEW_LANE)/rfft_lane_$(mode).sdc,constraints/rfft_lane_$(mode).sdc)))
-$(foreach mode,func shift,$(eval $(call view_copy,$(VIEW_TOP)/rfft_top_$(mode).sdc,constraints/rfft_top_$(mode).sdc)))
+
+# constraints of both modes, resolved on the routed layout at SS
+$(VIEW_LANE)/rfft_lane_%.sdc: $(VIEW_LANE)/rfft_lane.odb $(VIEW_LANE)/rfft_lane_slow.spef \
+		$(call stamps,flow/views/constraints.tcl constraints/rfft_lane_func.sdc constraints/rfft_lane_shift.sdc)
+	@$(call view_run,rfft_lane_constraints_$*,cells="$(call view_cells,slow)" && test -n "$$cells" && \
+		VIEW_ODB=$< VIEW_SPEF=$(VIEW_LANE)/rfft_lane_slow.spef VIEW_LIBERTY="$$cells $(VIEW_LANE_MEMORIES)" \
+		VIEW_CONSTRAINTS=constraints/rfft_lane_$*.sdc VIEW_SDC=$@.part $(call openroad,flow/views/constraints.tcl))
+	mv $@.part $@
+$(VIEW_TOP)/rfft_top_%.sdc: $(VIEW_TOP)/rfft_top.odb $(VIEW_TOP)/rfft_top_slow.spef $(VIEW_LANE)/rfft_lane_slow.lib \
+		$(call stamps,flow/views/constraints.tcl constraints/rfft_top_func.sdc constraints/rfft_top_shift.sdc)
+	@$(call view_run,rfft_top_constraints_$*,cells="$(call view_cells,slow)" && test -n "$$cells" && \
+		VIEW_ODB=$< VIEW_SPEF=$(VIEW_TOP)/rfft_top_slow.spef \
+		VIEW_LIBERTY="$$cells $(VIEW_TOP_MEMORIES) $(VIEW_LANE)/rfft_lane_slow.lib" \
+		VIEW_CONSTRAINTS=constraints/rfft_top_$*.sdc VIEW_SDC=$@.part $(call openroad,flow/views/constraints.tcl))
+	mv $@.part $@
 
 # the lane's abstract and timing views, as the top reads them
 $(eval $(call view_copy,$(VIEW_LANE)/rfft_lane.lef,$(VIEWS_LANE_RESULTS)/rfft_lane.lef))
@@ -127,7 +140,7 @@ views-check: $(VIEW_FILES_LANE) $(VIEW_FILES_TOP)
 	@$(foreach corner,$(VIEW_CORNERS),$(call view_check,timing_$(corner),cells="$(call view_cells,$(corner))" && \
 		test -n "$$cells" && CHECK_CORNER=$(corner) CHECK_NETLIST=$(VIEW_TOP)/rfft_top.v CHECK_SPEF=$(VIEW_TOP)/rfft_top_$(corner).spef \
 		CHECK_LIBERTY="$$cells $(VIEW_TOP_MEMORIES) $(VIEW_LANE)/rfft_lane_$(corner).lib" \
-		CHECK_SDC=constraints/rfft_top_func.sdc CHECK_REPORTS=$(VIEW_CHECK) $(call view_sta,flow/views/check_timing.tcl));)
+		CHECK_SDC=$(VIEW_TOP)/rfft_top_func.sdc CHECK_REPORTS=$(VIEW_CHECK) $(call view_sta,flow/views/check_timing.tcl));)
 	@$(foreach corner,$(VIEW_CORNERS),$(call view_check,register_$(corner),cells="$(call view_cells,$(corner))" && \
 		test -n "$$cells" && CHECK_CORNER=$(corner) CHECK_LIBERTY="$$cells" CHECK_MODEL=$(VIEW_TOP)/rfft_top_$(corner).lib \
 		CHECK_REPORTS=$(VIEW_CHECK) $(call view_sta,flow/views/check_register.tcl));)

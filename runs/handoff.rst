@@ -151,8 +151,9 @@ Not run or not matched
   here, since they belong to sign-off.
 - The Liberty check reads each file and counts its pins and arcs. The arcs themselves were only
   exercised through the top's timing with the lanes' views.
-- The hand-off constraints source ``/opt/signoff/sdc.tcl`` for their port references, so they
-  read only where that file is installed.
+- Up to commit 324e6ea the hand-off constraints were copies of the sign-off constraints, which
+  source ``/opt/signoff/sdc.tcl`` for their port references and read only where that file is
+  installed. Later views write them resolved (Register interface, below).
 
 Release 1.0
 -----------
@@ -237,6 +238,15 @@ fix in the placement step are in runs/top_port_buffers.rst. Everything else read
 833 and 167 pins equal to the layouts, both GDS files complete with the lanes merged, 62,761 and
 44,174 leaf cells linked, the six Liberty files read (1,286 timing groups in each of the top's,
 1,111 before), and the top timed from the lanes' views at +37.5 ps setup (SS) and +12.5 ps hold (FF).
+
+The hand-off constraints of both modes are now written resolved by ``write_sdc`` on the routed
+layout at SS (flow/views/constraints.tcl), with every port reference pin that the sign-off
+constraints choose by measuring the tree named outright, so they read without the sign-off
+command's procedures. The timing read-back uses the top's resolved ``func`` file. Timed from it,
+the top gives +39.3 ps of setup at SS, the sign-off figure, where the source constraints gave
++37.5 ps, since read on the netlist with the lanes as views they measure the mean clock arrival
+over the top's own registers alone and pick another reference register; hold stays at +12.5 ps at
+FF, and setup is +149.4 ps at TT and +200.0 ps at FF (155.2 and 211.6 before).
 
 Release 1.7
 -----------
