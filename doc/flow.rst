@@ -21,9 +21,10 @@ scan swap          ``scan_swap.tcl`` after the floorplan       same, chain 8 ove
 power grid         ``pdn.tcl``: M1 to M6, supply pins on M6    ``pdn.tcl``: to M7, lanes joined
                                                                M6 to M7 by a macro grid
 placement          stock, then ``scan_stitch.tcl``             wire-length driven, then
-                                                               ``place.tcl`` repairs setup and
-                                                               builds scan_en and test_mode as
-                                                               trees by region
+                                                               ``place.tcl`` puts far output
+                                                               buffers at their ports, repairs
+                                                               setup and builds scan_en and
+                                                               test_mode as trees by region
 clock tree         SLVT buffers up to BUFx24 in clusters of    ``clock.tcl`` splits the gates by
                    40; ``clock_pre.tcl`` holds the memories'   column pair, places them with their
                    clock pins out of the tree builder and      registers and builds the trunk with
@@ -80,6 +81,10 @@ Tool behaviour that the scripts work around
 - With the scan enable left free in the flow's constraints, timing-driven placement stopped on
   RSZ-2008 while it rebuffered the 14,000-pin scan enable. The top's global placement is therefore
   by wire length, and ``place.tcl`` repairs setup after detailed placement and legalizes again.
+- Placement by wire length leaves an output port's buffer anywhere on the line to its driver, and
+  the register interface's buffers stood beside it, 234 um from their ports (612 ps of slew at the
+  port at SS, which sign-off does not check). ``place.tcl`` moves every output buffer that stands
+  more than 50 um from its port beside it and runs design repair on the wire ahead of it.
 - A lane view written from the placed lane carries its unbuffered clock net (about 5 ns) in its
   clock-tree arcs. The top's placement reads copies without them
   (``flow/rfft_top/ideal_lane_view.py``) because its own clocks are ideal there.
