@@ -169,7 +169,7 @@ Other commands:
 | `make check-clock-fail check-clock-enable-fail check-clock-copy-fail check-clock-second-fail check-reset-fail check-scan-fail check-flat-fail check-layout-fail check-wells-fail` | each own check on its bad input, which must fail |
 | `make check-floorplan top-check-floorplan` | outline, utilization, pins, macros, chains, layers |
 | `make lane-early top-early` | early sign-off of each level |
-| `bash .ci/run` | everything CI runs (about 13 minutes from a clean clone with an empty HOME; at commit f511165: 17 passed, 0 failed, in 11 minutes) |
+| `bash .ci/run` | everything CI runs (about 13 minutes from a clean clone with an empty HOME; at commit 5883823: 17 passed, 0 failed, in 17 minutes beside a release run) |
 
 `build/` holds every generated file and is not committed.
 
