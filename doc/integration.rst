@@ -443,11 +443,12 @@ edge, which a Liberty arc cannot state, so a chip that times it through the view
     set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to [get_clocks clk_cfg_out]
     set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_clocks clk_cfg_out]
 
-(``u_range`` stands for the block's instance.) Timed so, setup through the view agrees with the
-block's netlist within 6.4 ps where it is optimistic and is otherwise pessimistic, and hold through
-it reads up to 19.5 ps optimistic at FF and 39.3 ps at SS (runs/handoff.rst, Register interface).
-A hold check of the register interface on the views must keep that margin, or use the netlist and
-SPEF.
+(``u_range`` stands for the block's instance.) The view's input constraints count from the pin
+with a sharp edge, and the chip's own driver delay into the pin capacitance comes on top. Timed
+so, setup through the view is at most 6.4 ps optimistic at the outputs and pessimistic at the
+inputs, and hold reads up to 14.5 ps optimistic at FF (28.8 ps at SS) at the outputs and 7.4 ps at
+the inputs (runs/handoff.rst, Register interface). A hold check of the register interface on the
+views must keep that margin, or use the netlist and SPEF.
 
 The output ports leave the block with the slew of their last wire. On release 1.7 the AXI4-Lite
 read-data outputs reach 612.3 ps at SS and 560.9 ps at FF at a 5 fF load, over the kit's 320 ps,

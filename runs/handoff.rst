@@ -40,8 +40,9 @@ Timing models
 Each of the top's three Liberty views was written in a session of its own from the sign-off
 functional constraints with ``::clock_tree_built`` set. Because ``constraints/rfft_top_func.sdc``
 has no ``::timing_view`` switch, it puts BUFx4 on ``clk_core`` and ``clk_if`` as well. The view
-therefore reads a copy in which the driving cell is on ``[all_inputs -no_clocks]``. With that
-copy, the SS view's clock arcs at ``out_valid`` are 5.4 ps shorter:
+therefore read a copy in which the driving cell is on ``[all_inputs -no_clocks]``, and since
+commit 8ca224d's successor (Register interface, below) on no input at all. Without the clock
+driver, the SS view's clock arcs at ``out_valid`` are 5.4 ps shorter:
 
 =====================================  ====================  ====================
 SS view, ``clk_core``                  driver on the clock   no driver (hand-off)
@@ -212,24 +213,40 @@ because OpenSTA used one of the two groups for both early and late analysis.
 interface runs on every second ``clk_core`` edge. Each port's worst setup and hold slack is
 compared with the netlist's, timed with the lanes' views and the SPEF under the sign-off
 constraints, both without derates and uncertainty. On release 1.7's databases (commit 7465cb3,
-build ``build/views17``, flow of commit 324e6ea)::
+build ``build/views17``, flow of commit 324e6ea), the first build of the arcs read the register
+inputs with the constraints' BUFx4 in front of each pin, so the arcs counted that buffer's delay,
+which the wrapper counts a second time into the model's pin capacitance: 57.5 ps of setup
+pessimism and 39.3 ps of hold optimism at ``axil_wdata[16]``, whose pin drives a BUFx16f on a long
+wire. The view's constraints now drop every driving cell, since ``write_timing_model`` counts an
+input's driving cell into every arc from that pin, and the model's other input arcs change in the
+same way. With that::
 
-    slow setup: model minus netlist from -57.5 ps (axil_wdata[16]) to 6.4 ps (axil_awready), 107 ports
-    slow hold: model minus netlist from 7.6 ps (axil_awaddr[2]) to 39.3 ps (axil_wdata[16]), 107 ports
+    slow setup: model minus netlist from -14.7 ps (axil_wdata[17]) to 6.4 ps (axil_awready), 107 ports
+    slow hold: model minus netlist from -6.2 ps (axil_wdata[2]) to 28.8 ps (axil_rvalid), 107 ports
     PASS register slow: 214 slacks at the register interface timed through the model, setup no more than 10.0 ps above the netlist's
-    typical setup: model minus netlist from -37.5 ps (axil_wdata[16]) to 4.8 ps (axil_awready), 107 ports
-    typical hold: model minus netlist from 5.7 ps (axil_awaddr[2]) to 26.6 ps (axil_wdata[16]), 107 ports
-    fast setup: model minus netlist from -27.3 ps (axil_wdata[16]) to 4.3 ps (axil_wready), 107 ports
-    fast hold: model minus netlist from 4.9 ps (axil_awaddr[2]) to 19.5 ps (axil_wdata[16]), 107 ports
+    typical setup: model minus netlist from -16.1 ps (axil_wdata[17]) to 4.8 ps (axil_awready), 107 ports
+    typical hold: model minus netlist from -2.1 ps (axil_wdata[2]) to 19.3 ps (axil_wready), 107 ports
+    fast setup: model minus netlist from -14.6 ps (axil_wdata[16]) to 4.3 ps (axil_wready), 107 ports
+    fast hold: model minus netlist from 0.5 ps (axil_wdata[2]) to 14.5 ps (axil_wready), 107 ports
 
-Setup through the model is mostly pessimistic, by the reconvergence credit of the clock path
-that the forwarded clock shares with the register trees, which the chip cannot take across a
-model, and at most 6.4 ps optimistic at the outputs; the check fails above 10 ps. Hold through the
-model is optimistic at every port, by up to 39.3 ps at SS and 19.5 ps at FF: the output arcs hold
-the latest paths, and the wrapper's ``clk_cfg_out`` keeps its late latency for the early analysis.
-The check reports hold and does not judge it. A chip-level hold check of the register interface on
-these views must therefore keep 20 ps of margin at FF (40 ps at SS), or use the netlist and SPEF.
-The largest differences, at ``axil_wdata[16]`` and ``[17]``, were not traced cell by cell.
+=====================  ==================  ==================  ==================
+model minus netlist    SS                  TT                  FF
+=====================  ==================  ==================  ==================
+setup, 69 inputs       -14.7 to -3.8 ps    -16.1 to -4.1 ps    -14.6 to -3.8 ps
+setup, 38 outputs      +1.6 to +6.4 ps     +1.8 to +4.8 ps     +1.8 to +4.3 ps
+hold, 69 inputs        -6.2 to +5.1 ps     -2.1 to +7.1 ps     +0.5 to +7.4 ps
+hold, 38 outputs       +10.2 to +28.8 ps   +7.1 to +19.3 ps    +5.2 to +14.5 ps
+=====================  ==================  ==================  ==================
+
+A positive difference is optimism. Setup at the inputs is pessimistic, by the reconvergence credit
+of the clock path that the forwarded clock shares with the register trees, which the chip cannot
+take across a model. Setup at the outputs is at most 6.4 ps optimistic; the check fails above
+10 ps. Hold at the outputs is optimistic, because their arcs hold the latest paths; the inputs'
+hold agrees within 7.4 ps, since the zero input slew and the wrapper's forwarded clock, which keeps
+its late latency, partly offset. The check reports hold and does not judge it. A chip-level hold
+check of the register interface on these views must therefore keep 15 ps of margin at FF (29 ps at
+SS) at the outputs and 8 ps at the inputs, or use the netlist and SPEF. The differences were not
+traced path by path beyond ``axil_wdata[16]``.
 
 The same run reads every output port's slew at the constraints' load. The read-data outputs of
 release 1.7 are far over the kit's 320 ps (612.3 ps at SS, 19 ports; 560.9 ps at FF, 12 ports),

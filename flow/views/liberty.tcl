@@ -4,15 +4,15 @@ foreach library $::env(VIEW_LIBERTY) {
 }
 
 # view constraints
-# the top's constraints drive every input with a buffer, the clock ports too, and the model would count that
-# buffer's delay into every clock arc, where the chip drives clk_core from its own tree. The view therefore reads
-# a copy in which only the data inputs have the driving cell.
+# the top's constraints drive every input with a buffer, and the model would count that buffer's delay into
+# every arc from the pin, where the chip drives the pin with its own cells into the pin's capacitance. The view
+# therefore reads a copy without the driving cell.
 set channel [open $::env(VIEW_CONSTRAINTS)]
 set text [read $channel]
 close $channel
-set drivers [regsub -all -line {^(\s*set_driving_cell .*)\[all_inputs\]\s*$} $text {\1[all_inputs -no_clocks]} text]
+set drivers [regsub -all -line {^\s*set_driving_cell .*$} $text {} text]
 if {$drivers == 0} {
-  error "no set_driving_cell on \[all_inputs\] in $::env(VIEW_CONSTRAINTS)"
+  error "no set_driving_cell in $::env(VIEW_CONSTRAINTS)"
 }
 set view_sdc $::env(VIEW_WORK)/[file rootname [file tail $::env(VIEW_CONSTRAINTS)]]_view.sdc
 set channel [open $view_sdc w]

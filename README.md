@@ -138,9 +138,9 @@ No sign-off item is open (signoff/pending is empty). What remains open:
   ports. Their buffers stood 234 um from the west edge (runs/top_port_buffers.rst). The placement
   step of commit 0903665 puts them beside their ports (placed preview: no output over 320 ps);
   release 1.8 is the first build with it.
-- Hold through the top's Liberty view at the register interface reads up to 19.5 ps optimistic at
-  FF (39.3 ps at SS) against the netlist, since the view's output arcs hold the latest paths
-  (runs/handoff.rst, Register interface). The three SPEF files of a level are copies of one
+- Hold through the top's Liberty view at the register interface reads up to 14.5 ps optimistic at
+  FF (28.8 ps at SS) at the outputs against the netlist, since the view's output arcs hold the
+  latest paths (runs/handoff.rst, Register interface). The three SPEF files of a level are copies of one
   extraction, since the kit's rules hold one RC model.
 
 ## Use
