@@ -41,7 +41,7 @@ Each of the top's three Liberty views was written in a session of its own from t
 functional constraints with ``::clock_tree_built`` set. Because ``constraints/rfft_top_func.sdc``
 has no ``::timing_view`` switch, it puts BUFx4 on ``clk_core`` and ``clk_if`` as well. The view
 therefore read a copy in which the driving cell is on ``[all_inputs -no_clocks]``, and since
-commit 8ca224d's successor (Register interface, below) on no input at all. Without the clock
+commit 1c7413d on no input at all (Register interface, below). Without the clock
 driver, the SS view's clock arcs at ``out_valid`` are 5.4 ps shorter:
 
 =====================================  ====================  ====================
