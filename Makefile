@@ -168,7 +168,7 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan-fail
 
 # the project's own checks on a bad input each, which must fail
-.PHONY: check-clock-fail check-clock-enable-fail check-clock-copy-fail check-clock-second-fail check-reset-fail check-scan-fail check-flat-fail check-wells-fail
+.PHONY: check-clock-fail check-clock-enable-fail check-clock-copy-fail check-clock-second-fail check-reset-fail check-power-up-fail check-scan-fail check-flat-fail check-wells-fail
 check-clock-fail:
 	scripts/clock_check --level rfft_lane --netlist tests/cases/clock_check_bad/rfft_lane.v \
 		--spef tests/cases/clock_check_bad/rfft_lane.spef --corners slow --modes func \
@@ -214,6 +214,12 @@ check-reset-fail:
 		status=$$?; tail -n 3 build/reset_bad.log; test $$status -ne 0
 	grep -q '^RESET_FOUR_STATE failures [1-9]' build/reset_bad.log
 	@echo "reset_four_state rejects the short rst_cfg_n, as it must"
+
+check-power-up-fail:
+	scripts/power_up $$(cat tests/cases/power_up_bad/plusargs.txt) > build/power_up_bad.log 2>&1; \
+		status=$$?; tail -n 3 build/power_up_bad.log; test $$status -ne 0
+	grep -q '^POWER_UP failures [1-9]' build/power_up_bad.log
+	@echo "power_up rejects the short resets, as it must"
 
 check-scan-fail:
 	python3 tests/cases/scan_shift_bad/bypass_flop.py $(LANE_RESULTS)/6_final.v build/scan/rfft_lane_bad.v \

@@ -234,6 +234,7 @@ Reset            Minimum                      The block meanwhile
                                               flag
 ``rst_cfg_n``    12 ns (12 clk_core cycles)   accepts no AXI4-Lite transfer, finishes the running chirp,
                                               ends the sequence and stops ``clk_cfg_out``
+                                              unless ``rst_core_n`` is asserted too
 ===============  ===========================  ==========================================================
 
 After ``rst_core_n`` or ``rst_if_n`` rises, a lane takes no word on the first three clk_if edges and
@@ -242,9 +243,13 @@ again later than that. ``rst_cfg_n`` acts in steps counted in clk_core edges aft
 after its release (specification, rst_cfg_n). ``clk_cfg_out`` stops low on edge 11 after the
 assertion, after a full high phase, so it never carries a runt pulse. After the release it rises
 again on edge 4, and the AXI4-Lite ready signals rise on edge 12. A transfer offered earlier waits.
+While ``rst_core_n`` is asserted ``clk_cfg_out`` does not stop, and after its release one low phase
+of ``clk_cfg_out`` lasts a clk_core cycle longer.
 
 At power-up the three resets can be asserted together for at least 12 ns with both clocks running
-and released together. The registers must then be programmed (profiles, sequence table, window and
+and released together. ``clk_cfg_out`` then runs through the reset, so the clk_cfg registers clear
+whatever state they power up in, and the AXI4-Lite ready signals rise no earlier than edge 12
+after the release. The registers must then be programmed (profiles, sequence table, window and
 template words) before ``CTRL.run`` is set. In scan shift ``test_mode`` holds every reset
 synchronizer inactive.
 

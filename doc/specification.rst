@@ -893,6 +893,15 @@ Edge    Step
 After a release, counted the same way from the first edge after it, clk_cfg rises again on edge 4,
 the clk_cfg reset is released on edge 11 and the AXI4-Lite ready signals rise on edge 12.
 
+The divider is never stopped while ``rst_core_n`` is applied, and it is held low on the fourth
+clk_core edge after the release of ``rst_core_n``, which stretches one low phase of clk_cfg by a
+cycle. The sequence's synchronizer, chain and stop register have no reset of their own, so at
+power-up they can start as if the divider had already stopped, before any clk_cfg register had a
+clearing edge. Every reset is applied at power-up, so clk_cfg then runs through the reset and the
+clk_cfg registers clear on its edges whatever the start state. With every reset released together
+the AXI4-Lite ready signals rise no earlier than edge 12 after the release. In a four-state
+simulation the divider is unknown until that held edge, since it has no reset.
+
 The clk_cfg reset is held in eight copies of one register on the ungated root, which change on the
 same edges. Each copy resets one group of at most 140 clk_cfg register bits: the AXI4-Lite slave
 with the control, interrupt, event and access command registers, the chirp count and lane levels,

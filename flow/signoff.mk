@@ -52,6 +52,7 @@ signoff:
 	$(call signoff_step,lane_wells,scripts/lane_wells); \
 	$(call signoff_step,scan_shift-rfft_top,scripts/scan_shift rfft_top); \
 	$(call signoff_step,reset_four_state-rfft_top,scripts/reset_four_state rfft_top); \
+	$(call signoff_step,power_up-rfft_top,scripts/power_up); \
 	wait $$top_signoff $$lane_checks
 
 	@echo

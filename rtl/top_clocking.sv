@@ -40,6 +40,7 @@ module top_clocking (
   logic             handover_block_q;
   logic             cfg_clear_q;
   logic [7:0]       cfg_reset_q;
+  logic             core_running_q;
   logic             divider_stop_q;
   logic             divider_q;
   logic             divider_copy_q;
@@ -87,7 +88,16 @@ module top_clocking (
   always_ff @(posedge clk_core_root) begin
     handover_block_q <= cfg_reset_request && !cfg_reset_chain[4];
     cfg_clear_q <= |cfg_reset_chain;
-    divider_stop_q <= cfg_reset_request && (&cfg_reset_chain);
+  end
+
+  // The divider never stops while rst_core_n holds. At power-up the sequence can start with its
+  // chain full and the stop set, and clk_cfg would then stop before the clk_cfg registers had a
+  // clearing edge; every reset is asserted at power-up, so the core reset keeps the divider
+  // running through it. The first cycle after the core reset's release holds the divider low
+  // once, which also gives a four-state simulation a known divider.
+  always_ff @(posedge clk_core_root) begin
+    core_running_q <= rst_core_sync_n;
+    divider_stop_q <= rst_core_sync_n && (!core_running_q || (cfg_reset_request && (&cfg_reset_chain)));
   end
 
   // The clk_cfg registers take their reset from eight copies of one register, one for each group
