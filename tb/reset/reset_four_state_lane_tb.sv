@@ -9,8 +9,6 @@ module reset_four_state_lane_tb;
   int if_cycles = 5;
   int check_cycles = 1000;
 
-  // the read side keeps the link reset four cycles past its end, behind a two-flop synchronizer
-  int settle_cycles = 12;
 
   logic        clk_core = 1'b0;
   logic        clk_if = 1'b0;
@@ -86,10 +84,8 @@ module reset_four_state_lane_tb;
     join
   end
 
-  // one report for each output the first time it is unknown; before the release sequence has run
-  // an unknown output is only noted
+  // one report for each output the first time it is unknown, from the last release on
   string reported[$];
-  bit    settled = 1'b0;
   int    failures = 0;
   real   released_ns;
 
@@ -101,13 +97,9 @@ module reset_four_state_lane_tb;
         end
       end
       reported.push_back(name);
-      if (settled) begin
-        failures++;
-        $display("FAIL %s = %s at %0.2f ns", name, value, $realtime);
-      end else begin
-        $display("note %s = %s at %0.2f ns, %0.2f ns after the last release", name, value,
-                 $realtime, $realtime - released_ns);
-      end
+      failures++;
+      $display("FAIL %s = %s at %0.2f ns, %0.2f ns after the last release", name, value, $realtime,
+               $realtime - released_ns);
     end
   endtask
 
@@ -131,13 +123,7 @@ module reset_four_state_lane_tb;
     wait (rst_core_n && rst_if_n);
     released_ns = $realtime;
     $display("resets released at %0.2f ns", released_ns);
-    repeat (settle_cycles) begin
-      @(negedge clk_core);
-      check_outputs();
-    end
-    settled = 1'b1;
-    reported.delete();
-    $display("checked from %0.2f ns for %0d clk_core cycles", $realtime, check_cycles);
+    $display("checked from the release for %0d clk_core cycles", check_cycles);
     repeat (check_cycles) begin
       @(negedge clk_core);
       check_outputs();

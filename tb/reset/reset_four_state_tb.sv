@@ -10,9 +10,6 @@ module reset_four_state_tb;
   int cfg_cycles = 14;
   int check_cycles = 1000;
 
-  // the clk_cfg reset is released on the 11th clk_core edge after rst_cfg_n and the AXI4-Lite
-  // ready signals rise on the 12th
-  int settle_cycles = 12;
 
   logic         clk_core = 1'b0;
   logic         clk_if = 1'b0;
@@ -98,10 +95,8 @@ module reset_four_state_tb;
     join
   end
 
-  // one report for each output the first time it is unknown; before the release sequence has run
-  // an unknown output is only noted
+  // one report for each output the first time it is unknown, from the last release on
   string reported[$];
-  bit    settled = 1'b0;
   int    failures = 0;
   real   released_ns;
 
@@ -113,13 +108,9 @@ module reset_four_state_tb;
         end
       end
       reported.push_back(name);
-      if (settled) begin
-        failures++;
-        $display("FAIL %s = %s at %0.2f ns", name, value, $realtime);
-      end else begin
-        $display("note %s = %s at %0.2f ns, %0.2f ns after the last release", name, value,
-                 $realtime, $realtime - released_ns);
-      end
+      failures++;
+      $display("FAIL %s = %s at %0.2f ns, %0.2f ns after the last release", name, value, $realtime,
+               $realtime - released_ns);
     end
   endtask
 
@@ -146,13 +137,7 @@ module reset_four_state_tb;
     wait (rst_core_n && rst_if_n && rst_cfg_n);
     released_ns = $realtime;
     $display("resets released at %0.2f ns", released_ns);
-    repeat (settle_cycles) begin
-      @(negedge clk_core);
-      check_outputs();
-    end
-    settled = 1'b1;
-    reported.delete();
-    $display("checked from %0.2f ns for %0d clk_core cycles", $realtime, check_cycles);
+    $display("checked from the release for %0d clk_core cycles", check_cycles);
     repeat (check_cycles) begin
       @(negedge clk_core);
       check_outputs();
