@@ -241,10 +241,10 @@ After ``rst_core_n`` or ``rst_if_n`` rises, a lane takes no word on the first th
 then takes words only from the next marker on. A shorter ``rst_if_n`` makes the link take words
 again later than that. ``rst_cfg_n`` acts in steps counted in clk_core edges after its assertion and
 after its release (specification, rst_cfg_n). ``clk_cfg_out`` stops low on edge 11 after the
-assertion, after a full high phase, so it never carries a runt pulse. After the release it rises
-again on edge 4, and the AXI4-Lite ready signals rise on edge 12. A transfer offered earlier waits.
-While ``rst_core_n`` is asserted ``clk_cfg_out`` does not stop, and after its release one low phase
-of ``clk_cfg_out`` lasts a clk_core cycle longer.
+assertion, or on edge 12 when it rises on edge 11, after a full high phase, so it never carries a
+runt pulse. After the release it rises again on edge 4, and the AXI4-Lite ready signals rise on
+edge 12. A transfer offered earlier waits. While ``rst_core_n`` is asserted ``clk_cfg_out`` does
+not stop, and after its release one low phase of ``clk_cfg_out`` lasts a clk_core cycle longer.
 
 At power-up the three resets can be asserted together for at least 12 ns with both clocks running
 and released together. ``clk_cfg_out`` then runs through the reset, so the clk_cfg registers clear
@@ -294,6 +294,10 @@ delivery                        with ``out_ready`` high, every frame of a sequen
                                 within 2,100 cycles (256 points) or 1,600 cycles (128 points)
                                 of the sequence's last link word
 ==============================  ===========================================================
+
+The pause, the idle, the delivery and the start of a back-to-back chirp are each later by 4
+clk_core cycles for every point that the frame before them reads beyond M + 2. An N-point frame
+reads floor((N - 1) x ratio / 16384) + 3 points (1,022 for 256 points at a ratio of 65,535).
 
 A chirp that arrives inside a required pause or idle is dropped whole and flagged
 (``IRQ_STATUS[5]``), never processed into corrupt output. A bank that must drop a frame because the

@@ -56,7 +56,8 @@ Lane ports
 ----------
 
 All ``ctl_*`` inputs are registered at the lane boundary, and all ``sts_*`` and ``res_*`` outputs
-come straight from flip-flops. A port with an entry under "With" matters only in a cycle in which
+come straight from flip-flops. The lane takes commands whose ``ctl_grp`` is sampled on the fourth
+clk_core edge after ``rst_core_n`` rises or later. A port with an entry under "With" matters only in a cycle in which
 that strobe is high.
 
 ===================  ===  =====  ========  =====  ==================================================
@@ -198,7 +199,9 @@ still sent complete.
 The error bit is set on a beat when the lane sat out the chirp, joined without a marker at its
 FIFO head, found a marker in the middle of the chirp, underflowed, overflowed or saw a link reset
 during the chirp, or when the frame was cut short in the bank. An error found in a chirp's last
-points can set the bit from a later beat of the frame on.
+points can set the bit from a later beat of the frame on. An error that comes after the frame's
+last emit, when M exceeds the points that the frame reads, leaves the frame's error bit clear, and
+only its event is raised.
 
 AXI4-Lite
 ---------
@@ -209,7 +212,7 @@ sequence gives the clk_core edges), and low while a transfer is held. A write is
 cycle after both its address and its data are accepted and its previous response has been taken,
 and ``axil_bvalid`` rises with it. A read is performed in the cycle after its address is accepted,
 and ``axil_rvalid`` rises with it. Address bits ``[1:0]`` are ignored, byte strobes apply per byte
-to RW and W1C registers, and every response is OKAY, unmapped addresses included. Unmapped
+to RW and W1C registers and a command write acts only with ``wstrb[0]`` set, and every response is OKAY, unmapped addresses included. Unmapped
 addresses read 0 and ignore writes.
 
 Register map
@@ -229,10 +232,12 @@ Address         Name              Access  Reset       Fields
                                                       [2] overflow, [3] underflow, [4] bank overrun,
                                                       [5] chirp dropped in a required idle
 0x0014          IRQ_ENABLE        RW      0           bits as IRQ_STATUS
-0x0018          CHIRP_COUNT       RO      0           chirps started, 32 bits, wrapping
+0x0018          CHIRP_COUNT       RO      0           chirps started, not counting chirps dropped in
+                                                      the length-change idle, 32 bits, wrapping
 0x0020 + 4k     LANE_LEVEL[k]     RO      0           [5:0] FIFO level at the last chirp start,
                                                       [13:8] largest level at a start since the last
-                                                      read of this register
+                                                      read of this register (0 if no chirp started
+                                                      since that read)
 0x0040          LANE_EVENTS       W1C     0           [7:0] missed, [15:8] overflow,
                                                       [23:16] underflow, [31:24] overrun, bit k lane k
 0x0100 + 8p     PROF_A[p]         RW      0           [0] 256 points, [15:8] scaling mask,
@@ -260,7 +265,8 @@ before. Between two sequences the sequencer passes through idle for one group, w
 need not show. Clearing ``CTRL.run`` ends the sequence after the running chirp, and the next
 sequence begins at entry 0. ``LANE_MASK`` is taken only when a sequence wakes. ``STATUS[0]`` is 1
 from the wake of a sequence to the end of its drain step and follows the core 1 to 3 clk_core
-cycles late.
+cycles late. A read performed five or more clk_cfg cycles after the write that sets ``CTRL.run``,
+with a lane mask other than zero, returns ``STATUS[0]`` = 1.
 
 Profiles and sequence table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -150,9 +150,11 @@ cycle, and then back to idle.
 
 The chirp ends with the error flag set and the lane leaves it (out of the chirp, its remaining
 pops shift zeros) when a pop finds fewer than two words (underflow), when a pop finds a marker in
-either of its two words, when an overflow is reported, or when the link side is in reset. After an
-overflow the marker at the head belongs to the chirp whose words were dropped and is discarded
-with them.
+either of its two words, when an overflow is reported, or when the link side is in reset. A pop
+that finds a marker reads neither word, and the lane then treats the marker as out of the chirp.
+After an overflow the marker at the head belongs to the chirp whose words were dropped and is
+discarded with them. A chirp that the lanes reported ready for before an overflow discarded its
+marker still starts, takes its table entry and chirp number, and its frames carry the error bit.
 
 Out of a chirp, the lane matches markers to chirps by time. While fewer than half of the running
 chirp's pops are done, the lane discards every word, markers included, because a marker that
@@ -213,8 +215,8 @@ an output point::
 
     z = sat_W((y * coef + 2^(29-W)) >>> (30-W))
 
-The saturation matters at the design's W = 12, where y = 8191 with a coefficient of 65,528 or
-more gives 2,048. At the other widths z fits W bits without it.
+With 12-bit taps the resampler's y never exceeds 6,144 in magnitude, whatever the taps and mu, so
+z stays within 1,536 at W = 12 and neither sat14 nor the window's saturation acts at any W.
 
 FFT
 ~~~
@@ -588,6 +590,12 @@ later. At the start of a run the lane holds its level at the first pop (12 to 21
 last pop of a chirp comes about twice that many cycles after the chirp's last link word, and the
 last emit of a unit-ratio frame two groups later.
 
+An N-point frame reads floor((N - 1) x ratio / 16384) + 3 of its chirp's points. Each point that it
+reads beyond M + 2 is a zero pop in a group of its own, so it delays the frame's last emit by 4
+cycles. The idle, the pause and the delivery bounds below grow by 4 cycles for each such point of
+the frame before them, and so does the start of a chirp that follows without a gap, since a chirp
+starts only when the previous frame has at most two emits left.
+
 Delivery after the last chirp
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -597,7 +605,8 @@ later, and the last sample reaches the bank 25 cycles after that, 1,071 cycles a
 emit. The drain sends the last beat of a 256-point frame 930 cycles and of a 128-point frame 450
 cycles after that frame's last sample reaches the bank. With ``out_ready`` high, the last beat of
 a sequence therefore leaves at most 42 + 8 + 1,071 + 930 = 2,051 cycles after the sequence's last
-link word for 256 points and 42 + 8 + 1,071 + 450 = 1,571 cycles for 128 points.
+link word for 256 points and 42 + 8 + 1,071 + 450 = 1,571 cycles for 128 points, plus 4 cycles for
+each point that the last frame reads beyond M + 2.
 
 Pause after a sequence
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -606,7 +615,8 @@ The drain step ends about 7 cycles after the last beat, the sequence passes idle
 groups, and the clear follows about 31 cycles after the last beat. The lanes then discard their
 FIFO contents for 64 cycles, and a marker of the next sequence must reach the block at least 96
 cycles after the last beat. The minimum pause from the last link word of a sequence to the first
-marker of the next is therefore the delivery time plus 96 cycles. After an odd number of 128-point
+marker of the next is therefore the delivery time, with its 4 cycles for each point that the last
+frame reads beyond M + 2, plus 96 cycles. After an odd number of 128-point
 chirps the flush is 128 points longer and the tail then ends after the drain, which adds about 150
 cycles. A marker that comes earlier is dropped and flagged with its chirp, and takes no table
 entry.
@@ -617,10 +627,11 @@ Idle before a length change
 The length-change idle begins with the previous frame's last emit and ends after 256 filler
 points, 1,024 cycles later. A marker that reaches an active lane's FIFO head up to seven cycles
 before the end is dropped, because the lane's head status reaches the sequencer through three
-registers. The last emit comes at most 50 cycles after the last link word. The first marker of a
-chirp of the other length must therefore arrive at least 50 + 1,024 - 6 = 1,068 cycles after the
-last link word of the chirp before it, and 512 cycles more for a 256-point chirp after an odd
-number of 128-point chirps.
+registers. The last emit comes at most 50 cycles after the last link word, plus 4 cycles for each
+point that the frame reads beyond M + 2. The first marker of a chirp of the other length must
+therefore arrive at least 50 + 1,024 - 6 = 1,068 cycles after the last link word of the chirp
+before it, 512 cycles more for a 256-point chirp after an odd number of 128-point chirps, and 4
+more for each point that the frame before it reads beyond M + 2.
 
 Link clock tolerance
 ~~~~~~~~~~~~~~~~~~~~
@@ -690,7 +701,7 @@ Late marker (second-review case 1)
 
 A lane that sits out for a late marker discards that marker and its words, because they reach the
 head in the first half of the running chirp. It keeps the next chirp's marker, rejoins with that
-chirp's data only, and any marker that a joined chirp pops in its middle ends that chirp with the
+chirp's data only, and any marker that a joined chirp finds in its middle ends that chirp with the
 error flag. The front end's marker skew must therefore stay below half a chirp, which the skew
 window of 16 cycles keeps far below in normal operation.
 
@@ -887,7 +898,8 @@ Edge    Step
         clear on the following clk_cfg rising edges
 8       hand-over unblocked while the reset holds, the core takes the cleared configuration in one
         load (edge 9 or 10)
-11      divider held low after a full high phase, so ``clk_cfg_out`` carries no runt pulse
+11      divider held low after a full high phase, so ``clk_cfg_out`` carries no runt pulse (on edge
+        11, or on edge 12 when it rises on edge 11)
 ======  ==========================================================================================
 
 After a release, counted the same way from the first edge after it, clk_cfg rises again on edge 4,
@@ -917,7 +929,8 @@ has stopped, every register it clears holds its reset value and every handshake 
 Reset         Minimum                         Reason
 ============  ==============================  ==================================================
 rst_cfg_n     12 ns (12 clk_core cycles)      every step of the sequence above up to the divider
-                                              stop on edge 11
+                                              stop on edge 11, or on edge 12 when it rises on
+                                              edge 11
 rst_core_n    4 ns (4 clk_core, 2 clk_if      two clk_core edges for a closed region (its enable
               cycles)                         register opens the gate on the first, the logic
                                               behind it clears on the second) and a clk_if edge
