@@ -88,7 +88,9 @@ Port                 Dir  Width  Clock     With   Meaning
 ``ctl_scale``        in   8      clk_core  emit   bit s-1 makes stage s shift right by one
 ``ctl_mu``           in   10     clk_core  emit   fractional interval, mu/1024
 ``ctl_coef``         in   16     clk_core  emit   window coefficient, value/65536
-``sts_ready``        out  1      clk_core         the lane can take part in a chirp starting now
+``sts_ready``        out  1      clk_core         ready for a chirp starting now (with
+                                                  ``sts_head_marker``), or a marker discarded
+                                                  while dropping (alone)
 ``sts_head_marker``  out  1      clk_core         the next chirp's marker is in place
 ``sts_overflow``     out  1      clk_core         one-cycle pulse per overflow
 ``sts_underflow``    out  1      clk_core         one-cycle pulse, a pop found fewer than two words
@@ -298,8 +300,8 @@ missed             an active lane sits out a chirp because it was not ready in t
 overflow           a lane of the running sequence drops link words at a full FIFO
 underflow          a lane's pop in a joined chirp finds fewer than two words
 overrun            a bank drops a frame
-dropped            a chirp arrives inside the length-change idle, or a marker is waiting at the clear
-                   of a new sequence
+dropped            a chirp arrives inside the length-change idle, or an active lane discards a marker
+                   during the clear of a new sequence
 =================  =================================================================================
 
 Overflow and underflow are reported only from the clear of a sequence's wake step to the end of

@@ -175,10 +175,13 @@ idle              head word is a marker and the level is at least 6 words
 in a chirp        the word just past the chirp's remaining words is a marker, and at least
                   4 words lie from that marker on (only when fewer than 32 words remain)
 out of a chirp    second half of the running chirp, head word is a marker, level at least 4
-dropping          never
+dropping          the word discarded in this cycle is a marker
 ================  ============================================================================
 
-``sts_head_marker`` is the marker part of the same condition without the level. ``sts_level`` is
+Outside the dropping state ``sts_head_marker`` is the marker part of the same condition without
+the level, so ``sts_ready`` is never high there without it. While dropping, ``sts_head_marker`` is
+low, and ``sts_ready`` alone reports each discarded marker, whose chirp the sequencer flags as
+dropped. ``sts_level`` is
 the fill level in words as the read side sees it. ``sts_overflow`` pulses once for every overflow.
 ``sts_underflow`` pulses when a pop of a joined chirp finds fewer than two words.
 
@@ -411,8 +414,9 @@ other length, the sequencer waits until every emit of the previous frame is issu
 256 filler points (the length-change idle), and 384 when a 256-point frame follows an odd number
 of 128-point frames. A chirp whose marker reaches an active lane's FIFO head during this idle is
 dropped whole and flagged (a start without a pop with the chirp's M, and the dropped-chirp event).
-A dropped chirp takes its table entry and its chirp number. A marker at a FIFO head at the clear
-of a new sequence is dropped the same way, but takes no table entry.
+A dropped chirp takes its table entry and its chirp number. A marker that an active lane discards
+during the clear of a new sequence (at its FIFO head at the clear, or arriving in the 64 cycles of
+discarding) is flagged the same way, but takes no table entry.
 
 The flush after the last chirp of a sequence is 256 filler points for both lengths, because the
 last frame leaves the FFT only while 1,020 samples follow it. The extra 128 points after an odd

@@ -239,8 +239,10 @@ module lane_control (
           sts_ready <= ready_out;
           sts_head_marker <= keep_head && !first_half;
         end
+        // Dropping reports each marker that it discards as ready without a marker, a pair
+        // that no other state gives, so the sequencer can flag the lost chirp.
         default: begin
-          sts_ready <= 1'b0;
+          sts_ready <= hunt_read && head_marker;
           sts_head_marker <= 1'b0;
         end
       endcase

@@ -305,7 +305,7 @@ module top_sequencer (
         window_count <= '0;
         since_start <= '0;
       end else begin
-        ready_latch <= ready_latch | (ready_q & mask_q & {8{status_fresh}});
+        ready_latch <= ready_latch | (ready_q & head_q & mask_q & {8{status_fresh}});
         if (any_ready && !window_done) begin
           window_count <= window_count + 5'd1;
         end
@@ -609,7 +609,7 @@ module top_sequencer (
       ev_seq_done <= group_edge && (state == S_DRAIN) && drain_idle_q;
       ev_chirp_start <= group_edge && start_go;
       ev_lane_missed <= (group_edge && start_go) ? (mask_q & ~ready_latch) : 8'd0;
-      ev_dropped <= group_edge && (drop_go || (clear_go && |(head_q & mask_q)));
+      ev_dropped <= (group_edge && drop_go) || (events_on && |(ready_q & ~head_q & mask_q));
       ev_lane_overflow <= overflow_q & ~overflow_d & mask_q & {8{events_on}};
       ev_lane_underflow <= underflow_q & ~underflow_d & mask_q & {8{events_on}};
       if (group_edge && start_go) begin

@@ -1719,6 +1719,84 @@ module rfft_tb;
     expect_frames(EXPECT_ABSENT, c + 2, c + 2, 8'h80, "sequence without lane 7");
     expect_events(32'h0, 32'hFFFF_FFFF, 6'h00, 6'h3F, "pause");
     set_run(1'b0);
+    drop_clear();
+  endtask
+
+  // chirp numbers of the frames of chirp c, which must be number on every lane
+  function automatic void expect_number(input int c, input int number, input string what);
+    int index;
+
+    for (int lane = 0; lane < NLANE; lane++) begin
+      index = find_frame(lane, c);
+      if (index >= 0) begin
+        expect_true(frames[lane][index].tag == number, $sformatf("%s: lane %0d chirp %0d carries chirp number %0d, expected %0d",
+                                                                 what, lane, c, frames[lane][index].tag, number));
+      end
+    end
+  endfunction
+
+  // A marker that reaches the lanes while they discard their FIFOs at the clear of a sequence's
+  // wake loses its chirp, which must be flagged and take no table entry: 50 cycles after the last
+  // beat of a sequence, and about 40 cycles after a core reset in mid-traffic.
+  task automatic drop_clear();
+    int c;
+    longint last;
+    logic [31:0] status;
+
+    reg_write(REG_LANE_MASK, 32'hFF);
+    active_lanes = 8'hFF;
+    for (int i = 0; i < 6; i++) begin
+      reg_write(REG_SEQ + 16'(4 * i), 32'h1 | ((i % 2 == 1) ? 32'h100 : 32'h0));
+    end
+    clear_events();
+    c = chirps.size();
+    renumber(c);
+    set_run(1'b1);
+    void'(send_chirp(1));
+    void'(send_chirp(1));
+    wait_chirp(c + 1, 8'hFF, 2 * delivery_128, "sequence before the clear");
+    last = delivered(c + 1, 8'hFF);
+    renumber(c + 2);
+    while (cycle < last + 50) begin
+      cycles(1);
+    end
+    for (int i = 0; i < 3; i++) begin
+      void'(send_chirp(1));
+    end
+    wait_chirp(c + 4, 8'hFF, 2 * delivery_128 + 1200, "chirps behind the early marker");
+    reg_read(REG_IRQ_STATUS, status);
+    expect_true(status[IRQ_DROPPED] == 1'b1, $sformatf("marker sent 50 cycles after the last beat was dropped without IRQ_STATUS[5] (IRQ_STATUS 0x%02h)",
+                                                       status[5:0]));
+    expect_frames(EXPECT_CLEAN, c, c + 1, 8'hFF, "sequence before the clear");
+    expect_frames(EXPECT_ABSENT, c + 2, c + 2, 8'hFF, "marker during the clear");
+    expect_frames(EXPECT_CLEAN, c + 3, c + 4, 8'hFF, "chirps behind the early marker");
+    expect_number(c + 3, 0, "first chirp after the clear");
+    expect_number(c + 4, 1, "second chirp after the clear");
+    wait_idle(4000, "clear after a sequence");
+    clear_events();
+
+    // the reset ends about 40 cycles before the marker of c + 1, and the walk restarts at entry 0
+    c = chirps.size();
+    for (int i = 0; i < 4; i++) begin
+      void'(send_chirp(1));
+    end
+    wait_chirp_edge(c + 1, -22);
+    @(negedge clk_core);
+    pulse_core_reset(rst_core_min);
+    last = cycle;
+    wait_chirp_edge(c + 1, 0);
+    note($sformatf("marker of chirp %0d sent %0d cycles after the core reset ended", c + 1, cycle - last));
+    wait_chirp(c + 3, 8'hFF, 2 * delivery_128 + 1200, "chirps after a core reset");
+    reg_read(REG_IRQ_STATUS, status);
+    expect_true(status[IRQ_DROPPED] == 1'b1, $sformatf("marker sent after a core reset was dropped without IRQ_STATUS[5] (IRQ_STATUS 0x%02h)",
+                                                       status[5:0]));
+    expect_frames(EXPECT_ABSENT, c + 1, c + 1, 8'hFF, "marker during the clear after a core reset");
+    expect_frames(EXPECT_CLEAN, c + 2, c + 3, 8'hFF, "chirps after a core reset");
+    expect_number(c + 2, 0, "first chirp after a core reset");
+    expect_number(c + 3, 1, "second chirp after a core reset");
+    wait_idle(4000, "clear after a core reset");
+    set_run(1'b0);
+    next_entry = 0;
   endtask
 
   // register read-back: every RW register with a value of its own and then its complement
