@@ -287,7 +287,10 @@ out_ready stall                 the total of ``out_ready`` low cycles since the 
                                 receive no sample gives one cycle back
 delivery                        with ``out_ready`` high, every frame of a sequence leaves
                                 within 2,100 cycles (256 points) or 1,600 cycles (128 points)
-                                of the sequence's last link word
+                                of the sequence's last link word, and a last chirp with
+                                fewer points than its frame reads leaves up to 4 cycles
+                                later for each missing point (3,100 cycles for M = 2 at
+                                256 points)
 ==============================  ===========================================================
 
 A chirp that arrives inside a required pause or idle is dropped whole and flagged

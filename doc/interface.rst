@@ -76,7 +76,8 @@ Port                 Dir  Width  Clock     With   Meaning
 ``ctl_grp``          in   1      clk_core         group strobe, one cycle in four at most
 ``ctl_start``        in   1      clk_core  grp    a chirp starts (with pop), or a clear or drop
 ``ctl_join``         in   1      clk_core  start  this lane takes part in the chirp
-``ctl_npts``         in   10     clk_core  start  input points M of the chirp, 2 to 1023
+``ctl_npts``         in   10     clk_core         M of the next chirp (2 to 1023), or the points
+                                                  to discard with a clear or drop
 ``ctl_pop``          in   1      clk_core  grp    shift one point into the taps
 ``ctl_pop_zero``     in   1      clk_core  pop    shift zeros and read nothing
 ``ctl_pop_par``      in   1      clk_core  pop    parity of the popped point

@@ -70,7 +70,7 @@ W                   12 (12 to 16)  FFT rail width, bits of I and of Q
 channels            4              per lane, interleaved, channel = sample index mod 4
 lanes               8
 FIFO depth          32 words       per lane, 49 bits a word
-start level         6 words        FIFO level for ready outside a chirp
+start level         6 words        FIFO level for ready outside a chirp, 2M if fewer
 continue level      4 words        words from the next marker on for ready in a chirp
 skew window         16 cycles      wait for late lanes at a fresh start
 status delay        12 cycles      lane status ignored after a lane command
@@ -119,7 +119,8 @@ The depth follows from the marker skew between front ends that a chirp start tol
 the fill level at which a lane reports ready.
 
 * A lane outside a chirp reports ready when its head word is a marker and the level is at least 6
-  words (the start level).
+  words (the start level). A chirp of two points has only 4 words, so a level of 2M words for the
+  next chirp's M also counts, because the lane then holds the whole chirp and cannot run dry.
 * The report reaches the start decision through four registers, the start waits for the next group
   slot (up to four cycles) and the command needs six cycles to the lane's first read, so the first
   pop comes 11 to 14 cycles after the ready condition, when up to 7 more words have arrived.
@@ -171,7 +172,8 @@ registered and depends on the state:
 ================  ============================================================================
 State             ``sts_ready``
 ================  ============================================================================
-idle              head word is a marker and the level is at least 6 words
+idle              head word is a marker and the level is at least 6 words, or at least 2M
+                  words for the M of the next chirp (``ctl_npts``)
 in a chirp        the word just past the chirp's remaining words is a marker, and at least
                   4 words lie from that marker on (only when fewer than 32 words remain)
 out of a chirp    second half of the running chirp, head word is a marker, level at least 4
@@ -181,7 +183,7 @@ dropping          the word discarded in this cycle is a marker
 Outside the dropping state ``sts_head_marker`` is the marker part of the same condition without
 the level, so ``sts_ready`` is never high there without it. While dropping, ``sts_head_marker`` is
 low, and ``sts_ready`` alone reports each discarded marker, whose chirp the sequencer flags as
-dropped. ``sts_level`` is
+dropped. Between groups the top holds ``ctl_npts`` at the M of the next table entry. ``sts_level`` is
 the fill level in words as the read side sees it. ``sts_overflow`` pulses once for every overflow.
 ``sts_underflow`` pulses when a pop of a joined chirp finds fewer than two words.
 
@@ -602,6 +604,13 @@ emit. The drain sends the last beat of a 256-point frame 930 cycles and of a 128
 cycles after that frame's last sample reaches the bank. With ``out_ready`` high, the last beat of
 a sequence therefore leaves at most 42 + 8 + 1,071 + 930 = 2,051 cycles after the sequence's last
 link word for 256 points and 42 + 8 + 1,071 + 450 = 1,571 cycles for 128 points.
+
+These bounds hold when the last emit needs no more than two pops past the chirp's M points. The
+last emit of a frame reads up to input point n + 2, with n = 255 for 256 points at unit ratio. A
+shorter chirp emits on zero pops after its last pop, one point a group, so its last emit comes
+4 x (n + 3 - M) cycles after its last pop instead of 8, and its last beat up to 4 x (n + 1 - M)
+cycles later than the bound. For M = 2 with 256 points at unit ratio the bound is 2,051 + 1,016
+= 3,067 cycles.
 
 Pause after a sequence
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -207,6 +207,7 @@ module lane_control (
   logic        ready_out;
   logic        ready_idle;
   logic        keep_head;
+  logic        chirp_whole;
 
   assign chirp_words = {points_left, 1'b0} + {10'd0, second_word};
   assign level_wide = {5'd0, level};
@@ -216,7 +217,9 @@ module lane_control (
   assign ready_in = marker_in && (level_wide - chirp_words >= {5'd0, CONT_WORDS});
   assign keep_head = head_present && head_marker && !skip_marker;
   assign ready_out = keep_head && !first_half && (level >= CONT_WORDS);
-  assign ready_idle = keep_head && (level >= START_WORDS);
+  // a chirp shorter than the start level starts once all its words are in
+  assign chirp_whole = level_wide >= {npts, 1'b0};
+  assign ready_idle = keep_head && (level >= START_WORDS || chirp_whole);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -45,6 +45,7 @@ module rfft_tb;
   int cfg_release_cycles = 11;
   int delivery_256 = 2051;
   int delivery_128 = 1571;
+  int delivery_short = 3067;
   int pause_after_beat = 96;
   int pause_odd_128 = 1850;
   int idle_length = 1068;
@@ -1591,6 +1592,7 @@ module rfft_tb;
   task automatic lengths();
     use_case("mixed", 0);
     use_case("mixed", 1);
+    use_case("short", 4);
     start_run(120000);
     reg_write(REG_IRQ_ENABLE, 32'h20);
     set_run(1'b1);
@@ -1600,6 +1602,7 @@ module rfft_tb;
     length_sequence(1, idle_length_odd, "128-256 at the stated idle");
     held_unpaired();
     set_run(1'b0);
+    short_chirp();
   endtask
 
   // out_ready low for 1,400 cycles from 150 cycles after the first beat of an unpaired 128-point
@@ -1797,6 +1800,36 @@ module rfft_tb;
     wait_idle(4000, "clear after a core reset");
     set_run(1'b0);
     next_entry = 0;
+  endtask
+
+  // a chirp of two points with nothing behind it starts on its four words and is delivered
+  // within the stated bound of its last link word, which grows by the emits on zero pops
+  task automatic short_chirp();
+    int c;
+    longint sent_end;
+    longint last;
+    logic [31:0] count;
+    logic [31:0] count_start;
+
+    clear_events();
+    reg_read(REG_CHIRP_COUNT, count_start);
+    queue_sequence(4, 1);
+    set_run(1'b1);
+    c = send_chirp(4);
+    wait_links(200);
+    sent_end = cycle;
+    wait_chirp(c, 8'hFF, 2 * delivery_short, "two-point chirp");
+    last = delivered(c, 8'hFF);
+    if (last > 0) begin
+      expect_true(last - sent_end <= longint'(delivery_short),
+                  $sformatf("two-point chirp: last beat %0d cycles after the last link word, bound %0d", last - sent_end, delivery_short));
+      note($sformatf("two-point chirp: last beat %0d cycles after the last link word", last - sent_end));
+    end
+    expect_frames(EXPECT_CLEAN, c, c, 8'hFF, "two-point chirp");
+    reg_read(REG_CHIRP_COUNT, count);
+    expect_true(count - count_start == 32'd1, $sformatf("CHIRP_COUNT rose by %0d for one two-point chirp", count - count_start));
+    wait_idle(4000, "two-point chirp");
+    expect_events(32'h0, 32'hFFFF_FFFF, 6'h00, 6'h3F, "two-point chirp");
   endtask
 
   // register read-back: every RW register with a value of its own and then its complement
