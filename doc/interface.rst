@@ -77,7 +77,8 @@ Port                 Dir  Width  Clock     With   Meaning
 ``ctl_grp``          in   1      clk_core         group strobe, one cycle in four at most
 ``ctl_start``        in   1      clk_core  grp    a chirp starts (with pop), or a clear or drop
 ``ctl_join``         in   1      clk_core  start  this lane takes part in the chirp
-``ctl_npts``         in   10     clk_core  start  input points M of the chirp, 2 to 1023
+``ctl_npts``         in   10     clk_core         M of the next chirp (2 to 1023), or the points
+                                                  to discard with a clear or drop
 ``ctl_pop``          in   1      clk_core  grp    shift one point into the taps
 ``ctl_pop_zero``     in   1      clk_core  pop    shift zeros and read nothing
 ``ctl_pop_par``      in   1      clk_core  pop    parity of the popped point
@@ -89,7 +90,9 @@ Port                 Dir  Width  Clock     With   Meaning
 ``ctl_scale``        in   8      clk_core  emit   bit s-1 makes stage s shift right by one
 ``ctl_mu``           in   10     clk_core  emit   fractional interval, mu/1024
 ``ctl_coef``         in   16     clk_core  emit   window coefficient, value/65536
-``sts_ready``        out  1      clk_core         the lane can take part in a chirp starting now
+``sts_ready``        out  1      clk_core         ready for a chirp starting now (with
+                                                  ``sts_head_marker``), or a marker discarded
+                                                  while dropping (alone)
 ``sts_head_marker``  out  1      clk_core         the next chirp's marker is in place
 ``sts_overflow``     out  1      clk_core         one-cycle pulse per overflow
 ``sts_underflow``    out  1      clk_core         one-cycle pulse, a pop found fewer than two words
@@ -304,8 +307,8 @@ missed             an active lane sits out a chirp because it was not ready in t
 overflow           a lane of the running sequence drops link words at a full FIFO
 underflow          a lane's pop in a joined chirp finds fewer than two words
 overrun            a bank drops a frame
-dropped            a chirp arrives inside the length-change idle, or a marker is waiting at the clear
-                   of a new sequence
+dropped            a chirp arrives inside the length-change idle, or an active lane discards a marker
+                   during the clear of a new sequence
 =================  =================================================================================
 
 Overflow and underflow are reported only from the clear of a sequence's wake step to the end of

@@ -45,6 +45,7 @@ module rfft_tb;
   int cfg_release_cycles = 11;
   int delivery_256 = 2051;
   int delivery_128 = 1571;
+  int delivery_short = 3067;
   int pause_after_beat = 96;
   int pause_odd_128 = 1850;
   int idle_length = 1068;
@@ -1591,6 +1592,7 @@ module rfft_tb;
   task automatic lengths();
     use_case("mixed", 0);
     use_case("mixed", 1);
+    use_case("short", 4);
     start_run(120000);
     reg_write(REG_IRQ_ENABLE, 32'h20);
     set_run(1'b1);
@@ -1600,6 +1602,7 @@ module rfft_tb;
     length_sequence(1, idle_length_odd, "128-256 at the stated idle");
     held_unpaired();
     set_run(1'b0);
+    short_chirp();
   endtask
 
   // out_ready low for 1,400 cycles from 150 cycles after the first beat of an unpaired 128-point
@@ -1719,6 +1722,114 @@ module rfft_tb;
     expect_frames(EXPECT_ABSENT, c + 2, c + 2, 8'h80, "sequence without lane 7");
     expect_events(32'h0, 32'hFFFF_FFFF, 6'h00, 6'h3F, "pause");
     set_run(1'b0);
+    drop_clear();
+  endtask
+
+  // chirp numbers of the frames of chirp c, which must be number on every lane
+  function automatic void expect_number(input int c, input int number, input string what);
+    int index;
+
+    for (int lane = 0; lane < NLANE; lane++) begin
+      index = find_frame(lane, c);
+      if (index >= 0) begin
+        expect_true(frames[lane][index].tag == number, $sformatf("%s: lane %0d chirp %0d carries chirp number %0d, expected %0d",
+                                                                 what, lane, c, frames[lane][index].tag, number));
+      end
+    end
+  endfunction
+
+  // A marker that reaches the lanes while they discard their FIFOs at the clear of a sequence's
+  // wake loses its chirp, which must be flagged and take no table entry: 50 cycles after the last
+  // beat of a sequence, and about 40 cycles after a core reset in mid-traffic.
+  task automatic drop_clear();
+    int c;
+    longint last;
+    logic [31:0] status;
+
+    reg_write(REG_LANE_MASK, 32'hFF);
+    active_lanes = 8'hFF;
+    for (int i = 0; i < 6; i++) begin
+      reg_write(REG_SEQ + 16'(4 * i), 32'h1 | ((i % 2 == 1) ? 32'h100 : 32'h0));
+    end
+    clear_events();
+    c = chirps.size();
+    renumber(c);
+    set_run(1'b1);
+    void'(send_chirp(1));
+    void'(send_chirp(1));
+    wait_chirp(c + 1, 8'hFF, 2 * delivery_128, "sequence before the clear");
+    last = delivered(c + 1, 8'hFF);
+    renumber(c + 2);
+    while (cycle < last + 50) begin
+      cycles(1);
+    end
+    for (int i = 0; i < 3; i++) begin
+      void'(send_chirp(1));
+    end
+    wait_chirp(c + 4, 8'hFF, 2 * delivery_128 + 1200, "chirps behind the early marker");
+    reg_read(REG_IRQ_STATUS, status);
+    expect_true(status[IRQ_DROPPED] == 1'b1, $sformatf("marker sent 50 cycles after the last beat was dropped without IRQ_STATUS[5] (IRQ_STATUS 0x%02h)",
+                                                       status[5:0]));
+    expect_frames(EXPECT_CLEAN, c, c + 1, 8'hFF, "sequence before the clear");
+    expect_frames(EXPECT_ABSENT, c + 2, c + 2, 8'hFF, "marker during the clear");
+    expect_frames(EXPECT_CLEAN, c + 3, c + 4, 8'hFF, "chirps behind the early marker");
+    expect_number(c + 3, 0, "first chirp after the clear");
+    expect_number(c + 4, 1, "second chirp after the clear");
+    wait_idle(4000, "clear after a sequence");
+    clear_events();
+
+    // the reset ends about 40 cycles before the marker of c + 1, and the walk restarts at entry 0
+    c = chirps.size();
+    for (int i = 0; i < 4; i++) begin
+      void'(send_chirp(1));
+    end
+    wait_chirp_edge(c + 1, -22);
+    @(negedge clk_core);
+    pulse_core_reset(rst_core_min);
+    last = cycle;
+    wait_chirp_edge(c + 1, 0);
+    note($sformatf("marker of chirp %0d sent %0d cycles after the core reset ended", c + 1, cycle - last));
+    wait_chirp(c + 3, 8'hFF, 2 * delivery_128 + 1200, "chirps after a core reset");
+    reg_read(REG_IRQ_STATUS, status);
+    expect_true(status[IRQ_DROPPED] == 1'b1, $sformatf("marker sent after a core reset was dropped without IRQ_STATUS[5] (IRQ_STATUS 0x%02h)",
+                                                       status[5:0]));
+    expect_frames(EXPECT_ABSENT, c + 1, c + 1, 8'hFF, "marker during the clear after a core reset");
+    expect_frames(EXPECT_CLEAN, c + 2, c + 3, 8'hFF, "chirps after a core reset");
+    expect_number(c + 2, 0, "first chirp after a core reset");
+    expect_number(c + 3, 1, "second chirp after a core reset");
+    wait_idle(4000, "clear after a core reset");
+    set_run(1'b0);
+    next_entry = 0;
+  endtask
+
+  // a chirp of two points with nothing behind it starts on its four words and is delivered
+  // within the stated bound of its last link word, which grows by the emits on zero pops
+  task automatic short_chirp();
+    int c;
+    longint sent_end;
+    longint last;
+    logic [31:0] count;
+    logic [31:0] count_start;
+
+    clear_events();
+    reg_read(REG_CHIRP_COUNT, count_start);
+    queue_sequence(4, 1);
+    set_run(1'b1);
+    c = send_chirp(4);
+    wait_links(200);
+    sent_end = cycle;
+    wait_chirp(c, 8'hFF, 2 * delivery_short, "two-point chirp");
+    last = delivered(c, 8'hFF);
+    if (last > 0) begin
+      expect_true(last - sent_end <= longint'(delivery_short),
+                  $sformatf("two-point chirp: last beat %0d cycles after the last link word, bound %0d", last - sent_end, delivery_short));
+      note($sformatf("two-point chirp: last beat %0d cycles after the last link word", last - sent_end));
+    end
+    expect_frames(EXPECT_CLEAN, c, c, 8'hFF, "two-point chirp");
+    reg_read(REG_CHIRP_COUNT, count);
+    expect_true(count - count_start == 32'd1, $sformatf("CHIRP_COUNT rose by %0d for one two-point chirp", count - count_start));
+    wait_idle(4000, "two-point chirp");
+    expect_events(32'h0, 32'hFFFF_FFFF, 6'h00, 6'h3F, "two-point chirp");
   endtask
 
   // register read-back: every RW register with a value of its own and then its complement
