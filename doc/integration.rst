@@ -293,8 +293,9 @@ delivery                        with ``out_ready`` high, every frame of a sequen
 A chirp that arrives inside a required pause or idle is dropped whole and flagged
 (``IRQ_STATUS[5]``), never processed into corrupt output. A bank that must drop a frame because the
 stall allowance was exceeded flags the lane's overrun (``IRQ_STATUS[4]``) and sends no beat of that
-frame. With fewer than eight active lanes the drain has spare slots and wins back stalled cycles
-during the chirps, so the eight-lane figures are the binding case.
+frame. With fewer than eight active lanes the drain has spare slots and wins back the cycles of
+earlier stalls during the chirps, but a single stall has the same allowance with any number of
+lanes.
 
 Supply
 ------

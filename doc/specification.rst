@@ -508,19 +508,25 @@ slots and eight chain stages), which leaves about 1,024 - 909 - 15 cycles betwee
 a word and the write that needs it. A simulation of the eight banks and the drain in their RTL,
 with every lane delivering back-to-back frames, gives 101 cycles.
 
-While ``out_ready`` is low the drain issues nothing, and at full load with eight lanes it issues a
-beat in each cycle and cannot win back a stalled cycle while chirps are back to back. The allowance
-is therefore a running total. Every cycle with ``out_ready`` low while the drain has a beat to send
-delays the drain for good, and these cycles, counted since the drain last caught up, must not exceed
-101 for 256-point frames and 581 for 128-point frames, because the bank holds two of those and the
-drain starts one 429 cycles after its first sample. The 128-point figure holds only once the drain
-has waited for a 128-point frame, and 128-point chirps that follow 256-point chirps without idle
-keep the 256-point figure. Each cycle in which the banks receive no sample (a gap between chirps, a
-filler point, a group that pops without emitting) gives back one cycle, up to the full allowance.
-After a drop the drain skips the dropped frame and the full allowance is available again. With seven
-lanes or fewer the drain has spare slots and wins back stalled cycles while chirps run, because it
-asks a lane at most once in six cycles and a lane delivers a beat every eight. A single stall may
-then last 146 cycles with seven lanes and 211 with four.
+While ``out_ready`` is low the drain issues only until its output storage is full (see Drain). At
+full load with eight lanes the port register already holds a beat when a stall begins, so the drain
+stops three cycles after the first cycle with ``out_ready`` low. It issues a beat in each cycle and
+cannot win back a stalled cycle while chirps are back to back. The allowance is therefore a running
+total. Every cycle with ``out_ready`` low while the drain has a beat to send delays the drain for
+good, and these cycles, counted since the drain last caught up, must not exceed 101 for 256-point
+frames and 581 for 128-point frames, because the bank holds two of those and the drain starts one
+429 cycles after its first sample. The 128-point figure holds only once the drain has waited for a
+128-point frame, and 128-point chirps that follow 256-point chirps without idle keep the 256-point
+figure. Each cycle in which the banks receive no sample (a gap between chirps, a filler point, a
+group that pops without emitting) gives back one cycle, up to the full allowance. After a drop the
+drain skips the dropped frame and the full allowance is available again.
+
+With seven lanes or fewer the drain has spare slots, because it asks a lane at most once in six
+cycles and a lane delivers a beat every eight. It wins back the cycles of earlier stalls while chirps
+run, which helps the running total but not a single stall. Beat 7 can be read only once point 240 is written
+and must be read before the next frame writes the same words, so its slack does not grow with fewer
+lanes. A single stall may therefore last 101 cycles (581 for 128-point frames) with any number of
+lanes.
 
 Drain
 ~~~~~
@@ -534,15 +540,22 @@ addressed bank reads its two words and places them in its staging registers, and
 the data chain six cycles behind its request. Every beat of a frame leaves before any beat of the
 next frame.
 
-``out_ready`` passes three registers before it stops the generator and the chains, the last one
-copied once for each chain stage, where it drives the stage's clock gate. The chains therefore stop
-exactly three cycles after each cycle with ``out_ready`` low. A buffer of three beats and the port
-register take the beats that are on the way, so the drain holds at most four beats at its output.
+The generator and the chains move in a cycle when, three cycles earlier, ``out_ready`` was high or
+the output had room. That decision passes three registers, the last one copied once for each chain
+stage, where it drives the stage's clock gate. The output is the port register and a buffer of three
+beats. It has room when the beats that it holds, plus one for each moving cycle already decided,
+leave one of its four places free. A moving cycle delivers at most one beat to the output, and one
+that ``out_ready`` decided comes with a beat taken or with the output empty, so the drain holds at
+most four beats. With ``out_ready`` low the drain therefore goes on until the output is full, and
+the first beat is offered without waiting for ``out_ready``.
+
 The port register drives ``out_data``, ``out_tag`` and ``out_last`` and runs on the drain clock. It
 loads through a multiplexer when ``out_ready`` is high or ``out_valid`` is low, because a clock-gate
 enable must come from registers and this load follows ``out_ready`` in the same cycle. Apart from
-that load only the buffer pointers and ``out_valid`` use ``out_ready`` in the same cycle. The port register has no reset, and ``out_last`` is its last-beat
-bit ANDed with ``out_valid``, so ``out_last`` is 0 whenever no beat is offered.
+that load only the buffer pointers, ``out_valid`` and the first stall register use ``out_ready`` in
+the same cycle, the last through one OR gate with the room signal, which is decoded from registers.
+The port register has no reset, and ``out_last`` is its last-beat bit ANDed with ``out_valid``, so
+``out_last`` is 0 whenever no beat is offered.
 
 A beat holds bins 2j and 2j+1 of one lane's frame with its tag (chirp number, profile, lane, first
 bin, error, length). The beat and tag format is given in the interface document. A lane that sat

@@ -233,19 +233,20 @@ module top_drain (
     end
   end
 
-  // stall, out_ready delayed by three cycles and copied to every chain stage's clock gate
+  // stall, out_ready or room delayed by three cycles and copied to every chain stage's clock gate
   // (the kit has no enable flop, so held registers are clock gated instead of multiplexed)
   logic         ready1;
   logic         ready2;
   logic [LANES-1:0] move;
   logic [LANES-1:0] stage_clk;
+  logic         room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready1 <= 1'b0;
       ready2 <= 1'b0;
     end else begin
-      ready1 <= out_ready;
+      ready1 <= out_ready | room;
       ready2 <= ready1;
     end
   end
@@ -510,9 +511,8 @@ module top_drain (
   // output stage: a three-entry buffer behind the port register. The buffer is written by
   // every beat from the chain and read into the port register, which takes a beat straight
   // from the chain when the buffer is empty (the buffer entry written alongside is then
-  // counted as read). At most four beats are held, because the chain stops exactly three
-  // cycles after each cycle of out_ready low. Only the port register and the pointers depend
-  // on out_ready in the same cycle.
+  // counted as read). Only the port register and the pointers depend on out_ready in the same
+  // cycle.
   beat_t        buffer [BUFFER];
   beat_t        arriving_beat;
   beat_t        next_beat;
@@ -600,6 +600,15 @@ module top_drain (
       end
     end
   end
+
+  // the drain also moves with out_ready low while the beats held, plus one for each moving cycle
+  // already decided, leave a place free, so that a beat is offered without waiting for out_ready.
+  // A moving cycle decided by out_ready comes with a beat taken or with none held, so at most
+  // four beats are held. room is decoded from registers and meets out_ready in one gate.
+  logic [2:0]   committed;
+
+  assign committed = 3'(out_valid) + 3'(buffer_count) + 3'(move[0]) + 3'(ready2) + 3'(ready1);
+  assign room = (committed <= 3'(BUFFER));
 
   // port register, loaded when empty or taken. The load is a mux on the drain clock, not a clock
   // gate, because out_load follows out_ready in the same cycle and a gate enable must come from

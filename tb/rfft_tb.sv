@@ -1461,9 +1461,11 @@ module rfft_tb;
     set_run(1'b0);
   endtask
 
-  // out_ready held low at full load, once for 200 cycles and then for 20 cycles in every chirp
+  // beats offered before out_ready, then out_ready held low at full load, once for 200 cycles and
+  // then for 20 cycles in every chirp
   task automatic stall();
     logic [31:0] events;
+    int base;
     int first;
     int c_stall;
     int index;
@@ -1473,26 +1475,30 @@ module rfft_tb;
     longint total;
 
     use_case("unit256", 0);
-    start_run(120000);
+    use_case("unit128", 1);
+    u_sink.wait_valid = 1'b1;
+    start_run(140000);
+    valid_first();
     set_run(1'b1);
 
-    // one long stall while chirp 2 drains
+    // one long stall while the third chirp drains
     queue_sequence(0, 6);
+    base = chirps.size();
     for (int i = 0; i < 6; i++) begin
       void'(send_chirp(0));
     end
-    wait_chirp(1, 8'hFF, 12000, "stall");
+    wait_chirp(base + 1, 8'hFF, 12000, "stall");
     cycles(300);
-    c_stall = 2;
+    c_stall = base + 2;
     u_sink.stall_from = cycle + 1;
     u_sink.stall_to = cycle + 201;
     note($sformatf("out_ready low from cycle %0d for 200 cycles", u_sink.stall_from));
-    wait_chirp(5, 8'hFF, 16000, "stall");
+    wait_chirp(base + 5, 8'hFF, 16000, "stall");
     wait_idle(8000, "stall");
     reg_read(REG_LANE_EVENTS, events);
     expect_events(32'h0, 32'h00FF_FFFF, 6'h10, 6'h3E, "200-cycle stall");
-    expect_frames(EXPECT_CLEAN, 0, c_stall - 1, 8'hFF, "before the stall");
-    expect_frames(EXPECT_CLEAN, c_stall + 2, 5, 8'hFF, "after the stall");
+    expect_frames(EXPECT_CLEAN, base, c_stall - 1, 8'hFF, "before the stall");
+    expect_frames(EXPECT_CLEAN, c_stall + 2, base + 5, 8'hFF, "after the stall");
     // a dropped frame is absent and only the lane's overrun bit records it, and the frame that was
     // being read when the drop came is sent complete
     dropped = 0;
@@ -1544,6 +1550,71 @@ module rfft_tb;
     expect_true(events[31:24] != 8'h00, $sformatf("8 stalls of 20 cycles (%0d cycles, over the stated %0d) flagged no overrun", 8 * 20, stall_limit));
     note($sformatf("repeated stalls: clean through chirp %0d, overrun bits %b", last_clean, events[31:24]));
     set_run(1'b0);
+  endtask
+
+  // beats offered before out_ready: one 128-point chirp on lane 0 to a sink that raises out_ready
+  // only in the cycle after it sees a beat, then five chirps under a stall that begins before the
+  // first beat; the sink waits for out_valid from the start of the run
+  task automatic valid_first();
+    int c;
+    int first;
+    int index;
+    longint sent_end;
+    longint offered;
+    logic [31:0] events;
+
+    reg_write(REG_LANE_MASK, 32'h01);
+    active_lanes = 8'h01;
+    set_run(1'b1);
+
+    queue_sequence(1, 1);
+    c = send_chirp_lanes(1, 8'h01, 8'h00);
+    while (!u_link.all_empty()) begin
+      cycles(1);
+    end
+    sent_end = cycle;
+    while (out_valid !== 1'b1 && cycle < sent_end + longint'(2 * delivery_128)) begin
+      cycles(1);
+    end
+    offered = cycle;
+    expect_true(out_valid === 1'b1 && offered - sent_end <= longint'(delivery_128),
+                $sformatf("with out_ready low no beat offered within %0d cycles of the last link word (waited %0d)",
+                          delivery_128, offered - sent_end));
+    if (out_valid === 1'b1) begin
+      note($sformatf("first beat offered with out_ready low %0d cycles after the last link word", offered - sent_end));
+    end
+    wait_chirp(c, 8'h01, 2000, "out_ready after out_valid");
+    wait_idle(4000, "out_ready after out_valid");
+    u_sink.wait_valid = 1'b0;
+    expect_frames(EXPECT_CLEAN, c, c, 8'h01, "out_ready after out_valid");
+
+    // the stall ends only after a beat was offered and every link word was sent
+    u_sink.stall_from = cycle;
+    u_sink.stall_to = cycle + longint'(watchdog_cycles);
+    queue_sequence(1, 5);
+    first = chirps.size();
+    for (int i = 0; i < 5; i++) begin
+      void'(send_chirp_lanes(1, 8'h01, 8'h00));
+    end
+    while ((out_valid !== 1'b1 || !u_link.all_empty()) && cycle < u_sink.stall_from + 6000) begin
+      cycles(1);
+    end
+    expect_true(out_valid === 1'b1 && u_sink.accepted == 64, "no beat offered while out_ready was held low over five chirps");
+    note($sformatf("stall of %0d cycles over five chirps, out_valid %b", cycle - u_sink.stall_from, out_valid));
+    u_sink.stall_to = cycle + 1;
+    wait_idle(8000, "stall over five chirps");
+    reg_read(REG_LANE_EVENTS, events);
+    expect_frames(EXPECT_CLEAN, first, first, 8'h01, "frame offered during the stall");
+    expect_frames(EXPECT_CLEAN_IF_ANY, first + 1, first + 4, 8'h01, "frames after the stall");
+    for (int k = first + 1; k <= first + 4; k++) begin
+      index = find_frame(0, k);
+      expect_true(index >= 0 || events[24], $sformatf("lane 0 lost chirp %0d without its overrun bit", k));
+    end
+    note($sformatf("%0d frames of the five chirps delivered, overrun bits %b", frames[0].size() - 1, events[31:24]));
+    set_run(1'b0);
+    reg_write(REG_LANE_MASK, 32'hFF);
+    active_lanes = 8'hFF;
+    clear_events();
   endtask
 
   // a chirp that starts less than the stated idle after a chirp of the other length is dropped whole

@@ -31,6 +31,9 @@ module stream_sink (
   longint stall_repeat_from = 0;
   longint stall_repeat_to = 0;
 
+  // with wait_valid set, out_ready rises only in the cycle after a beat was seen offered
+  bit     wait_valid = 1'b0;
+
   bit           held = 1'b0;
   logic [255:0] held_data = '0;
   logic [23:0]  held_tag = '0;
@@ -65,7 +68,7 @@ module stream_sink (
   always @(negedge clk) begin
     beat_t beat;
 
-    out_ready = !stalled(cycle);
+    out_ready = wait_valid ? held : !stalled(cycle);
     if (!rst_n) begin
       held = 1'b0;
     end else begin
