@@ -302,8 +302,12 @@ The pause, the idle, the delivery and the start of a back-to-back chirp are each
 clk_core cycles for every point that the frame before them reads beyond M + 2. An N-point frame
 reads floor((N - 1) x ratio / 16384) + 3 points (1,022 for 256 points at a ratio of 65,535).
 
-A chirp that arrives inside a required pause or idle is dropped whole and flagged
-(``IRQ_STATUS[5]``), never processed into corrupt output. A bank that must drop a frame because the
+A chirp that arrives inside a required pause or idle is dropped whole, never processed into
+corrupt output, and flagged as an overflow (``IRQ_STATUS[2]`` and the lane's ``LANE_EVENTS`` bit)
+when its words fill a FIFO before the clear of the next sequence, and as dropped
+(``IRQ_STATUS[5]``) otherwise. With ``CTRL.run`` set, a new sequence wakes after a release of
+``rst_core_n`` and its clear discards the FIFOs, so the first marker after the release must come at
+least 90 clk_core cycles after it. An earlier chirp is dropped and flagged. A bank that must drop a frame because the
 stall allowance was exceeded flags the lane's overrun (``IRQ_STATUS[4]``) and sends no beat of that
 frame. With fewer than eight active lanes the drain has spare slots and wins back the cycles of
 earlier stalls during the chirps, but a single stall has the same allowance with any number of

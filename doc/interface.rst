@@ -308,7 +308,8 @@ overflow           a lane of the running sequence drops link words at a full FIF
 underflow          a lane's pop in a joined chirp finds fewer than two words
 overrun            a bank drops a frame
 dropped            a chirp arrives inside the length-change idle, or an active lane discards a marker
-                   during the clear of a new sequence
+                   during the clear of a new sequence (a chirp whose words fill a FIFO before that
+                   clear raises overflow instead)
 =================  =================================================================================
 
 Overflow and underflow are reported only from the clear of a sequence's wake step to the end of
