@@ -292,10 +292,8 @@ out_ready stall                 the total of ``out_ready`` low cycles since the 
                                 receive no sample gives one cycle back
 delivery                        with ``out_ready`` high, every frame of a sequence leaves
                                 within 2,100 cycles (256 points) or 1,600 cycles (128 points)
-                                of the sequence's last link word, and a last chirp with
-                                fewer points than its frame reads leaves up to 4 cycles
-                                later for each missing point (3,100 cycles for M = 2 at
-                                256 points)
+                                of the sequence's last link word, later as the note below
+                                the table gives (3,100 cycles for M = 2 at 256 points)
 ==============================  ===========================================================
 
 The pause, the idle, the delivery and the start of a back-to-back chirp are each later by 4

@@ -627,12 +627,8 @@ a sequence therefore leaves at most 42 + 8 + 1,071 + 930 = 2,051 cycles after th
 link word for 256 points and 42 + 8 + 1,071 + 450 = 1,571 cycles for 128 points, plus 4 cycles for
 each point that the last frame reads beyond M + 2.
 
-These bounds hold when the last emit needs no more than two pops past the chirp's M points. The
-last emit of a frame reads up to input point n + 2, with n = 255 for 256 points at unit ratio. A
-shorter chirp emits on zero pops after its last pop, one point a group, so its last emit comes
-4 x (n + 3 - M) cycles after its last pop instead of 8, and its last beat up to 4 x (n + 1 - M)
-cycles later than the bound. For M = 2 with 256 points at unit ratio the bound is 2,051 + 1,016
-= 3,067 cycles.
+A 256-point frame at unit ratio reads 258 points, so for M = 2 the bound is 2,051 + 4 x 254 =
+3,067 cycles.
 
 Pause after a sequence
 ~~~~~~~~~~~~~~~~~~~~~~
