@@ -21,6 +21,12 @@ ps at SS and 83.2 ps at FF, and insertion 475.6 ps. Against release 1.6, whose t
 six scan-in pins at SS, the swap step now moves a delay cell over its slew limit to SLVT where its
 hold paths keep 20 ps at FF in both modes (commit 803d2f5). signoff/pending is empty.
 
+The RTL has changed since release 1.7: four faults are mended at both levels (commits 2f7f8d6,
+691401b and 4947635, see Closed). Release 1.8 is one `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit 4947635. Its lane ends SIGNOFF PASS with 28 checks (setup +45.2 ps at SS,
+hold +1.7 ps at FF) and passes every own script. The top's result is not yet recorded, so the
+figures below are release 1.7's and the current RTL is not signed off at the top.
+
 Release 1.7: commit 7465cb3, one `make signoff` from a clean checkout. rfft_lane SIGNOFF PASS,
 rfft_top SIGNOFF PASS, own scripts pass at both levels (runs/release.rst). Releases 1.0 (commit
 f1c63de) to 1.6 (commit ee1611e) are recorded in the same file. The hand-off views were built from release 1.7's databases and read
@@ -118,7 +124,16 @@ kit's single typical SRAM views and are estimates.
   (commits fd71c22 and 905297e, runs/top_eco_routes.rst).
 - The project's own checks, each seen to fail on its bad input (tests/cases/*_bad):
   `scripts/check_layout`, `clock_check`, `flat_timing`, `scan_shift`, `reset_four_state`,
-  `lane_wells`.
+  `power_up`, `lane_wells`. Since commit 8a1c2f2 `reset_four_state` judges every control output
+  from the last release on, with no settle window; on the RTL before commit 2f7f8d6 it fails the
+  top (six AXI4-Lite and `irq` outputs unknown 0.75 ns after the release) and with it passes both
+  levels (runs/power_up.rst).
+- Four RTL faults mended at both levels (commits 2f7f8d6, 691401b and 4947635): clk_cfg now runs
+  through `rst_core_n`, so the clk_cfg registers clear from any power-up state (`scripts/power_up`,
+  400 power-ups: 14 failed before, none after, runs/power_up.rst); `out_valid` no longer waits for
+  `out_ready`; a marker that a lane discards in the clear of a wake is flagged as dropped; and a
+  chirp of M = 2 starts once its four words are in (bench runs `stall`, `pause` and `lengths`,
+  runs/stream_faults.rst).
 - The seventh clock structure in release 1.7: clk_core block skew 84.9 ps at SS and 83.2 ps at FF,
   insertion 475.6 ps, lane-pin spread 10.5 and 8.2 ps, clock-pin slew 53.3 ps at TT, load met
   (runs/release.rst).
@@ -138,6 +153,20 @@ No sign-off item is open (signoff/pending is empty). What remains open:
   ports. Their buffers stood 234 um from the west edge (runs/top_port_buffers.rst). The placement
   step of commit 0903665 puts them beside their ports (placed preview: no output over 320 ps);
   release 1.8 is the first build with it.
+- A four-state simulation with every reset released together shows `clk_cfg_out` and the
+  AXI4-Lite outputs unknown for the first cycles after the release, since the clk_cfg divider has
+  no reset and runs through `rst_core_n`. The four-state check releases `rst_core_n` first, and
+  `scripts/power_up` covers the release together from two-state starts.
+- A two-point chirp (M = 2, 256 points) cannot leave within 2,051 cycles of its last link word: the
+  frame reads 254 points beyond M + 2 on zero pops of four cycles, and the specification's bound is
+  3,067 cycles, which the `lengths` run checks (3,032 measured).
+- The lane's own bench (tb/lane) changes `ctl_npts` between groups, which the interface now asks
+  the top to hold, since an idle lane reads it for the start of a two-point chirp. It passes, but
+  does not model that.
+- A drop in the length-change idle raises the dropped event twice (its own and the lane's report
+  of the discarded marker), which `IRQ_STATUS[5]` holds as one.
+- The bench's twelve runs take about 44 s together with the phases added for the four faults,
+  over the sign-off command's 40 s aim, which slows gate simulation and mutants.
 - Hold through the top's Liberty view at the register interface reads up to 14.5 ps optimistic at
   FF (28.8 ps at SS) at the outputs against the netlist, since the view's output arcs hold the
   latest paths (runs/handoff.rst, Register interface). The three SPEF files of a level are copies of one
@@ -166,10 +195,11 @@ Other commands:
 | `make signoff` | both levels from a clean checkout to GDS (lane at 6 threads, top at 14 from release 1.2 on, 10 before), the sign-off command and the own checks; the lane's checks run beside the top's build; 4 h 4 min for release 1.3, 3 h 54 min for release 1.4 and 4 h 21 min for release 1.5 and 3 h 51 min for release 1.6 and 3 h 52 min for release 1.7, beside preview runs. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make views views-check` | the hand-off views of both levels into build/views, and their read-back |
 | `make top-gate-positions` | place, clock driver and trunk cell of every gate on the trunk of the routed top, the table of doc/trunk.rst |
-| `make check-clock-fail check-clock-enable-fail check-clock-copy-fail check-clock-second-fail check-reset-fail check-scan-fail check-flat-fail check-layout-fail check-wells-fail` | each own check on its bad input, which must fail |
+| `scripts/power_up` | 200 power-ups of the top's RTL in Icarus, from the stopped `rst_cfg_n` sequence and from random states |
+| `make check-clock-fail check-clock-enable-fail check-clock-copy-fail check-clock-second-fail check-reset-fail check-power-up-fail check-scan-fail check-flat-fail check-layout-fail check-wells-fail` | each own check on its bad input, which must fail |
 | `make check-floorplan top-check-floorplan` | outline, utilization, pins, macros, chains, layers |
 | `make lane-early top-early` | early sign-off of each level |
-| `bash .ci/run` | everything CI runs (about 13 minutes from a clean clone with an empty HOME; at commit 5883823: 17 passed, 0 failed, in 17 minutes beside a release run) |
+| `bash .ci/run` | everything CI runs (about 16 minutes from a clean clone with an empty HOME; at commit 24bd0e5: 19 passed, 0 failed, beside a release run) |
 
 `build/` holds every generated file and is not committed.
 
