@@ -53,6 +53,8 @@ top preview swp        sign-off     +39.3     0         +12.0      0         n/a
 lane (7465cb3), 1.7    sign-off     +50.3     0         +0.8       0         0    6,081     release.rst
 top (7465cb3), 1.7     sign-off     +39.3     0         +12.0      0         0    10,370    release.rst
 top preview prt        placement    +7.2      0         n/a        n/a       n/a  n/a       top_port_buffers.rst
+lane (4947635), 1.8    sign-off     +45.2     0         +1.7       0         0    6,033     release.rst
+top (4947635), 1.8     sign-off     +6.8      0         +13.1      0         0    10,369    release.rst
 =====================  ===========  ========  ========  =========  ========  ===  ========  ===========================
 
 Area is the standard-cell area (macros aside), as placed or as routed. A sign-off row's slack is
@@ -98,4 +100,6 @@ The swp row is release 1.6's routed top through the swap step of commit 803d2f5 
 on SLVT where hold keeps 20 ps at FF) and the final stage, judged by the slack, electrical, routing and clocks checks. The rows of release 1.7
 come from one ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 7465cb3, where both levels end SIGNOFF PASS;
 its lane's final DEF is release 1.6's, and its top repeats release 1.6's up to the swap step. The prt row is the placement step of commit 0903665 (output
-buffers beside their ports) on release 1.7's floorplan, timed at SS with placement parasitics.
+buffers beside their ports) on release 1.7's floorplan, timed at SS with placement parasitics. The rows of release 1.8 come from one ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
+commit 4947635, the first build of both levels with the four RTL fixes. Its lane ends SIGNOFF PASS, and its top SIGNOFF FAIL on the
+slew of one net at SS, with the clock check failing clk_cfg's insertion and skew.

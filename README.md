@@ -23,9 +23,13 @@ hold paths keep 20 ps at FF in both modes (commit 803d2f5). signoff/pending is e
 
 The RTL has changed since release 1.7: four faults are mended at both levels (commits 2f7f8d6,
 691401b and 4947635, see Closed). Release 1.8 is one `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit 4947635. Its lane ends SIGNOFF PASS with 28 checks (setup +45.2 ps at SS,
-hold +1.7 ps at FF) and passes every own script. The top's result is not yet recorded, so the
-figures below are release 1.7's and the current RTL is not signed off at the top.
+clean checkout of commit 4947635 (runs/release.rst). Its lane ends SIGNOFF PASS with 28 checks
+(setup +45.2 ps at SS, hold +1.7 ps at FF) and passes its own scripts. Its top ends SIGNOFF FAIL:
+one net in the drain exceeds the 0.32 ns slew limit at SS (0.3607 ns, three pins), and
+`scripts/clock_check` fails clk_cfg's insertion (432.7 ps at SS against 420) and block skew
+(106.2 ps at SS, 100.0 at FF, against 100). The current RTL is therefore not signed off at the
+top. The table below keeps release 1.7's figures, which belong to the RTL before the fixes; release
+1.8's figures are in runs/release.rst.
 
 Release 1.7: commit 7465cb3, one `make signoff` from a clean checkout. rfft_lane SIGNOFF PASS,
 rfft_top SIGNOFF PASS, own scripts pass at both levels (runs/release.rst). Releases 1.0 (commit
@@ -140,7 +144,16 @@ kit's single typical SRAM views and are estimates.
 
 ## Open
 
-No sign-off item is open (signoff/pending is empty). What remains open:
+signoff/pending is empty. What remains open:
+
+- The top of release 1.8 (commit 4947635) is not signed off. The net `u_drain/_02360_`, from the
+  QN pin of the scan flop `u_drain/pass_beat[3]` (SDFHx1) to a BUFx2 and a hold cell, reaches
+  0.3607 ns of slew at SS, and the clk_cfg tree reaches 432.7 ps of insertion and 106.2 ps of block
+  skew at SS, 49.8 ps more insertion than release 1.7. The slew wants an ECO stage on the routed
+  top, and the clk_cfg figures a look at the divider's new stop logic at the tree's root; neither
+  has been run. Its setup slack is +6.8 ps at SS (release 1.7: +39.3 ps).
+- The hand-off views were not built from release 1.8, so the output port slew fix of commit
+  0903665 has not been read back on a routed top.
 
 - The review finding E9 on the seventh clock form (doc/design_review.rst), accepted: the first ECO
   round times the balance chains before their route.
