@@ -11,7 +11,8 @@ tagged by profile, chirp and lane. The block is hardened as eight copies of `rff
 
 ![rfft_top, routed](runs/rfft_top_final.png)
 
-The block is signed off at both levels. Release 1.7 is one `make signoff SIGNOFF_FLAGS=--record`
+The current RTL is signed off at the lane but not at the top (release 1.8, below). The RTL before
+the four fixes of this release was signed off at both levels in release 1.7, which is one `make signoff SIGNOFF_FLAGS=--record`
 from a clean checkout of commit 7465cb3 (runs/release.rst): rfft_lane ends SIGNOFF PASS with 28
 checks and rfft_top SIGNOFF PASS with 29 (the record check is not applicable in a recording run,
 and frozen, antenna, rebuilt and faults have nothing to judge), and every own script passes at both
