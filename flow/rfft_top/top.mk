@@ -153,8 +153,36 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamps,flow/lib/ec
 		ECO_CONSTRAINTS=constraints/rfft_top_$(mode).sdc HOLD_SLACK_MARGIN=20 &&) true
 	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) RUN_LOG_NAME_STEM=5_9_eco_swap_apply \
 		ECO_STEP=apply
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_10_route.odb
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_LANE_RESULTS)/6_final.gds
+# last edits on the routed top, restarted from the database above: the slew drivers that the swap step skips and
+# the clk_cfg register tree's branches (flow/rfft_top/eco_clock.list), then a route of every net in its previous
+# guides (the drive step changes nothing by now), hold at TT and FF in both modes, and the swap step once more
+$(TOP_RESULTS)/5_11_eco.done: $(TOP_RESULTS)/5_route.odb $(call stamps,flow/rfft_top/eco_clock.tcl \
+		flow/rfft_top/eco_clock.list)
+	cp $(TOP_RESULTS)/5_10_route.odb $(TOP_RESULTS)/5_route.odb
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/rfft_top/eco_clock.tcl) RUN_LOG_NAME_STEM=5_11_eco_clock \
+		CORNERS=slow ECO_CONSTRAINTS=constraints/rfft_top_func.sdc
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_11_eco_route CORNERS=slow \
+		ECO_STEP=drive ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1 ECO_CLOCK_GUIDES=1 \
+		ECO_SIGNAL_GUIDES=1
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_11_eco_hold_typ CORNERS=typ \
+		ECO_STEP=hold ECO_REROUTE=0 ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1 ECO_HOLD_DETOUR=1
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_11_eco_shift_fast CORNERS=fast \
+		ECO_STEP=hold ECO_REROUTE=0 ECO_CONSTRAINTS=constraints/rfft_top_shift.sdc ECO_TEST_PINS_FREE=1 ECO_HOLD_DETOUR=1
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_hold.tcl) RUN_LOG_NAME_STEM=5_11_eco_hold CORNERS=fast \
+		ECO_STEP=hold ECO_CONSTRAINTS=constraints/rfft_top_func.sdc ECO_TEST_PINS_FREE=1 ECO_CLOCK_GUIDES=1 \
+		ECO_SIGNAL_GUIDES=1 ECO_HOLD_DETOUR=1 HOLD_SLACK_MARGIN=20
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) RUN_LOG_NAME_STEM=5_11_eco_swap CORNERS=slow \
+		ECO_CONSTRAINTS=constraints/rfft_top_func.sdc
+	$(foreach mode,func shift,$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) \
+		RUN_LOG_NAME_STEM=5_11_eco_swap_hold_$(mode) CORNERS=fast ECO_STEP=hold \
+		ECO_CONSTRAINTS=constraints/rfft_top_$(mode).sdc HOLD_SLACK_MARGIN=20 &&) true
+	$(ORFS_TOP_ROUTED) run RUN_SCRIPT=$(abspath flow/lib/eco_swap.tcl) RUN_LOG_NAME_STEM=5_11_eco_swap_apply \
+		ECO_STEP=apply
+	touch $@
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_11_eco.done $(TOP_LANE_RESULTS)/6_final.gds
 	$(ORFS_TOP_ROUTED) do-final do-gds
 
 # area and utilization, and slack under the flow's constraints
