@@ -244,7 +244,8 @@ after its release (specification, rst_cfg_n). ``clk_cfg_out`` stops low on edge 
 assertion, or on edge 12 when it rises on edge 11, after a full high phase, so it never carries a
 runt pulse. After the release it rises again on edge 4, and the AXI4-Lite ready signals rise on
 edge 12. A transfer offered earlier waits. While ``rst_core_n`` is asserted ``clk_cfg_out`` does
-not stop, and after its release one low phase of ``clk_cfg_out`` lasts a clk_core cycle longer.
+not stop. It is held low on the fourth clk_core edge after the release, which lengthens a low
+phase by a clk_core cycle only when ``clk_cfg_out`` would rise on that edge.
 
 At power-up the three resets can be asserted together for at least 12 ns with both clocks running
 and released together. ``clk_cfg_out`` then runs through the reset, so the clk_cfg registers clear
@@ -293,7 +294,8 @@ out_ready stall                 the total of ``out_ready`` low cycles since the 
 delivery                        with ``out_ready`` high, every frame of a sequence leaves
                                 within 2,100 cycles (256 points) or 1,600 cycles (128 points)
                                 of the sequence's last link word, later as the note below
-                                the table gives (3,100 cycles for M = 2 at 256 points)
+                                the table gives (3,100 cycles for M = 2 at 256 points and
+                                unit ratio)
 ==============================  ===========================================================
 
 The pause, the idle, the delivery and the start of a back-to-back chirp are each later by 4
@@ -305,7 +307,8 @@ corrupt output, and flagged as an overflow (``IRQ_STATUS[2]`` and the lane's ``L
 when its words fill a FIFO before the clear of the next sequence, and as dropped
 (``IRQ_STATUS[5]``) otherwise. With ``CTRL.run`` set, a new sequence wakes after a release of
 ``rst_core_n`` and its clear discards the FIFOs, so the first marker after the release must come at
-least 90 clk_core cycles after it. An earlier chirp is dropped and flagged. A bank that must drop a frame because the
+least 90 clk_core cycles after it. An earlier chirp is dropped and flagged, except one whose marker comes on the first
+three clk_if edges after the release, which the lane does not take. A bank that must drop a frame because the
 stall allowance was exceeded flags the lane's overrun (``IRQ_STATUS[4]``) and sends no beat of that
 frame. With fewer than eight active lanes the drain has spare slots and wins back the cycles of
 earlier stalls during the chirps, but a single stall has the same allowance with any number of

@@ -928,8 +928,8 @@ After a release, counted the same way from the first edge after it, clk_cfg rise
 the clk_cfg reset is released on edge 11 and the AXI4-Lite ready signals rise on edge 12.
 
 The divider is never stopped while ``rst_core_n`` is applied, and it is held low on the fourth
-clk_core edge after the release of ``rst_core_n``, which stretches one low phase of clk_cfg by a
-cycle. The sequence's synchronizer, chain and stop register have no reset of their own, so at
+clk_core edge after the release of ``rst_core_n``. That lengthens a low phase of clk_cfg by a cycle only
+when clk_cfg would rise on that edge. The sequence's synchronizer, chain and stop register have no reset of their own, so at
 power-up they can start as if the divider had already stopped, before any clk_cfg register had a
 clearing edge. Every reset is applied at power-up, so clk_cfg then runs through the reset and the
 clk_cfg registers clear on its edges whatever the start state. With every reset released together
