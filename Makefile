@@ -168,7 +168,7 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan-fail
 
 # the project's own checks on a bad input each, which must fail
-.PHONY: check-clock-fail check-clock-enable-fail check-clock-copy-fail check-clock-second-fail check-reset-fail check-power-up-fail check-scan-fail check-flat-fail check-wells-fail
+.PHONY: check-clock-fail check-clock-enable-fail check-clock-copy-fail check-clock-second-fail check-reset-fail check-reset-listed-miss check-power-up-fail check-scan-fail check-flat-fail check-wells-fail
 check-clock-fail:
 	scripts/clock_check --level rfft_lane --netlist tests/cases/clock_check_bad/rfft_lane.v \
 		--spef tests/cases/clock_check_bad/rfft_lane.spef --corners slow --modes func \
@@ -214,6 +214,13 @@ check-reset-fail:
 		status=$$?; tail -n 3 build/reset_bad.log; test $$status -ne 0
 	grep -q '^RESET_FOUR_STATE failures [1-9]' build/reset_bad.log
 	@echo "reset_four_state rejects the short rst_cfg_n, as it must"
+
+# the four-state check's listed miss, pinned line for line (tests/cases/reset_four_state_miss)
+check-reset-listed-miss:
+	scripts/reset_four_state rfft_top > build/reset_top.log 2>&1; status=$$?; test $$status -ne 0
+	grep '^order\|^  FAIL\|^  last unknown\|^  RESET_FOUR_STATE\|^RESET_FOUR_STATE' build/reset_top.log | \
+		diff tests/cases/reset_four_state_miss/expected.txt -
+	@echo "reset_four_state fails on its listed miss only"
 
 check-power-up-fail:
 	scripts/power_up $$(cat tests/cases/power_up_bad/plusargs.txt) > build/power_up_bad.log 2>&1; \

@@ -99,9 +99,11 @@ module reset_four_state_tb;
   string reported[$];
   int    failures = 0;
   real   released_ns;
+  real   last_unknown_ns = -1.0;
 
   task automatic check(input string name, input logic unknown, input string value);
     if (unknown) begin
+      last_unknown_ns = $realtime;
       foreach (reported[i]) begin
         if (reported[i] == name) begin
           return;
@@ -141,6 +143,10 @@ module reset_four_state_tb;
     repeat (check_cycles) begin
       @(negedge clk_core);
       check_outputs();
+    end
+    if (failures > 0) begin
+      $display("last unknown output at %0.2f ns, %0.2f ns after the last release", last_unknown_ns,
+               last_unknown_ns - released_ns);
     end
     $display("RESET_FOUR_STATE failures %0d", failures);
     $finish;
