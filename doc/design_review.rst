@@ -136,9 +136,11 @@ row says so.
      - A divider reset by ``rst_core_n`` can emit a runt ``clk_cfg`` pulse, and without a reset it is
        unknown in four-state simulation.
      - minor
-     - The divider is reset from ``rst_cfg_n`` synchronized to clk_core.
-     - ``+test=reset_cfg``, ``+test=reset_all``, and ``scripts/reset_four_state`` (no control output
-       unknown after reset, top and lane).
+     - The divider is held low by the ``rst_cfg_n`` sequence synchronized to clk_core, and after the
+       release of ``rst_core_n``.
+     - ``+test=reset_cfg``, ``+test=reset_all``, ``scripts/power_up``, and ``scripts/reset_four_state``
+       in three release orders (the lane passes all three; the top passes the staggered order and
+       misses the other two, listed in signoff/pending).
    * - R16
      - In shift mode clk_scan reaches a lane's clk_if and clk_core roots at different times.
      - minor

@@ -67,8 +67,26 @@ registers clear after it. The failing input is now ``rst_cfg_n`` of 10 cycles, b
 of 12, where the sequence's chain still holds unknown bits from the start when the reset ends, so
 the stop and clk_cfg_out stay unknown (``RESET_FOUR_STATE failures 1``).
 
-Not covered: with every reset released together, a four-state run shows clk_cfg_out and the
-AXI4-Lite outputs unknown for the first cycles after the release, since the divider has no reset
-and no edge during the reset gives it a value (with 20-cycle resets released together, 7 outputs
-unknown 0.75 ns after the release). The check's own lengths release ``rst_core_n`` first, and
-``scripts/power_up`` covers the release together from known and random two-state starts.
+Release orders
+--------------
+
+The check now runs each bench in three release orders, from the last release on with no settle
+window: the bench's own staggered order (``rst_core_n`` first), every reset released together, and
+``rst_core_n`` released last. The lane passes all three. The top passes the staggered order and
+fails the other two with the same seven outputs (commit 3cfb504)::
+
+    order together +core_cycles=14 +if_cycles=7 +cfg_cycles=14
+      FAIL clk_cfg_out = x at 15.00 ns, 0.75 ns after the last release
+      FAIL irq = x at 15.00 ns, 0.75 ns after the last release
+      FAIL axil_awready = x at 15.00 ns, 0.75 ns after the last release
+      ...
+      last unknown output at 18.00 ns, 3.75 ns after the last release
+      RESET_FOUR_STATE failures 7
+
+The clk_cfg divider must toggle while every reset is applied, so that the clk_cfg registers clear on
+its edges, and it has no reset. While every reset input is held constant, a register can only take
+a constant, so a four-state run gives the divider no value before the first stop after the release
+of ``rst_core_n``, and the clk_cfg registers stay unknown until the clk_cfg edge after it. The miss
+stands in signoff/pending (``reset_four_state``), and ``make check-reset-listed-miss`` pins its
+lines in CI. ``scripts/power_up`` covers the release together from known and random two-state
+starts.
