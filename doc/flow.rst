@@ -59,7 +59,15 @@ ECO                ``flow/lib/eco_hold.tcl``: shift-mode       ``trunk_rule.tcl`
                                                                and slew at the slow corner, and a
                                                                hold check at the fast corner in
                                                                both modes that undoes a delay
-                                                               cell's swap below 20 ps of slack
+                                                               cell's swap below 20 ps of slack;
+                                                               then ``flow/rfft_top/eco_clock.tcl``
+                                                               from the swap step's database: the
+                                                               drivers of edges over 272 ps at SS
+                                                               on SLVT, the clk_cfg tree edits of
+                                                               ``eco_clock.list``, a route of every
+                                                               net in its guides, hold at TT and
+                                                               FF in both modes and the swap step
+                                                               once more
 views              ``abstract.tcl``, one corner a session      reads the routed lane's views
 =================  ==========================================  ====================================
 
@@ -201,6 +209,17 @@ Tool behaviour that the scripts work around
   ECO's repair steps are safe only because the last of them routes the whole top again. The
   threshold-voltage swap step, which routes nothing, chooses its swaps in an extracting session
   and applies them to the routed database in a fresh one.
+- The swap step looks up the driver of each slew violator by its timing name, which the database
+  holds with escaped brackets, so it skips bus-indexed registers: ``u_drain/pass_beat[3]`` kept
+  0.3607 ns of slew at SS in release 1.8. The last stage (``flow/rfft_top/eco_clock.tcl``) takes
+  the cells from the pins and swaps the driver of every edge over 272 ps (85% of the limit),
+  because the route after it can lengthen a wire again.
+- The tree builder rooted the clk_cfg register tree at its registers' centroid, 160 um west of the
+  clk_cfg mux, and in release 1.8 hung five leaves of the east registers on the west branch, whose
+  buffer then drove 180 um back east (clk_cfg insertion 432.7 ps, block skew 106.2 ps at SS).
+  ``flow/rfft_top/eco_clock.list`` moves those leaves to the east branch and drives that branch
+  from the tree's root net. Each line names the driver it leaves, so a tree built differently stops
+  the stage, and the list must then be made again or dropped.
 - A session of the project's own that starts from ``load_design`` has no dont-use list, which the
   stock stages set themselves. The top's repairs after the tree and after routing therefore took
   the HB delay cells as buffers: 667 long-wire buffers of the fifth top were HB1xp67, and those on
