@@ -8,8 +8,9 @@ chip must provide at the block's boundary and what it may assume. The ports and 
 defined in the interface document, and the derivations are in the specification, which these notes
 cite by section title.
 
-The block is signed off: release 1.7 (commit 7465cb3, runs/release.rst), one ``make signoff`` from
-a clean checkout, ends SIGNOFF PASS at both levels with every own check passing. A figure without a
+Release 1.9 (commit 4016d12, runs/release.rst) ends SIGNOFF PASS at both levels with every own
+check of its commit passing; the four-state reset check, extended since to three release orders,
+misses at the top (Sign-off status, below). A figure without a
 run of its own comes from the fourth routed top (RTL commit cdda388), judged by the sign-off command
 with every check but DRC, gate-level simulation and the function group, and by the project's own
 checks (runs/top_signoff.rst); that top holds the lane of lane flow commit 10a22dc, and the
@@ -250,8 +251,12 @@ phase by a clk_core cycle only when ``clk_cfg_out`` would rise on that edge.
 At power-up the three resets can be asserted together for at least 12 ns with both clocks running
 and released together. ``clk_cfg_out`` then runs through the reset, so the clk_cfg registers clear
 whatever state they power up in, and the AXI4-Lite ready signals rise no earlier than edge 12
-after the release. The registers must then be programmed (profiles, sequence table, window and
-template words) before ``CTRL.run`` is set. In scan shift ``test_mode`` holds every reset
+after the release. A four-state simulation of this release shows ``clk_cfg_out``, ``irq`` and the
+AXI4-Lite ready and valid outputs unknown for up to four clk_core cycles after it, because the
+divider has no reset and is first held low after the release of ``rst_core_n``; a chip-level
+four-state simulation that needs them known at once must release ``rst_core_n`` before the others.
+The registers must then be programmed (profiles, sequence table, window and template words) before
+``CTRL.run`` is set. In scan shift ``test_mode`` holds every reset
 synchronizer inactive.
 
 Front-end timing
@@ -477,10 +482,14 @@ on, which release 1.8 is the first to build.
 Sign-off status
 ---------------
 
-signoff/pending is empty: release 1.7 (commit 7465cb3) misses no sign-off limit at either level.
-Its routed top meets setup at 1.0 GHz at SS (+39.3 ps) and hold at SS, TT and FF in both modes
-(+12.0 ps at FF), slew and load at every corner, and clock-pin slew at TT (53.3 ps); flat timing
-passes, its layout is clean (routing, DRC and LVS), the drop is 0.96% at worst, and gate-level
-simulation passes on it. ``scripts/clock_check`` gives a clk_core block skew of 84.9 ps at SS and
-83.2 ps at FF, insertion 475.6 ps, and lane pins within 10.5 ps. The other figures of these notes (pin positions, port
+Release 1.9 (commit 4016d12) misses no sign-off limit at either level. Its routed top meets setup at
+1.0 GHz at SS (+10.8 ps) and hold at SS, TT and FF in both modes (+16.3 ps at FF), slew and load at
+every corner (worst slew 0.3195 ns at SS), and clock-pin slew at TT (44.3 ps); flat timing passes,
+its layout is clean (routing, DRC and LVS), the drop is 0.87% at worst, and gate-level simulation
+passes on it. ``scripts/clock_check`` gives a clk_core block skew of 71.0 ps at SS and FF,
+insertion 461.0 ps, clk_cfg insertion 410.2 ps with a skew of 83.2 ps at SS and 90.1 ps at FF, and
+lane pins within 7.6 ps. signoff/pending holds one row: with the resets released together, or
+``rst_core_n`` last, a four-state simulation of the top leaves ``clk_cfg_out``, ``irq`` and the
+AXI4-Lite ready and valid outputs unknown for up to four clk_core cycles after the release, because
+the clk_cfg divider has no reset (Resets, above). The other figures of these notes (pin positions, port
 slack, clock arrivals at the ports, power) come from the fourth top unless a row names another run.

@@ -58,7 +58,8 @@ of the drain's ``local_gate_5`` tree stood 40 um east of every leaf, across bank
 the tree is built, every clk_core tree buffer therefore moves to the median of its loads, leaves
 first, and a gate below a regional gate moves beside the one buffer that it drives; the moved cells
 are legalized before any arrival is read. A buffer with two loads goes to their midpoint. The
-clk_cfg tree is left as built. The tree builder adds no dummy loads. Memories' clock pins get a leaf
+clk_cfg tree is left as built until the last ECO stage, whose edit list moves the east registers'
+leaves of the clk_cfg register tree off its west branch (runs/top_eco_clock.rst). The tree builder adds no dummy loads. Memories' clock pins get a leaf
 buffer of their own beside the memory. Registers more than 25 um from a buffer of the tree builder
 get a BUFx12f beside them, driven from that buffer's own input, so that they keep its latency
 without its wire; registers far from any other driver get a BUFx4 on its net. The lanes' status and
@@ -114,14 +115,15 @@ clk_cfg counts from the clk_core pin through the divider and is not balanced to 
 =============================================  ===========  ==================  ==================
 Segment                                        Budget (ps)  Arrival after it    Measured (ps)
 =============================================  ===========  ==================  ==================
-clk_core pin to the divider's clock pin        40           40                  30.2
-divider, inverter and clk_cfg mux              140          180                 130.0
-clk_cfg mux to the latest clk_cfg register     240          420                 222.7
-margin to the 420 ps limit                     0                                37.1
+clk_core pin to the divider's clock pin        40           40                  30.0
+divider, inverter and clk_cfg mux              140          180                 132.4
+clk_cfg mux to the latest clk_cfg register     240          420                 247.8
+margin to the 420 ps limit                     0                                9.8
 =============================================  ===========  ==================  ==================
 
-clk_cfg therefore reaches its registers (319.0 to 382.9 ps) about 30 to 130 ps before clk_core
-reaches the hand-over registers (411.6 to 451.5 ps). A hand-over register loads only on the clk_core edge in the middle of a clk_cfg period
+The measured column is release 1.9 at SS (commit 4016d12). clk_cfg therefore reaches its registers
+(327.1 to 410.2 ps) before clk_core reaches the hand-over registers (411.6 to 451.5 ps in release
+1.7). A hand-over register loads only on the clk_core edge in the middle of a clk_cfg period
 (cfg_phase, checked by an assertion in ``top_regs``), so its setup path from clk_cfg spans one
 clk_core period plus that lead, and its hold check keeps the multicycle of one. Paths from clk_core
 into clk_cfg registers (status and the configuration reset) lose the lead from their one clk_core
@@ -194,7 +196,10 @@ bank 0 registers behind the bank gate's copy ``regional_gate_20``. clk_cfg ends 
 (30.2 ps to the divider, 130.0 ps through the divider and the clk_cfg mux, 222.7 ps from the mux to
 the latest register) within 420 ps, and its registers span 63.9 ps at SS and 51.5 ps at FF. clk_if
 reaches the lanes' flops at 344.5 ps, with a skew of 24.5 ps at SS and 10.5 ps at FF. At least
-98.9% of clk_core's flip-flops (54,817 of 55,449) stand behind a gate.
+98.9% of clk_core's flip-flops (54,817 of 55,449) stand behind a gate. In release 1.9 (commit 4016d12), after the last
+ECO stage, clk_core reaches its latest register at 461.0 ps at SS with a block skew of 71.0 ps at SS
+and FF, the lane pins lie within 7.6 ps, and clk_cfg reaches its registers at 327.1 to 410.2 ps
+(83.2 ps at SS, 90.1 ps at FF).
 
 Arrivals of clk_core at SS in func mode, in ps:
 

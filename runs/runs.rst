@@ -55,6 +55,8 @@ top (7465cb3), 1.7     sign-off     +39.3     0         +12.0      0         0  
 top preview prt        placement    +7.2      0         n/a        n/a       n/a  n/a       top_port_buffers.rst
 lane (4947635), 1.8    sign-off     +45.2     0         +1.7       0         0    6,033     release.rst
 top (4947635), 1.8     sign-off     +6.8      0         +13.1      0         0    10,369    release.rst
+lane (4016d12), 1.9    sign-off     +45.2     0         +1.7       0         0    6,033     release.rst
+top (4016d12), 1.9     sign-off     +10.8     0         +16.3      0         0    10,375    release.rst, top_eco_clock.rst
 =====================  ===========  ========  ========  =========  ========  ===  ========  ===========================
 
 Area is the standard-cell area (macros aside), as placed or as routed. A sign-off row's slack is
@@ -102,4 +104,8 @@ come from one ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of com
 its lane's final DEF is release 1.6's, and its top repeats release 1.6's up to the swap step. The prt row is the placement step of commit 0903665 (output
 buffers beside their ports) on release 1.7's floorplan, timed at SS with placement parasitics. The rows of release 1.8 come from one ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of
 commit 4947635, the first build of both levels with the four RTL fixes. Its lane ends SIGNOFF PASS, and its top SIGNOFF FAIL on the
-slew of one net at SS, with the clock check failing clk_cfg's insertion and skew.
+slew of one net at SS, with the clock check failing clk_cfg's insertion and skew. The rows of release 1.9 come from one ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 4016d12 whose build folder held release 1.8's databases: every stage
+whose inputs' content was unchanged (checked by their sha1 stamps) stood, so the lane is release 1.8's and the top repeats
+release 1.8's up to the swap step, then runs the new last ECO stage. Both levels end SIGNOFF PASS (hold: the worst of both
+modes at FF).
