@@ -468,16 +468,14 @@ edge, which a Liberty arc cannot state, so a chip that times it through the view
 
 (``u_range`` stands for the block's instance.) The view's input constraints count from the pin
 with a sharp edge, and the chip's own driver delay into the pin capacitance comes on top. Timed
-so, setup through the view is at most 6.4 ps optimistic at the outputs and pessimistic at the
-inputs, and hold reads up to 14.5 ps optimistic at FF (28.8 ps at SS) at the outputs and 7.4 ps at
-the inputs (runs/handoff.rst, Register interface). A hold check of the register interface on the
+so, in release 1.9's views setup through the view is at most 2.0 ps optimistic at the outputs and
+pessimistic at the inputs, and hold reads up to 12.9 ps optimistic at FF (23.8 ps at SS) at the
+outputs and 8.2 ps at FF (12.2 ps at SS) at the inputs (runs/handoff.rst). A hold check of the register interface on the
 views must keep that margin, or use the netlist and SPEF.
 
-The output ports leave the block with the slew of their last wire. On release 1.7 the AXI4-Lite
-read-data outputs reach 612.3 ps at SS and 560.9 ps at FF at a 5 fF load, over the kit's 320 ps,
-because their buffers stood beside the register interface, 234 um from the west edge
-(runs/top_port_buffers.rst). The placement step puts them beside their ports from commit 0903665
-on, which release 1.8 is the first to build.
+The output ports leave the block with the slew of their last wire. Their buffers stand beside the
+ports, and in release 1.9's views every output reaches at most 87.3 ps at SS at a 5 fF load
+(runs/handoff.rst).
 
 Sign-off status
 ---------------

@@ -366,3 +366,29 @@ lane to top register, worst hold FF    8.1 ps               18.8 ps
 The ten hold misses are the data inputs of leakage memory 0 that sign-off also reports. As on the
 earlier tops, the views read hold out of the lanes about 10 ps better than flat timing, so a
 chip-level hold check on these views must keep that margin at the lanes' outputs.
+
+Release 1.9
+-----------
+
+``make views views-check NUM_CORES=6`` in the build of release 1.9 (commit 4016d12, runs/release.rst)
+wrote both levels' views from its routed databases and read them back in about 10 minutes: 0 of 18
+checks failed. The output buffers beside their ports (commit 0903665, first built in release 1.8)
+keep every output port's slew far under the kit's 320 ps at a 5 fF load::
+
+    slow outputs: worst slew 87.3 ps, 0 over 320 ps
+    typical outputs: worst slew 66.2 ps, 0 over 320 ps
+    fast outputs: worst slew 56.8 ps, 0 over 320 ps
+
+The register interface through the top's Liberty view, against the netlist with its SPEF:
+
+=====================  ==================  ==================  ==================
+model minus netlist    SS                  TT                  FF
+=====================  ==================  ==================  ==================
+setup, 69 inputs       -26.3 to -1.5 ps    -20.9 to -4.1 ps    -16.0 to -4.8 ps
+setup, 38 outputs      +1.5 to +2.0 ps     +1.3 to +1.7 ps     +1.2 to +1.6 ps
+hold, 69 inputs        -7.8 to +12.2 ps    -3.7 to +9.9 ps     -1.6 to +8.2 ps
+hold, 38 outputs       +12.0 to +23.8 ps   +8.7 to +16.5 ps    +6.8 to +12.9 ps
+=====================  ==================  ==================  ==================
+
+The netlist's slack through the lane views is +10.8 ps of setup at SS and +18.9 ps of hold at FF,
+as in sign-off.
