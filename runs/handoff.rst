@@ -371,8 +371,8 @@ Release 1.9
 -----------
 
 ``make views views-check NUM_CORES=6`` in the build of release 1.9 (commit 4016d12, runs/release.rst)
-wrote both levels' views from its routed databases and read them back in about 10 minutes: 0 of 18
-checks failed. The output buffers beside their ports (commit 0903665, first built in release 1.8)
+wrote both levels' views from its routed databases and read them back in about 15 minutes, beside
+the run's last own checks. 0 of 18 checks failed. The output buffers beside their ports (commit 0903665, first built in release 1.8)
 keep every output port's slew far under the kit's 320 ps at a 5 fF load::
 
     slow outputs: worst slew 87.3 ps, 0 over 320 ps
