@@ -217,7 +217,7 @@ Other commands:
 | `make check-reset-listed-miss` | the top's four-state check, which must fail with exactly the lines of its listed miss (tests/cases/reset_four_state_miss) |
 | `make check-floorplan top-check-floorplan` | outline, utilization, pins, macros, chains, layers |
 | `make lane-early top-early` | early sign-off of each level |
-| `bash .ci/run` | everything CI runs (about 16 minutes from a clean clone with an empty HOME; at commit 24bd0e5: 19 passed, 0 failed, beside a release run) |
+| `bash .ci/run` | everything CI runs (about 16 minutes from a clean clone with an empty HOME; at commit d0ac57f: 19 passed, 0 failed, beside the hand-off views) |
 
 `build/` holds every generated file and is not committed.
 
