@@ -17,10 +17,12 @@ databases, so that every stage with unchanged inputs (by their sha1 stamps) stoo
 only its new last ECO stage, its final stage and the checks (runs/release.rst). rfft_lane ends
 SIGNOFF PASS with 28 checks and rfft_top with 29 (the record check is not applicable in a
 recording run, and frozen, antenna, rebuilt and faults have nothing to judge), and every own script
-of that commit passes at both levels: check_layout, clock_check, flat_timing, lane_wells,
-scan_shift, reset_four_state and power_up. The top's setup slack is +10.8 ps at SS and its hold
-slack +16.3 ps at FF, clk_cfg reaches its registers within 410.2 ps at SS with a block skew of
-83.2 ps, and the worst slew is 0.3195 ns at SS against 0.32 ns.
+of that commit passes: check_layout, clock_check, scan_shift and reset_four_state (in its staggered
+release order) at both levels, and flat_timing, lane_wells and power_up at the top. The top's setup
+slack is +10.8 ps at SS and its hold slack +16.3 ps at FF, clk_cfg reaches its registers within
+410.2 ps at SS with a block skew of 83.2 ps, and the worst slew is 0.3195 ns at SS against 0.32 ns.
+The hand-off views were built from release 1.9's databases and read back with 0 of 18 checks
+failing (runs/handoff.rst).
 
 The four-state reset check was extended after that run (commit 3cfb504) to release the resets
 together and with `rst_core_n` last. The lane passes all three orders; the top passes its
