@@ -24,7 +24,8 @@ SIGNOFF_TOP_CORES ?= 14
 SIGNOFF_CHECK_CORES ?= 4
 SIGNOFF_FLAGS ?=
 
-# the lane's checks run beside the top's build, and the top's own scripts beside its sign-off run
+# the lane's checks run beside the top's build, and the top's own scripts beside its sign-off run; the lane's
+# clock check writes its own report, since the lane figures that the top's tree stage depends on are the flow's
 .PHONY: signoff check-layout-fail
 signoff: SHELL := /bin/bash
 signoff:
@@ -38,7 +39,7 @@ signoff:
 	@( $(call signoff_run,rfft_lane,$(SIGNOFF_CHECK_CORES)); \
 	$(call signoff_step,check_layout-rfft_lane,scripts/check_layout rfft_lane); \
 	$(call signoff_step,clock_check-rfft_lane,scripts/clock_check --level rfft_lane \
-		--spef build/rfft_lane/results/6_final.spef); \
+		--spef build/rfft_lane/results/6_final.spef --result build/signoff/clock_check-rfft_lane.txt); \
 	$(call signoff_step,scan_shift-rfft_lane,scripts/scan_shift rfft_lane); \
 	$(call signoff_step,reset_four_state-rfft_lane,scripts/reset_four_state rfft_lane) ) & \
 	lane_checks=$$!; \
