@@ -253,8 +253,9 @@ and released together. ``clk_cfg_out`` then runs through the reset, so the clk_c
 whatever state they power up in, and the AXI4-Lite ready signals rise no earlier than edge 12
 after the release. A four-state simulation of this release shows ``clk_cfg_out``, ``irq`` and the
 AXI4-Lite ready and valid outputs unknown for up to four clk_core cycles after it, because the
-divider has no reset and is first held low after the release of ``rst_core_n``; a chip-level
-four-state simulation that needs them known at once must release ``rst_core_n`` before the others.
+divider has no reset and is first held low after the release of ``rst_core_n``; they are known at
+once only when ``rst_core_n`` is released before the seventh clk_core edge after the assertion of
+``rst_cfg_n``.
 The registers must then be programmed (profiles, sequence table, window and template words) before
 ``CTRL.run`` is set. In scan shift ``test_mode`` holds every reset
 synchronizer inactive.

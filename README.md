@@ -67,7 +67,7 @@ through the memories rest on the kit's single typical SRAM views and are estimat
 | static IR | 1% lane, 1% top | lane 0.83%; top 0.87% on VDD, 0.86% on VSS | sign-off |
 | DRC and LVS | clean | both pass at both levels, and the top's routing check finds no violation | sign-off |
 | flat timing | both modes at SS and FF | met: func setup +35.0 ps at SS, func and shift hold +1.7 ps at FF | scripts/flat_timing |
-| four-state reset | no control output unknown after reset | lane met in three release orders; top met with `rst_core_n` released first, missed with the resets released together or `rst_core_n` last (7 outputs, up to 3.75 ns after the release) | scripts/reset_four_state at commit 3cfb504 |
+| four-state reset | no control output unknown after reset | lane met in three release orders; top met only with `rst_core_n` released before the seventh clk_core edge after the assertion of `rst_cfg_n` (the staggered order), missed otherwise | scripts/reset_four_state at commit 3cfb504 |
 | coverage | 90% of lines and branches | 100% and 100% (top configuration); 99.2% and 98.0% in the lane's own run | signoff coverage |
 | mutants | 85% of 30, 70% of 20 | top 93% (28 of 30), 95% (19 of 20), survivors 19, 24 and 90; lane 90% (27 of 30), 100% (20 of 20), survivors 18, 24 and 27 (runs/mutants.rst) | signoff mutants |
 
