@@ -12,11 +12,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # clk_scan path to the clk_if root is 285 um of wire, which changes less with the corner than the clk_core side's
 # buffer chain that balances the two at SS, and the pointer's first synchronizer stage missed hold in every lane in
 # flat timing. That stage, which takes the clk_core read pointer, is held with 80 ps for the offset beside the
-# 8 ps. Its scan hops get the same margin.
+# 8 ps. Its scan hops get the same margin. An uncertainty set on a pin takes the place of the clock's for both
+# checks there, so the pins carry the clock's 300 ps for setup as well.
 set pointer_first_stage [get_pins {u_fifo.u_read_pointer_sync.stage1*/CLK}]
 if {[llength $pointer_first_stage] == 0} {
   error "no read pointer synchronizer found"
 }
+set_clock_uncertainty -setup 300 $pointer_first_stage
 set_clock_uncertainty -hold 88 $pointer_first_stage
 
 # mode
