@@ -125,6 +125,10 @@ through the memories rest on the kit's single typical SRAM views and are estimat
 - Flat timing: the lane's constraints hold the read pointer synchronizer's first stage with the
   top's pin offset (commit 0bb7905), and in release 1.9 flat timing is met in both modes at SS and
   FF, inside the lanes and at the top.
+- The lane's shift-mode constraints give the read pointer synchronizer's first stage the clock's
+  300 ps setup uncertainty on its clock pins beside its 88 ps hold uncertainty (commit f3f009b),
+  since an uncertainty set on a pin takes the place of the clock's for both checks there. Release
+  1.9's figures were timed before this change, with no setup uncertainty at those six pins.
 - Hold at the top: met at SS, TT and FF in both modes in release 1.9 (+16.3 ps at FF), after the last
   routes kept the clock nets' guides and the last round timed detoured nets without their wires
   (commits fd71c22 and 905297e, runs/top_eco_routes.rst).
