@@ -128,7 +128,10 @@ through the memories rest on the kit's single typical SRAM views and are estimat
 - The lane's shift-mode constraints give the read pointer synchronizer's first stage the clock's
   300 ps setup uncertainty on its clock pins beside its 88 ps hold uncertainty (commit f3f009b),
   since an uncertainty set on a pin takes the place of the clock's for both checks there. Release
-  1.9's figures were timed before this change, with no setup uncertainty at those six pins.
+  1.9's figures were timed before this change, with no setup uncertainty at those six pins. A
+  `make signoff` from an empty folder at commit f3f009b built the lane, which ends SIGNOFF PASS
+  with 28 checks and the same 14 recorded figures as release 1.9's lane, and passes its own
+  checks; its top did not finish (runs/release.rst, "Run at commit f3f009b").
 - Hold at the top: met at SS, TT and FF in both modes in release 1.9 (+16.3 ps at FF), after the last
   routes kept the clock nets' guides and the last round timed detoured nets without their wires
   (commits fd71c22 and 905297e, runs/top_eco_routes.rst).
@@ -176,6 +179,8 @@ signoff/pending holds one row, `reset_four_state`. What remains open:
   empty folder has run it.
 - The review finding E9 on the seventh clock form (doc/design_review.rst), accepted: the first ECO
   round times the balance chains before their route.
+- The top has not been built or signed off at commit f3f009b: its figures are release 1.9's, timed
+  with the lane's earlier shift-mode constraints.
 - The lane's hold margin of 1.7 ps, under the 4 to 6 ps by which flat timing has read hold inside
   a block worse than alone; in release 1.9 flat timing finds no miss inside the lanes (+1.7 ps).
 - The lane's mutant draw leaves 18 and 24, which change `res_data` only while `res_valid` is low,
