@@ -11,18 +11,24 @@ tagged by profile, chirp and lane. The block is hardened as eight copies of `rff
 
 ![rfft_top, routed](runs/rfft_top_final.png)
 
-Release 1.9 holds the current RTL and ends SIGNOFF PASS at both levels: one `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone of commit 4016d12 whose build folder held release 1.8's
-databases, so that every stage with unchanged inputs (by their sha1 stamps) stood and the top ran
-only its new last ECO stage, its final stage and the checks (runs/release.rst). rfft_lane ends
-SIGNOFF PASS with 28 checks and rfft_top with 29 (the record check is not applicable in a
-recording run, and frozen, antenna, rebuilt and faults have nothing to judge), and every own script
-of that commit passes: check_layout, clock_check, scan_shift and reset_four_state (in its staggered
-release order) at both levels, and flat_timing, lane_wells and power_up at the top. The top's setup
-slack is +10.8 ps at SS and its hold slack +16.3 ps at FF, clk_cfg reaches its registers within
-410.2 ps at SS with a block skew of 83.2 ps, and the worst slew is 0.3195 ns at SS against 0.32 ns.
-The hand-off views were built from release 1.9's databases and read back with 0 of 18 checks
-failing (runs/handoff.rst).
+Release 1.10 holds the current RTL and constraints and ends SIGNOFF PASS at both levels: the lane
+from an empty build folder at commit f3f009b, and the top built in the same folder from synthesis
+to GDS, its routing rule and everything after it run again at commit bbadeff (documents only since
+f3f009b) after the first run had stopped in the top's first ECO round (runs/release.rst). rfft_lane
+ends SIGNOFF PASS with 28 checks and rfft_top with 29 (the record check is not applicable in a
+recording run, and frozen, antenna, rebuilt and faults have nothing to judge), and every figure
+that the sign-off command records equals release 1.9's (runs/signoff.csv unchanged). The top's
+setup slack is +10.8 ps at SS and its hold slack +16.3 ps at FF, clk_cfg reaches its registers
+within 410.2 ps at SS with a block skew of 83.2 ps. check_layout and clock_check pass at both
+levels, and scan_shift and reset_four_state (all three release orders) at the lane; the top's
+flat_timing, lane_wells, scan_shift, reset_four_state and power_up did not end in that run, so
+their figures are release 1.9's.
+
+Release 1.9 (commit 4016d12) also ends SIGNOFF PASS at both levels, with every own script of that
+commit passing: one `make signoff SIGNOFF_FLAGS=--record` in a clean clone whose build folder held
+release 1.8's databases. Its worst slew is 0.3195 ns at SS against 0.32 ns. The hand-off views
+were built from release 1.9's databases and read back with 0 of 18 checks failing
+(runs/handoff.rst).
 
 The four-state reset check was extended after that run (commit 3cfb504) to release the resets
 together and with `rst_core_n` last. The lane passes all three orders; the top passes its
@@ -39,7 +45,10 @@ runs/release.rst, each one `make signoff` from a clean checkout.
 
 Every figure comes from release 1.9: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
 commit 4016d12 (runs/release.rst), with the sign-off command's runs (runs/signoff.csv) and the own
-scripts, unless the row names another source. The lane of release 1.9 is release 1.8's. Figures
+scripts, unless the row names another source. The lane of release 1.9 is release 1.8's. Release
+1.10 (commit f3f009b's design files, runs/release.rst) repeats every sign-off figure, the top's
+slacks in each mode and corner, and the check_layout and clock_check figures of both levels,
+except clk_if's block skew at SS, 13.1 ps there. Figures
 through the memories rest on the kit's single typical SRAM views and are estimates.
 
 | target | specification | measured | source |
@@ -121,17 +130,17 @@ through the memories rest on the kit's single typical SRAM views and are estimat
 - Releases 1.0 (commit f1c63de), 1.1 (commit defc921), 1.2 (commit 4dc8a70), 1.3 (commit
   e253e7b), 1.4 (commit e7dfff9), 1.5 (commit aae349a), 1.6 (commit ee1611e), 1.7 (commit 7465cb3) and 1.8
   (commit 4947635), each one `make signoff` from a clean checkout, and 1.9 (commit 4016d12), one
-  `make signoff` in a clean clone restarted from release 1.8's databases (runs/release.rst).
+  `make signoff` in a clean clone restarted from release 1.8's databases, and 1.10 (design files of
+  commit f3f009b), two `make signoff` runs on one build folder begun empty (runs/release.rst).
 - Flat timing: the lane's constraints hold the read pointer synchronizer's first stage with the
   top's pin offset (commit 0bb7905), and in release 1.9 flat timing is met in both modes at SS and
   FF, inside the lanes and at the top.
 - The lane's shift-mode constraints give the read pointer synchronizer's first stage the clock's
   300 ps setup uncertainty on its clock pins beside its 88 ps hold uncertainty (commit f3f009b),
   since an uncertainty set on a pin takes the place of the clock's for both checks there. Release
-  1.9's figures were timed before this change, with no setup uncertainty at those six pins. A
-  `make signoff` from an empty folder at commit f3f009b built the lane, which ends SIGNOFF PASS
-  with 28 checks and the same 14 recorded figures as release 1.9's lane, and passes its own
-  checks; its top did not finish (runs/release.rst, "Run at commit f3f009b").
+  1.10 signs off both levels with it (SIGNOFF PASS, 28 and 29 checks) with every recorded figure
+  unchanged from release 1.9, which was timed with no setup uncertainty at those six pins
+  (runs/release.rst, "Release 1.10").
 - Hold at the top: met at SS, TT and FF in both modes in release 1.9 (+16.3 ps at FF), after the last
   routes kept the clock nets' guides and the last round timed detoured nets without their wires
   (commits fd71c22 and 905297e, runs/top_eco_routes.rst).
@@ -175,12 +184,13 @@ signoff/pending holds one row, `reset_four_state`. What remains open:
   Its driver is already on SLVT, so the last stage's swaps cannot strengthen it (runs/top_eco_clock.rst).
 - The last ECO stage's clk_cfg tree edits name the buffers of this placement's tree. A top built
   again from a changed netlist or floorplan stops at that stage until `flow/rfft_top/eco_clock.list`
-  is made again or dropped. Release 1.9 ran the stage on release 1.8's databases; no build from an
-  empty folder has run it.
+  is made again or dropped. Release 1.9 ran the stage on release 1.8's databases, and release
+  1.10 on a top placed in an empty folder from the same netlist and floorplan.
 - The review finding E9 on the seventh clock form (doc/design_review.rst), accepted: the first ECO
   round times the balance chains before their route.
-- The top has not been built or signed off at commit f3f009b: its figures are release 1.9's, timed
-  with the lane's earlier shift-mode constraints.
+- The top's flat_timing (beyond func setup at SS, met at +35.0 ps), lane_wells, scan_shift,
+  reset_four_state and power_up have not been run on release 1.10's top; their figures are
+  release 1.9's, on a top whose sign-off figures release 1.10 repeats.
 - The lane's hold margin of 1.7 ps, under the 4 to 6 ps by which flat timing has read hold inside
   a block worse than alone; in release 1.9 flat timing finds no miss inside the lanes (+1.7 ps).
 - The lane's mutant draw leaves 18 and 24, which change `res_data` only while `res_valid` is low,
